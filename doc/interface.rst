@@ -1,0 +1,496 @@
+Interface
+=========
+
+yttrialite-rop takes quads of path coverage on four input streams, accumulates
+them per pixel in tile slots inside eight slices, and sends every closed tile as
+RGBA8 pixels on two write-back streams. This document gives what is seen at the
+ports and registers of the block top ``rop_top`` and of the hardened slice
+``rop_slice``, fully enough to build a testbench and a reference model from it.
+Every port is synchronous to ``clk`` unless the tables say otherwise.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``clk``
+     - in
+     - Core clock, 889 ps (1.125 GHz). 10 ns in scan shift.
+   * - ``rst_n``
+     - in
+     - Core reset, active low, asynchronous to ``clk``. It passes a two-flop
+       synchronizer inside the block.
+   * - ``reg_clk``
+     - in
+     - Register clock, 5 ns, asynchronous to ``clk``.
+   * - ``reg_rst_n``
+     - in
+     - Register reset, active low, asynchronous to ``reg_clk``. It passes a
+       two-flop synchronizer in the ``reg_clk`` domain.
+
+Both clocks must run while either reset is asserted, because every reset is
+synchronous inside the block. Each reset must be held low for at least 40 ns.
+Either may be asserted alone, at any time, and both may overlap in any order.
+
+Quad input streams
+------------------
+
+Four streams ``quad0_`` to ``quad3_`` arrive on the west edge. Each is a
+valid/ready interface: a quad is accepted in a cycle where ``valid`` and
+``ready`` are both high. ``ready`` is driven from a register, and a stream must
+keep ``valid`` and ``data`` stable while ``valid`` is high and ``ready`` is low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+   * - ``quadN_valid``
+     - in
+     - 1
+   * - ``quadN_ready``
+     - out
+     - 1
+   * - ``quadN_data``
+     - in
+     - 160
+
+A quad is a 2x2 group of pixels. Pixel ``p = 2y + x`` of the quad is at pixel
+coordinate ``(2*qx + x, 2*qy + y)``. Every bit of the packet is used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 63:0
+     - ``coverage``
+     - 16-sample mask of pixel ``p`` at bits ``16p+15 .. 16p``
+   * - 95:64
+     - ``color``
+     - paint color, R in bits 7:0, G in 15:8, B in 23:16, A in 31:24
+   * - 127:96
+     - ``tag``
+     - primitive tag
+   * - 141:128
+     - ``qx``
+     - quad x; the tile x is ``qx[13:3]``, the quad column in the tile ``qx[2:0]``
+   * - 155:142
+     - ``qy``
+     - quad y; the tile y is ``qy[13:3]``, the quad row in the tile ``qy[2:0]``
+   * - 156
+     - ``sign``
+     - winding step is -1 when set, +1 when clear
+   * - 157
+     - ``mode``
+     - 0 count, 1 OR
+   * - 158
+     - ``fill``
+     - 0 nonzero, 1 even-odd
+   * - 159
+     - ``last``
+     - the tile is closed after this quad and resolved
+
+A tile is 16x16 pixels (8x8 quads). All quads of one tile must arrive on one
+stream, in order. The quads of one path on a tile, up to and including its
+``last`` quad, are called a pass of that tile.
+
+Steering
+~~~~~~~~
+
+Each quad goes to the slice given by its tile address:
+
+``slice = tile_x[2:0] ^ {tile_y[1], tile_y[0], tile_y[2]}``
+
+Eight tiles in a row or a column therefore land on eight different slices,
+and a 2x2 block of tiles on four. Slices 0 to 3 form the lower row, 4 to 7 the
+upper row. Each slice takes at most one quad per cycle. Where two or more
+streams have a quad for the same slice in one cycle, a round-robin arbiter of
+that slice picks one and the others wait. A stream whose head quad waits
+holds back the quads behind it, so the order between streams is free, while the
+order within a stream is kept.
+
+Write-back streams
+------------------
+
+Two streams go out on the east edge: ``wb0_`` carries the tiles of slices 0 to 3
+and ``wb1_`` those of slices 4 to 7. A beat is accepted in a cycle where
+``valid`` and ``ready`` are both high. ``valid``, ``data``, ``addr`` and ``tag``
+are driven from registers and stay stable while ``valid`` is high and ``ready``
+is low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Meaning
+   * - ``wbN_valid``
+     - out
+     - 1
+     - a beat is offered
+   * - ``wbN_ready``
+     - in
+     - 1
+     - the back end takes the beat
+   * - ``wbN_data``
+     - out
+     - 256
+     - 8 RGBA8 pixels; pixel ``i`` at bits ``32i+31 .. 32i``
+   * - ``wbN_addr``
+     - out
+     - 27
+     - ``{tile_y[10:0], tile_x[10:0], row[3:0], half}``
+   * - ``wbN_tag``
+     - out
+     - 32
+     - tag of the pass that closed the tile
+
+A beat is one half-row of a tile: pixel ``i`` of the beat is at pixel
+coordinate ``(16*tile_x + 8*half + i, 16*tile_y + row)``.
+
+Resolve
+~~~~~~~
+
+A ``last`` quad closes the slot that holds its tile. The slot's color, tag,
+mode and fill rule are those of the ``last`` quad. Every word of the slot
+that a quad of the pass wrote is read, each pixel is resolved, and the slot is
+freed for a new pass.
+
+Per sample ``s`` (0..15) of a pixel word:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, fill
+     - Sample covered when
+   * - OR (``mode`` = 1)
+     - bit ``s`` of the word is set
+   * - count, nonzero
+     - count ``s`` (bits ``4s+3 .. 4s``) is not 0
+   * - count, even-odd
+     - bit 0 of count ``s`` is set
+
+With ``n`` covered samples (0..16), the coverage is
+``cov = (n == 16) ? 255 : 16*n`` and each of the four color channels ``c``
+becomes ``(c * (cov + 1)) >> 8``. All four channels are scaled, alpha too, so
+a pixel with no covered sample is zero.
+
+Beats are sent in this order. The quad rows of the tile are taken from 0 to 7,
+and in each quad row the left half (quad columns 0 to 3) before the right half
+(4 to 7). For each such group of four quads, the beat of the upper pixel row
+(``row = 2*quad_row``) comes first and the beat of the lower pixel row
+(``row = 2*quad_row + 1``) second. A group of four quads that no quad of the
+pass wrote sends neither beat, and the back end takes those pixels as zero. In
+a group that is sent, a pixel of a quad that was not written is zero.
+
+Tiles of one slice leave in the order in which they were closed, so two passes
+of one tile leave in their arrival order. Beats of different slices on one
+write-back stream interleave by whole beats, in a round-robin over the four
+slices of the row; their order is free.
+
+Counting and blending
+~~~~~~~~~~~~~~~~~~~~~
+
+Each pixel word holds 16 four-bit counts, count ``s`` at bits ``4s+3 .. 4s``.
+The first quad of a pass that covers a word starts it from zero, whatever the
+memory held. A quad updates its four words as follows.
+
+- Count mode: count ``s`` becomes ``count + (mask[s] ? (sign ? -1 : +1) : 0)``,
+  modulo 16.
+- OR mode: bits 15..0 become ``bits | mask`` and bits 63..16 become zero.
+
+A quad in a pass writes all four of its pixel words, even where its coverage is
+zero. Quads of one pass on the same quad position are applied in arrival
+order, each on the result of the one before, however close together they come.
+
+Tile slots
+~~~~~~~~~~
+
+Each slice holds four tile slots. A quad whose tile matches an open slot of its
+slice joins that pass. Any other quad opens a new pass in a free slot, and
+waits while no slot is free. A closed slot never matches, so the next pass of a
+tile may arrive in the cycle after the ``last`` quad of the pass before, and
+takes a new slot while the old one resolves. One slice can hold up to four
+passes at once, open or closed, of the same or different tiles. A slice that
+has four open passes and receives a quad of a fifth tile stalls its stream
+until one of them is closed and resolved, so a stream must close each pass.
+
+Throughput
+~~~~~~~~~~
+
+A slice takes one quad per cycle and sends two pixels per cycle. With every
+stream sending without a gap on tiles of different slices, the block accepts
+16 pixels per cycle. At two coverage layers per tile (each quad position
+covered by two quads of the pass) the write-back streams carry half of that.
+At one layer each closed tile costs 129 pixel-output cycles (a header beat
+and 128 data beats of two pixels) for 128 quads, so one-layer traffic is
+bounded at 128/129 of 16 pixels per cycle.
+
+Register port
+-------------
+
+The register port is on ``reg_clk``. Its inputs are sampled and its outputs
+driven by ``reg_clk`` registers, with 2 ns in and out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+   * - ``reg_req``
+     - in
+     - 1
+   * - ``reg_write``
+     - in
+     - 1
+   * - ``reg_addr``
+     - in
+     - 8
+   * - ``reg_wdata``
+     - in
+     - 32
+   * - ``reg_ack``
+     - out
+     - 1
+   * - ``reg_rdata``
+     - out
+     - 32
+
+A transfer is a four-phase handshake. The requester raises ``reg_req`` with
+``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, and holds them until it
+sees ``reg_ack`` high. ``reg_rdata`` is valid while ``reg_ack`` is high. The
+requester then drops ``reg_req``, the block drops ``reg_ack``, and the next
+request may rise only after ``reg_ack`` has been seen low. A transfer takes
+about 6 ``reg_clk`` cycles, since the request and the acknowledge each cross
+a two-flop synchronizer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x524F5001
+     - block identifier and revision
+   * - 0x04
+     - ``CONTROL``
+     - RW
+     - 0x00000001
+     - bit 0 ``enable``: when 0, every ``quadN_ready`` is held low. Bit 1
+       ``flush``: while set, every ``quadN_ready`` is held low, and the bit
+       clears itself once ``STATUS.idle`` is 1. Other bits read 0.
+   * - 0x08
+     - ``STATUS``
+     - RO
+     - 0x00000001
+     - bit 0 ``idle``: no quad, tile or beat in flight between the quad
+       inputs and the write-back outputs, open passes aside. Bits 7:4
+       ``slots_busy``: closed tiles not yet fully sent, over all slices,
+       saturating at 15.
+   * - 0x0C
+     - ``QUAD_COUNT``
+     - RW
+     - 0
+     - quads accepted on all four streams, wrapping. A write clears it.
+   * - 0x10
+     - ``PIXEL_COUNT``
+     - RW
+     - 0
+     - pixels sent on both write-back streams (8 per beat), wrapping. A write
+       clears it.
+
+``reg_addr[1:0]`` is ignored. An address not in the table reads 0 and ignores
+writes. A write to ``CONTROL`` takes effect on ``quadN_ready`` within 4
+``clk`` cycles after the write lands in the ``clk`` domain. An open pass is not
+visible to ``STATUS``, because the top sees only closed tiles.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain: distributor, slices, merge and every
+control and status register. While it is in effect every ``quadN_ready`` and
+``wbN_valid`` is low. Quads, passes and beats in flight are lost, and every
+slot of every slice is free afterwards. Tile memory is not cleared, and no
+data left in it is ever used, because each slot keeps a bitmap of the words
+that its pass has written.
+
+``reg_rst_n`` resets the ``reg_clk`` front end only. While it is in effect
+``reg_ack`` is low and ``reg_rdata`` is 0. The ``clk`` domain, its registers and
+all traffic carry on.
+
+A reset held for the minimum of 40 ns covers the two-flop synchronizer of its
+own domain, the reset pipeline to the slices (four ``clk`` cycles), and at
+least three ``reg_clk`` periods, so that the ``reg_clk`` side always sees a
+core reset.
+
+After ``rst_n`` rises, ``quadN_ready`` rises within 8 ``clk`` cycles. After
+``reg_rst_n`` rises, a request is served once the acknowledge of any
+abandoned transfer has fallen.
+
+Register transfers across resets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``reg_clk`` side learns of a core reset through a third synchronizer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event during an open transfer
+     - Outcome
+   * - ``rst_n`` asserted before the ``reg_clk`` side has seen the acknowledge
+     - ``reg_ack`` rises after the core reset has ended, with ``reg_rdata`` 0.
+       A write may or may not have reached its register before the reset,
+       which clears it either way, so the write is lost.
+   * - ``rst_n`` asserted after the ``reg_clk`` side has seen the acknowledge
+     - The transfer completes normally. Which of the two rows applies to a
+       reset near the acknowledge is free, and the request is performed at
+       most once in both.
+   * - ``reg_rst_n`` asserted
+     - The transfer is abandoned and ``reg_ack`` stays low. A write may or may
+       not be performed, at most once. A new request after the reset is
+       served only once the ``clk`` side has dropped its acknowledge.
+   * - both, in either order
+     - As for ``reg_rst_n``; the core registers hold their reset values.
+
+The ``clk`` side takes a request only after it has seen ``reg_req`` low since
+its own reset, so a request that was held across a core reset is never
+performed a second time.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+   * - ``scan_en``
+     - in
+     - 1
+   * - ``scan_in``
+     - in
+     - 16
+   * - ``scan_out``
+     - out
+     - 16
+
+``scan_en`` high selects shift mode, at 100 MHz on both clocks. Every flop is
+in one of 16 chains, and chains invert, because the scan flop has only an
+inverted output. ``scan_en`` must be low in functional mode. A shift corrupts
+the state, so a core reset must follow it.
+
+Slice ports
+-----------
+
+``rop_slice`` sees only ``clk``. Every port is registered inside the slice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronous reset, active low, from the top's reset pipeline
+   * - ``quad_valid``
+     - in
+     - 1
+     - a quad (same packet as ``quadN_data``)
+   * - ``quad_data``
+     - in
+     - 160
+     -
+   * - ``quad_credit``
+     - out
+     - 1
+     - one pulse for each quad that leaves the intake FIFO
+   * - ``pix_valid``
+     - out
+     - 1
+     - a pixel beat
+   * - ``pix_header``
+     - out
+     - 1
+     - the beat is a tile header
+   * - ``pix_group``
+     - out
+     - 5
+     - ``{row[3:0], half}`` of a data beat; 0 on a header
+   * - ``pix_data``
+     - out
+     - 64
+     - two RGBA8 pixels, or the header fields
+   * - ``pix_credit``
+     - in
+     - 1
+     - one pulse for each beat that the top has taken out of its buffer
+   * - ``scan_en``
+     - in
+     - 1
+     - shift mode
+   * - ``scan_in``
+     - in
+     - 8
+     -
+   * - ``scan_out``
+     - out
+     - 8
+     -
+
+Intake credits
+~~~~~~~~~~~~~~
+
+After reset the sender holds 12 credits. It spends one for each quad that it
+drives with ``quad_valid`` high and gets one back for each cycle in which
+``quad_credit`` is high. The slice's intake FIFO holds 12 quads and never
+overflows while the sender keeps to its credits. ``quad_valid`` is ignored
+while ``rst_n`` is low.
+
+Pixel beats
+~~~~~~~~~~~
+
+After reset the slice holds 12 credits and spends one for each beat. Every
+closed tile sends a header beat, then its data beats in the resolve order
+above. A data beat carries two pixels of the 8-pixel group ``pix_group``:
+beat ``b`` (0..3) of the group holds pixels ``2b`` in bits 31:0 and ``2b+1`` in
+bits 63:32. The four beats of a group are sent in order, with no other beat of
+the slice between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Header bits
+     - Field
+   * - 31:0
+     - tag of the closing quad
+   * - 42:32
+     - ``tile_x``
+   * - 53:43
+     - ``tile_y``
+   * - 63:54
+     - zero
+
+A header with no data beat after it (a pass whose words were never written)
+is allowed; the top then sends nothing for that tile.
