@@ -1,0 +1,116 @@
+Design review
+=============
+
+The plan was reviewed once before design work, by reviewers who had only the
+requirements and the plan. Each finding below was shown with a failing case and
+the plan was changed. The last column names the test or run that covers the
+fix; where that test does not exist yet, the row says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - An 8-entry intake FIFO against a 9 to 12 cycle credit loop to columns
+       2 and 3 let a far slice take only 0.67 to 0.89 quad per cycle, about
+       14 pixels per cycle for the block. The 4-beat merge buffer against a
+       10 to 16 cycle pixel loop held a far slice to 0.5 to 0.73 pixel per
+       cycle.
+     - high
+     - Every credit pool holds its counted loop plus 2 entries: 12 intake
+       entries and 12 merge beats per slice. The specification counts each
+       loop cycle by cycle.
+     - Top testbench runs ``column0`` and ``column3`` with their own figures;
+       the loop tables in the specification.
+   * - R2
+     - Tile memory was cleared only by resolve, so after power-up, a mid-tile
+       core reset or a scan shift, the first pass in a slot blended onto
+       stale counts.
+     - high
+     - A 64-bit written bitmap per slot, with reset, cleared at allocation.
+       The first blend of a word takes zero and resolve reads only written
+       words. There is no clearing write. Memory enables are held off during
+       shift.
+     - The memory model powers up random; slice run ``reset_mid_tile``
+       reuses the slot after a mid-tile reset; the four-state run after
+       reset (not yet written).
+   * - R3
+     - Pass P2 on tile A, arriving the cycle after P1's ``last`` quad, hit
+       P1's slot by tile address while it was resolving, so P2's coverage
+       went out with P1's color or was left for the slot's next tile.
+     - high
+     - The lookup matches tile address and open state. A tile may hold two
+       slots, and closed slots resolve in closing order.
+     - Slice run ``back_to_back`` and top run ``back_to_back``; the slice
+       pipeline model.
+   * - R4
+     - With one issue point, a tile took 64 blend cycles and then 128 cycles
+       of resolve, 192 cycles a tile, about 10.7 pixels per cycle for the
+       block. A full slot table blocked a stream for up to 128 cycles.
+     - high
+     - One blend and one resolve read issue together when they use different
+       memories of each lane. Allocation prefers the half that resolve is
+       not using.
+     - Slice run ``workload`` (``quads_per_cycle``) and top runs
+       ``workload`` and ``one_layer``.
+   * - R5
+     - At one coverage layer a slice gets 0.5 quad per cycle and a tile needs
+       129 output beats in 128 cycles (15.88 pixels per cycle), and a sparse
+       edge tile sent all 256 pixels.
+     - medium
+     - Resolve sends only groups with written words, each beat naming its
+       group. Output buffers follow R1. The workload is defined at two
+       layers per tile; the one-layer bound of 128/129 is stated in the
+       specification.
+     - Top run ``one_layer`` prints its own figure; sparse tiles in the
+       ``random`` runs.
+   * - R6
+     - A core reset during a register write cleared the acknowledge about
+       3 ns after it rose. Whether ``reg_clk`` sampled it decided between a
+       completed access and the request being performed again after reset.
+     - high
+     - "Core in reset" crosses into ``reg_clk``. An open transfer that meets
+       a core reset is acknowledged after it with the write dropped and read
+       data 0. The ``clk`` side takes a request only after it has seen it low
+       since its own reset. Each reset's minimum length covers three
+       ``reg_clk`` periods and every synchronizer.
+     - Top run ``reset_transfer`` (each reset in each cycle of a read and a
+       write); the register handshake model.
+   * - R7
+     - ``wbN_addr`` had 23 bits, but the tile x and y take 22 and a tile has
+       32 half-row groups (5 bits).
+     - high
+     - ``wb0_addr`` and ``wb1_addr`` are 27 bits; the 8 extra pins fit on
+       the east edge below the keep-out.
+     - Top run ``largest`` at tile coordinates up to 2047.
+   * - R8
+     - The zero-coverage detect of A1 Change 1, built from spare NOR4, NAND4
+       and NOR2 cells 5 to 10 um apart, takes 264 to 358 ps at SS, against a
+       reserve of 120 ps, and gating 8 write enables needed 28 to 35 gates.
+     - high
+     - A0 keeps 400 ps of slack at SS from the FIFO head to the lane
+       operation valid, which alone is gated; the FIFO pop is a separate
+       net. Each slice has a dedicated spare group within 5 um of the FIFO
+       head.
+     - The placed timing report of that path in runs/; the A1 ECO run (not
+       yet done).
+   * - R9
+     - Two lanes save about 5,500 cells, so a 4-lane count above about
+       28,800 would favour 2 lanes, which cannot sustain 16 pixels per cycle.
+       The 118 x 79 um outline left too little area per cell for about
+       3,900 scan flops.
+     - medium
+     - ``LANES`` stays 4. Both settings are counted at the first synthesis.
+       The estimates are 28,000 and 22,000 cells and the first slice outline
+       is 124 x 83 um.
+     - The trial synthesis count in runs/; the outline fixed at RTL freeze.
+
+Checked and found sound: the spare grid of 21 um against the 15 um rule, the
+blend loop (about 330 ps), the memory read path (240 ps derated), the port
+budgets, Change 2 (about 13 gates), the lockup latch polarity and scan-input
+hold. The spine was found tight at 50 um and planned at 60 um.

@@ -1,0 +1,436 @@
+#!/usr/bin/env python3
+# Generates every test case under tests/cases/ from the reference model. The files
+# there are written only by this script, with fixed seeds, so rerun it instead of
+# editing them: `python3 tests/gen_cases.py` from the project root.
+
+import random
+import shutil
+import sys
+from dataclasses import replace
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "model"))
+
+from rop_model import Quad, open_passes, run_slice, run_top, steer  # noqa: E402
+
+CASES = ROOT / "tests" / "cases"
+STREAMS = 4
+TILE_POSITIONS = range(64)
+LARGEST = 2047
+
+
+# stimulus building blocks
+
+def tiles_of_slice(target, count, origin):
+    tiles = []
+    origin_x, origin_y = origin
+    tile_y = origin_y
+    while len(tiles) < count:
+        for tile_x in range(origin_x, origin_x + 32):
+            if steer(tile_x, tile_y) == target and len(tiles) < count:
+                tiles.append((tile_x, tile_y))
+        tile_y += 1
+    return tiles
+
+
+def corner_tiles(target):
+    # tiles of one slice nearest to (2047, 2047), largest first
+    tiles = [(x, y) for x in range(LARGEST - 7, LARGEST + 1) for y in range(LARGEST - 7, LARGEST + 1)]
+    tiles = [tile for tile in tiles if steer(*tile) == target]
+    return sorted(tiles, key=lambda tile: (-(tile[0] + tile[1]), -tile[1]))
+
+
+def pixel_mask(rng):
+    kind = rng.random()
+    if kind < 0.12:
+        return 0
+    if kind < 0.3:
+        return 0xFFFF
+    if kind < 0.45:
+        return 0xFFFF & ~(1 << rng.randrange(16))
+    return rng.getrandbits(16)
+
+
+def quad_coverage(rng):
+    return sum(pixel_mask(rng) << 16 * pixel for pixel in range(4))
+
+
+def make_quad(rng, tile, position, paint, **fields):
+    tile_x, tile_y = tile
+    values = {
+        "coverage": quad_coverage(rng),
+        "sign": rng.getrandbits(1),
+        "qx": tile_x * 8 + position % 8,
+        "qy": tile_y * 8 + position // 8,
+    }
+    values.update(paint)
+    values.update(fields)
+    return Quad(**values)
+
+
+def random_paint(rng, mode=None, fill=None):
+    return {
+        "color": rng.getrandbits(32),
+        "tag": rng.getrandbits(32),
+        "mode": rng.getrandbits(1) if mode is None else mode,
+        "fill": rng.getrandbits(1) if fill is None else fill,
+    }
+
+
+def close(quads):
+    quads[-1] = replace(quads[-1], last=1)
+    return quads
+
+
+def layered_pass(rng, tile, layers, mode=0, fill=0):
+    # Each quad row is swept forward and then backward, so a position is hit
+    # again after 1 to 15 quads, as the edges of a stencil pass do.
+    paint = random_paint(rng, mode, fill)
+    quads = []
+    for quad_row in range(8):
+        for layer in range(layers):
+            columns = range(8) if layer % 2 == 0 else range(7, -1, -1)
+            for column in columns:
+                quads.append(make_quad(rng, tile, quad_row * 8 + column, paint))
+    return close(quads)
+
+
+def positions_pass(rng, tile, positions, paint=None, mixed=False):
+    paint = paint or random_paint(rng)
+    quads = []
+    for position in positions:
+        fields = {}
+        if mixed:
+            fields["mode"] = rng.getrandbits(1)
+            fields["color"] = rng.getrandbits(32)
+            fields["tag"] = rng.getrandbits(32)
+        quads.append(make_quad(rng, tile, position, paint, **fields))
+    return close(quads)
+
+
+def sparse_positions(rng, count):
+    return [rng.choice(TILE_POSITIONS) for _ in range(count)]
+
+
+def back_to_back(passes):
+    return [(0, quad) for quads in passes for quad in quads]
+
+
+def random_gap(rng):
+    kind = rng.random()
+    if kind < 0.7:
+        return 0
+    if kind < 0.95:
+        return rng.randint(1, 8)
+    return rng.randint(20, 60)
+
+
+# case files
+
+def write_lines(path, width, values):
+    digits = width // 4
+    path.write_text("".join(f"{value:0{digits}x}\n" for value in values))
+
+
+def stimulus(items):
+    return [gap << 160 | quad.pack() for gap, quad in items]
+
+
+def new_folder(name):
+    folder = CASES / name
+    if folder.exists():
+        shutil.rmtree(folder)
+    folder.mkdir(parents=True)
+    return folder
+
+
+def write_slice_case(name, items):
+    quads = [quad for _, quad in items]
+    if open_passes([quads]) != [[]]:
+        raise ValueError(f"slice_{name} leaves a pass open")
+    beats = run_slice(quads)
+
+    folder = new_folder(f"slice_{name}")
+    write_lines(folder / "counts.hex", 32, [len(quads), len(beats)])
+    write_lines(folder / "quad.hex", 168, stimulus(items))
+    write_lines(folder / "pix.hex", 72, [beat.header << 70 | beat.group << 64 | beat.data for beat in beats])
+
+    headers = sum(beat.header for beat in beats)
+    print(f"slice_{name:<15} quads {len(quads):5}  beats {len(beats):5}  tiles {headers}")
+
+
+def write_top_case(name, streams):
+    streams = streams + [[] for _ in range(STREAMS - len(streams))]
+    quads = [[quad for _, quad in items] for items in streams]
+    gaps = [[gap for gap, _ in items] for items in streams]
+    if any(open_passes(quads)):
+        raise ValueError(f"top_{name} leaves a pass open")
+    writeback = run_top(quads, gaps)
+
+    folder = new_folder(f"top_{name}")
+    counts = [len(items) for items in quads] + [len(beats) for beats in writeback]
+    write_lines(folder / "counts.hex", 32, counts)
+    for stream, items in enumerate(streams):
+        write_lines(folder / f"quad{stream}.hex", 168, stimulus(items))
+    for port, beats in enumerate(writeback):
+        write_lines(folder / f"wb{port}.hex", 320, [beat.addr << 288 | beat.tag << 256 | beat.data for beat in beats])
+
+    print(f"top_{name:<17} quads {' '.join(f'{count:5}' for count in counts[:4])}"
+          f"  beats {counts[4]:5} {counts[5]:5}")
+
+
+# slice cases
+
+def slice_workload_tiles():
+    return tiles_of_slice(0, 16, (40, 24))
+
+
+def slice_workload():
+    rng = random.Random(101)
+    passes = [layered_pass(rng, tile, 2, fill=index % 2) for index, tile in enumerate(slice_workload_tiles())]
+    write_slice_case("workload", back_to_back(passes))
+
+
+def slice_one_layer():
+    rng = random.Random(102)
+    tiles = tiles_of_slice(5, 32, (300, 900))
+    passes = [layered_pass(rng, tile, 1, fill=index % 2) for index, tile in enumerate(tiles)]
+    write_slice_case("one_layer", back_to_back(passes))
+
+
+def slice_same_address():
+    rng = random.Random(103)
+    tiles = tiles_of_slice(2, 8, (512, 512))
+    items = []
+
+    # same position every 1 to 5 quads, mixed sign and mode
+    for distance, tile in zip(range(1, 6), tiles):
+        cycle = rng.sample(TILE_POSITIONS, distance)
+        paint = random_paint(rng, mode=0, fill=distance % 2)
+        quads = [make_quad(rng, tile, position, paint, mode=int(rng.random() < 0.3))
+                 for _ in range(8) for position in cycle]
+        items += [(0, quad) for quad in close(quads)]
+
+    # the same distances made of idle cycles
+    paint = random_paint(rng, mode=0, fill=0)
+    quads = close([make_quad(rng, tiles[5], 9, paint) for _ in range(12)])
+    items += [(index % 5, quad) for index, quad in enumerate(quads)]
+
+    # counts wrap modulo 16: 16 steps give 0, 17 give 1, one step down from 0 gives 15
+    for fill, tile in ((0, tiles[6]), (1, tiles[7])):
+        paint = random_paint(rng, mode=0, fill=fill)
+        quads = [make_quad(rng, tile, 0, paint, coverage=(1 << 64) - 1, sign=0) for _ in range(16)]
+        quads += [make_quad(rng, tile, 1, paint, coverage=(1 << 64) - 1, sign=0) for _ in range(17)]
+        quads += [make_quad(rng, tile, 2, paint, coverage=0x00FF_0F0F_3333_FFFF, sign=1)]
+        quads += [make_quad(rng, tile, 3, paint, sign=int(index % 3 == 0)) for index in range(20)]
+        items += [(0, quad) for quad in close(quads)]
+
+    # OR mode, alone and after counts
+    paint = random_paint(rng, mode=1, fill=0)
+    quads = [make_quad(rng, tiles[0], position, paint) for _ in range(6) for position in (4, 5, 4, 6, 4)]
+    quads += [make_quad(rng, tiles[0], 7, paint, mode=0, sign=0), make_quad(rng, tiles[0], 7, paint)]
+    items += [(0, quad) for quad in close(quads)]
+
+    write_slice_case("same_address", items)
+
+
+def slice_back_to_back():
+    rng = random.Random(104)
+    tile_a, *others = tiles_of_slice(6, 6, (64, 1200))
+    items = []
+
+    # three passes on tile A, each arriving the cycle after the one before closes
+    items += back_to_back([
+        layered_pass(rng, tile_a, 1),
+        positions_pass(rng, tile_a, [0, 9, 18, 27]),
+        positions_pass(rng, tile_a, sparse_positions(rng, 24)),
+    ])
+
+    # four tiles open at once, then a fifth that waits for a slot to be resolved
+    tile_b, tile_c, tile_d, tile_e, tile_f = others
+    live = {tile: random_paint(rng) for tile in (tile_b, tile_c, tile_d, tile_e)}
+
+    def round_robin(steps, stride, offset):
+        for step in range(steps):
+            for tile, paint in live.items():
+                items.append((0, make_quad(rng, tile, (step * stride + offset) % 64, paint)))
+
+    def finish(tile):
+        items.append((0, make_quad(rng, tile, 63, live.pop(tile), last=1)))
+
+    round_robin(16, 5, 0)
+    finish(tile_b)
+    live[tile_f] = random_paint(rng)
+    round_robin(12, 7, 3)
+
+    # tile C reopens while D, E, F are open, so it waits for its own old slot
+    finish(tile_c)
+    live[tile_c] = random_paint(rng)
+    round_robin(6, 11, 1)
+    for tile in list(live):
+        finish(tile)
+
+    write_slice_case("back_to_back", items)
+
+
+def slice_random():
+    rng = random.Random(105)
+    corners = corner_tiles(0)[:3] + corner_tiles(3)[:2]
+    pool = corners + [(rng.randrange(2048), rng.randrange(2048)) for _ in range(7)]
+    items = []
+    live = {}
+
+    while len(items) < 1800 or live:
+        finishing = len(items) >= 1800
+        if not live or (not finishing and len(live) < 4 and rng.random() < 0.06):
+            tile = rng.choice([tile for tile in pool if tile not in live])
+            span = rng.choice([2, 4, 6, 64, 64])
+            positions = rng.sample(TILE_POSITIONS, span) + ([63] if tile in corners else [])
+            live[tile] = (random_paint(rng), positions, rng.random() < 0.15)
+            continue
+
+        tile = rng.choice(list(live))
+        paint, positions, mixed = live[tile]
+        fields = {"mode": rng.getrandbits(1), "color": rng.getrandbits(32)} if mixed else {}
+        if rng.random() < 0.05:
+            fields["coverage"] = 0
+        ending = rng.random() < (0.2 if finishing else 0.02)
+        quad = make_quad(rng, tile, rng.choice(positions), paint, last=int(ending), **fields)
+        items.append((random_gap(rng), quad))
+        if ending:
+            del live[tile]
+
+    write_slice_case("random", items)
+
+
+def slice_after_reset():
+    # The first tile is the first tile of slice_workload, so that a reset in the
+    # middle of either case leaves stale words in the slot that this case reuses.
+    rng = random.Random(106)
+    tile, other = slice_workload_tiles()[0], slice_workload_tiles()[1]
+    items = back_to_back([
+        positions_pass(rng, tile, [0, 1, 9, 20, 20, 45, 46, 63]),
+        layered_pass(rng, other, 1),
+        positions_pass(rng, tile, [2, 3, 35]),
+    ])
+    write_slice_case("after_reset", items)
+
+
+# top cases
+
+def spread_streams(rng, layers, count, origin):
+    # stream s alternates tiles of slices 2s and 2s+1
+    streams = []
+    for stream in range(STREAMS):
+        even = tiles_of_slice(2 * stream, count // 2, origin)
+        odd = tiles_of_slice(2 * stream + 1, count // 2, origin)
+        tiles = [tile for pair in zip(even, odd) for tile in pair]
+        passes = [layered_pass(rng, tile, layers, fill=index % 2) for index, tile in enumerate(tiles)]
+        streams.append(back_to_back(passes))
+    return streams
+
+
+def top_workload_origin():
+    return (128, 64)
+
+
+def top_workload():
+    rng = random.Random(201)
+    write_top_case("workload", spread_streams(rng, 2, 16, top_workload_origin()))
+
+
+def top_one_layer():
+    rng = random.Random(202)
+    write_top_case("one_layer", spread_streams(rng, 1, 32, (900, 1500)))
+
+
+def column_case(name, seed, slices):
+    rng = random.Random(seed)
+    streams = []
+    for target in slices:
+        tiles = tiles_of_slice(target, 16, (200, 300))
+        streams.append(back_to_back([layered_pass(rng, tile, 2, fill=index % 2) for index, tile in enumerate(tiles)]))
+    write_top_case(name, streams)
+
+
+def top_back_to_back():
+    rng = random.Random(205)
+    streams = []
+    for stream in range(STREAMS):
+        # streams 0 and 1 share slice 3, streams 2 and 3 share slice 4
+        tile_a, tile_b = tiles_of_slice(3 if stream < 2 else 4, 4, (16, 16))[stream % 2::2]
+        streams.append(back_to_back([
+            layered_pass(rng, tile_a, 1),
+            positions_pass(rng, tile_a, sparse_positions(rng, 8)),
+            positions_pass(rng, tile_a, sparse_positions(rng, 32)),
+            positions_pass(rng, tile_b, [63]),
+            layered_pass(rng, tile_b, 2),
+            positions_pass(rng, tile_b, [0, 0, 0]),
+        ]))
+    write_top_case("back_to_back", streams)
+
+
+def top_largest():
+    rng = random.Random(206)
+    streams = []
+    for stream in range(STREAMS):
+        passes = []
+        for target in (2 * stream, 2 * stream + 1):
+            nearest, neighbour = corner_tiles(target)[:2]
+            passes += [layered_pass(rng, nearest, 1, mode=rng.getrandbits(1)),
+                       positions_pass(rng, neighbour, sparse_positions(rng, 12) + [63])]
+        streams.append(back_to_back(passes))
+    write_top_case("largest", streams)
+
+
+def top_random():
+    rng = random.Random(207)
+    pool = [(rng.randrange(2048), rng.randrange(2048)) for _ in range(20)] + corner_tiles(1)[:2] + corner_tiles(6)[:2]
+    streams = []
+    for stream in range(STREAMS):
+        owned = pool[stream::STREAMS]
+        items = []
+        while len(items) < 700:
+            tile = rng.choice(owned)
+            span = rng.choice([1, 3, 8, 64])
+            positions = rng.sample(TILE_POSITIONS, span)
+            quads = positions_pass(rng, tile, [rng.choice(positions) for _ in range(rng.randint(1, 2 * span + 4))],
+                                   mixed=rng.random() < 0.15)
+            items += [(random_gap(rng), quad) for quad in quads]
+        streams.append(items)
+    write_top_case("random", streams)
+
+
+def top_after_reset():
+    # The first tile of each stream is that stream's first tile in top_workload.
+    rng = random.Random(208)
+    firsts = [tiles_of_slice(2 * stream, 2, top_workload_origin()) for stream in range(STREAMS)]
+    streams = []
+    for stream, (tile, other) in enumerate(firsts):
+        streams.append(back_to_back([
+            positions_pass(rng, tile, sparse_positions(rng, 6)),
+            positions_pass(rng, other, sparse_positions(rng, 10)),
+        ]))
+    write_top_case("after_reset", streams)
+
+
+def main():
+    slice_workload()
+    slice_one_layer()
+    slice_same_address()
+    slice_back_to_back()
+    slice_random()
+    slice_after_reset()
+    top_workload()
+    top_one_layer()
+    column_case("column0", 203, (0, 4))
+    column_case("column3", 204, (3, 7))
+    top_back_to_back()
+    top_largest()
+    top_random()
+    top_after_reset()
+
+
+if __name__ == "__main__":
+    main()
