@@ -219,20 +219,33 @@ slice joins that pass. Any other quad opens a new pass in a free slot, and
 waits while no slot is free. A closed slot never matches, so the next pass of a
 tile may arrive in the cycle after the ``last`` quad of the pass before, and
 takes a new slot while the old one resolves. One slice can hold up to four
-passes at once, open or closed, of the same or different tiles. A slice that
-has four open passes and receives a quad of a fifth tile stalls its stream
-until one of them is closed and resolved, so a stream must close each pass.
+passes at once, open or closed, of the same or different tiles.
+
+A stream must close its pass on a tile, with the ``last`` quad, before it sends
+a quad of another tile. Four streams then never hold more than four open
+passes in one slice. A quad of a fifth open pass would wait at the head of the
+slice's intake FIFO for a free slot, while the quads that close the other four
+wait behind it, and the slice would stop for good.
 
 Throughput
 ~~~~~~~~~~
 
-A slice takes one quad per cycle and sends two pixels per cycle. With every
-stream sending without a gap on tiles of different slices, the block accepts
-16 pixels per cycle. At two coverage layers per tile (each quad position
-covered by two quads of the pass) the write-back streams carry half of that.
-At one layer each closed tile costs 129 pixel-output cycles (a header beat
-and 128 data beats of two pixels) for 128 quads, so one-layer traffic is
-bounded at 128/129 of 16 pixels per cycle.
+A slice takes one quad per cycle, with no gap between passes, and sends two
+pixels per cycle. With every stream sending without a gap on tiles of
+different slices, the block accepts 16 pixels per cycle. At two coverage
+layers per tile (each quad position covered by two quads of the pass) the
+write-back streams carry half of that.
+
+Output sets the long-run bound. A closed tile with all 32 groups written costs
+129 pixel-output cycles (a header beat and 128 data beats of two pixels). A
+slice fed one quad per cycle at two layers (128 quads a tile) therefore falls
+behind by one cycle a tile, which its four slots absorb for hundreds of tiles
+before the intake stalls, and its long-run rate is 128/129 quad per cycle. At
+one layer a tile of 64 quads needs the same 129 cycles, so a single slice is
+bounded at 64/129 quad per cycle, and a block whose streams each alternate
+between two slices at 128/129 of 16 pixels per cycle. Over a window of a few
+thousand cycles the slots hide this bound, and the measured rate can be the
+full intake rate.
 
 Register port
 -------------
@@ -299,8 +312,9 @@ a two-flop synchronizer.
      - 0x00000001
      - bit 0 ``idle``: no quad, tile or beat in flight between the quad
        inputs and the write-back outputs, open passes aside. Bits 7:4
-       ``slots_busy``: closed tiles not yet fully sent, over all slices,
-       saturating at 15.
+       ``slots_busy``: tiles whose ``last`` quad has been accepted and whose
+       last beat has not yet left on its write-back stream, over all
+       slices, saturating at 15.
    * - 0x0C
      - ``QUAD_COUNT``
      - RW
@@ -337,9 +351,16 @@ own domain, the reset pipeline to the slices (four ``clk`` cycles), and at
 least three ``reg_clk`` periods, so that the ``reg_clk`` side always sees a
 core reset.
 
-After ``rst_n`` rises, ``quadN_ready`` rises within 8 ``clk`` cycles. After
-``reg_rst_n`` rises, a request is served once the acknowledge of any
-abandoned transfer has fallen.
+The outputs of a domain are quiet no later than 8 ``clk`` cycles after
+``rst_n`` falls (``quadN_ready`` and ``wbN_valid`` low), or 3 ``reg_clk``
+cycles after ``reg_rst_n`` falls (``reg_ack`` low, ``reg_rdata`` 0), and stay
+quiet until the reset has ended. After ``rst_n`` rises, ``quadN_ready`` rises
+within 8 ``clk`` cycles. After ``reg_rst_n`` rises, a request may be raised in
+the first ``reg_clk`` cycle; it is served once the ``clk`` side has dropped the
+acknowledge of any abandoned transfer.
+
+The slice's own ``rst_n`` must be held low for at least 4 ``clk`` cycles; the
+top holds it for as long as its own core reset.
 
 Register transfers across resets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -357,18 +378,38 @@ The ``reg_clk`` side learns of a core reset through a third synchronizer.
        which clears it either way, so the write is lost.
    * - ``rst_n`` asserted after the ``reg_clk`` side has seen the acknowledge
      - The transfer completes normally. Which of the two rows applies to a
-       reset near the acknowledge is free, and the request is performed at
-       most once in both.
+       core reset that falls less than 5 ``reg_clk`` periods before
+       ``reg_ack`` rises is free, and the request is performed at most once
+       in both.
+   * - request raised while ``rst_n`` is asserted, or within 5 ``reg_clk``
+       periods after it ends
+     - As the first row: ``reg_ack`` rises after the core reset has ended,
+       with ``reg_rdata`` 0 and the write lost, or, when the request rises
+       after the ``reg_clk`` side has seen the reset end, the transfer is
+       served normally.
    * - ``reg_rst_n`` asserted
      - The transfer is abandoned and ``reg_ack`` stays low. A write may or may
        not be performed, at most once. A new request after the reset is
        served only once the ``clk`` side has dropped its acknowledge.
    * - both, in either order
-     - As for ``reg_rst_n``; the core registers hold their reset values.
+     - As for ``reg_rst_n``. A write that was performed before the core
+       reset is cleared by it; one that was held back by the core reset may
+       be performed after it, at most once, before ``reg_rst_n`` abandons
+       the transfer.
 
 The ``clk`` side takes a request only after it has seen ``reg_req`` low since
 its own reset, so a request that was held across a core reset is never
-performed a second time.
+performed a second time. In the same way the ``reg_clk`` side takes a request
+only after it has seen ``reg_req`` low, so a request that is still high in the
+first cycle of a ``reg_rst_n`` belongs to the abandoned transfer and is served
+only after it has fallen and risen again.
+
+The requester is in the ``reg_rst_n`` domain. It drops ``reg_req`` and
+ignores ``reg_ack`` while ``reg_rst_n`` is low, and ``reg_rst_n`` stays high
+for at least 3 ``reg_clk`` cycles between two pulses. ``reg_ack`` may still
+rise on the first two ``reg_clk`` edges after ``reg_rst_n`` falls, because the
+reset reaches the front end through its synchronizer. The design relies on
+``clk`` being faster than ``reg_clk``.
 
 Scan
 ----
@@ -489,8 +530,11 @@ the slice between them.
      - ``tile_x``
    * - 53:43
      - ``tile_y``
-   * - 63:54
+   * - 59:54
+     - number of 8-pixel groups that follow (0 to 32)
+   * - 63:60
      - zero
 
-A header with no data beat after it (a pass whose words were never written)
-is allowed; the top then sends nothing for that tile.
+The group count lets the top tell when the last beat of a tile has arrived. A
+header with a count of 0 (a pass whose words were never written) is allowed,
+and the top then sends nothing for that tile.

@@ -184,7 +184,7 @@ class Slice:
 
 def header_data(resolved):
     tile_x, tile_y = resolved.tile
-    return resolved.tag | tile_x << 32 | tile_y << 43
+    return resolved.tag | tile_x << 32 | tile_y << 43 | len(resolved.groups) << 54
 
 
 def pixel_beats(resolved):

@@ -72,6 +72,7 @@ def test_beat_order_and_skipped_groups():
     beats = model.run_slice(quads)
 
     assert [beat.header for beat in beats] == [1] + [0] * 16
+    assert (beats[0].data >> 54) & 63 == 4
     assert [beat.group for beat in beats[1::4]] == [1, 3, 12, 14]
     assert [beat.data for beat in beats[1:5]] == [0, COLOR, 0, 0]
     assert [beat.data for beat in beats[5:9]] == [0, HALF_COLOR | COLOR << 32, 0, 0]
@@ -80,11 +81,41 @@ def test_beat_order_and_skipped_groups():
 
 
 def test_header_layout():
+    # one written quad gives two 8-pixel groups, so bits 59:54 hold 2
     quad = quad_at((2047, 2047), 63, 0, tag=0xFFFF_FFFF, last=1)
-    assert model.run_slice([quad])[0] == model.PixelBeat(1, 0, 0x003F_FFFF_FFFF_FFFF)
+    assert model.run_slice([quad])[0] == model.PixelBeat(1, 0, 0x00BF_FFFF_FFFF_FFFF)
 
     quad = quad_at((1, 2), 0, 0, tag=0x1234_5678, last=1)
-    assert model.run_slice([quad])[0].data == 0x0000_1001_1234_5678
+    assert model.run_slice([quad])[0].data == 0x0080_1001_1234_5678
+
+
+def header_groups(beat):
+    assert beat.header == 1
+    assert beat.data >> 60 == 0
+    return (beat.data >> 54) & 63
+
+
+def test_header_group_count():
+    # Sparse tile: positions 0 and 1 share the group of quad row 0, left half.
+    # Position 9 is quad row 1, left half, and 36 is quad row 4, right half.
+    tile = (5, 7)
+    quads = [quad_at(tile, position, 0) for position in (0, 1, 9)]
+    quads.append(quad_at(tile, 36, FULL, last=1))
+    beats = model.run_slice(quads)
+    assert header_groups(beats[0]) == 6
+    assert len(beats) == 1 + 4 * 6
+
+    # every position written gives the largest count, 32
+    quads = [quad_at(tile, position, FULL) for position in range(64)]
+    quads[-1] = quad_at(tile, 63, FULL, last=1)
+    beats = model.run_slice(quads)
+    assert header_groups(beats[0]) == 32
+    assert len(beats) == 1 + 4 * 32
+
+    # each pass of one tile counts its own groups
+    quads = [quad_at(tile, 0, FULL, last=1), quad_at(tile, 7, FULL), quad_at(tile, 56, FULL, last=1)]
+    headers = [header_groups(beat) for beat in model.run_slice(quads) if beat.header]
+    assert headers == [2, 4]
 
 
 def test_resolve_uses_closing_quad():
