@@ -1,0 +1,98 @@
+# rop_top, functional mode
+
+set_units -time ps -capacitance fF
+
+# clk
+create_clock -name clk -period 889 [get_ports clk]
+set_clock_uncertainty -setup 27 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# reg_clk, asynchronous to clk
+create_clock -name reg_clk -period 5000 [get_ports reg_clk]
+set_clock_uncertainty -setup 27 [get_clocks reg_clk]
+set_clock_uncertainty -hold 8 [get_clocks reg_clk]
+
+# scan off
+# Functional mode holds scan_en low, so every scan flop takes its D input.
+set_case_analysis 0 [get_ports scan_en]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# port drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+set quad_inputs [get_ports {quad*_valid quad*_data[*]}]
+set quad_outputs [get_ports quad*_ready]
+set wb_inputs [get_ports wb*_ready]
+set wb_outputs [get_ports {wb*_valid wb*_data[*] wb*_addr[*] wb*_tag[*]}]
+set reg_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set reg_outputs [get_ports {reg_ack reg_rdata[*]}]
+
+# The write-back pins drive a wire across the channel to the color back end.
+set_load 10 $wb_outputs
+
+source /opt/signoff/sdc.tcl
+
+# quad streams, rasterizer adjacent
+set outside [at_mean_arrival clk]
+set_input_delay {*}$outside -max 400 $quad_inputs
+set_input_delay {*}$outside -min 0 $quad_inputs
+set_output_delay {*}$outside -max 400 $quad_outputs
+set_output_delay {*}$outside -min 0 $quad_outputs
+
+# write-back streams
+set_input_delay {*}$outside -max 445 $wb_inputs
+set_input_delay {*}$outside -min 0 $wb_inputs
+set_output_delay {*}$outside -max 445 $wb_outputs
+set_output_delay {*}$outside -min 0 $wb_outputs
+
+# scan pins
+set_input_delay {*}$outside 0 [get_ports scan_in*]
+set_output_delay {*}$outside 0 [get_ports scan_out*]
+
+# With scan_en low, scan_in reaches only SI pins that capture nothing, and
+# scan_out repeats the last flop of its chain, which is read only in shift.
+set_false_path -from [get_ports scan_in*]
+set_false_path -to [get_ports scan_out*]
+
+# register port
+set outside [at_mean_arrival reg_clk]
+set_input_delay {*}$outside -max 2000 $reg_inputs
+set_input_delay {*}$outside -min 0 $reg_inputs
+set_output_delay {*}$outside -max 2000 $reg_outputs
+set_output_delay {*}$outside -min 0 $reg_outputs
+
+# asynchronous resets
+# rst_n and reg_rst_n are asynchronous and meet only the first stage of their
+# own two-flop synchronizer. Their wire is bounded to one clk period, and no
+# hold is checked.
+set reset_inputs [get_ports {rst_n reg_rst_n}]
+set_max_delay 889 -ignore_clock_latency -from $reset_inputs
+set_false_path -hold -from $reset_inputs
+
+# crossings between clk and reg_clk
+# Every crossing is bounded to one clk period, the shorter of the two, so held
+# data has landed before the synchronized level that qualifies it can be seen
+# on either side. No crossing is checked for hold.
+
+# The request level goes into a two-flop synchronizer in clk, and the
+# acknowledge and core-in-reset levels into their own in reg_clk.
+set synchronizer_inputs [get_pins {*u_request_sync*stage1*/D *u_ack_sync*stage1*/D *u_core_run_sync*stage1*/D}]
+set_max_delay 889 -ignore_clock_latency -to $synchronizer_inputs
+set_false_path -hold -to $synchronizer_inputs
+
+# The front end holds write flag, address and write data from before the
+# request rises until the acknowledge falls, and clk reads them only after the
+# synchronized request.
+set held_request [get_cells {*u_reg_front*request_write* *u_reg_front*request_addr* *u_reg_front*request_wdata*}]
+set_max_delay 889 -ignore_clock_latency -from $held_request -to [get_clocks clk]
+set_false_path -hold -from $held_request -to [get_clocks clk]
+
+# Read data is loaded in clk with the acknowledge and held until the next
+# transfer, and reg_clk samples it only after the synchronized acknowledge.
+set held_read [get_cells {*u_reg_block*read_data*}]
+set_max_delay 889 -ignore_clock_latency -from $held_read -to [get_clocks reg_clk]
+set_false_path -hold -from $held_read -to [get_clocks reg_clk]

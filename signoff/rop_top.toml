@@ -1,0 +1,143 @@
+include = "signoff/rop_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/rop_top/1_synth.v"
+odb = "build/rop_top/final.odb"
+gds = "build/rop_top/final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/rop_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rop_top.shift.sdc"]
+
+# tile SRAM inside every slice, with the project's own model
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+# hardened slice, eight copies
+[[macro]]
+name = "rop_slice"
+lef = "build/rop_slice/abstract/rop_slice.lef"
+gds = "build/rop_slice/final.gds"
+lib = { slow = "build/rop_slice/abstract/rop_slice_SS.lib", typical = "build/rop_slice/abstract/rop_slice_TT.lib", fast = "build/rop_slice/abstract/rop_slice_FF.lib" }
+model = [
+  "rtl/rop_bitmap.sv",
+  "rtl/rop_intake.sv",
+  "rtl/rop_issue.sv",
+  "rtl/rop_tile_ram.sv",
+  "rtl/rop_lane.sv",
+  "rtl/rop_pix_out.sv",
+  "rtl/rop_resolve.sv",
+  "rtl/rop_slot_table.sv",
+  "rtl/rop_tracker.sv",
+  "rtl/rop_slice.sv",
+]
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout flow swaps in the scan flops and stitches the chains, so the RTL has the scan ports only"
+
+# register port bits that the register map never reads
+[[allow]]
+what = "unread_input"
+names = [
+  "reg_addr[0]", "reg_addr[1]", "reg_wdata[2]", "reg_wdata[3]", "reg_wdata[4]", "reg_wdata[5]", "reg_wdata[6]", "reg_wdata[7]",
+  "reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]",
+  "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]",
+  "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]",
+]
+reason = "reg_addr[1:0] is ignored, CONTROL keeps only write data bits 1:0, and a write to a counter clears it whatever the data"
+
+# resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+modes = ["func"]
+reason = "core reset pin, asynchronous to clk, through the two-flop synchronizer u_core_reset_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["reg_rst_n"]
+modes = ["func"]
+reason = "register reset pin, asynchronous to reg_clk, through the two-flop synchronizer u_reg_reset_sync"
+
+# register handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_front.request"]
+to = ["u_reg_block.u_request_sync.stage1"]
+modes = ["func"]
+reason = "request level from reg_clk into clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_block.ack"]
+to = ["u_reg_front.u_ack_sync.stage1"]
+modes = ["func"]
+reason = "acknowledge level from clk into reg_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_block.core_run"]
+to = ["u_reg_front.u_core_run_sync.stage1"]
+modes = ["func"]
+reason = "core-in-reset level from clk into reg_clk, low while the core domain is in reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_front.request_write", "u_reg_front.request_addr", "u_reg_front.request_wdata"]
+modes = ["func"]
+reason = "transfer held in reg_clk while the request is high, read in clk only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_block.read_data"]
+modes = ["func"]
+reason = "read data held in clk until the next transfer, sampled in reg_clk only after the synchronized acknowledge"
+
+# Bumps on M9, 50 um apart on each rail, over the 615 x 226 um outline. They
+# sit on every second strap of the top grid's M9 mesh (VDD straps at
+# x = 7.432 + 25k um, VSS at 5.432 + 25k), VDD at y = 25 + 50j and VSS at
+# y = 50 + 50j, and none over the northeast keep-out, where the straps end
+# at y = 185 um.
+[power]
+sources.VDD = [
+  ["M9", 32.432, 25.0], ["M9", 32.432, 75.0], ["M9", 32.432, 125.0], ["M9", 32.432, 175.0],
+  ["M9", 82.432, 25.0], ["M9", 82.432, 75.0], ["M9", 82.432, 125.0], ["M9", 82.432, 175.0],
+  ["M9", 132.432, 25.0], ["M9", 132.432, 75.0], ["M9", 132.432, 125.0], ["M9", 132.432, 175.0],
+  ["M9", 182.432, 25.0], ["M9", 182.432, 75.0], ["M9", 182.432, 125.0], ["M9", 182.432, 175.0],
+  ["M9", 232.432, 25.0], ["M9", 232.432, 75.0], ["M9", 232.432, 125.0], ["M9", 232.432, 175.0],
+  ["M9", 282.432, 25.0], ["M9", 282.432, 75.0], ["M9", 282.432, 125.0], ["M9", 282.432, 175.0],
+  ["M9", 332.432, 25.0], ["M9", 332.432, 75.0], ["M9", 332.432, 125.0], ["M9", 332.432, 175.0],
+  ["M9", 382.432, 25.0], ["M9", 382.432, 75.0], ["M9", 382.432, 125.0], ["M9", 382.432, 175.0],
+  ["M9", 432.432, 25.0], ["M9", 432.432, 75.0], ["M9", 432.432, 125.0], ["M9", 432.432, 175.0],
+  ["M9", 482.432, 25.0], ["M9", 482.432, 75.0], ["M9", 482.432, 125.0], ["M9", 482.432, 175.0],
+  ["M9", 532.432, 25.0], ["M9", 532.432, 75.0], ["M9", 532.432, 125.0], ["M9", 532.432, 175.0],
+  ["M9", 582.432, 25.0], ["M9", 582.432, 75.0], ["M9", 582.432, 125.0], ["M9", 582.432, 175.0],
+]
+sources.VSS = [
+  ["M9", 5.432, 50.0], ["M9", 5.432, 100.0], ["M9", 5.432, 150.0], ["M9", 5.432, 200.0],
+  ["M9", 55.432, 50.0], ["M9", 55.432, 100.0], ["M9", 55.432, 150.0], ["M9", 55.432, 200.0],
+  ["M9", 105.432, 50.0], ["M9", 105.432, 100.0], ["M9", 105.432, 150.0], ["M9", 105.432, 200.0],
+  ["M9", 155.432, 50.0], ["M9", 155.432, 100.0], ["M9", 155.432, 150.0], ["M9", 155.432, 200.0],
+  ["M9", 205.432, 50.0], ["M9", 205.432, 100.0], ["M9", 205.432, 150.0], ["M9", 205.432, 200.0],
+  ["M9", 255.432, 50.0], ["M9", 255.432, 100.0], ["M9", 255.432, 150.0], ["M9", 255.432, 200.0],
+  ["M9", 305.432, 50.0], ["M9", 305.432, 100.0], ["M9", 305.432, 150.0], ["M9", 305.432, 200.0],
+  ["M9", 355.432, 50.0], ["M9", 355.432, 100.0], ["M9", 355.432, 150.0], ["M9", 355.432, 200.0],
+  ["M9", 405.432, 50.0], ["M9", 405.432, 100.0], ["M9", 405.432, 150.0], ["M9", 405.432, 200.0],
+  ["M9", 455.432, 50.0], ["M9", 455.432, 100.0], ["M9", 455.432, 150.0], ["M9", 455.432, 200.0],
+  ["M9", 505.432, 50.0], ["M9", 505.432, 100.0], ["M9", 505.432, 150.0], ["M9", 505.432, 200.0],
+  ["M9", 555.432, 50.0], ["M9", 555.432, 100.0], ["M9", 555.432, 150.0], ["M9", 555.432, 200.0],
+  ["M9", 605.432, 50.0], ["M9", 605.432, 100.0], ["M9", 605.432, 150.0],
+]
