@@ -1,0 +1,66 @@
+# Kit views, stage databases and constraints
+
+source flow/lib/kit.tcl
+set level $::env(LEVEL)
+set build $::env(BUILD_DIR)
+source flow/$level/setup.tcl
+set first_vt [lindex $vt_list 0]
+file mkdir $build/reports
+
+set_thread_count $threads
+
+# The kit's SIMPLE libraries carry timing groups on output ports.
+suppress_message STA 1212
+
+proc read_kit_views {{corner SS}} {
+  global kit_tech_lef vt_list macro_views
+  read_lef $kit_tech_lef
+  foreach vt $vt_list {
+    read_lef [kit_cell_lef $vt]
+  }
+  foreach {macro view} $macro_views {
+    read_lef [dict get $view lef]
+  }
+  read_kit_libs $corner
+}
+
+proc read_kit_libs {corner} {
+  global vt_list macro_views
+  foreach vt $vt_list {
+    foreach lib [kit_libs $corner $vt] {
+      read_liberty $lib
+    }
+  }
+  foreach {macro view} $macro_views {
+    read_liberty [dict get $view lib $corner]
+  }
+}
+
+proc load_stage {name {corner SS}} {
+  read_kit_libs $corner
+  read_db $::build/$name.odb
+}
+
+# Cells added by repair join the supplies before every save.
+proc save_stage {name} {
+  if {[llength [[ord::get_db_block] getGlobalConnects]]} {
+    global_connect
+  }
+  write_db $::build/$name.odb
+}
+
+proc set_kit_parasitics {} {
+  source $::kit_dir/setRC.tcl
+}
+
+proc read_constraints {} {
+  if {![file exists $::sdc_func]} {
+    error "constraints $::sdc_func not found"
+  }
+  read_sdc $::sdc_func
+  set_kit_parasitics
+}
+
+proc set_kit_dont_use {} {
+  set_dont_use $::kit_dont_use
+}

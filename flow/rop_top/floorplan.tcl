@@ -1,0 +1,126 @@
+# rop_top floorplan: two slice rows about the spine, distributor strip in the
+# west, merge strip in the east under the keep-out
+
+# outline
+# The slice rows stand on the north and south die edges, outside the core
+# margin that keeps the rows clear of the pins.
+set margin_x [expr {8 * $kit_site_width}]
+set margin_y [expr {2 * $kit_row_height}]
+initialize_floorplan -site $kit_site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]
+source $kit_dir/openRoad/make_tracks.tcl
+set block [ord::get_db_block]
+
+# slices
+# u_slice0 to u_slice3 form the lower row, west to east, and u_slice4 to
+# u_slice7 the upper row, mirrored about x so that their pins face the spine.
+set slice_master [[ord::get_db] findMaster rop_slice]
+set slice_width [ord::dbu_to_microns [$slice_master getWidth]]
+set slice_height [ord::dbu_to_microns [$slice_master getHeight]]
+set upper_y [expr {$slice_height + $spine_height}]
+if {abs($upper_y + $slice_height - $die_height) > 0.01} {
+  error "slice rows and spine ([expr {$upper_y + $slice_height}] um) do not fill the die height"
+}
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] ne $slice_master} continue
+  if {![regexp {^u_slice(\d)$} [$inst getName] -> index]} {
+    error "unexpected slice instance [$inst getName]"
+  }
+  set x [expr {$west_strip + ($index % 4) * ($slice_width + $slice_channel)}]
+  set y [expr {$index < 4 ? 0.0 : $upper_y}]
+  $inst setOrient [expr {$index < 4 ? "R0" : "MX"}]
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus FIRM
+}
+set east_strip [expr {$die_width - $west_strip - 4 * $slice_width - 3 * $slice_channel}]
+utl::info FLW 120 [format "east strip %.1f um" $east_strip]
+
+# keep-out
+# The northeast corner is kept free on every layer for the die's thermal
+# sensor and process monitor: no cell, no row and no wire.
+set keepout_x0 [ord::microns_to_dbu [expr {$die_width - $keepout_size}]]
+set keepout_y0 [ord::microns_to_dbu [expr {$die_height - $keepout_size}]]
+set keepout_x1 [ord::microns_to_dbu $die_width]
+set keepout_y1 [ord::microns_to_dbu $die_height]
+odb::dbBlockage_create $block $keepout_x0 $keepout_y0 $keepout_x1 $keepout_y1
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] in {ROUTING CUT}} {
+    odb::dbObstruction_create $block $layer $keepout_x0 $keepout_y0 $keepout_x1 $keepout_y1
+  }
+}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= $keepout_y0 || [$box xMax] <= $keepout_x0} continue
+  set site [$row getSite]
+  set origin [$row getOrigin]
+  set sites [expr {($keepout_x0 - [lindex $origin 0]) / [$site getWidth]}]
+  set name [$row getName]
+  set orient [$row getOrient]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $site {*}$origin $orient HORIZONTAL $sites [$site getWidth]
+}
+
+# welltaps, with rows cut back from the slices
+tapcell -distance 25 -halo_width_x 1.0 -halo_width_y 1.08 \
+  -tapcell_master [kit_cell TAPCELL $first_vt] \
+  -endcap_master [kit_cell TAPCELL $first_vt]
+
+# pins
+# Quad streams on the west edge, quad0 lowest. Write-back on the east edge
+# below the keep-out, wb0 (lower row) below wb1. Register port, clocks,
+# resets and scan on the south edge inside the channel between slice columns
+# 1 and 2, through which they reach the spine. Clocks sit at its centre.
+set quads {}
+foreach stream {0 1 2 3} {
+  lappend quads quad${stream}_valid quad${stream}_ready {*}[port_bits quad${stream}_data*]
+}
+spread_pins $quads west 2.0 [expr {$die_height - 2.0}] M4
+
+set writeback {}
+foreach stream {0 1} {
+  foreach field {valid ready} {
+    lappend writeback wb${stream}_$field
+  }
+  foreach field {addr tag data} {
+    lappend writeback {*}[port_bits wb${stream}_$field*]
+  }
+}
+spread_pins $writeback east 2.0 [expr {$die_height - $keepout_size - 2.0}] M4
+
+set channel_x0 [expr {$west_strip + 2 * $slice_width + $slice_channel}]
+set south [concat \
+  [port_bits scan_in*] scan_en [port_bits reg_addr*] reg_write reg_req [port_bits reg_wdata*] \
+  reg_rst_n reg_clk clk rst_n \
+  reg_ack [port_bits reg_rdata*] [port_bits scan_out*]]
+spread_pins $south south [expr {$channel_x0 + 0.5}] [expr {$channel_x0 + $slice_channel - 0.5}] M5
+
+# power grid
+# M1 and M2 rails, M5 and M6 straps in the top's own rows, M7 straps across
+# everything down to the slices' M6 supply pins, and the M8 and M9 mesh that
+# the bumps feed.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 25.0 -offset 5.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 25.0 -offset 5.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Each slice is joined from M7 onto its M6 straps.
+define_pdn_grid -name slice -macro -cells rop_slice -voltage_domains CORE \
+  -orient {R0 MX} -halo {1.0 1.08 1.0 1.08}
+add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch 0.078
+pdngen

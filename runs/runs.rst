@@ -1,0 +1,40 @@
+Runs
+====
+
+Every run that decided something, oldest first. Timing is setup at SS with
+the constraints' derates and uncertainty, clocks ideal. Hold is at SS with
+ideal clocks too, so it is shown only for completeness. Overflow is the
+global router's total on the placed database. No run has reached detailed
+routing, so no DRC count exists yet. Area is standard-cell area without
+welltaps and ties, and cells leave out the same. The RTL changed between
+some runs, so figures of neighbouring rows do not all come from one netlist.
+
+.. table::
+
+   ===== ========= ============== ========= ======== ======== ======== ===== ========= ====== ===========================
+   run   level     stage reached  WNS ps    TNS ps   hold ps  overflow DRC   area um2  cells  record
+   ===== ========= ============== ========= ======== ======== ======== ===== ========= ====== ===========================
+   S1    rop_slice placement      +9.8      0        +19.6    0        n/a   2,828     18,566 ``slice_01_first_place``
+   S2    rop_slice placement      +117.5    0        +19.7    n/a      n/a   3,090     19,588 ``slice_02_scan_enable``
+   S3    rop_slice global place   n/a       n/a      n/a      n/a      n/a   n/a       n/a    ``slice_03_ci_supplies``
+   T1    rop_top   global place   +72.4     0        +20.1    n/a      n/a   7,753     38,867 ``slice_03_ci_supplies``
+   T2    rop_top   placement      +59.9     0        +19.7    n/a      n/a   7,946     39,438 ``top_01_long_legs``
+   T3    rop_top   global route   +61.2     0        +19.7    0        n/a   8,481     42,057 ``top_01_long_legs``
+   T4    rop_top   global route   +81.4     0        +19.7    0        n/a   8,480     42,021 ``top_01_long_legs``
+   T5    rop_top   global route   +56.5     0        +19.8    0        n/a   8,503     42,320 ``top_01_long_legs``
+   S4    rop_slice global route   +86.3     0        +19.6    0        n/a   3,002     18,056 ``place_both_levels``
+   T6    rop_top   global route   +55.9     0        +19.7    0        n/a   8,619     42,728 ``top_02_spine``
+   S5    rop_slice global route   +55.4     0        +19.6    0        n/a   3,221     19,359 ``place_both_levels``
+   T7    rop_top   global route   +51.2     0        +19.9    0        n/a   8,671     43,326 ``place_both_levels``
+   ===== ========= ============== ========= ======== ======== ======== ===== ========= ====== ===========================
+
+WNS is the placement figure. Where a global route was run, its own WNS was
+-26.4 ps (S1), +17.7 ps (T3), +36.3 ps (T4), +28.4 ps (T5), +47.5 ps (S4),
++19.0 ps (T6), +20.4 ps (S5) and -12.7 ps with TNS -15.5 ps (T7). S3 is the CI check that found unconnected supplies, T1
+stopped in repair on stale parasitics, and T5 tried a placement density of
+0.45, which was dropped. The trial synthesis counts are in
+``synth_counts.rst``.
+
+Pictures of the placed slice and top, and the routing usage of both after
+global route, are ``rop_slice_place.png``, ``rop_top_place.png``,
+``rop_slice_groute_usage.png`` and ``rop_top_groute_usage.png``.
