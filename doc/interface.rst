@@ -512,7 +512,7 @@ while ``rst_n`` is low.
 Pixel beats
 ~~~~~~~~~~~
 
-After reset the slice holds 12 credits and spends one for each beat. Every
+After reset the slice holds 14 credits and spends one for each beat. Every
 closed tile sends a header beat, then its data beats in the resolve order
 above. A data beat carries two pixels of the 8-pixel group ``pix_group``:
 beat ``b`` (0..3) of the group holds pixels ``2b`` in bits 31:0 and ``2b+1`` in

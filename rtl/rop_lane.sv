@@ -2,7 +2,7 @@
 // A blend reads one SRAM, registers the word (or a forwarded or zero word), adds
 // the coverage in the next cycle and writes the result register back to the SRAM.
 // A resolve read uses the other SRAM in the same cycle. Its word is reduced to 16
-// covered-sample bits, registered, and counted in the next cycle for pixel output.
+// covered-sample bits, registered, and counted into a register for pixel output.
 
 module rop_lane (
   input  logic        clk,
@@ -185,7 +185,10 @@ module rop_lane (
     for (int index = 0; index < 2; index++) begin
       sum_octet[index] = {1'b0, sum_quad[2 * index]} + {1'b0, sum_quad[2 * index + 1]};
     end
-    resolve_count = {1'b0, sum_octet[0]} + {1'b0, sum_octet[1]};
+  end
+
+  always_ff @(posedge clk) begin
+    resolve_count <= {1'b0, sum_octet[0]} + {1'b0, sum_octet[1]};
   end
 
 endmodule

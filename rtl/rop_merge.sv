@@ -6,7 +6,7 @@
 // block. A tile is finished when the pins take its last beat, or when the
 // packer takes its header and the header counts no group.
 module rop_merge #(
-  parameter int BUFFER_DEPTH = 12
+  parameter int BUFFER_DEPTH = 14
 ) (
   input  logic                 clk,
   input  logic                 rst_n,

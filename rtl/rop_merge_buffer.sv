@@ -5,7 +5,7 @@
 // pix_credit pulse back to the slice. The slice starts with DEPTH credits, so
 // it never has more beats in flight than the buffer holds.
 module rop_merge_buffer #(
-  parameter int DEPTH = 12,
+  parameter int DEPTH = 14,
   parameter int WIDTH = 70
 ) (
   input  logic             clk,

@@ -16,8 +16,8 @@ module rop_pix_out #(
   input  logic                   pix_credit,
   input  logic                   beat_issue,
   output logic                   credit_available,
-  input  logic                   count_write,
-  input  logic [3:0]             count_index,
+  input  logic                   store_write,
+  input  logic [3:0]             store_index,
   input  logic                   select_direct,
   input  logic                   select_lower,
   input  logic [3:0]             select_index,
@@ -51,7 +51,7 @@ module rop_pix_out #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      credit_count <= 4'd12;
+      credit_count <= 4'd14;
     end else begin
       credit_count <= credit_count + 4'(credit_returned) - 4'(beat_issue);
     end
@@ -60,21 +60,26 @@ module rop_pix_out #(
   // Count buffer
   logic [LANES-1:0][4:0] buffer [16];
   logic [LANES-1:0][4:0] entry;
+  logic [1:0][4:0]       pair_held;
 
   always_ff @(posedge clk) begin
-    if (count_write) begin
-      buffer[count_index] <= lane_count;
+    if (store_write) begin
+      buffer[store_index] <= lane_count;
     end
   end
 
-  assign entry = select_direct ? lane_count : buffer[select_index];
+  assign entry = buffer[select_index];
 
   // Counts of the beat's two pixels
+  // Only an upper-row beat takes its counts from the lanes, so that choice comes
+  // last and the lane counts pass a single mux.
   if (LANES == 4) begin : g_rows
-    assign pair_next = select_lower ? {entry[3], entry[2]} : {entry[1], entry[0]};
+    assign pair_held = select_lower ? {entry[3], entry[2]} : {entry[1], entry[0]};
   end else begin : g_pair
-    assign pair_next = {entry[1], entry[0]};
+    assign pair_held = {entry[1], entry[0]};
   end
+
+  assign pair_next = select_direct ? {lane_count[1], lane_count[0]} : pair_held;
 
   always_ff @(posedge clk) begin
     pair_count <= pair_next;

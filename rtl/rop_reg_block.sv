@@ -134,8 +134,8 @@ module rop_reg_block #(
   end
 
   // Closed tiles per slice, from last quads sent and tiles finished. A slice
-  // has at most about 31 closed tiles between the distributor and the pins (12
-  // quads on intake credits, 4 slots, 12 beats on pixel credits, a packer and
+  // has at most about 33 closed tiles between the distributor and the pins (12
+  // quads on intake credits, 4 slots, 14 beats on pixel credits, a packer and
   // the two output registers), so six bits never wrap. A last quad is counted
   // before its intake credit comes home, so a closed tile is always seen either
   // here or in the distributor.

@@ -14,8 +14,8 @@
 // SRAM half, so reading ahead matters at the end of a tile, where the next pass
 // but one may already blend in the half of this tile.
 //
-// A read runs through fetch (SRAM read), cover (coverage rule) and count
-// (popcount, buffer write). A beat runs through two wait stages, select (pair of
+// A read runs through fetch (SRAM read), cover (coverage rule), count (popcount)
+// and store (buffer write). A beat runs through three wait stages, select (pair of
 // counts from the buffer, or from the lanes when its read issued with it), scale
 // (multiply) and round. The slot is retired when its final beat leaves the round
 // stage, the last stage that reads its record.
@@ -49,8 +49,8 @@ module rop_resolve #(
   output logic                        fetch_mode,
   output logic                        fetch_fill,
   output logic                        fetch_zero,
-  output logic                        count_write,
-  output logic [3:0]                  count_index,
+  output logic                        store_write,
+  output logic [3:0]                  store_index,
   output logic                        select_direct,
   output logic                        select_lower,
   output logic [3:0]                  select_index,
@@ -339,28 +339,33 @@ module rop_resolve #(
   assign fetch_mode = slot_mode[fetch_slot];
   assign fetch_fill = slot_fill[fetch_slot];
 
-  // Cover and count stages
+  // Cover, count and store stages
   logic                  cover_valid;
   logic [3:0]            cover_index;
+  logic                  count_valid;
+  logic [3:0]            count_index;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cover_valid <= 1'b0;
-      count_write <= 1'b0;
+      count_valid <= 1'b0;
+      store_write <= 1'b0;
     end else begin
       cover_valid <= fetch_valid;
-      count_write <= cover_valid;
+      count_valid <= cover_valid;
+      store_write <= count_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     cover_index <= fetch_index;
     count_index <= cover_index;
+    store_index <= count_index;
   end
 
   // Beat wait stages
-  // A beat reaches select three cycles after issue, like a read reaches count, so
-  // a read issued with its beat meets it there.
+  // A beat reaches select four cycles after issue, like a read reaches store, so a
+  // read issued with its beat meets it there.
   logic                  first_valid;
   logic                  first_header;
   logic                  first_end;
@@ -377,14 +382,24 @@ module rop_resolve #(
   logic [3:0]            second_group;
   logic                  second_lower;
   logic [3:0]            second_index;
+  logic                  third_valid;
+  logic                  third_header;
+  logic                  third_end;
+  logic                  third_direct;
+  logic [SLOT_BITS-1:0]  third_slot;
+  logic [3:0]            third_group;
+  logic                  third_lower;
+  logic [3:0]            third_index;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       first_valid <= 1'b0;
       second_valid <= 1'b0;
+      third_valid <= 1'b0;
     end else begin
       first_valid <= beat_issue;
       second_valid <= first_valid;
+      third_valid <= second_valid;
     end
   end
 
@@ -403,6 +418,13 @@ module rop_resolve #(
     second_group <= first_group_field;
     second_lower <= first_lower;
     second_index <= first_index;
+    third_header <= second_header;
+    third_end <= second_end;
+    third_direct <= second_direct;
+    third_slot <= second_slot;
+    third_group <= second_group;
+    third_lower <= second_lower;
+    third_index <= second_index;
   end
 
   // Select stage
@@ -416,19 +438,19 @@ module rop_resolve #(
     if (!rst_n) begin
       select_valid <= 1'b0;
     end else begin
-      select_valid <= second_valid;
+      select_valid <= third_valid;
     end
   end
 
   // With four lanes only an upper-row beat can take its counts from the lanes.
   always_ff @(posedge clk) begin
-    select_header <= second_header;
-    select_end <= second_end;
-    select_direct <= second_direct & ((LANES == 2) | ~second_lower);
-    select_slot <= second_slot;
-    select_group <= second_group;
-    select_lower <= second_lower;
-    select_index <= second_index;
+    select_header <= third_header;
+    select_end <= third_end;
+    select_direct <= third_direct & ((LANES == 2) | ~third_lower);
+    select_slot <= third_slot;
+    select_group <= third_group;
+    select_lower <= third_lower;
+    select_index <= third_index;
   end
 
   // Scale stage

@@ -235,8 +235,8 @@ module rop_slice #(
   logic                   fetch_mode;
   logic                   fetch_fill;
   logic                   fetch_zero;
-  logic                   count_write;
-  logic [3:0]             count_index;
+  logic                   store_write;
+  logic [3:0]             store_index;
   logic                   select_direct;
   logic                   select_lower;
   logic [3:0]             select_index;
@@ -276,8 +276,8 @@ module rop_slice #(
     .fetch_mode       (fetch_mode),
     .fetch_fill       (fetch_fill),
     .fetch_zero       (fetch_zero),
-    .count_write      (count_write),
-    .count_index      (count_index),
+    .store_write      (store_write),
+    .store_index      (store_index),
     .select_direct    (select_direct),
     .select_lower     (select_lower),
     .select_index     (select_index),
@@ -327,8 +327,8 @@ module rop_slice #(
     .pix_credit       (pix_credit),
     .beat_issue       (beat_issue),
     .credit_available (credit_available),
-    .count_write      (count_write),
-    .count_index      (count_index),
+    .store_write      (store_write),
+    .store_index      (store_index),
     .select_direct    (select_direct),
     .select_lower     (select_lower),
     .select_index     (select_index),

@@ -6,6 +6,7 @@ module rop_slice_tb;
   localparam int MAX_QUADS = 16384;
   localparam int MAX_BEATS = 32768;
   localparam int CREDITS = 12;
+  localparam int PIX_CREDITS = 14;
   localparam int RESET_GRACE = 4;
   localparam int STALL_LIMIT = 4000;
   localparam int DRAIN_CYCLES = 200;
@@ -171,7 +172,7 @@ module rop_slice_tb;
         want = beat_mem[received];
         if (got !== want[71:0])
           fail($sformatf("pixel beat %0d: got %h expected %h", received, got, want[71:0]));
-        if (received + 1 > CREDITS + pix_returned)
+        if (received + 1 > PIX_CREDITS + pix_returned)
           fail($sformatf("pixel beat %0d sent without a credit", received));
         received <= received + 1;
       end
