@@ -22,8 +22,10 @@ fix; where that test does not exist yet, the row says so.
        10 to 16 cycle pixel loop held a far slice to 0.5 to 0.73 pixel per
        cycle.
      - high
-     - Every credit pool holds its counted loop plus 2 entries: 12 intake
-       entries and 12 merge beats per slice. The specification counts each
+     - Every credit pool holds its counted loop plus 2 entries. The intake
+       FIFO has 12 entries against a loop of at most 7 cycles. The merge
+       buffer has 14 beats per slice against a loop of at most 12, since the
+       first estimate of 12 left no margin. The specification counts each
        loop cycle by cycle.
      - Top testbench runs ``column0`` and ``column3`` with their own figures;
        the loop tables in the specification.

@@ -26,11 +26,13 @@ some runs, so figures of neighbouring rows do not all come from one netlist.
    T6    rop_top   global route   +55.9     0        +19.7    0        n/a   8,619     42,728 ``top_02_spine``
    S5    rop_slice global route   +55.4     0        +19.6    0        n/a   3,221     19,359 ``place_both_levels``
    T7    rop_top   global route   +51.2     0        +19.9    0        n/a   8,671     43,326 ``place_both_levels``
+   S6    rop_slice global route   +45.9     0        +19.7    0        n/a   3,245     19,487 ``place_final``
+   T8    rop_top   global route   +23.0     0        +20.4    0        n/a   9,262     45,485 ``place_final``
    ===== ========= ============== ========= ======== ======== ======== ===== ========= ====== ===========================
 
 WNS is the placement figure. Where a global route was run, its own WNS was
 -26.4 ps (S1), +17.7 ps (T3), +36.3 ps (T4), +28.4 ps (T5), +47.5 ps (S4),
-+19.0 ps (T6), +20.4 ps (S5) and -12.7 ps with TNS -15.5 ps (T7). S3 is the CI check that found unconnected supplies, T1
++19.0 ps (T6), +20.4 ps (S5) and -12.7 ps with TNS -15.5 ps (T7), +15.9 ps (S6) and +7.0 ps (T8). S3 is the CI check that found unconnected supplies, T1
 stopped in repair on stale parasitics, and T5 tried a placement density of
 0.45, which was dropped. The trial synthesis counts are in
 ``synth_counts.rst``.

@@ -11,6 +11,7 @@ module rop_slice_tb;
   localparam int STALL_LIMIT = 4000;
   localparam int DRAIN_CYCLES = 200;
   localparam int MIN_WINDOW = 1000;
+  localparam real MIN_QUADS_PER_CYCLE = 1.0;
   localparam real RESET_NS = 40.0;
   localparam longint ABSOLUTE_LIMIT = 2000000;
 
@@ -275,6 +276,9 @@ module rop_slice_tb;
       $display("FIGURE %s %0.4f", figure, rate);
       $display("FIGURE steady_start_ns %0.3f", window_start_time);
       $display("FIGURE steady_end_ns %0.3f", window_end_time);
+      if (rate < MIN_QUADS_PER_CYCLE)
+        fail($sformatf("%s: %0.4f quads per cycle in the steady window, at least %0.1f needed",
+                       name, rate, MIN_QUADS_PER_CYCLE));
     end
     drive_on = 1'b0;
     check_on = 1'b0;

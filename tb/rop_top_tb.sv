@@ -693,7 +693,8 @@ module rop_top_tb;
   endtask
 
   // throughput runs
-  task automatic run_throughput(input string name, input string figure);
+  task automatic run_throughput(input string name, input string figure, input real minimum);
+    real rate;
     start_case(name);
     for (int s = 0; s < 4; s++) begin
       window_first[s] = quad_count[s] / 8 > 128 ? quad_count[s] / 8 : 128;
@@ -705,11 +706,14 @@ module rop_top_tb;
       fail($sformatf("%s: steady window of %0d cycles, at least %0d needed", name, window_cycles, MIN_WINDOW));
     if (window_gap) fail($sformatf("%s: a stream was not valid in every cycle of the steady window", name));
     $display("steady window: %0d cycles, %0d quads", window_cycles, window_quads);
-    $display("FIGURE %s %0.4f", figure, 4.0 * real'(window_quads) / real'(window_cycles));
+    rate = 4.0 * real'(window_quads) / real'(window_cycles);
+    $display("FIGURE %s %0.4f", figure, rate);
     if (test_name == "workload") begin
       $display("FIGURE steady_start_ns %0.3f", window_start_time);
       $display("FIGURE steady_end_ns %0.3f", window_end_time);
     end
+    if (rate < minimum)
+      fail($sformatf("%s: %0.4f pixels per cycle in the steady window, at least %0.1f needed", name, rate, minimum));
     measure = 1'b0;
   endtask
 
@@ -946,10 +950,13 @@ module rop_top_tb;
     repeat (2) @(negedge reg_clk);
 
     case (test_name)
-      "workload": run_throughput(pick("top_workload"), "pixels_per_cycle");
-      "one_layer": run_throughput(pick("top_one_layer"), "pixels_per_cycle_one_layer");
-      "column0": run_throughput(pick("top_column0"), "pixels_per_cycle_column0");
-      "column3": run_throughput(pick("top_column3"), "pixels_per_cycle_column3");
+      // Every stream with traffic must get a quad of four pixels in through each
+      // cycle. One layer is bound by the output at 128/129 of that, which the slots
+      // hide only over a short window, so that run reports its figure and no minimum.
+      "workload": run_throughput(pick("top_workload"), "pixels_per_cycle", 16.0);
+      "one_layer": run_throughput(pick("top_one_layer"), "pixels_per_cycle_one_layer", 0.0);
+      "column0": run_throughput(pick("top_column0"), "pixels_per_cycle_column0", 8.0);
+      "column3": run_throughput(pick("top_column3"), "pixels_per_cycle_column3", 8.0);
       "back_to_back": run_plain(pick("top_back_to_back"));
       "largest": run_plain(pick("top_largest"));
       "random": begin

@@ -183,12 +183,17 @@ def write_top_case(name, streams):
 # slice cases
 
 def slice_workload_tiles():
-    return tiles_of_slice(0, 16, (40, 24))
+    return tiles_of_slice(0, 24, (40, 24))
 
 
 def slice_workload():
+    # At two layers a tile outlasts its intake by one output cycle, so every fourth
+    # tile takes a third layer, as where two edges of the path overlap. Resolve then
+    # keeps up on a slice that keeps blends and resolve reads on different halves,
+    # and a wrong half choice shows as an intake stall in the steady window.
     rng = random.Random(101)
-    passes = [layered_pass(rng, tile, 2, fill=index % 2) for index, tile in enumerate(slice_workload_tiles())]
+    passes = [layered_pass(rng, tile, 3 if index % 4 == 3 else 2, fill=index % 2)
+              for index, tile in enumerate(slice_workload_tiles())]
     write_slice_case("workload", back_to_back(passes))
 
 
@@ -232,7 +237,37 @@ def slice_same_address():
     quads += [make_quad(rng, tiles[0], 7, paint, mode=0, sign=0), make_quad(rng, tiles[0], 7, paint)]
     items += [(0, quad) for quad in close(quads)]
 
+    items += four_passes_one_position(rng, tiles[1:5])
+
     write_slice_case("same_address", items)
+
+
+def four_passes_one_position(rng, tiles):
+    # Four passes open at once fill all four slots, so both SRAM halves hold a pass.
+    # Their quads then take turns on one quad position, so neighbouring quads carry
+    # the same position in another slot, and the own word was blended 1 to 4 quads
+    # before. The idle cycles in front let the earlier passes retire, so the passes
+    # open in slots 0 to 3 in order, and passes 0 and 2 (or 1 and 3) sit in
+    # different halves.
+    # own word 1, 2, 3 and 4 quads back
+    turns = [
+        lambda first: [first, first, (first + 2) % 4, (first + 2) % 4],
+        lambda first: [first, (first + 2) % 4],
+        lambda first: [first, (first + 1) % 4, (first + 2) % 4],
+        lambda first: [(first + offset) % 4 for offset in range(4)],
+    ]
+    order = [(pass_index, 27) for pass_index in range(4)]
+    for position in (27, 0, 63):
+        for turn in turns:
+            for first in range(4):
+                order += [(pass_index, position) for _ in range(3) for pass_index in turn(first)]
+        order += [(rng.randrange(4), position) for _ in range(24)]
+
+    paints = [random_paint(rng, mode=0, fill=index % 2) for index in range(4)]
+    quads = [make_quad(rng, tiles[pass_index], position, paints[pass_index], mode=int(rng.random() < 0.15))
+             for pass_index, position in order]
+    quads += [make_quad(rng, tile, 27, paint, last=1) for tile, paint in zip(tiles, paints)]
+    return [(200 if index == 0 else 0, quad) for index, quad in enumerate(quads)]
 
 
 def slice_back_to_back():

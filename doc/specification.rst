@@ -1,0 +1,433 @@
+yttrialite-rop specification
+============================
+
+yttrialite-rop is the coverage-to-color unit of a GPU's path-rendering back
+end. It takes 2x2 quads of 16-sample coverage from the rasterizer, accumulates
+them per pixel in tile memories, and resolves each finished tile to RGBA8
+pixels for the color back end. The block is eight copies of one hardened slice
+(``rop_slice``, eight SRAMs each) plus top logic (``rop_top``), in ASAP7 at
+889 ps (1.125 GHz). A GPU carries six of these blocks, one per memory
+partition pair.
+
+What is seen at the ports and registers is given in the Interface document.
+This document describes how the block is built: its levels, pipelines, credit
+loops, clocks, floorplan, power and test structures, and where each size and
+margin comes from.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Contents
+   * - slice
+     - ``rop_slice``
+     - intake FIFO, tile slots and written bitmaps, hazard tracker, four blend
+       lanes with eight SRAMs, resolve, pixel output
+   * - top
+     - ``rop_top``
+     - distributor, spine pipeline, write-back merge, register block, reset
+       synchronizers and reset pipeline, scan wiring, eight ``rop_slice``
+       instances
+
+The slice is hardened once and placed eight times. Instances ``u_slice0`` to
+``u_slice3`` form the lower row from west to east, ``u_slice4`` to
+``u_slice7`` the upper row. Write-back stream ``wb0`` serves the lower row and
+``wb1`` the upper row.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Mode ``func``
+     - Mode ``shift``
+   * - ``clk``
+     - ``clk``
+     - 0.889 ns
+     - 10 ns
+   * - ``reg_clk``
+     - ``reg_clk``
+     - 5.0 ns, asynchronous to ``clk``
+     - 10 ns, asynchronous
+
+The modes are set by case analysis on ``scan_en`` (0 in ``func``, 1 in
+``shift``). Setup is closed at the SS corner (0.63 V, 100 C) and hold at FF and
+TT, with 5% on-chip variation on cells and nets, 10% on the SRAM, whose only
+timing view is typical, a setup uncertainty of 27 ps and a hold uncertainty
+of 8 ps. There are no generated clocks.
+
+``clk`` enters on the south edge at the centre, runs up the channel between
+columns 1 and 2 to a trunk along the spine, and is balanced to the slice clock
+pins plus each slice's own insertion delay from its timing view. Each slice
+builds its own tree. The SRAM clock pins are taken from early in the slice
+tree, which gives their inputs hold margin and their read path setup margin.
+``reg_clk`` has a small tree in the register block.
+
+Clock gates are ``ICGx1_ASAP7_75t_R`` cells inserted in synthesis on enable
+groups of at least eight registers. Every gate's test enable is on
+``scan_en``, so every flop is clocked in shift mode.
+
+Slice
+-----
+
+Data flow
+~~~~~~~~~
+
+A quad enters the slice's input register and is written into the intake
+FIFO. The FIFO head is a register. From it the tile-slot lookup finds the open
+slot of the quad's tile, or allocates a free one, and the issue stage sends the
+quad to the four lanes. Lane ``k`` takes pixel ``k`` of the quad and owns SRAMs
+``2k`` and ``2k+1``. Each lane reads the pixel word, blends the quad's mask into
+it and writes the result back. When a ``last`` quad has been blended, its slot
+is closed and joins the resolve queue. Resolve reads the closed slot's written
+words, turns each pixel into RGBA8 and hands two pixels per cycle to the pixel
+output, which sends them to the top against credits.
+
+Tile slots and memory layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A slice has four tile slots. Each is free, open or closed, and an open or
+closed slot holds a tile address. Per lane the word address is
+``{slot[1:0], quad[5:0]}``, where ``quad = {qy[2:0], qx[2:0]}`` is the quad's
+position in its tile. ``slot[1]`` selects one of the lane's two SRAMs, so
+slots 0 and 1 live in the even SRAMs and slots 2 and 3 in the odd ones. We
+call the two groups the lower and upper half.
+
+The lookup compares the head quad's tile with every slot that is open. A
+closed slot never matches, so the next pass of a tile takes a new slot while
+the old one still resolves. A miss allocates a free slot. It picks the half
+with fewer closed slots, on a tie the half of the oldest closed slot (the one
+that resolve is serving), and with no closed slot the lowest free slot. When
+the chosen half has no free slot, the other half is taken. The aim is to put
+the new pass in the half that resolve will leave first, so that blending and
+resolve use different memories. When no slot is free, the head waits.
+
+A slice can never hold more open passes than it has slots. A quad of a fifth
+open pass would wait at the FIFO head while the quads that close the other
+four wait behind it, so the interface requires every stream to close its pass
+on a tile before it sends a quad of another tile.
+
+Each slot has a 64-bit written bitmap, one bit per quad position, cleared when
+the slot is allocated. The first blend of a word in a pass takes zero in place
+of the memory data, through a registered select, and sets the bit. Resolve
+reads only words whose bit is set. The memory is therefore never cleared, and
+its contents after power-up, a reset or a scan shift are never used.
+
+Issue
+~~~~~
+
+Each cycle the slice can issue one blend and one resolve read, when they use
+different halves. On a conflict the blend goes first. Resolve can then only
+lose cycles, never deadlock: when the head quad misses and finds no free slot,
+no blend issues and resolve has the memory to itself. Once an operation is issued the lanes never stall, so
+the stall reaches only the FIFO head and the issue registers. The FIFO pop and
+the lane operation valid are separate nets. The second is the net that the A1
+zero-coverage change gates (see Respin).
+
+Lanes and the hazard tracker
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane pipeline is fixed: the issue register drives the SRAM read address,
+the read data is registered in the lane, the blend result is registered, and
+the result register drives the SRAM write. A read in the same cycle as a write
+to the same address returns the old data.
+
+The hazard tracker keeps the slot and quad address of every issued blend until
+its write has landed. A later quad on the same address blends against the
+newest in-flight result instead of the memory data. The select is computed a
+cycle early and registered, so the blend loop is only: result register,
+forwarding mux, 4-bit add or OR per sample, mode select, result register. A
+quad can therefore repeat an address in every cycle at full rate.
+
+Resolve
+~~~~~~~
+
+Closed slots are resolved in closing order, once the writes of the slot's last
+blends have landed. Resolve first sends a header beat with the tile address,
+the tag and the number of 8-pixel groups that follow. It then works through
+the tile in groups of four quads (a quad row's left or right half), reading
+one quad position at a time across the four lanes. It skips a group with no
+written word, and reads no memory for an unwritten quad in a group that is
+sent. Each quad gives two pixels of the upper row and two of the lower.
+
+Reads and beats are sequenced apart. The read side applies the fill rule,
+counts the covered samples of each pixel and puts the counts in a buffer of
+16 quads, so it can run up to four groups ahead of the beats. The beat side
+spends a pixel credit per beat, sends the upper row's four beats of a group
+and then the lower row's four from the buffer, and forms the 8-bit coverage
+and scales the four channels, two pixels per cycle. The read-ahead matters at
+the end of a tile. At full intake rate the next pass but one starts to blend
+in the half of the tile being resolved before its last beats are out, and
+since the blend wins the memory, resolve must already have read those words.
+The slot is freed after its last beat.
+
+Top
+---
+
+Distributor
+~~~~~~~~~~~
+
+The distributor sits at the west end of the spine. Each stream has a
+two-entry registered skid stage, so ``quadN_ready`` is a register and a stream
+still runs at one quad per cycle. The head of each skid stage is steered by its
+tile address to one of eight slices. Each slice has a 4:1 round-robin arbiter
+over the streams and a credit counter, and takes at most one quad per cycle.
+
+Spine
+~~~~~
+
+Eight point-to-point 160-bit intake buses flow east from the distributor, and
+eight pixel buses of 71 wires flow east to the merge. No top wire runs more
+than about 250 um between flops. Spine data registers carry no reset and no
+enable; valid bits carry a reset.
+
+Write-back merge
+~~~~~~~~~~~~~~~~
+
+At the east end each slice has a 14-beat buffer, which takes header and data
+beats, and a packer that gathers the four data beats of a group into one
+8-pixel beat with its own address and tag. Each write-back stream runs a
+round-robin over its row's four packers and sends one 256-bit beat per cycle
+from registers at the pins.
+
+Register block
+~~~~~~~~~~~~~~
+
+A small ``reg_clk`` front end registers the register port and runs the
+four-phase handshake. The request crosses into ``clk`` through a two-flop
+synchronizer, where every control and status register lives. The
+acknowledge crosses back through another, and the read data, held stable in
+``clk`` while the acknowledge is high, is sampled in ``reg_clk`` after the
+synchronized acknowledge. A third synchronizer carries "core in reset" into
+``reg_clk``, which decides the outcome of a transfer that meets a core reset.
+
+Resets
+~~~~~~
+
+``rst_n`` and ``reg_rst_n`` each pass a two-flop synchronizer in their own
+domain. Resets are synchronous inside, because the ASAP7 scan flop has no
+asynchronous reset. The top sends each slice a registered copy of the core
+reset. Data-path registers carry no reset.
+
+Latency and credit loops
+------------------------
+
+The figures below were read from the top testbench with single quads on idle
+slices (run ``largest``), and follow from the registers named.
+
+A quad that is in the slice's input register in cycle 1 passes the FIFO
+head, the issue register (which gives the SRAM its read address), the lane's
+read data register and the result register, and the SRAM takes its write at
+the end of cycle 6. A quad therefore reaches its bank write 6 cycles after the
+slice input, against the bound of 7.
+
+Intake credit loop, counted from the cycle in which the distributor grants a
+quad and spends the slice's credit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Columns 0 and 1
+     - Columns 2 and 3
+   * - grant, credit spent
+     - 0
+     - 0
+   * - distributor output register
+     - 1
+     - 1
+   * - spine stage
+     - none
+     - 2
+   * - slice input register
+     - 2
+     - 3
+   * - FIFO head, popped
+     - 3
+     - 4
+   * - ``quad_credit`` register
+     - 4
+     - 5
+   * - spine stage on the way back
+     - none
+     - 6
+   * - next grant on that credit
+     - 5
+     - 7
+
+The loop is 5 or 7 cycles, and the pool of 12 holds the longer one plus 5.
+
+Pixel credit loop, counted from the cycle in which resolve issues a beat and
+spends its credit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Columns 0 and 1
+     - Columns 2 and 3
+   * - beat issued, credit spent
+     - 0
+     - 0
+   * - three wait stages, select, scale, round
+     - 1 to 6
+     - 1 to 6
+   * - ``pix_valid`` register at the slice pin
+     - 7
+     - 7
+   * - spine stage
+     - 8
+     - none
+   * - merge buffer written and popped
+     - 9
+     - 8
+   * - ``pix_credit`` register
+     - 10
+     - 9
+   * - spine stage on the way back
+     - 11
+     - none
+   * - slice credit register, credit spent again
+     - 12
+     - 10
+
+The loop is 12 cycles for columns 0 and 1 and 10 for columns 2 and 3. The
+merge buffer and the slice's pixel credits hold 14 beats, the longer loop
+plus 2 (design review R1). The 12 of the first estimate would have held the
+loop with no margin.
+
+Resets
+------
+
+The minimum lengths follow from the register handshake model. A core reset
+must last for its own synchronizer and then three ``reg_clk`` edges, so that
+the ``reg_clk`` side sees it before it can start a new transfer: 3 ``clk``
+cycles and 3 ``reg_clk`` periods, 17.7 ns, and 21.3 ns with the reset pipeline
+to the slices. A register reset must last for its own synchronizer and the
+front end (15 ns), the dropped request's crossing into ``clk`` (2.7 ns) and the
+acknowledge synchronizer (10 ns), 27.7 ns. The interface sets both at 40 ns,
+which keeps a margin of at least 12 ns on each.
+
+The reset pipeline registers the synchronized core reset three times on its
+way to each slice, which then registers it once more at its boundary.
+``quadN_ready`` rises 7 ``clk`` cycles after ``rst_n`` rises.
+
+Size
+----
+
+The first synthesis (``runs/synth_counts.rst``) counted 19,677 cells for the
+slice at ``LANES`` = 4 and 13,878 at ``LANES`` = 2, before scan, repair and
+spare cells, and 40,563 for the top logic. The plan had estimated 28,000 for
+the slice with scan, spares and repair, and 22,000 for the top. The slice is
+smaller than planned because its lanes need no adders wider than 4 bits and
+the resolve multipliers are 8 by 5 bits. The top is larger, because each of
+the eight merge buffers holds 14 beats of 70 bits (15,500 cells together) and
+the skid stages on the quad inputs and the write-back outputs hold two
+entries of 160 and 318 bits. Placed, with scan flops and ties, the slice has
+about 19,500 cells and the top about 45,500, so the block is about 201,000
+cells, against about 224,000 in the requirements. Two lanes save about 5,800
+cells per slice but cannot carry one quad per cycle, so ``LANES`` stays 4.
+
+Floorplan
+---------
+
+Slice
+~~~~~
+
+The slice is a 3:2 rectangle with its long edge horizontal. Its first outline
+is 124 x 83 um, to be fixed at RTL freeze from the measured area at 52%
+utilization. All pins lie on the north edge, which faces the spine (the slice's
+own frame). The eight SRAMs (8.36 x 33.6 um each, pins on the left edge on M4)
+stand in one row along the south edge as four lane pairs. Each pair is
+mirrored so that its pins face a shared lane channel of about 10 um, where the
+lane's logic sits. Intake and resolve lie between the SRAM row and the pin
+edge.
+
+Top
+~~~
+
+The top is a rectangle, first estimated at 615 x 226 um, with the slices in
+two rows of four on either side of the spine. The lower row is placed R0 and
+the upper row MX, so that both rows face the spine with their pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Width or height
+     - Contents
+   * - west strip
+     - about 25 um
+     - distributor, quad pins
+   * - slice columns
+     - 4 x 124 um, 12 um channels
+     - slices
+   * - east strip
+     - at least 48 um
+     - write-back merge, wb pins below the keep-out
+   * - spine
+     - about 60 um
+     - top logic between the rows
+   * - keep-out
+     - 40 x 40 um, northeast corner
+     - thermal sensor and process monitor, all layers blocked
+
+The width is 25 + 4 x 124 + 3 x 12 + 58 = 615 um, and the height is
+2 x 83 + 60 = 226 um. Register, clock, reset and scan pins are on the south
+edge and reach the spine through the channel between columns 1 and 2.
+
+Layers
+~~~~~~
+
+Slice signals and supplies use M1 to M6. Top signals use M1 to M7, and M8 and
+M9 carry only power.
+
+Power
+-----
+
+The slice has M1 and M2 rails, M5 and M6 straps, and M5 straps over the SRAMs
+to reach their M4 supply stripes. Its M6 straps are its supply pins, which the
+top reaches from M7. The top has an M8 and M9 mesh fed by bumps on M9 at
+50 um pitch per rail, then M7 straps down to the slices and the spine grid.
+
+The static IR-drop limit of 3% per rail is shared between the levels, since
+their drops add: 1.0% for the slice and 2.0% for the top. Each SRAM is taken
+as 3.5 mW.
+
+Test
+----
+
+Every flop is a scan flop (``SDFHx1``, which has only an inverted output, so
+chains invert). Chains are stitched by location per clock domain: eight in
+the slice and sixteen at the top, each top chain through slice chains and top
+flops, with ``reg_clk`` flops in chains of their own and a lockup latch
+(``DLLx1``) where a chain leaves a slice. No chain ends on a synchronizer's
+first stage. The SRAM read and write enables are held off while ``scan_en`` is
+high.
+
+Spare cells take 2% of the cell area of each level, in clusters of
+``INVx1``, ``NAND2xp5``, ``NOR2xp33``, ``NAND4xp25``, ``NOR4xp25`` and
+``SDFHx1`` on a grid of at most 21 um, so that every point of a row lies within
+15 um of each kind. Spare flops sit on clock leaves and in chains. Inputs are
+tied and outputs are left open.
+
+Respin
+------
+
+A0 tapes out with spare cells, and A1 changes only metal. Change 1 (slice):
+quads with all-zero coverage take no tracker entry and no bank write, since
+the A1 rasterizer emits them at tile edges. It gates the lane operation valid
+with a 64-bit zero detect on the FIFO head, about 21 spare gates and 360 ps at
+SS, and a ``last`` zero quad still closes its slot. A0 therefore keeps at least
+400 ps of setup slack at SS from the FIFO head to the operation valid, and each
+slice has a dedicated spare group (at least 17 NOR4, 4 NAND4, 4 NOR2 and
+4 inverters) within 5 um of the FIFO head. Change 2 (top) adds a register bit
+that holds ``quad3_ready`` low, using an existing register's write decode and
+one spare flop.
