@@ -239,8 +239,11 @@ write-back streams carry half of that.
 Output sets the long-run bound. A closed tile with all 32 groups written costs
 129 pixel-output cycles (a header beat and 128 data beats of two pixels). A
 slice fed one quad per cycle at two layers (128 quads a tile) therefore falls
-behind by one cycle a tile, which its four slots absorb for hundreds of tiles
-before the intake stalls, and its long-run rate is 128/129 quad per cycle. At
+behind by one cycle a tile, and its rate can be at most 128/129 quad per cycle
+in the long run. In the present design the intake of a slice fed without a
+gap at two layers first stalls after about 27 tiles (about 3,500 cycles),
+when the lag outgrows what the read-ahead of resolve hides, and 48 such tiles
+give 0.994 quad per cycle. At
 one layer a tile of 64 quads needs the same 129 cycles, so a single slice is
 bounded at 64/129 quad per cycle, and a block whose streams each alternate
 between two slices at 128/129 of 16 pixels per cycle. Over a window of a few

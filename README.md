@@ -61,10 +61,17 @@ Open:
 - The top logic counts about 45,000 cells against the requirements' 16,000
   and the plan's 22,000, mostly the merge buffers and the skid stages. It is
   within the sign-off size limit of 1.5 times 32,000 at synthesis.
+- A single slice fed without a gap at two layers per tile first stalls after
+  about 27 tiles, because the allocation rule then puts a new pass in the
+  half that resolve still serves and the blend wins the read port; 48 such
+  tiles give 0.994 quad per cycle. The slice workload run (24 tiles, one in
+  four at three layers, which lets resolve catch up) measures 1.0000. The top
+  workload, where each slice gets half load, is not affected.
 - Surviving mutants, within the bars but without a test that catches them:
   the SRAM write gate on `scan_en` (not visible at the ports in functional
   use), and in the top the register handshake's arming after a register
-  reset, a read data bit, the merge's empty flag and a tile-compare bit.
+  reset and its `request_write` register, a read data bit, the merge's empty
+  flag, a tile-compare bit and the header's group count in one slice.
 - Not yet run: scan stitching, spare cells, clock trees, routing, GDS,
   power and IR drop, coverage, gate-level simulation and the full sign-off.
   No level is signed off.
