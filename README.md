@@ -72,6 +72,11 @@ Open:
   use), and in the top the register handshake's arming after a register
   reset and its `request_write` register, a read data bit, the merge's empty
   flag, a tile-compare bit and the header's group count in one slice.
+- Synthesis may merge the lane operation valid register with the
+  `quad_credit` register, since both compute the same function at
+  `LANES` = 4. Change 1 needs them apart, so the synthesis script must keep
+  them (and the per-lane forwarding select copies) with a `keep` attribute on
+  the cells; this is not in the flow yet.
 - Not yet run: scan stitching, spare cells, clock trees, routing, GDS,
   power and IR drop, coverage, gate-level simulation and the full sign-off.
   No level is signed off.
