@@ -1,10 +1,13 @@
 Design review
 =============
 
-The plan was reviewed once before design work, by reviewers who had only the
-requirements and the plan. Each finding below was shown with a failing case and
-the plan was changed. The last column names the test or run that covers the
-fix; where that test does not exist yet, the row says so.
+The plan was reviewed before design work, by reviewers who had only the
+requirements and the plan, and R1 to R9 came from that round. A second review
+of the plan on the same terms, made once the RTL was written, gave R10 to
+R13. Each finding below was shown with a failing case and the plan was
+changed. Where the RTL already avoided the case, the fix column says so. The
+last column names the test or run that covers the fix; where that test does
+not exist yet, the row says so.
 
 .. list-table::
    :header-rows: 1
@@ -111,6 +114,60 @@ fix; where that test does not exist yet, the row says so.
        The estimates are 28,000 and 22,000 cells and the first slice outline
        is 124 x 83 um.
      - The trial synthesis count in runs/; the outline fixed at RTL freeze.
+   * - R10
+     - Four streams each hold an open pass in one slice and one of them sends
+       a quad of a fifth tile. It waits at the FIFO head for a free slot,
+       the quads that would close the other four passes wait behind it, and
+       the slice stops for good.
+     - high
+     - The interface requires every stream to close its pass on a tile
+       before it sends a quad of another tile, so a slice never holds more
+       open passes than streams. No RTL change.
+     - A checker at the quad ports of the top testbench, in every run, that
+       fails when a stream sends a quad of another tile while its pass is
+       open; top run ``back_to_back`` (four streams with open passes in one
+       slice at once); the model self-test ``test_fifth_open_pass_stalls``.
+   * - R11
+     - Resolve is idle and the ``last`` quad of a pass issues in cycle 0,
+       setting its written bit and closing the slot. Its write lands about
+       four cycles later. A resolve that started the closed slot in cycle 1
+       could read the word before that write and send stale counts, and the
+       slot could be freed and reused with the write still in flight.
+     - high
+     - Resolve starts a closed slot only when the hazard tracker holds no
+       blend of that slot, and its header takes the group flags from a copy
+       registered for that slot. The RTL already did this; the specification
+       now states it.
+     - Slice runs ``last_write`` and ``closing_quad``.
+   * - R12
+     - ``rst_n`` falls and the driver raises a write of ``CONTROL`` in the
+       next ``reg_clk`` cycle. The ``reg_clk`` side sees the core reset only
+       up to 20 ns later, so it starts the transfer, sees the reset and
+       acknowledges after it with the write dropped. A read of ``ID`` in the
+       same place returns 0. The driver gets an acknowledge for a transfer
+       that the block took while the core was in reset.
+     - high
+     - A transfer that a core reset meets before its acknowledge is made
+       again. The front end lowers the request, waits until it sees the core
+       out of reset and the acknowledge low, and raises it again, so it is
+       performed on the registers after the reset and acknowledged once. This
+       replaces the dropped write and read data 0 of R6. A request raised
+       just after ``rst_n`` rises waits until the front end sees the core
+       out of reset.
+     - Top run ``reset_core`` (requests raised 0 to 7 ``reg_clk`` cycles into
+       a core reset and 0 to 5 after it); the register handshake model.
+   * - R13
+     - The plan did not say which quad's tag, color, mode and fill a closed
+       tile takes. A ``last`` quad with all-zero coverage, which the A1
+       rasterizer sends at tile edges, could be skipped for them, and a pass
+       that mixes modes is blended in one mode and resolved in another.
+     - medium
+     - The tag, color, mode and fill come from the ``last`` quad whatever
+       its coverage, in the RTL and the reference model. Every quad of a pass
+       must carry the same mode, and the pixels of a pass that mixes modes
+       are undefined.
+     - Slice run ``closing_quad`` (zero-coverage ``last`` quads with their
+       own color, tag and fill).
 
 Checked and found sound: the spare grid of 21 um against the 15 um rule, the
 blend loop (about 330 ps), the memory read path (240 ps derated), the port

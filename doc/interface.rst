@@ -160,9 +160,9 @@ Resolve
 ~~~~~~~
 
 A ``last`` quad closes the slot that holds its tile. The slot's color, tag,
-mode and fill rule are those of the ``last`` quad. Every word of the slot
-that a quad of the pass wrote is read, each pixel is resolved, and the slot is
-freed for a new pass.
+mode and fill rule are those of the ``last`` quad, also when its coverage is
+all zero. Every word of the slot that a quad of the pass wrote is read, each
+pixel is resolved, and the slot is freed for a new pass.
 
 Per sample ``s`` (0..15) of a pixel word:
 
@@ -210,6 +210,9 @@ memory held. A quad updates its four words as follows.
 A quad in a pass writes all four of its pixel words, even where its coverage is
 zero. Quads of one pass on the same quad position are applied in arrival
 order, each on the result of the one before, however close together they come.
+
+Every quad of a pass must carry the same ``mode``. The pixels of a pass whose
+quads differ in ``mode`` are undefined.
 
 Tile slots
 ~~~~~~~~~~
@@ -283,11 +286,11 @@ driven by ``reg_clk`` registers, with 2 ns in and out.
 
 A transfer is a four-phase handshake. The requester raises ``reg_req`` with
 ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, and holds them until it
-sees ``reg_ack`` high. ``reg_rdata`` is valid while ``reg_ack`` is high. The
-requester then drops ``reg_req``, the block drops ``reg_ack``, and the next
-request may rise only after ``reg_ack`` has been seen low. A transfer takes
-about 6 ``reg_clk`` cycles, since the request and the acknowledge each cross
-a two-flop synchronizer.
+sees ``reg_ack`` high. ``reg_rdata`` is valid and stable while ``reg_ack`` is
+high, and 0 while it is low. The requester then drops ``reg_req``, the block
+drops ``reg_ack``, and the next request may rise only after ``reg_ack`` has
+been seen low. A transfer takes about 6 ``reg_clk`` cycles, since the request
+and the acknowledge each cross a two-flop synchronizer.
 
 .. list-table::
    :header-rows: 1
@@ -362,6 +365,10 @@ within 8 ``clk`` cycles. After ``reg_rst_n`` rises, a request may be raised in
 the first ``reg_clk`` cycle; it is served once the ``clk`` side has dropped the
 acknowledge of any abandoned transfer.
 
+The register port performs no transfer while the core is in reset. A
+transfer that a core reset meets before its acknowledge is performed after
+the reset and only then acknowledged, as given below.
+
 The slice's own ``rst_n`` must be held low for at least 4 ``clk`` cycles; the
 top holds it for as long as its own core reset.
 
@@ -375,37 +382,39 @@ The ``reg_clk`` side learns of a core reset through a third synchronizer.
 
    * - Event during an open transfer
      - Outcome
-   * - ``rst_n`` asserted before the ``reg_clk`` side has seen the acknowledge
-     - ``reg_ack`` rises after the core reset has ended, with ``reg_rdata`` 0.
-       A write may or may not have reached its register before the reset,
-       which clears it either way, so the write is lost.
+   * - ``rst_n`` asserted before the ``reg_clk`` side has seen the
+       acknowledge, or request raised during a core reset or just after it
+     - The transfer is performed in full after the core reset has ended,
+       also when it had reached its register before the reset, which clears
+       it. ``reg_ack`` rises once, after that. A write lands on the reset
+       values, and a read returns the value after the reset.
    * - ``rst_n`` asserted after the ``reg_clk`` side has seen the acknowledge
-     - The transfer completes normally. Which of the two rows applies to a
-       core reset that falls less than 5 ``reg_clk`` periods before
-       ``reg_ack`` rises is free, and the request is performed at most once
-       in both.
-   * - request raised while ``rst_n`` is asserted, or within 5 ``reg_clk``
-       periods after it ends
-     - As the first row: ``reg_ack`` rises after the core reset has ended,
-       with ``reg_rdata`` 0 and the write lost, or, when the request rises
-       after the ``reg_clk`` side has seen the reset end, the transfer is
-       served normally.
+     - The transfer completes normally, and the reset then clears a write.
+       Which of the two rows applies to a core reset that falls less than 5
+       ``reg_clk`` periods before ``reg_ack`` rises is free.
    * - ``reg_rst_n`` asserted
      - The transfer is abandoned and ``reg_ack`` stays low. A write may or may
        not be performed, at most once. A new request after the reset is
        served only once the ``clk`` side has dropped its acknowledge.
    * - both, in either order
-     - As for ``reg_rst_n``. A write that was performed before the core
-       reset is cleared by it; one that was held back by the core reset may
-       be performed after it, at most once, before ``reg_rst_n`` abandons
-       the transfer.
+     - As for ``reg_rst_n``. A write performed before the core reset is
+       cleared by it, and the same write may be performed again after the
+       core reset, at most once, before ``reg_rst_n`` abandons the transfer.
 
-The ``clk`` side takes a request only after it has seen ``reg_req`` low since
-its own reset, so a request that was held across a core reset is never
-performed a second time. In the same way the ``reg_clk`` side takes a request
-only after it has seen ``reg_req`` low, so a request that is still high in the
-first cycle of a ``reg_rst_n`` belongs to the abandoned transfer and is served
-only after it has fallen and risen again.
+The ``reg_clk`` side learns of a core reset up to 20 ns after ``rst_n``
+falls. When it sees one before the acknowledge, it lowers its request to the
+``clk`` side, waits until it sees the core out of reset and the acknowledge
+low, and raises the request again. For example, a write of 0 to ``CONTROL``
+raised 2 ns after ``rst_n`` falls leaves ``CONTROL`` at 0 after the reset,
+and a read of ``ID`` raised at the same point returns 0x524F5001. Such a
+``reg_ack`` rises about 7 ``reg_clk`` cycles after ``rst_n`` rises.
+
+The ``clk`` side takes a request only after it has seen it low since its own
+reset, so a request is performed at most once between two core resets. In the
+same way the ``reg_clk`` side takes a request only after it has seen
+``reg_req`` low, so a request that is still high in the first cycle of a
+``reg_rst_n`` belongs to the abandoned transfer and is served only after it
+has fallen and risen again.
 
 The requester is in the ``reg_rst_n`` domain. It drops ``reg_req`` and
 ignores ``reg_ack`` while ``reg_rst_n`` is low, and ``reg_rst_n`` stays high

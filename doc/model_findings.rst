@@ -35,8 +35,8 @@ part of CI.
      - no error
    * - ``reg_handshake.m``
      - one register, one requester
-     - 959,202
-     - 9 s
+     - 948,582
+     - 11 s
      - no error
 
 Slice pipeline model
@@ -130,16 +130,19 @@ later.
    * - Property
      - How it is checked
    * - at most once
-     - the ``clk`` side performs a request at most once, and never one that
-       the requester is no longer holding open
+     - the ``clk`` side performs a request at most once between two core
+       resets, never after its acknowledge, and never one that the requester
+       is no longer holding open
    * - outcome
-     - a request without a reset is performed once and acknowledged with
-       its own data, one that meets a core reset is acknowledged with its
-       data or with 0, and one abandoned by ``reg_rst_n`` is never
-       acknowledged, even when the requester holds it
+     - on the edge where ``reg_ack`` rises, the request has been performed
+       since the last core reset, or the ``clk`` side performed it and
+       entered a reset at most two ``reg_clk`` edges before (the time the
+       reset takes to reach the front end). ``reg_ack`` rises once per
+       transfer, and never for one abandoned by ``reg_rst_n``, even when the
+       requester holds it
    * - read data
-     - ``reg_rdata`` is the register value at the time of the read, or 0
-       after a core reset, and 0 while the front end is in reset
+     - ``reg_rdata`` is the register value at the time of the perform that
+       the acknowledge reports, and 0 while the front end is in reset
    * - unexpected messages
      - an acknowledge in the idle front end, or ``reg_ack`` with no request
        open, is an error
@@ -228,25 +231,40 @@ armed again and performs the request a second time. Without the rule that the
 ``clk`` side takes a request only after it has seen it low since its reset,
 the same happens at once (design review R6).
 
-**H2. An open transfer is acknowledged after a core reset.** Without the
-"core reset seen" state in the front end, a request held across a core reset
-is never acknowledged, because the ``clk`` side will not take it again.
-After the front end has seen the core in reset and then out of it, it raises
-``reg_ack`` with ``reg_rdata`` 0.
+**H2. An open transfer is made again after a core reset.** Without a retry
+state in the front end, a request held across a core reset is never
+acknowledged, because the ``clk`` side will not take it again until it has
+seen it low. When the front end sees the core in reset before the
+acknowledge, it lowers the request, waits until it sees the core out of
+reset and the acknowledge low, and raises it again. The ``clk`` side then
+performs it on the registers after the reset. An earlier form acknowledged
+the transfer with ``reg_rdata`` 0 once the core ran again. The outcome check
+fails on it at once. A request raised after ``rst_n`` falls, but before the
+front end sees the reset (up to 20 ns later), is then acknowledged without
+being performed after the reset, so a write is lost and a read of ``ID``
+returns 0. The model has no case in which the wait
+for the acknowledge to be low matters, because the minimum reset length lets
+the acknowledge synchronizer clear first. It is kept for a reset shorter
+than that.
 
 **H3. A request waits while the core is seen in reset.** The front end raises
 an internal request while the "core in reset" synchronizer still carries the
-end of an earlier reset. It then sees that reset, acknowledges with 0, and the
-``clk`` side performs the request afterwards. The front end starts a request
+end of an earlier reset. It then sees that reset and withdraws the request
+for one ``reg_clk`` cycle, while the ``clk`` side, already out of reset, has
+performed it. The ``clk`` side sees the low phase, drops its acknowledge and
+performs the raised request a second time. The front end starts a request
 only while it sees the core out of reset.
 
-**H4. Minimum length of rst_n.** A core reset that ends before three
-``reg_clk`` edges have passed reaches the front end only after it has started
-a new transfer. The front end sees the reset, acknowledges with 0, and the
-``clk`` side performs the transfer afterwards. ``rst_n`` must last for its own
-synchronizer and then three ``reg_clk`` edges: 3 ``clk`` cycles and 3
-``reg_clk`` periods, 17.7 ns. With the four-cycle reset pipeline to the
-slices (3.6 ns) this is 21.3 ns, within the 40 ns of the interface.
+**H4. Minimum length of rst_n.** A core reset that lasts for its own
+synchronizer and then a single ``reg_clk`` edge can reach the front end only
+after the ``clk`` side has left it, and the transfer is then performed twice
+as in H3. The model passes with two edges, and needs the arming rule of H1 for
+that. With three edges the front end has always lowered the request before the
+``clk`` side leaves the reset, so the arming rule only adds margin. The
+specification keeps three, so ``rst_n`` must last for its own synchronizer and
+then three ``reg_clk`` edges: 3 ``clk`` cycles and 3 ``reg_clk`` periods, 17.7
+ns. With the four-cycle reset pipeline to the slices (3.6 ns) this is 21.3 ns,
+within the 40 ns of the interface.
 
 **H5. Minimum length of reg_rst_n.** A short ``reg_rst_n`` resets the front
 end while the ``clk`` side still holds the dropped request in its
@@ -344,13 +362,17 @@ Testbench cases
      - top
      - ``rst_n`` asserted in each ``reg_clk`` cycle of a read and of a write,
        including the cycles after the ``clk`` side has performed it; the
-       write is lost, the request is never performed twice and ``reg_ack``
-       rises after the reset with data or 0
-   * - H3, H4
+       transfer completes before the reset or is performed once after it
+       (the write lands, the read returns ``ID``), and is never performed
+       twice between two core resets. Run ``reset_transfer`` still expects
+       the earlier outcome (read data 0, write lost) and fails until it is
+       updated
+   * - H2, H3, H4
      - top
-     - ``rst_n`` at its 40 ns minimum with the ``reg_clk`` phase swept, then
-       a request in each of the first four ``reg_clk`` cycles after
-       ``rst_n`` rises; each is served with its real data
+     - ``rst_n`` at its 40 ns minimum with the ``reg_clk`` phase swept, and
+       requests raised 0 to 7 ``reg_clk`` cycles into it and 0 to 5 after it
+       rises (run ``reset_core``); each is acknowledged after the reset, and
+       the write lands or ``ID`` is read back
    * - H5, H6
      - top
      - ``reg_rst_n`` at 40 ns in each cycle of a write, then a new write at

@@ -149,13 +149,13 @@ quad can therefore repeat an address in every cycle at full rate.
 Resolve
 ~~~~~~~
 
-Closed slots are resolved in closing order, once the writes of the slot's last
-blends have landed. Resolve first sends a header beat with the tile address,
-the tag and the number of 8-pixel groups that follow. It then works through
-the tile in groups of four quads (a quad row's left or right half), reading
-one quad position at a time across the four lanes. It skips a group with no
-written word, and reads no memory for an unwritten quad in a group that is
-sent. Each quad gives two pixels of the upper row and two of the lower.
+Closed slots are resolved in closing order. Resolve first sends a header beat
+with the tile address, the tag and the number of 8-pixel groups that follow.
+It then works through the tile in groups of four quads (a quad row's left or
+right half), reading one quad position at a time across the four lanes. It
+skips a group with no written word, and reads no memory for an unwritten quad
+in a group that is sent. Each quad gives two pixels of the upper row and two
+of the lower.
 
 Reads and beats are sequenced apart. The read side applies the fill rule,
 counts the covered samples of each pixel and puts the counts in a buffer of
@@ -167,6 +167,19 @@ the end of a tile. At full intake rate the next pass but one starts to blend
 in the half of the tile being resolved before its last beats are out, and
 since the blend wins the memory, resolve must already have read those words.
 The slot is freed after its last beat.
+
+Resolve starts the oldest closed slot only when the hazard tracker holds no
+blend of that slot. The writes of its last blends have then landed, and its
+written bitmap, which the header copies, is complete. For example, when the
+``last`` quad of a pass leaves the FIFO head in cycle 0 and no other blend of
+the slot is in flight, its write lands at the end of cycle 4, the header can
+start in cycle 5 and the first resolve read is at the end of cycle 8. A new
+pass therefore never takes a slot while one of its writes is in flight.
+
+The lanes blend each quad in its own mode, while resolve reads the whole slot
+in the mode of the ``last`` quad and takes the color, tag and fill rule from
+it too, whatever its coverage. The interface therefore requires one mode for
+every quad of a pass.
 
 Top
 ---
@@ -206,7 +219,31 @@ synchronizer, where every control and status register lives. The
 acknowledge crosses back through another, and the read data, held stable in
 ``clk`` while the acknowledge is high, is sampled in ``reg_clk`` after the
 synchronized acknowledge. A third synchronizer carries "core in reset" into
-``reg_clk``, which decides the outcome of a transfer that meets a core reset.
+``reg_clk``, and the front end starts a transfer only while that flag shows
+the core out of reset.
+
+A core reset reaches the ``reg_clk`` side up to 20 ns after ``rst_n`` falls,
+so a transfer can be open, or even be started, while the core is already in
+reset. When the front end sees the reset before the acknowledge, it lowers
+the request, waits until it sees the core out of reset and the acknowledge
+low, and raises the request again. The transfer is then performed on the
+registers after the reset and acknowledged once. The ``clk`` side takes a
+request only after it has seen it low since its own reset, so a request held
+across the reset is not taken until it is raised again, and no request is
+performed twice between two core resets. A transfer whose acknowledge the
+front end has seen before the reset stays completed, and the reset clears
+its write.
+
+A request that the driver raises after ``rst_n`` falls is never performed
+before the core reset reaches the register block, so it cannot be
+acknowledged from the old registers. The request passes the port register,
+the request register and the two-flop synchronizer into ``clk``, and is
+performed more than 1 ``reg_clk`` period and 2 ``clk`` cycles after it rises
+(6.8 ns). The register block is held in reset from the sixth ``clk`` edge
+after ``rst_n`` falls (5.3 ns at most), behind the reset synchronizer and its
+three pipeline registers. A ``reg_rst_n`` alone abandons its transfer, with
+``reg_ack`` low and ``reg_rdata`` 0, and the next request waits until the
+acknowledge has fallen.
 
 Resets
 ~~~~~~
@@ -308,12 +345,14 @@ Resets
 
 The minimum lengths follow from the register handshake model. A core reset
 must last for its own synchronizer and then three ``reg_clk`` edges, so that
-the ``reg_clk`` side sees it before it can start a new transfer: 3 ``clk``
-cycles and 3 ``reg_clk`` periods, 17.7 ns, and 21.3 ns with the reset pipeline
-to the slices. A register reset must last for its own synchronizer and the
-front end (15 ns), the dropped request's crossing into ``clk`` (2.7 ns) and the
-acknowledge synchronizer (10 ns), 27.7 ns. The interface sets both at 40 ns,
-which keeps a margin of at least 12 ns on each.
+the ``reg_clk`` side sees it while the ``clk`` side is still in reset and
+never withdraws a request that has already been performed after the reset:
+3 ``clk`` cycles and 3 ``reg_clk`` periods, 17.7 ns, and 21.3 ns with the
+reset pipeline to the slices. The model fails with one edge and passes with
+two, so the third is margin. A register reset must last for its own
+synchronizer and the front end (15 ns), the dropped request's crossing into
+``clk`` (2.7 ns) and the acknowledge synchronizer (10 ns), 27.7 ns. The
+interface sets both at 40 ns, which keeps a margin of at least 12 ns on each.
 
 The reset pipeline registers the synchronized core reset three times on its
 way to each slice, which then registers it once more at its boundary.

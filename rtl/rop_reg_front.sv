@@ -1,8 +1,9 @@
 // Register port front end in the reg_clk domain.
 // A transfer is held in the port registers while a request level crosses into
 // the core domain and its acknowledge comes back. A third synchronizer reports a
-// core reset, and an open transfer that meets one is answered after the reset
-// with read data 0. A request held across our own reset is never taken.
+// core reset. A transfer that it meets before the acknowledge is withdrawn and
+// raised again once the core runs, so it is performed on the registers after
+// the reset. A request held across our own reset is never taken.
 module rop_reg_front (
   input  logic        reg_clk,
   input  logic        rst_n,
@@ -27,7 +28,7 @@ module rop_reg_front (
   logic req_armed;
   logic reset_q;
   logic busy;
-  logic core_hit;
+  logic retry;
   logic ack_sync;
   logic core_run_sync;
   logic start;
@@ -81,28 +82,30 @@ module rop_reg_front (
     end
   end
 
-  // handshake
+  // Handshake. A core reset seen before the acknowledge withdraws the request.
+  // The clk side comes out of its reset unarmed and must see the request low
+  // first. We raise it again once the core runs, and only with the acknowledge
+  // low, so that an acknowledge from before the reset is never taken for it.
   always_ff @(posedge reg_clk) begin
     if (!rst_n) begin
       busy <= 1'b0;
       request <= 1'b0;
-      core_hit <= 1'b0;
+      retry <= 1'b0;
       reg_ack <= 1'b0;
       reg_rdata <= '0;
     end else begin
       if (start) begin
         busy <= 1'b1;
         request <= 1'b1;
-        core_hit <= 1'b0;
       end else if (busy && !reg_ack) begin
-        if (core_hit) begin
-          if (core_run_sync) begin
-            reg_ack <= 1'b1;
-            reg_rdata <= '0;
-          end
-        end else if (!core_run_sync) begin
-          core_hit <= 1'b1;
+        if (!core_run_sync) begin
+          retry <= 1'b1;
           request <= 1'b0;
+        end else if (retry) begin
+          if (!ack_sync) begin
+            retry <= 1'b0;
+            request <= 1'b1;
+          end
         end else if (ack_sync) begin
           reg_ack <= 1'b1;
           reg_rdata <= read_data;
@@ -110,6 +113,7 @@ module rop_reg_front (
         end
       end else if (busy && !req_q) begin
         reg_ack <= 1'b0;
+        reg_rdata <= '0;
         busy <= 1'b0;
       end
     end

@@ -11,7 +11,7 @@ type
   Transfer: 0..1;
 
   RequesterState: enum { READY, WAITING, RELEASING };
-  FrontState: enum { IDLE, REQUEST, DONE, RELEASE };
+  FrontState: enum { IDLE, REQUEST, RETRY, DONE, RELEASE };
 
 const
   ZERO: 0;
@@ -41,7 +41,6 @@ var
   in_id: Transfer;
   front: FrontState;
   front_armed: boolean;
-  core_reset_seen: boolean;
   core_req: boolean;
   core_write: boolean;
   core_wdata: Data;
@@ -63,7 +62,9 @@ var
   -- checker state for the open transfer
   performed: 0..2;
   performed_value: Data;
-  core_reset_during: boolean;
+  lost: boolean;
+  reset_reach: 0..3;
+  acknowledged: boolean;
   abandoned: boolean;
   quiet: boolean;
   clk_since_reg_clk: boolean;
@@ -78,6 +79,12 @@ begin
   end;
 
   if reset_sync[2] then
+    -- a perform before this reset is lost with the registers
+    if !core_in_reset then
+      lost := lost | performed > 0;
+      performed := 0;
+      reset_reach := 0;
+    end;
     armed := false;
     core_ack := false;
     register := RESET_VALUE;
@@ -89,7 +96,8 @@ begin
     end;
     if armed & req_sync[2] & !core_ack then
       assert core_id = reg_id "a request that is no longer open was performed";
-      assert performed = 0 "request performed twice";
+      assert !acknowledged "request performed after its acknowledge";
+      assert performed = 0 "request performed twice in one core reset epoch";
       performed := performed + 1;
       if core_write then
         register := core_wdata;
@@ -122,8 +130,14 @@ end;
 rule "reg_clk edge"
   clk_since_reg_clk
 ==>
+var
+  ack_before: boolean;
 begin
+  ack_before := reg_ack;
   clk_since_reg_clk := false;
+  if reset_reach < 3 then
+    reset_reach := reset_reach + 1;
+  end;
   if rst_asserted & rst_clk_edges = 3 & rst_length < 3 then
     rst_length := rst_length + 1;
   end;
@@ -146,7 +160,6 @@ begin
 
   if reg_reset_sync[2] then
     front := IDLE;
-    core_reset_seen := false;
     core_req := false;
     reg_ack := false;
     reg_rdata := ZERO;
@@ -165,33 +178,36 @@ begin
           else
             undefine core_wdata;
           end;
-          core_reset_seen := false;
           front := REQUEST;
         end;
 
+      -- A core reset seen before the acknowledge withdraws the request, and
+      -- the transfer is made again once the core runs.
       case REQUEST:
-        if ack_sync[2] then
+        if core_reset_sync[2] then
+          core_req := false;
+          front := RETRY;
+        elsif ack_sync[2] then
           reg_ack := true;
           if core_write then
             reg_rdata := ZERO;
           else
             reg_rdata := rdata_hold;
           end;
+          core_req := false;
           front := DONE;
-        elsif core_reset_seen & !core_reset_sync[2] then
-          reg_ack := true;
-          reg_rdata := ZERO;
-          front := DONE;
-        elsif core_reset_sync[2] then
-          core_reset_seen := true;
+        end;
+
+      case RETRY:
+        if !core_reset_sync[2] & !ack_sync[2] then
+          core_req := true;
+          front := REQUEST;
         end;
 
       case DONE:
         if !in_req then
           reg_ack := false;
           reg_rdata := ZERO;
-          core_req := false;
-          core_reset_seen := false;
           front := RELEASE;
         end;
 
@@ -200,6 +216,16 @@ begin
           front := IDLE;
         end;
     endswitch;
+  end;
+
+  -- An acknowledge is checked on the edge that raises it. A perform that a
+  -- core reset has since cleared may still be acknowledged in the two
+  -- reg_clk edges that the reset takes to reach the front end.
+  if reg_ack & !ack_before then
+    assert !acknowledged "transfer acknowledged twice";
+    assert performed = 1 | (lost & reset_reach <= 2)
+      "acknowledged transfer not performed after the core reset";
+    acknowledged := true;
   end;
 
   in_req := reg_req;
@@ -242,7 +268,8 @@ ruleset write: boolean; value: 1..2 do
     reg_id := 1 - reg_id;
     performed := 0;
     undefine performed_value;
-    core_reset_during := rst_asserted;
+    lost := false;
+    acknowledged := false;
   end;
 end;
 
@@ -251,12 +278,7 @@ rule "acknowledge seen"
 ==>
 begin
   assert !abandoned "abandoned transfer acknowledged";
-  if core_reset_during & reg_rdata = ZERO then
-    assert performed <= 1 "request performed twice";
-  else
-    assert performed = 1 "acknowledged but not performed";
-    assert reg_rdata = performed_value "read data is not the register value";
-  end;
+  assert reg_rdata = performed_value "read data is not the register value";
   requester := RELEASING;
   reg_req := false;
   undefine reg_write;
@@ -272,7 +294,6 @@ rule "acknowledge fallen"
 begin
   requester := READY;
   undefine performed_value;
-  core_reset_during := false;
   abandoned := false;
 end;
 
@@ -285,9 +306,6 @@ begin
   rst_asserted := true;
   rst_clk_edges := 0;
   rst_length := 0;
-  if requester != READY then
-    core_reset_during := true;
-  end;
 end;
 
 -- The minimum length of rst_n covers its own synchronizer and then three
@@ -381,7 +399,6 @@ begin
   front := IDLE;
   front_armed := false;
   reg_rst_high := 3;
-  core_reset_seen := false;
   core_req := false;
   undefine core_write;
   undefine core_wdata;
@@ -397,7 +414,9 @@ begin
 
   performed := 0;
   undefine performed_value;
-  core_reset_during := false;
+  lost := false;
+  reset_reach := 3;
+  acknowledged := false;
   abandoned := false;
   quiet := false;
   clk_since_reg_clk := false;
