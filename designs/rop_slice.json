@@ -40,6 +40,8 @@
       "+test=one_layer",
       "+test=same_address",
       "+test=back_to_back",
+      "+test=closing_quad",
+      "+test=last_write",
       "+test=random +seed=1",
       "+test=backpressure +seed=2",
       "+test=reset_mid_tile +seed=3"

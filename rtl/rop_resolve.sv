@@ -179,7 +179,8 @@ module rop_resolve #(
   function automatic logic [4:0] group_total(input logic [15:0] flags);
     logic [3:0][2:0] nibble_total;
     for (int index = 0; index < 4; index++) begin
-      nibble_total[index] = 3'(flags[4 * index]) + 3'(flags[4 * index + 1]) + 3'(flags[4 * index + 2]) + 3'(flags[4 * index + 3]);
+      nibble_total[index] = 3'(flags[4 * index]) + 3'(flags[4 * index + 1])
+                          + 3'(flags[4 * index + 2]) + 3'(flags[4 * index + 3]);
     end
     return (5'(nibble_total[0]) + 5'(nibble_total[1])) + (5'(nibble_total[2]) + 5'(nibble_total[3]));
   endfunction
@@ -497,7 +498,11 @@ module rop_resolve #(
     round_header <= scale_header;
     round_end <= scale_end;
     round_slot <= scale_slot;
-    round_group <= scale_header ? {scale_lower, scale_group} : {scale_group[3:1], scale_lower, scale_group[0]};
+    if (scale_header) begin
+      round_group <= {scale_lower, scale_group};
+    end else begin
+      round_group <= {scale_group[3:1], scale_lower, scale_group[0]};
+    end
   end
 
   assign round_tag = slot_tag[round_slot];

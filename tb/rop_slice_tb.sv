@@ -352,6 +352,8 @@ module rop_slice_tb;
       "one_layer": run_case(case_override != "" ? case_override : "slice_one_layer", 1'b0, "");
       "same_address": run_case(case_override != "" ? case_override : "slice_same_address", 1'b0, "");
       "back_to_back": run_case(case_override != "" ? case_override : "slice_back_to_back", 1'b0, "");
+      "closing_quad": run_case(case_override != "" ? case_override : "slice_closing_quad", 1'b0, "");
+      "last_write": run_case(case_override != "" ? case_override : "slice_last_write", 1'b0, "");
       "random": run_case(case_override != "" ? case_override : "slice_random", 1'b0, "");
       "backpressure": run_case(case_override != "" ? case_override : "slice_random", 1'b0, "");
       "reset_mid_tile": reset_mid_tile(case_override != "" ? case_override : "slice_after_reset");

@@ -31,6 +31,10 @@ module rop_top_tb;
   localparam int KIND_REG = 1;
   localparam int KIND_BOTH = 2;
 
+  localparam int READ_ID = 0;
+  localparam int READ_CONTROL = 1;
+  localparam int WRITE_CONTROL = 2;
+
   // dut ports
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -118,6 +122,8 @@ module rop_top_tb;
   bit quiet_check = 1'b0;
   bit wb_random = 1'b0;
   bit wb_hold = 1'b0;
+  bit wb_step = 1'b0;
+  int wb_allow [2] = '{0, 0};
   bit measure = 1'b0;
   int expect_token = 0;
   longint cycle_limit = 0;
@@ -163,6 +169,9 @@ module rop_top_tb;
   int outcome_near = 0;
   int outcome_after = 0;
   int outcome_abandoned = 0;
+  realtime ack_rise_time = 0;
+
+  always @(posedge reg_ack) ack_rise_time = $realtime;
 
   task automatic fail(input string reason);
     $display("BENCH FAIL %s (cycle %0d, %0t)", reason, cycle, $realtime);
@@ -200,12 +209,17 @@ module rop_top_tb;
     if (cycle > ABSOLUTE_LIMIT) fail("watchdog: run cycle limit reached");
   end
 
-  function automatic int slice_of(input logic [159:0] packet);
+  // tile is {tile_y, tile_x}
+  function automatic int slice_of_tile(input logic [21:0] tile);
     logic [2:0] tile_x;
     logic [2:0] tile_y;
-    tile_x = packet[133:131];
-    tile_y = packet[147:145];
+    tile_x = tile[2:0];
+    tile_y = tile[13:11];
     return int'(tile_x ^ {tile_y[1], tile_y[0], tile_y[2]});
+  endfunction
+
+  function automatic int slice_of(input logic [159:0] packet);
+    return slice_of_tile({packet[155:145], packet[141:131]});
   endfunction
 
   // quad stream drivers: gaps before valid, data held until ready
@@ -242,6 +256,38 @@ module rop_top_tb;
     end
     accepted_total <= drive_on ? accepted_total + taken : 0;
     quads_ever <= quads_ever + taken;
+  end
+
+  // Stream rule at the quad ports
+  // A stream must close its pass with the last quad before it offers a quad of
+  // another tile, or a slice can be left with five open passes and stop. A core
+  // reset ends every pass.
+  bit [3:0] pass_open = '0;
+  logic [21:0] open_tile [4];
+  int most_open_in_slice = 0;
+
+  always @(posedge clk) begin
+    logic [21:0] tile;
+    int open_in_slice [8];
+    foreach (open_in_slice[i]) open_in_slice[i] = 0;
+    for (int s = 0; s < 4; s++)
+      if (pass_open[s]) open_in_slice[slice_of_tile(open_tile[s])]++;
+    foreach (open_in_slice[i])
+      if (open_in_slice[i] > most_open_in_slice) most_open_in_slice = open_in_slice[i];
+    for (int s = 0; s < 4; s++) begin
+      tile = {quad_data[s][155:145], quad_data[s][141:131]};
+      if (!rst_n) begin
+        pass_open[s] <= 1'b0;
+      end else begin
+        if (quad_valid[s] && pass_open[s] && tile != open_tile[s])
+          fail($sformatf("quad%0d offers tile y %0d x %0d while its pass on tile y %0d x %0d is open",
+                         s, tile[21:11], tile[10:0], open_tile[s][21:11], open_tile[s][10:0]));
+        if (quad_valid[s] && quad_ready[s]) begin
+          pass_open[s] <= !quad_data[s][159];
+          open_tile[s] <= tile;
+        end
+      end
+    end
   end
 
   // steady window: every stream with traffic is past its warm-up and not yet near its end
@@ -287,6 +333,13 @@ module rop_top_tb;
     for (int w = 0; w < 2; w++) begin
       if (wb_hold) begin
         wb_ready[w] <= 1'b0;
+      end else if (wb_step) begin
+        if (wb_valid[w] && wb_ready[w]) begin
+          wb_ready[w] <= 1'b0;
+          wb_allow[w] <= wb_allow[w] - 1;
+        end else begin
+          wb_ready[w] <= wb_allow[w] > 0;
+        end
       end else if (!wb_random) begin
         wb_ready[w] <= 1'b1;
       end else if (ready_stall[w] > 0) begin
@@ -506,6 +559,33 @@ module rop_top_tb;
     if (data !== value) fail($sformatf("%s: register %h reads %h, expected %h", what, address, data, value));
   endtask
 
+  // Transfers for the reset tests. A read of CONTROL is made with CONTROL at 0,
+  // so that the value before a core reset differs from the one after it.
+  function automatic string access_name(input int access);
+    if (access == READ_ID) return "read of ID";
+    if (access == READ_CONTROL) return "read of CONTROL";
+    return "write of 0 to CONTROL";
+  endfunction
+
+  function automatic logic [31:0] value_before_reset(input int access);
+    return access == READ_ID ? ID_VALUE : 32'h0;
+  endfunction
+
+  function automatic logic [31:0] value_after_reset(input int access);
+    return access == READ_ID ? ID_VALUE : 32'h1;
+  endfunction
+
+  task automatic prepare_access(input int access);
+    if (access == READ_CONTROL) reg_write_word(ADDR_CONTROL, 32'h0);
+  endtask
+
+  task automatic raise_access(input int access);
+    reg_req = 1'b1;
+    reg_write = access == WRITE_CONTROL;
+    reg_addr = access == READ_ID ? ADDR_ID : ADDR_CONTROL;
+    reg_wdata = 32'h0;
+  endtask
+
   // resets at the minimum length, asynchronous to both clocks
   task automatic pulse_core();
     rst_n = 1'b0;
@@ -546,45 +626,50 @@ module rop_top_tb;
     endcase
   endtask
 
-  // One transfer (read of ID or write of 0 to CONTROL) with a reset started some
-  // reg_clk cycles after the request rises; outcomes follow the interface table.
-  task automatic transfer_across_reset(input int kind, input bit write, input int offset, input real fraction_ns,
+  // One transfer with a reset started some reg_clk cycles after the request rises.
+  // Its outcome is told apart by the time at which reg_ack rose, and each outcome
+  // must carry exactly the data and register state that the interface gives for it.
+  task automatic transfer_across_reset(input int kind, input int access, input int offset, input real fraction_ns,
                                        input real apart_ns, input bit reg_first);
     typedef enum {WAIT_ACK, WAIT_LOW, DONE, ABANDONED} phase_t;
     phase_t phase;
+    int drop_delay;
     realtime ack_time;
     logic [31:0] data;
+    logic [31:0] expected;
     logic [31:0] control;
     int waited;
     bit core_wanted;
     bit reg_wanted;
+    bit performed_after;
+    bit either;
     string label;
     real near_ns;
 
-    // A core reset that meets the acknowledge inside the reg_clk synchronizers may end
-    // either way. We take an acknowledge within five reg_clk periods of the reset
-    // as such a case, and require a completed transfer for it.
+    // A transfer whose acknowledge the reg_clk side has seen before the core reset
+    // stays completed, and reg_ack may then rise up to five reg_clk periods after
+    // rst_n falls. Any other reg_ack must wait for the end of the reset.
     near_ns = 5.0 * reg_period_ns;
     core_wanted = kind != KIND_REG;
     reg_wanted = kind != KIND_CORE;
     if (kind == KIND_CORE) label = "core";
     else if (kind == KIND_REG) label = "register";
     else label = "core and register";
-    if (write) label = $sformatf("%s reset %0d reg_clk cycles + %0.3f ns into a write", label, offset, fraction_ns);
-    else label = $sformatf("%s reset %0d reg_clk cycles + %0.3f ns into a read", label, offset, fraction_ns);
+    label = $sformatf("%s reset %0d reg_clk cycles + %0.3f ns into a %s", label, offset, fraction_ns,
+                      access_name(access));
+    prepare_access(access);
     core_hit = 1'b0;
     core_done = 1'b0;
     reg_hit = 1'b0;
     reg_done = 1'b0;
+    performed_after = 1'b0;
 
     if (verbose) $display("%0t: %s", $realtime, label);
     @(negedge reg_clk);
     if (reg_ack) fail({label, ": reg_ack high before the request"});
-    reg_req = 1'b1;
-    reg_write = write;
-    reg_addr = write ? ADDR_CONTROL : ADDR_ID;
-    reg_wdata = 32'h0;
+    raise_access(access);
     phase = WAIT_ACK;
+    drop_delay = offset % 4;
     waited = 0;
     fork
       pulse_resets(kind, offset * reg_period_ns + fraction_ns, apart_ns, reg_first);
@@ -596,31 +681,39 @@ module rop_top_tb;
           case (phase)
             WAIT_ACK:
               if (reg_hit) begin
-                // the requester is reset together with the register port
-                reg_req = 1'b0;
-                phase = ABANDONED;
-                outcome_abandoned++;
+                // The requester is reset together with the register port. Its own
+                // reset synchronizer may leave the request up for a few cycles.
+                if (drop_delay > 0) begin
+                  drop_delay--;
+                end else begin
+                  reg_req = 1'b0;
+                  phase = ABANDONED;
+                  outcome_abandoned++;
+                end
               end else if (reg_ack) begin
-                ack_time = $realtime;
+                ack_time = ack_rise_time;
                 data = reg_rdata;
                 reg_req = 1'b0;
                 phase = WAIT_LOW;
-                if (core_hit && ack_time > core_start) begin
-                  if (!core_done || ack_time <= core_end) begin
-                    if (ack_time > core_start + near_ns)
-                      fail($sformatf("%s: reg_ack rose %0.3f ns into the core reset", label, ack_time - core_start));
-                    if (!write && data !== ID_VALUE)
-                      fail($sformatf("%s: completed read returned %h", label, data));
-                    outcome_near++;
-                  end else begin
-                    if (!write && data !== 32'h0)
-                      fail($sformatf("%s: read acknowledged after the core reset returned %h, expected 0", label, data));
-                    outcome_after++;
-                  end
+                if (core_hit && ack_time > core_start && !core_done) begin
+                  if (ack_time > core_start + near_ns)
+                    fail($sformatf("%s: reg_ack rose %0.3f ns into the core reset", label, ack_time - core_start));
+                  expected = value_before_reset(access);
+                  outcome_near++;
+                end else if (core_hit && ack_time > core_start) begin
+                  expected = value_after_reset(access);
+                  performed_after = 1'b1;
+                  outcome_after++;
                 end else begin
-                  if (!write && data !== ID_VALUE) fail($sformatf("%s: read returned %h", label, data));
+                  expected = value_before_reset(access);
                   outcome_clean++;
                 end
+                if (verbose && core_hit)
+                  $display("%0t: reg_ack rose %0.3f ns after rst_n fell, data %h, performed after the reset %0d",
+                           $realtime, ack_time - core_start, data, performed_after);
+                if (access != WRITE_CONTROL && data !== expected)
+                  fail($sformatf("%s: read acknowledged %0.3f ns after rst_n fell returned %h, expected %h",
+                                 label, ack_time - core_start, data, expected));
               end
             WAIT_LOW:
               if (!reg_ack) phase = DONE;
@@ -634,13 +727,24 @@ module rop_top_tb;
       end
     join
 
-    // Follow-up transfers, the first in the first reg_clk cycle after the resets. A
-    // write abandoned by a register reset alone may have landed, at most once.
+    // CONTROL afterwards
+    // A core reset clears CONTROL, and only a write performed after it survives. In
+    // a reset of both domains the register reset takes hold before the core reset
+    // ends, so the write is never performed again. A write abandoned by a register
+    // reset alone may have landed, at most once.
+    either = 1'b0;
+    if (kind != KIND_REG) expected = performed_after && access == WRITE_CONTROL ? 32'h0 : 32'h1;
+    else if (access == READ_CONTROL) expected = 32'h0;
+    else if (access == READ_ID) expected = 32'h1;
+    else if (phase == DONE) expected = 32'h0;
+    else either = 1'b1;
+
+    // follow-up transfers, the first in the first reg_clk cycle after the resets
     reg_read(ADDR_CONTROL, control);
-    if (kind == KIND_REG && write) begin
+    if (either) begin
       if (control !== 32'h0 && control !== 32'h1) fail($sformatf("%s: CONTROL reads %h afterwards", label, control));
-    end else if (control !== 32'h1) begin
-      fail($sformatf("%s: CONTROL reads %h afterwards, expected 1", label, control));
+    end else if (control !== expected) begin
+      fail($sformatf("%s: CONTROL reads %h afterwards, expected %h", label, control, expected));
     end
     reg_write_word(ADDR_CONTROL, 32'h1);
     reg_expect(ADDR_CONTROL, 32'h1, label);
@@ -845,6 +949,52 @@ module rop_top_tb;
     if (quad_ready != 4'hF) fail($sformatf("quadN_ready %b after a flush of an idle block", quad_ready));
   endtask
 
+  // STATUS between single write-back beats: every closed tile counts as busy until
+  // its last beat has left
+  task automatic test_status_steps(input string name);
+    logic [31:0] data;
+    int expected;
+    int seen;
+    int stream;
+    int waited;
+
+    wb_hold = 1'b1;
+    start_case(name);
+    waited = 0;
+    while (accepted_total < quad_total) begin
+      @(negedge clk);
+      if (++waited > STALL_LIMIT) fail({name, ": quads held back with the write-back stopped"});
+    end
+    repeat (400) @(negedge clk);
+    wb_step = 1'b1;
+    wb_hold = 1'b0;
+    stream = 0;
+    forever begin
+      expected = 0;
+      foreach (tile_queue[key]) if (tile_queue[key].size() != 0) expected++;
+      reg_read(ADDR_STATUS, data);
+      if (int'(data[7:4]) != (expected < 15 ? expected : 15) || data[0] !== (expected == 0))
+        fail($sformatf("%s: STATUS %h with %0d tiles left to send and %0d of %0d beats out",
+                       name, data, expected, matched, beat_total));
+      if (matched == beat_total) break;
+
+      // one beat out, on the streams in turn
+      waited = 0;
+      while (!wb_valid[stream] && !wb_valid[1 - stream]) begin
+        @(negedge clk);
+        if (++waited > STALL_LIMIT) fail({name, ": no write-back beat offered"});
+      end
+      if (!wb_valid[stream]) stream = 1 - stream;
+      seen = matched;
+      wb_allow[stream] = 1;
+      while (matched == seen) @(negedge clk);
+      stream = 1 - stream;
+      repeat (16) @(negedge clk);
+    end
+    wb_step = 1'b0;
+    finish_case(name);
+  endtask
+
   // core reset in mid-traffic, then a clean case offered in the first cycle after it
   task automatic test_reset_core(input string name, input string after);
     int stop_at;
@@ -891,6 +1041,87 @@ module rop_top_tb;
       fail($sformatf("PIXEL_COUNT %0d after the core reset, expected %0d", data, 8 * beat_total));
   endtask
 
+  // A request raised during a core reset or just after it is performed on the
+  // registers after the reset, and its acknowledge never comes while rst_n is
+  // low. Every case is run and the misses are listed before the run fails.
+  int near_reset_misses = 0;
+
+  task automatic request_near_core_reset(input int access, input bit in_reset, input int offset);
+    logic [31:0] data;
+    logic [31:0] control;
+    realtime raised;
+    int waited;
+    string label;
+
+    if (in_reset) label = $sformatf("%s raised %0d reg_clk cycles into a core reset", access_name(access), offset);
+    else label = $sformatf("%s raised %0d reg_clk cycles after a core reset", access_name(access), offset);
+
+    prepare_access(access);
+    core_hit = 1'b0;
+    core_done = 1'b0;
+    @(negedge reg_clk);
+    #(($urandom % 5000) / 1000.0);
+    fork
+      pulse_core();
+    join_none
+    wait (core_hit);
+    if (!in_reset) wait (core_done);
+    if (offset == 0) #0.1;
+    else repeat (offset) @(negedge reg_clk);
+
+    // the transfer
+    raised = $realtime;
+    raise_access(access);
+    waited = 0;
+    do begin
+      @(negedge reg_clk);
+      waited++;
+      if (waited > REG_TIMEOUT) fail({label, ": no reg_ack"});
+    end while (!reg_ack);
+    data = reg_rdata;
+    reg_req = 1'b0;
+    waited = 0;
+    while (reg_ack) begin
+      @(negedge reg_clk);
+      waited++;
+      if (waited > REG_TIMEOUT) fail({label, ": reg_ack stays high"});
+    end
+    wait (core_done);
+    if (verbose)
+      $display("%0t: %s: request %0.3f ns, reset %0.3f to %0.3f ns, acknowledge %0.3f ns, data %h",
+               $realtime, label, raised, core_start, core_end, ack_rise_time, data);
+
+    // outcome
+    if (ack_rise_time < core_end) begin
+      $display("MISS %s: reg_ack rose %0.3f ns into the core reset", label, ack_rise_time - core_start);
+      near_reset_misses++;
+    end
+    if (access != WRITE_CONTROL && data !== value_after_reset(access)) begin
+      $display("MISS %s: read returned %h, expected %h", label, data, value_after_reset(access));
+      near_reset_misses++;
+    end
+    if (access == WRITE_CONTROL) begin
+      reg_read(ADDR_CONTROL, control);
+      if (control !== 32'h0) begin
+        $display("MISS %s: the write was acknowledged, but CONTROL reads %h afterwards, expected 0", label, control);
+        near_reset_misses++;
+      end
+      reg_write_word(ADDR_CONTROL, 32'h1);
+      reg_expect(ADDR_CONTROL, 32'h1, label);
+    end
+  endtask
+
+  task automatic test_requests_near_core_reset();
+    near_reset_misses = 0;
+    for (int round = 0; round < 2; round++)
+      for (int access = READ_ID; access <= WRITE_CONTROL; access++) begin
+        for (int offset = 0; offset < 8; offset++) request_near_core_reset(access, 1'b1, offset);
+        for (int offset = 0; offset < 6; offset++) request_near_core_reset(access, 1'b0, offset);
+      end
+    if (near_reset_misses != 0)
+      fail($sformatf("%0d misses on requests raised during or just after a core reset", near_reset_misses));
+  endtask
+
   // register resets in register transfers while the traffic runs
   task automatic test_reset_reg(input string name);
     int length;
@@ -900,7 +1131,7 @@ module rop_top_tb;
     for (int i = 0; i < 4; i++) begin
       repeat (10 + $urandom % 30) @(negedge reg_clk);
       if (accepted_total >= quad_total) fail({name, ": traffic ended before the register resets"});
-      transfer_across_reset(KIND_REG, i[0], int'($urandom % (length + 1)), ($urandom % 5000) / 1000.0,
+      transfer_across_reset(KIND_REG, i % 3, int'($urandom % (length + 1)), ($urandom % 5000) / 1000.0,
                             0.0, 1'b0);
     end
     report_outcomes();
@@ -909,19 +1140,25 @@ module rop_top_tb;
     reg_expect(ADDR_PIXEL_COUNT, 8 * beat_total, "PIXEL_COUNT after register resets");
   endtask
 
-  // every reset kind from every reg_clk cycle of a read and of a write
+  // Every reset kind from every reg_clk cycle of both reads and of a write. A core
+  // reset alone starts once in each fifth of the reg_clk period, so that it also
+  // falls between the clk side performing a transfer and the reg_clk side seeing
+  // the acknowledge.
   task automatic test_reset_transfer();
     int length;
+    int rounds;
+    real fraction_ns;
     measure_transfer(length);
-    for (int kind = KIND_CORE; kind <= KIND_BOTH; kind++)
-      for (int write = 0; write < 2; write++)
-        for (int offset = 0; offset <= length; offset++) begin
-          for (int round = 0; round < 2; round++) begin
-            transfer_across_reset(kind, write[0], offset, ($urandom % 5000) / 1000.0,
-                                  ($urandom % 10000) / 1000.0, $urandom % 2 == 1);
+    for (int kind = KIND_CORE; kind <= KIND_BOTH; kind++) begin
+      rounds = kind == KIND_CORE ? 5 : 2;
+      for (int access = READ_ID; access <= WRITE_CONTROL; access++)
+        for (int offset = 0; offset <= length; offset++)
+          for (int round = 0; round < rounds; round++) begin
+            fraction_ns = (round + ($urandom % 1000) / 1000.0) * reg_period_ns / rounds;
+            transfer_across_reset(kind, access, offset, fraction_ns, ($urandom % 10000) / 1000.0, $urandom % 2 == 1);
             repeat (4) @(negedge reg_clk);
           end
-        end
+    end
     report_outcomes();
   endtask
 
@@ -957,14 +1194,29 @@ module rop_top_tb;
       "one_layer": run_throughput(pick("top_one_layer"), "pixels_per_cycle_one_layer", 0.0);
       "column0": run_throughput(pick("top_column0"), "pixels_per_cycle_column0", 8.0);
       "column3": run_throughput(pick("top_column3"), "pixels_per_cycle_column3", 8.0);
-      "back_to_back": run_plain(pick("top_back_to_back"));
+      "back_to_back": begin
+        run_plain(pick("top_back_to_back"));
+        if (case_override == "") begin
+          most_open_in_slice = 0;
+          run_plain("top_shared_slice");
+          if (most_open_in_slice != 4)
+            fail($sformatf("top_shared_slice: at most %0d passes were open at once in one slice, 4 wanted",
+                           most_open_in_slice));
+        end
+      end
       "largest": run_plain(pick("top_largest"));
       "random": begin
         wb_random = 1'b1;
         run_plain(pick("top_random"));
       end
-      "registers": test_registers(pick("top_after_reset"));
-      "reset_core": test_reset_core(pick("top_random"), "top_after_reset");
+      "registers": begin
+        test_registers(pick("top_after_reset"));
+        if (case_override == "") test_status_steps("top_status");
+      end
+      "reset_core": begin
+        test_reset_core(pick("top_random"), "top_after_reset");
+        test_requests_near_core_reset();
+      end
       "reset_reg": test_reset_reg(pick("top_random"));
       "reset_transfer": test_reset_transfer();
       default: fail({"unknown test ", test_name});

@@ -97,12 +97,12 @@ def layered_pass(rng, tile, layers, mode=0, fill=0):
 
 
 def positions_pass(rng, tile, positions, paint=None, mixed=False):
+    # A mixed pass paints every quad on its own, in the mode of the pass.
     paint = paint or random_paint(rng)
     quads = []
     for position in positions:
         fields = {}
         if mixed:
-            fields["mode"] = rng.getrandbits(1)
             fields["color"] = rng.getrandbits(32)
             fields["tag"] = rng.getrandbits(32)
         quads.append(make_quad(rng, tile, position, paint, **fields))
@@ -137,6 +137,18 @@ def stimulus(items):
     return [gap << 160 | quad.pack() for gap, quad in items]
 
 
+def mixed_mode_tiles(quads):
+    # every quad of a pass must carry the mode of its first quad
+    modes = {}
+    tiles = []
+    for quad in quads:
+        if modes.setdefault(quad.tile, quad.mode) != quad.mode and quad.tile not in tiles:
+            tiles.append(quad.tile)
+        if quad.last:
+            del modes[quad.tile]
+    return tiles
+
+
 def new_folder(name):
     folder = CASES / name
     if folder.exists():
@@ -149,6 +161,8 @@ def write_slice_case(name, items):
     quads = [quad for _, quad in items]
     if open_passes([quads]) != [[]]:
         raise ValueError(f"slice_{name} leaves a pass open")
+    if mixed_mode_tiles(quads):
+        raise ValueError(f"slice_{name} mixes modes in a pass on tiles {mixed_mode_tiles(quads)}")
     beats = run_slice(quads)
 
     folder = new_folder(f"slice_{name}")
@@ -166,6 +180,9 @@ def write_top_case(name, streams):
     gaps = [[gap for gap, _ in items] for items in streams]
     if any(open_passes(quads)):
         raise ValueError(f"top_{name} leaves a pass open")
+    for stream, items in enumerate(quads):
+        if mixed_mode_tiles(items):
+            raise ValueError(f"top_{name} mixes modes in a pass of stream {stream} on tiles {mixed_mode_tiles(items)}")
     writeback = run_top(quads, gaps)
 
     folder = new_folder(f"top_{name}")
@@ -209,12 +226,11 @@ def slice_same_address():
     tiles = tiles_of_slice(2, 8, (512, 512))
     items = []
 
-    # same position every 1 to 5 quads, mixed sign and mode
+    # same position every 1 to 5 quads, mixed sign, OR mode at distances 2 and 3
     for distance, tile in zip(range(1, 6), tiles):
         cycle = rng.sample(TILE_POSITIONS, distance)
-        paint = random_paint(rng, mode=0, fill=distance % 2)
-        quads = [make_quad(rng, tile, position, paint, mode=int(rng.random() < 0.3))
-                 for _ in range(8) for position in cycle]
+        paint = random_paint(rng, mode=distance // 2 % 2, fill=distance % 2)
+        quads = [make_quad(rng, tile, position, paint) for _ in range(8) for position in cycle]
         items += [(0, quad) for quad in close(quads)]
 
     # the same distances made of idle cycles
@@ -222,19 +238,21 @@ def slice_same_address():
     quads = close([make_quad(rng, tiles[5], 9, paint) for _ in range(12)])
     items += [(index % 5, quad) for index, quad in enumerate(quads)]
 
-    # counts wrap modulo 16: 16 steps give 0, 17 give 1, one step down from 0 gives 15
+    # Counts wrap modulo 16: 16 steps give 0, 17 give 1, one step down from 0 gives
+    # 15. Eight steps give 8, the only count that shows a lost top bit to nonzero.
     for fill, tile in ((0, tiles[6]), (1, tiles[7])):
         paint = random_paint(rng, mode=0, fill=fill)
         quads = [make_quad(rng, tile, 0, paint, coverage=(1 << 64) - 1, sign=0) for _ in range(16)]
         quads += [make_quad(rng, tile, 1, paint, coverage=(1 << 64) - 1, sign=0) for _ in range(17)]
         quads += [make_quad(rng, tile, 2, paint, coverage=0x00FF_0F0F_3333_FFFF, sign=1)]
         quads += [make_quad(rng, tile, 3, paint, sign=int(index % 3 == 0)) for index in range(20)]
+        quads += [make_quad(rng, tile, 4, paint, coverage=(1 << 64) - 1, sign=0) for _ in range(8)]
         items += [(0, quad) for quad in close(quads)]
 
-    # OR mode, alone and after counts
+    # OR mode on the tile of the first count pass, whose words it must not see
     paint = random_paint(rng, mode=1, fill=0)
     quads = [make_quad(rng, tiles[0], position, paint) for _ in range(6) for position in (4, 5, 4, 6, 4)]
-    quads += [make_quad(rng, tiles[0], 7, paint, mode=0, sign=0), make_quad(rng, tiles[0], 7, paint)]
+    quads += [make_quad(rng, tiles[0], 7, paint, sign=0), make_quad(rng, tiles[0], 7, paint)]
     items += [(0, quad) for quad in close(quads)]
 
     items += four_passes_one_position(rng, tiles[1:5])
@@ -263,9 +281,8 @@ def four_passes_one_position(rng, tiles):
                 order += [(pass_index, position) for _ in range(3) for pass_index in turn(first)]
         order += [(rng.randrange(4), position) for _ in range(24)]
 
-    paints = [random_paint(rng, mode=0, fill=index % 2) for index in range(4)]
-    quads = [make_quad(rng, tiles[pass_index], position, paints[pass_index], mode=int(rng.random() < 0.15))
-             for pass_index, position in order]
+    paints = [random_paint(rng, mode=int(index == 2), fill=index % 2) for index in range(4)]
+    quads = [make_quad(rng, tiles[pass_index], position, paints[pass_index]) for pass_index, position in order]
     quads += [make_quad(rng, tile, 27, paint, last=1) for tile, paint in zip(tiles, paints)]
     return [(200 if index == 0 else 0, quad) for index, quad in enumerate(quads)]
 
@@ -327,7 +344,7 @@ def slice_random():
 
         tile = rng.choice(list(live))
         paint, positions, mixed = live[tile]
-        fields = {"mode": rng.getrandbits(1), "color": rng.getrandbits(32)} if mixed else {}
+        fields = {"color": rng.getrandbits(32)} if mixed else {}
         if rng.random() < 0.05:
             fields["coverage"] = 0
         ending = rng.random() < (0.2 if finishing else 0.02)
@@ -350,6 +367,132 @@ def slice_after_reset():
         positions_pass(rng, tile, [2, 3, 35]),
     ])
     write_slice_case("after_reset", items)
+
+
+def varied_pass(rng, tile, positions, mode, last_fields):
+    # Every quad has its own color, tag and fill rule, and the quads before the last
+    # take the other fill rule, so only the last quad's fields can give the beats.
+    quads = []
+    for index, position in enumerate(positions):
+        closing = index == len(positions) - 1
+        fields = {"mode": mode, "color": rng.getrandbits(32), "tag": rng.getrandbits(32)}
+        if closing:
+            fields.update(last_fields)
+        quads.append(make_quad(rng, tile, position, {}, **fields))
+    fill = quads[-1].fill
+    quads = [replace(quad, fill=1 - fill) for quad in quads[:-1]] + [quads[-1]]
+    return close(quads)
+
+
+def slice_closing_quad():
+    rng = random.Random(107)
+    tiles = tiles_of_slice(1, 24, (700, 40))
+    full = (1 << 64) - 1
+    items = []
+
+    # Two full layers leave counts of 2, covered by nonzero and not by even-odd, so
+    # the fill rule shows in every pixel.
+    double = [5, 5, 6, 6, 13, 13]
+    single = [20, 21, 40]
+    index = 0
+    for mode in (0, 1):
+        for fill in (0, 1):
+            for last in ("covered", "zero_written", "zero_new_group", "zero_same_group"):
+                positions = double + single
+                last_fields = {"fill": fill, "sign": rng.getrandbits(1)}
+                if last == "covered":
+                    positions = positions + [5]
+                elif last == "zero_written":
+                    positions = positions + [13]
+                    last_fields["coverage"] = 0
+                elif last == "zero_new_group":
+                    positions = positions + [58]
+                    last_fields["coverage"] = 0
+                else:
+                    positions = positions + [7]
+                    last_fields["coverage"] = 0
+                quads = varied_pass(rng, tiles[index], positions, mode, last_fields)
+                quads = [replace(quad, coverage=full, sign=0) if quad.position in double and not quad.last else quad
+                         for quad in quads]
+                items += [(0, quad) for quad in quads]
+                index += 1
+
+    # a pass of a single last quad with zero coverage, alone and in a run
+    for mode in (0, 1):
+        for fill in (0, 1):
+            paint = {"mode": mode, "fill": fill, "color": rng.getrandbits(32), "tag": rng.getrandbits(32)}
+            quad = make_quad(rng, tiles[index], rng.choice(TILE_POSITIONS), paint, coverage=0, last=1)
+            items.append((40 if fill else 0, quad))
+            index += 1
+
+    # the same tile again at once, each pass closed by a differently painted quad
+    tile = tiles[index]
+    for mode, fill in ((0, 0), (0, 1), (1, 0), (0, 1)):
+        positions = sparse_positions(rng, 5)
+        last_fields = {"fill": fill, "coverage": 0 if fill else rng.getrandbits(64)}
+        items += [(0, quad) for quad in varied_pass(rng, tile, positions, mode, last_fields)]
+
+    write_slice_case("closing_quad", items)
+
+
+def slice_last_write():
+    rng = random.Random(108)
+    tiles = tiles_of_slice(3, 40, (1000, 600))
+    idle = 80
+    items = []
+
+    # resolve idle, a pass of one last quad
+    for index in range(16):
+        tile = tiles[index % 5]
+        position = (0, 63, 7, 56)[index] if index < 4 else rng.choice(TILE_POSITIONS)
+        paint = random_paint(rng)
+        items.append((idle, make_quad(rng, tile, position, paint, last=1)))
+
+    # resolve idle, the last few quads on one word, with 0 to 3 idle cycles between them
+    for repeats in range(1, 6):
+        for spacing in range(4):
+            for closing in ("same", "same_group", "other_group"):
+                tile = tiles[5 + (repeats + spacing) % 5]
+                position = rng.choice(TILE_POSITIONS)
+                paint = random_paint(rng)
+                quads = [make_quad(rng, tile, rng.choice(TILE_POSITIONS), paint) for _ in range(rng.randint(0, 3))]
+                quads += [make_quad(rng, tile, position, paint) for _ in range(repeats)]
+                if closing == "same":
+                    last_position = position
+                elif closing == "same_group":
+                    last_position = position ^ 1
+                else:
+                    last_position = position ^ 32
+                quads.append(make_quad(rng, tile, last_position, paint))
+                quads = close(quads)
+                tail = len(quads) - repeats - 1
+                gaps = [idle] + [spacing if index > tail else 0 for index in range(1, len(quads))]
+                items += list(zip(gaps, quads))
+
+    # Three passes stay open in slots 0 to 2, so every short pass below waits for
+    # the one free slot and takes it in the cycle that resolve frees it. The gap
+    # in front of each sweeps its arrival over the resolve of the one before.
+    holders = tiles[10:13]
+    holder_paint = {tile: random_paint(rng, mode=0) for tile in holders}
+    for tile in holders:
+        items.append((idle, make_quad(rng, tile, rng.choice(TILE_POSITIONS), holder_paint[tile])))
+    short_tiles = tiles[13:17]
+    for step in range(48):
+        tile = short_tiles[0] if step % 2 == 0 else short_tiles[1 + step % 3]
+        paint = random_paint(rng)
+        position = rng.choice(TILE_POSITIONS)
+        repeats = step % 4
+        quads = [make_quad(rng, tile, position, paint) for _ in range(repeats)]
+        quads.append(make_quad(rng, tile, position if step % 3 else position ^ 8, paint))
+        quads = close(quads)
+        items += [(step % 24 if index == 0 else 0, quad) for index, quad in enumerate(quads)]
+        for _ in range(step % 3):
+            holder = rng.choice(holders)
+            items.append((0, make_quad(rng, holder, rng.choice(TILE_POSITIONS), holder_paint[holder])))
+    for tile in holders:
+        items.append((0, make_quad(rng, tile, rng.choice(TILE_POSITIONS), holder_paint[tile], last=1)))
+
+    write_slice_case("last_write", items)
 
 
 # top cases
@@ -450,6 +593,52 @@ def top_after_reset():
     write_top_case("after_reset", streams)
 
 
+def top_shared_slice():
+    # All four streams work on tiles of slice 5 and then of slice 4, so the four
+    # passes that the streams hold open at once fill the four slots of one slice.
+    # A stream that closes its pass and goes on to its next tile then waits for the
+    # closed slot to be resolved, while the quads of the other passes queue behind
+    # it. The middle pass of each stream is painted quad by quad and closed by a
+    # quad of zero coverage. Stream 0 ends early, so its slot is free again while
+    # the others still queue quads of open passes.
+    rng = random.Random(209)
+    streams = [[] for _ in range(STREAMS)]
+    for target, origin in ((5, (1600, 200)), (4, (1600, 201))):
+        tiles = tiles_of_slice(target, 12, origin)
+        for stream in range(STREAMS):
+            first, middle, final = tiles[stream::STREAMS]
+            positions = [rng.choice(TILE_POSITIONS) for _ in range(20)] + [rng.choice(TILE_POSITIONS)]
+            streams[stream] += back_to_back([
+                layered_pass(rng, first, 1, fill=stream % 2),
+                varied_pass(rng, middle, positions, stream // 2, {"coverage": 0, "fill": stream % 2}),
+                positions_pass(rng, middle, sparse_positions(rng, 6)),
+                layered_pass(rng, final, 2, fill=1 - stream % 2) if stream else
+                positions_pass(rng, final, sparse_positions(rng, 8)),
+            ])
+    write_top_case("shared_slice", streams)
+
+
+def top_status():
+    # Each slice closes two tiles whose written groups, counted four at a time, make
+    # every total from 1 to 4, so a wrong group count in any header shows when
+    # STATUS is read between the beats of the write-back.
+    rng = random.Random(210)
+    patterns = ([0, 1, 4, 5, 6, 8, 9, 10, 11, 12], [0, 1, 2, 4, 5, 8, 12, 13, 14, 15])
+    streams = []
+    for stream in range(STREAMS):
+        passes = []
+        for target in (2 * stream, 2 * stream + 1):
+            for tile, groups in zip(tiles_of_slice(target, 2, (1800, 1800)), patterns):
+                positions = []
+                for group in groups:
+                    quad_row, half = divmod(group, 2)
+                    columns = rng.sample(range(4 * half, 4 * half + 4), rng.randint(1, 2))
+                    positions += [quad_row * 8 + column for column in columns]
+                passes.append(positions_pass(rng, tile, positions, random_paint(rng, mode=0)))
+        streams.append(back_to_back(passes))
+    write_top_case("status", streams)
+
+
 def main():
     slice_workload()
     slice_one_layer()
@@ -457,6 +646,8 @@ def main():
     slice_back_to_back()
     slice_random()
     slice_after_reset()
+    slice_closing_quad()
+    slice_last_write()
     top_workload()
     top_one_layer()
     column_case("column0", 203, (0, 4))
@@ -465,6 +656,8 @@ def main():
     top_largest()
     top_random()
     top_after_reset()
+    top_shared_slice()
+    top_status()
 
 
 if __name__ == "__main__":

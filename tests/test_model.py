@@ -121,13 +121,14 @@ def test_header_group_count():
 def test_resolve_uses_closing_quad():
     tile = (0, 0)
     quads = [
-        quad_at(tile, 0, FULL, color=0x1111_1111, tag=1, mode=1),
-        quad_at(tile, 0, 0, color=COLOR, tag=2, mode=0, fill=1, last=1),
+        quad_at(tile, 0, 0x00FF, color=0x1111_1111, tag=1),
+        quad_at(tile, 0, FULL, color=0x1111_1111, tag=1),
+        quad_at(tile, 0, 0, color=COLOR, tag=2, fill=1, last=1),
     ]
     beats = model.run_slice(quads)
     assert beats[0].data & 0xFFFF_FFFF == 2
-    # the OR result 0xFFFF read as counts is four odd counts of 15, so cov = 64
-    assert beats[1].data == 0x4020_1000
+    # counts of 2 on samples 0 to 7 and 1 on 8 to 15: even-odd covers 8, so cov = 128
+    assert beats[1].data == HALF_COLOR
 
 
 def test_two_passes_of_one_tile():

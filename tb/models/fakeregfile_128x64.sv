@@ -24,7 +24,8 @@ module fakeregfile_128x64 (
   end
 
   // Read port
-  // Both ports update on nonblocking assignments, so a read in the cycle of a write to the same address returns the old word.
+  // Both ports update on nonblocking assignments, so a read in the cycle of a write
+  // to the same address returns the old word.
   always @(posedge rclk) begin
     if (ren_in) begin
       rdata_out <= memory[raddr_in];
