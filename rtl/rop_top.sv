@@ -192,12 +192,12 @@ module rop_top #(
       .credit_out (slice_pix_credit[s])
     );
 
-    // Top chain 2s runs through slice chains 0 to 3 and top chain 2s+1
-    // through slice chains 4 to 7.
-    assign slice_scan_in[s] = {slice_scan_out[s][6:4], scan_in[2*s+1], slice_scan_out[s][2:0], scan_in[2*s]};
-    assign scan_out[2*s] = slice_scan_out[s][3];
-    assign scan_out[2*s+1] = slice_scan_out[s][7];
+    // The layout flow stitches the chains through the slices and the top's
+    // flops on the built clock tree, so the RTL leaves them open.
+    assign slice_scan_in[s] = '0;
   end
+
+  assign scan_out = '0;
 
   rop_slice u_slice0 (
     .clk         (clk),
