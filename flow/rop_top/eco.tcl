@@ -8,3 +8,7 @@ set spare_cluster [list \
   [kit_cell INVx1 $first_vt] [kit_cell NAND2xp5 $first_vt] [kit_cell NOR2xp33 $first_vt] \
   [kit_cell NAND4xp25 $first_vt] [kit_cell NOR4xp25 $first_vt] [kit_cell SDFHx1 $first_vt]]
 set spare_grid 21.0
+
+# Inserted with margin on the 2% and the 15 um reach, as in the slice
+set spare_area_pct 2.5
+set spare_reach 12.0
