@@ -31,12 +31,13 @@ OPENROAD := openroad -no_init -exit -threads $(THREADS)
 
 export FLOW_HOME PYTHON_EXE KIT_LIB_DIR
 
-.PHONY: all synth-slice floorplan-slice place-slice groute-slice abstract-slice \
-  synth-top floorplan-top place-top groute-top count ci-slice check-floorplan FORCE
-all: place-top
+.PHONY: all synth-slice floorplan-slice place-slice groute-slice cts-slice route-slice final-slice \
+  abstract-slice synth-top floorplan-top place-top groute-top cts-top route-top final-top count ci-slice \
+  check-floorplan FORCE
+all: final-top
 
 FLOW_LIB := flow/lib/kit.tcl flow/lib/load.tcl flow/lib/report.tcl flow/lib/dft.tcl flow/lib/pins.tcl \
-  scripts/flow/layout_image.py
+  flow/lib/clock.tcl flow/lib/spares.tcl scripts/flow/layout_image.py
 
 # Run a stage: $(call run,LEVEL,STAGE SCRIPT,LOG NAME[,ENV])
 define run
@@ -83,34 +84,15 @@ $(SLICE)/stamps/scan.hash: $(SLICE)/1_synth.v FORCE
 	@$(STAMP) $@ $(SLICE)/1_synth.v flow/stages/synth.tcl $(FLOW_LIB) flow/rop_slice/setup.tcl
 $(SLICE)/stamps/floorplan.hash: FORCE
 	@$(STAMP) $@ flow/stages/floorplan.tcl flow/rop_slice/floorplan.tcl $(FLOW_LIB) flow/rop_slice/setup.tcl
-$(SLICE)/stamps/place.hash: FORCE
-	@$(STAMP) $@ flow/stages/place.tcl flow/rop_slice/clock.tcl flow/rop_slice/eco.tcl \
-	  $(FLOW_LIB) flow/rop_slice/setup.tcl $(SLICE_SDC)
-$(SLICE)/stamps/groute.hash: FORCE
-	@$(STAMP) $@ flow/stages/groute.tcl $(FLOW_LIB) scripts/flow/congestion_map.py flow/rop_slice/setup.tcl $(SLICE_SDC)
-$(SLICE)/stamps/abstract.hash: FORCE
-	@$(STAMP) $@ flow/stages/abstract.tcl $(FLOW_LIB) flow/rop_slice/setup.tcl $(SLICE_SDC)
-
 $(SLICE)/1_synth.v: $(SLICE)/stamps/synth.hash $(KIT_LIB_DIR)/.unpacked
 	$(call yosys,rop_slice,LANES=4,1_synth)
 $(SLICE)/1_synth.odb: $(SLICE)/stamps/scan.hash
 	$(call run,rop_slice,flow/stages/synth.tcl,1_synth)
 $(SLICE)/2_floorplan.odb: $(SLICE)/1_synth.odb $(SLICE)/stamps/floorplan.hash
 	$(call run,rop_slice,flow/stages/floorplan.tcl,2_floorplan)
-$(SLICE)/3_place.odb: $(SLICE)/2_floorplan.odb $(SLICE)/stamps/place.hash
-	$(call run,rop_slice,flow/stages/place.tcl,3_place)
-$(SLICE)/reports/3_groute_summary.rpt: $(SLICE)/3_place.odb $(SLICE)/stamps/groute.hash
-	$(call run,rop_slice,flow/stages/groute.tcl,3_groute)
-$(SLICE)/abstract/rop_slice.lef: $(SLICE)/3_place.odb $(SLICE)/stamps/abstract.hash
-	$(call run,rop_slice,flow/stages/abstract.tcl,abstract_SS,CORNER=SS)
-	$(call run,rop_slice,flow/stages/abstract.tcl,abstract_TT,CORNER=TT)
-	$(call run,rop_slice,flow/stages/abstract.tcl,abstract_FF,CORNER=FF)
 
 synth-slice: $(SLICE)/1_synth.odb
 floorplan-slice: $(SLICE)/2_floorplan.odb
-place-slice: $(SLICE)/3_place.odb
-groute-slice: $(SLICE)/reports/3_groute_summary.rpt
-abstract-slice: $(SLICE)/abstract/rop_slice.lef
 
 # ---------------------------------------------------------------------------
 # top
@@ -130,27 +112,95 @@ $(TOP)/stamps/scan.hash: $(TOP)/1_synth.v $(SLICE)/abstract/rop_slice.lef FORCE
 	  flow/rop_top/setup.tcl
 $(TOP)/stamps/floorplan.hash: FORCE
 	@$(STAMP) $@ flow/stages/floorplan.tcl flow/rop_top/floorplan.tcl $(FLOW_LIB) flow/rop_top/setup.tcl
-$(TOP)/stamps/place.hash: FORCE
-	@$(STAMP) $@ flow/stages/place.tcl flow/rop_top/clock.tcl flow/rop_top/eco.tcl \
-	  $(FLOW_LIB) flow/rop_top/setup.tcl $(TOP_SDC)
-$(TOP)/stamps/groute.hash: FORCE
-	@$(STAMP) $@ flow/stages/groute.tcl $(FLOW_LIB) scripts/flow/congestion_map.py flow/rop_top/setup.tcl $(TOP_SDC)
-
 $(TOP)/1_synth.v: $(TOP)/stamps/synth.hash $(KIT_LIB_DIR)/.unpacked
 	$(call yosys,rop_top,,1_synth)
 $(TOP)/1_synth.odb: $(TOP)/stamps/scan.hash
 	$(call run,rop_top,flow/stages/synth.tcl,1_synth)
 $(TOP)/2_floorplan.odb: $(TOP)/1_synth.odb $(TOP)/stamps/floorplan.hash
 	$(call run,rop_top,flow/stages/floorplan.tcl,2_floorplan)
-$(TOP)/3_place.odb: $(TOP)/2_floorplan.odb $(TOP)/stamps/place.hash
-	$(call run,rop_top,flow/stages/place.tcl,3_place)
-$(TOP)/reports/3_groute_summary.rpt: $(TOP)/3_place.odb $(TOP)/stamps/groute.hash
-	$(call run,rop_top,flow/stages/groute.tcl,3_groute)
 
 synth-top: $(TOP)/1_synth.odb
 floorplan-top: $(TOP)/2_floorplan.odb
+
+# ---------------------------------------------------------------------------
+# stages from placement on, the same at both levels
+#   3_1_global  global placement and spare cells      place.tcl
+#   3_place     electrical and setup repair           resize.tcl
+#   4_1_tree    clock tree, SRAMs on early taps       cts.tcl
+#   4_2_scan    scan chains by clock leaf             scan.tcl
+#   4_3_repair  setup and hold repair                 cts_repair.tcl
+#   4_cts       hold repair in scan shift             cts_shift.tcl
+#   5_route     global and detailed route, fill       route.tcl
+#   final       database, DEF, netlist and GDS        final.tcl, scripts/flow/gds.py
+# The top's chains run through the slice's, so its clock tree stage also
+# hashes the slice's chain list.
+
+LEVEL_SETUP = flow/$*/setup.tcl flow/$*/clock.tcl flow/$*/eco.tcl constraints/$*.func.sdc constraints/$*.shift.sdc
+CTS_EXTRA_rop_slice :=
+CTS_EXTRA_rop_top := $(SLICE)/reports/scan_chains.tsv
+
+$(BUILD)/%/stamps/place.hash: FORCE
+	@$(STAMP) $@ flow/stages/place.tcl $(FLOW_LIB) $(LEVEL_SETUP)
+$(BUILD)/%/stamps/resize.hash: FORCE
+	@$(STAMP) $@ flow/stages/resize.tcl $(FLOW_LIB) $(LEVEL_SETUP)
+$(BUILD)/%/stamps/cts.hash: FORCE
+	@$(STAMP) $@ flow/stages/cts.tcl flow/stages/scan.tcl flow/stages/cts_repair.tcl flow/stages/cts_shift.tcl \
+	  $(FLOW_LIB) $(LEVEL_SETUP) $(CTS_EXTRA_$*)
+$(BUILD)/%/stamps/route.hash: FORCE
+	@$(STAMP) $@ flow/stages/route.tcl $(FLOW_LIB) $(LEVEL_SETUP)
+$(BUILD)/%/stamps/final.hash: FORCE
+	@$(STAMP) $@ flow/stages/final.tcl scripts/flow/gds.py $(FLOW_LIB) $(LEVEL_SETUP)
+$(BUILD)/%/stamps/groute.hash: FORCE
+	@$(STAMP) $@ flow/stages/groute.tcl scripts/flow/congestion_map.py $(FLOW_LIB) $(LEVEL_SETUP)
+
+$(TOP)/4_cts.odb: $(SLICE)/reports/scan_chains.tsv
+$(BUILD)/%/3_1_global.odb: $(BUILD)/%/2_floorplan.odb $(BUILD)/%/stamps/place.hash
+	$(call run,$*,flow/stages/place.tcl,3_1_global)
+$(BUILD)/%/3_place.odb: $(BUILD)/%/3_1_global.odb $(BUILD)/%/stamps/resize.hash
+	$(call run,$*,flow/stages/resize.tcl,3_place)
+$(BUILD)/%/reports/3_groute_summary.rpt: $(BUILD)/%/3_place.odb $(BUILD)/%/stamps/groute.hash
+	$(call run,$*,flow/stages/groute.tcl,3_groute)
+$(BUILD)/%/4_cts.odb: $(BUILD)/%/3_place.odb $(BUILD)/%/stamps/cts.hash
+	$(call run,$*,flow/stages/cts.tcl,4_1_tree)
+	$(call run,$*,flow/stages/scan.tcl,4_2_scan)
+	$(call run,$*,flow/stages/cts_repair.tcl,4_3_repair)
+	$(call run,$*,flow/stages/cts_shift.tcl,4_cts)
+$(BUILD)/%/5_route.odb: $(BUILD)/%/4_cts.odb $(BUILD)/%/stamps/route.hash
+	$(call run,$*,flow/stages/route.tcl,5_route)
+$(BUILD)/%/final.odb: $(BUILD)/%/5_route.odb $(BUILD)/%/stamps/final.hash
+	$(call run,$*,flow/stages/final.tcl,final)
+	@echo "== $* gds"
+	@$(PYTHON_EXE) scripts/flow/gds.py $* $(BUILD)/$* > $(BUILD)/$*/logs/gds.log 2>&1 \
+	  || (tail -25 $(BUILD)/$*/logs/gds.log; exit 1)
+
+# The slice's chain list comes with its clock tree database.
+$(SLICE)/reports/scan_chains.tsv: $(SLICE)/4_cts.odb
+
+# slice views for the top, from the final database, one corner a session
+$(SLICE)/stamps/abstract.hash: FORCE
+	@$(STAMP) $@ flow/stages/abstract.tcl $(FLOW_LIB) flow/rop_slice/setup.tcl flow/rop_slice/clock.tcl \
+	  $(SLICE_SDC)
+$(SLICE)/abstract/rop_slice.lef: $(SLICE)/final.odb $(SLICE)/stamps/abstract.hash
+	$(call run,rop_slice,flow/stages/abstract.tcl,abstract_SS,CORNER=SS)
+	$(call run,rop_slice,flow/stages/abstract.tcl,abstract_TT,CORNER=TT)
+	$(call run,rop_slice,flow/stages/abstract.tcl,abstract_FF,CORNER=FF)
+
+place-slice: $(SLICE)/3_place.odb
+groute-slice: $(SLICE)/reports/3_groute_summary.rpt
+cts-slice: $(SLICE)/4_cts.odb
+route-slice: $(SLICE)/5_route.odb
+final-slice: $(SLICE)/final.odb
+abstract-slice: $(SLICE)/abstract/rop_slice.lef
 place-top: $(TOP)/3_place.odb
 groute-top: $(TOP)/reports/3_groute_summary.rpt
+cts-top: $(TOP)/4_cts.odb
+route-top: $(TOP)/5_route.odb
+final-top: $(TOP)/final.odb
+
+# Stamps and databases made by pattern rules are kept.
+.SECONDARY:
+.PRECIOUS: $(BUILD)/%/3_1_global.odb $(BUILD)/%/3_place.odb $(BUILD)/%/4_cts.odb $(BUILD)/%/5_route.odb \
+  $(BUILD)/%/final.odb
 
 # ---------------------------------------------------------------------------
 # trial synthesis counts, both accepted lane settings
@@ -176,10 +226,49 @@ check-floorplan: $(SLICE)/3_place.odb $(TOP)/3_place.odb
 	$(call run,rop_top,scripts/check_floorplan.tcl,check_floorplan)
 	@grep -E "^(ok|FAIL) |^floorplan" $(TOP)/logs/check_floorplan.log
 
+# ---------------------------------------------------------------------------
+# the project's own checks on the final databases, outside CI
+
+.PHONY: check-final check-spares flat-timing signoff
+check-final: $(SLICE)/final.odb $(TOP)/final.odb
+	$(call run,rop_slice,scripts/check_floorplan.tcl,check_final,STAGE=final)
+	@grep -E "^(ok|FAIL) |^floorplan" $(SLICE)/logs/check_final.log
+	$(call run,rop_top,scripts/check_floorplan.tcl,check_final,STAGE=final)
+	@grep -E "^(ok|FAIL) |^floorplan" $(TOP)/logs/check_final.log
+
+check-spares: $(SLICE)/final.odb $(TOP)/final.odb
+	$(call run,rop_slice,scripts/check_spares.tcl,check_spares,STAGE=final)
+	@grep -E "^(ok|FAIL) " $(SLICE)/logs/check_spares.log
+	$(call run,rop_top,scripts/check_spares.tcl,check_spares,STAGE=final)
+	@grep -E "^(ok|FAIL) " $(TOP)/logs/check_spares.log
+
+# flat timing across the hierarchy, both modes at SS and FF
+FLAT_RUNS := func_SS func_FF shift_SS shift_FF
+flat-timing: $(SLICE)/final.odb $(TOP)/final.odb
+	@mkdir -p $(BUILD)/flat
+	@failed=0; for run in $(FLAT_RUNS); do \
+	  MODE=$${run%_*} CORNER=$${run#*_} sta -no_init -no_splash -exit scripts/flat/flat_timing.tcl \
+	    > $(BUILD)/flat/$$run.log 2>&1 || failed=1; \
+	  grep -E "^(ok|FAIL) " $(BUILD)/flat/$$run.log || { echo "FAIL flat $$run: no result"; failed=1; }; \
+	done; exit $$failed
+
+# Every level from a clean checkout to GDS, the sign-off command at each
+# level (slice first, as the top's run reads the slice's), then the
+# project's own checks. Each step runs even when one before it failed.
+signoff: final-slice abstract-slice final-top
+	@failed=""; \
+	for step in "signoff run signoff/rop_slice.toml" "signoff run signoff/rop_top.toml" \
+	    "$(MAKE) --no-print-directory check-final" "$(MAKE) --no-print-directory check-spares" \
+	    "$(MAKE) --no-print-directory flat-timing" "$(MAKE) --no-print-directory fourstate" \
+	    "$(MAKE) --no-print-directory scan-flush"; do \
+	  echo "== $$step"; $$step || failed="$$failed; $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
 # The placed database is build/rop_slice/3_1_global.odb, which CI also hands
 # to signoff run --early.
 ci-slice: $(SLICE)/2_floorplan.odb
-	$(call run,rop_slice,flow/stages/place.tcl,ci_global,STOP_AFTER=global)
+	$(call run,rop_slice,flow/stages/place.tcl,ci_global)
 	$(call run,rop_slice,flow/stages/checks.tcl,ci_checks,STAGE=3_1_global)
 	@grep -E "^FAULT|^checks on" $(SLICE)/logs/ci_checks.log
 	$(call run,rop_slice,scripts/check_floorplan.tcl,ci_floorplan,STAGE=3_1_global)
@@ -195,3 +284,4 @@ FORCE:
 ci:
 	@bash scripts/ci.sh
 include model/model.mk
+include scripts/checks.mk

@@ -42,6 +42,15 @@ read_slang {*}$slang_args {*}$files
 setattr -unset init
 hierarchy -check -top $design
 
+# Registers of these modules compute equal functions on purpose (one copy per
+# destination), so they are kept from being merged.
+if {[llength $keep_register_modules]} {
+  yosys proc
+  foreach module $keep_register_modules {
+    setattr -set keep 1 ${module}*/t:\$*dff*
+  }
+}
+
 # generic synthesis, hierarchy kept for the unit counts
 synth -top $design -noabc
 chformal -remove

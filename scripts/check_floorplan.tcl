@@ -71,14 +71,15 @@ set core_area [expr {[um [[$block getCoreArea] dx]] * [um [[$block getCoreArea] 
 set used 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} continue
   set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set utilization [expr {100.0 * $used / $core_area}]
 
 if {$level eq "rop_slice"} {
-  # The outline is fixed at RTL freeze for 52% utilization; until then it
-  # may drift by a few points.
-  check "utilization near 52%" [expr {abs($utilization - 52.0) <= 5.0}] [format "%.1f%%" $utilization]
+  # The outline was fixed at RTL freeze for 52% utilization; repair and the
+  # clock tree may add a point or two.
+  check "utilization near 52%" [expr {abs($utilization - 52.0) <= 2.0}] [format "%.1f%%" $utilization]
 
   # outline 3:2, long edge horizontal
   set ratio [expr {($die_x1 - $die_x0) / ($die_y1 - $die_y0)}]
@@ -239,6 +240,88 @@ foreach result $results {
     incr failed
   }
 }
+# SLVT share: at most 32% of the level's standard cells (fillers, decaps,
+# taps and ties left out)
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE" || [string match TIE* [$master getName]]} continue
+  incr cells
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr slvt
+  }
+}
+set slvt_pct [expr {100.0 * $slvt / max($cells, 1)}]
+check "SLVT at most 32% of cells" [expr {$slvt_pct <= 32.0}] [format "%.1f%% of %d" $slvt_pct $cells]
+
+# scan: every register a scan flop with its enable on the scan port, and the
+# flow's chain plan; once the chains are stitched on the built tree, every
+# scan input on a chain and the level's chains listed
+set plain {}
+set off_enable {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match DFF* $master]} {
+    lappend plain [$inst getName]
+  }
+  if {[string match SDFH* $master] || [string match ICG* $master]} {
+    # a buffered enable is fine; a floating or tied one is not
+    set net [[$inst findITerm SE] getNet]
+    set tied [expr {$net eq "NULL"}]
+    if {$net ne "NULL"} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+          set tied 1
+        }
+      }
+    }
+    if {$tied} {
+      lappend off_enable [$inst getName]
+    }
+  }
+}
+check "scan: every register a scan flop" [expr {[llength $plain] == 0}] "[llength $plain] plain [lrange $plain 0 2]"
+check "scan: enables on the scan port" [expr {[llength $off_enable] == 0}] "[llength $off_enable] off [lrange $off_enable 0 2]"
+source flow/lib/dft.tcl
+set planned 0
+foreach {domain count} [dict get [scan_plan] chains] {
+  incr planned $count
+}
+set expected [dict get {rop_slice 8 rop_top 16} $level]
+check "scan: $expected chains planned" [expr {$planned == $expected}] "[dict get [scan_plan] chains]"
+
+if {[regexp {^[123]_} $stage]} {
+  puts "skip scan: chains are stitched on the built clock tree, after $stage"
+} else {
+  set unstitched {}
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm SI] getNet]
+    set tied 1
+    if {$net ne "NULL"} {
+      set tied 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+          set tied 1
+        }
+      }
+    }
+    if {$tied} {
+      lappend unstitched [$inst getName]
+    }
+  }
+  check "scan: flops stitched" [expr {[llength $unstitched] == 0}] "[llength $unstitched] on a tie or open [lrange $unstitched 0 2]"
+  set chain_file $build/reports/scan_chains.tsv
+  set chains -1
+  if {[file exists $chain_file]} {
+    set stream [open $chain_file]
+    set chains [expr {[llength [split [string trim [read $stream]] \n]] - 1}]
+    close $stream
+  }
+  check "scan: $expected chains listed" [expr {$chains == $expected}] "$chains in $chain_file"
+}
+
 puts [format "floorplan %s on %s: utilization %.1f%%, %d of %d checks failed" $level $stage $utilization $failed [llength $results]]
 if {$failed} {
   exit 1

@@ -44,9 +44,9 @@ cases_reproduce() {
 step model python3 tests/test_model.py
 step cases cases_reproduce
 
-# testbenches and mutants
-step slice_bench signoff run signoff/rop_slice.toml --only lock,design,bench,mutants --out $out/rop_slice
-step top_bench signoff run signoff/rop_top.toml --only lock,design,bench,mutants --out $out/rop_top
+# testbenches, mutants and coverage
+step slice_bench signoff run signoff/rop_slice.toml --only lock,design,bench,mutants,coverage --out $out/rop_slice
+step top_bench signoff run signoff/rop_top.toml --only lock,design,bench,mutants,coverage --out $out/rop_top
 
 # slice flow through global placement, with its constraint, macro, supply
 # and floorplan checks, then early sign-off on the placed database

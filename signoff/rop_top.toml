@@ -48,6 +48,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow swaps in the scan flops and stitches the chains, so the RTL has the scan ports only"
 
+# lockup latches where a top chain leaves a slice
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches of the scan chains, transparent while clk is low, between each slice's last scan flop and the next element of the top chain"
+
 # register port bits that the register map never reads
 [[allow]]
 what = "unread_input"

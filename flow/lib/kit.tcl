@@ -49,3 +49,11 @@ set kit_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 # Scan flop and its pins
 set kit_scan_flop SDFHx1
 set kit_plain_flop DFFHQNx1
+
+proc kit_cell_gds {vt} {
+  return $::kit_dir/gds/asap7sc7p5t_28_$::kit_vt_suffix($vt)_220121a.gds
+}
+
+# Layer rules for extraction, and filler cells, decaps first
+set kit_rc_rules $kit_dir/rcx_patterns.rules
+set kit_fillers {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}

@@ -9,8 +9,10 @@ file mkdir $build/reports
 
 set_thread_count $threads
 
-# The kit's SIMPLE libraries carry timing groups on output ports.
+# The kit's SIMPLE libraries carry timing groups on output ports, and every
+# global_connect warns once for each dont_touch spare cell.
 suppress_message STA 1212
+suppress_message ODB 383
 
 proc read_kit_views {{corner SS}} {
   global kit_tech_lef vt_list macro_views
@@ -24,8 +26,24 @@ proc read_kit_views {{corner SS}} {
   read_kit_libs $corner
 }
 
+# One corner, or SS_FF for the slow and the fast corner in one session, so
+# that repair sees setup at SS and hold at FF together
 proc read_kit_libs {corner} {
   global vt_list macro_views
+  if {$corner eq "SS_FF"} {
+    define_corners SS FF
+    foreach each {SS FF} {
+      foreach vt $vt_list {
+        foreach lib [kit_libs $each $vt] {
+          read_liberty -corner $each $lib
+        }
+      }
+      foreach {macro view} $macro_views {
+        read_liberty -corner $each [dict get $view lib $each]
+      }
+    }
+    return
+  }
   foreach vt $vt_list {
     foreach lib [kit_libs $corner $vt] {
       read_liberty $lib
@@ -64,3 +82,5 @@ proc read_constraints {} {
 proc set_kit_dont_use {} {
   set_dont_use $::kit_dont_use
 }
+
+source flow/lib/clock.tcl

@@ -17,7 +17,9 @@ proc spread_pins {names edge start end layer} {
   set tech_layer [[ord::get_db_tech] findLayer $layer]
   set pitch [ord::dbu_to_microns [$tech_layer getPitch]]
   set offset [ord::dbu_to_microns [$tech_layer getOffset]]
-  set width [expr {2 * [ord::dbu_to_microns [$tech_layer getWidth]]}]
+  # The deck forbids a wire width that is an even multiple of the layer's
+  # minimum, so a pin is as wide as a wire.
+  set width [ord::dbu_to_microns [$tech_layer getWidth]]
   set depth 0.4
   set step [expr {($end - $start) / max([llength $names] - 1, 1)}]
   set index 0

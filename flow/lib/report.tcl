@@ -45,12 +45,13 @@ proc core_area_um2 {} {
   return [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
 }
 
-# Cells, taps and macros over the core
+# Cells, taps and macros over the core; filler and decap cells left out
 proc utilization_pct {} {
   set used 0.0
   foreach inst [[ord::get_db_block] getInsts] {
     if {![$inst isPlaced]} continue
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} continue
     set used [expr {$used + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
   }
   return [expr {100.0 * $used / [core_area_um2]}]

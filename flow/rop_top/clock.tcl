@@ -14,3 +14,22 @@ set clock_tree_root_buffer [kit_cell BUFx24 $first_vt]
 set clock_sink_cluster_size 24
 set clock_sink_cluster_diameter 40
 set clock_trunk_nets {clk}
+
+# The tree builder would balance the slices' insertion delay with a long chain
+# of delay buffers on the register branch, so the slice clock pins are taken
+# off before the tree and hung on the trunk where its arrival is the top
+# registers' mean less the slice's own insertion delay from its slow view.
+# The tree builder puts the 160 clock gates on a tree of their own and
+# balances the registers against it with delay buffers. Clustered like the
+# registers, that tree is shallower: on the trial top the register latency
+# fell from 789 to 544 ps and the worst clock-gate enable check from -338 to
+# -258 ps (run T10).
+set clock_tree_extra_args {-macro_clustering_size 24 -macro_clustering_max_diameter 60}
+set clock_tree_early_masters {rop_slice}
+set clock_tree_early_pins {clk}
+set clock_tree_early_ps [view_insertion_ps [dict get [lindex $macro_views 1] lib SS]]
+
+# Each macro's clock pins hang on a buffer of their own, whose delay the tap
+# search allows for.
+set clock_tap_buffer BUFx4
+set clock_tap_delay_ps 20

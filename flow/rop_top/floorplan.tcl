@@ -39,8 +39,16 @@ utl::info FLW 120 [format "east strip %.1f um" $east_strip]
 # keep-out
 # The northeast corner is kept free on every layer for the die's thermal
 # sensor and process monitor: no cell, no row and no wire.
+# Its west edge is snapped outward to the site grid, so that the cut rows end
+# on a whole site, and its south edge outward to the middle of a row: on a
+# row edge the supply rail there would touch the obstruction and be dropped.
+set core_box [$block getCoreArea]
+set site_dbu [ord::microns_to_dbu $kit_site_width]
+set row_dbu [ord::microns_to_dbu $kit_row_height]
 set keepout_x0 [ord::microns_to_dbu [expr {$die_width - $keepout_size}]]
 set keepout_y0 [ord::microns_to_dbu [expr {$die_height - $keepout_size}]]
+set keepout_x0 [expr {[$core_box xMin] + (($keepout_x0 - [$core_box xMin]) / $site_dbu) * $site_dbu}]
+set keepout_y0 [expr {[$core_box yMin] + (($keepout_y0 - [$core_box yMin] - $row_dbu / 2) / $row_dbu) * $row_dbu + $row_dbu / 2}]
 set keepout_x1 [ord::microns_to_dbu $die_width]
 set keepout_y1 [ord::microns_to_dbu $die_height]
 odb::dbBlockage_create $block $keepout_x0 $keepout_y0 $keepout_x1 $keepout_y1
@@ -115,12 +123,12 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 25.0 -offset 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Each slice is joined from M7 onto its M6 straps.
 define_pdn_grid -name slice -macro -cells rop_slice -voltage_domains CORE \
   -orient {R0 MX} -halo {1.0 1.08 1.0 1.08}
-add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch {0.34 0.08}
 pdngen

@@ -9,6 +9,7 @@ set clock_period_ps 889
 set clock_gate_cell ICGx1_ASAP7_75t_R
 set clock_gate_min_registers 8
 set blackboxes {rop_slice}
+set keep_register_modules {rop_reset_pipe}
 
 # The slice's SRAM is read as a cell so that its RTL elaborates, though the
 # slice itself stays a black box.
@@ -22,12 +23,22 @@ set macro_views [list rop_slice [dict create \
 
 # constraints
 set sdc_func [expr {[info exists ::env(SDC_FUNC)] ? $::env(SDC_FUNC) : "constraints/rop_top.func.sdc"}]
+set sdc_shift constraints/rop_top.shift.sdc
 set clock_port clk
 set scan_enable_port scan_en
 
+# scan: fifteen chains on clk through the slices' own chains and the top's
+# flops, and one chain of the reg_clk flops, along vertical bands of 20 um
+proc scan_plan {} {
+  set lengths [chain_lengths [file join [file dirname $::build] rop_slice reports scan_chains.tsv]]
+  return [dict create chains {clk 15 reg_clk 1} band 20.0 slice_chains $lengths]
+}
+
 # floorplan
-set die_width 615.0
-set die_height 226.0
+# two slice rows and the spine, and west strip, four slice columns with
+# three channels and the east strip across
+set die_width 640.0
+set die_height 236.04
 set west_strip 25.0
 set slice_channel 12.0
 set spine_height 60.0
@@ -43,3 +54,7 @@ set image_layers {OUTLINE M4 M5}
 set place_density 0.60
 set max_wire_length 100
 set threads 8
+
+# clock tree and repair; hold keeps 10 ps over the constraints for the
+# difference between this level alone and flat timing
+set hold_margin 10

@@ -1,17 +1,19 @@
-# Abstract of the placed slice: LEF, and a timing view for one corner
+# Abstract of the routed slice: LEF, and a timing view for one corner
 source flow/lib/load.tcl
 
 set corner $::env(CORNER)
-load_stage 3_place $corner
+load_stage final $corner
 
-# The view is written without the SDC's port drivers, which write_timing_model
-# would fold into every arc, and in a session with this corner alone, since
-# with several corners loaded every view takes the slow clock-to-output.
+# The view is written on extracted wires and the built tree, without the
+# SDC's port drivers, which write_timing_model would fold into every arc,
+# and in a session with this corner alone, since with several corners loaded
+# every view takes the slow clock-to-output.
 set ::timing_view 1
+set ::clock_tree_built 1
 read_constraints
 source flow/$level/clock.tcl
-estimate_parasitics -placement
-set_clock_latency -source 0 [all_clocks]
+set_propagated_clock [all_clocks]
+extract_parasitics -ext_model_file $kit_rc_rules
 
 file mkdir $build/abstract
 write_timing_model -library_name ${design}_$corner $build/abstract/${design}_$corner.lib

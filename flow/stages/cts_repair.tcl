@@ -1,0 +1,23 @@
+# Setup and hold repair in the functional mode, on the built tree and the
+# stitched chains
+source flow/lib/load.tcl
+source flow/lib/report.tcl
+
+load_stage 4_2_scan SS_FF
+source flow/$level/clock.tcl
+set_kit_dont_use
+set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
+set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
+
+# Port budgets follow the built tree, so the constraints are read with it.
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100 -max_passes 10
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_placed 4_3_repair [dict merge [report_clock_tree 4_3_repair] [report_reserved_paths 4_3_repair]]
+save_stage 4_3_repair

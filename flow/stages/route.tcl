@@ -1,0 +1,33 @@
+# Global and detailed route
+source flow/lib/load.tcl
+source flow/lib/report.tcl
+
+load_stage 4_cts SS_FF
+set ::clock_tree_built 1
+read_constraints
+source flow/$level/clock.tcl
+set_kit_dont_use
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
+set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
+
+# global route, then repair against its wires
+set overflow [route_globally 5_1_groute]
+estimate_parasitics -global_routing
+report_timing_stage 5_1_groute_before_repair
+repair_design -max_wire_length $max_wire_length
+repair_timing -setup -repair_tns 100 -max_passes 10
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_placed 5_1_groute [dict create overflow $overflow]
+
+# detailed route
+# ASAP7's technology LEF has no antenna rules, so there is nothing for
+# repair_antennas to do; check_antennas runs on the routed wires below.
+detailed_route \
+  -output_drc $build/reports/5_route_drc.rpt -droute_end_iter 64 -verbose 1 -or_seed 1
+check_antennas -report_file $build/reports/5_route_antenna.rpt
+save_stage 5_route
