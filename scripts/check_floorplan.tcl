@@ -232,14 +232,6 @@ if {$level eq "rop_slice"} {
     [expr {[llength $faults] == 0}] "[llength $faults] [lrange $faults 0 4]"
 }
 
-set failed 0
-foreach result $results {
-  lassign $result name ok detail
-  puts [format "%-4s %-62s %s" [expr {$ok ? "ok" : "FAIL"}] $name $detail]
-  if {!$ok} {
-    incr failed
-  }
-}
 # SLVT share: at most 32% of the level's standard cells (fillers, decaps,
 # taps and ties left out)
 set cells 0
@@ -320,8 +312,39 @@ if {[regexp {^[123]_} $stage]} {
     close $stream
   }
   check "scan: $expected chains listed" [expr {$chains == $expected}] "$chains in $chain_file"
+
+  # Each scan input reaches, through buffers, only scan-input pins: the top's
+  # functional constraints cut the paths into the slices' scan inputs on this.
+  set stray {}
+  foreach bterm [$block getBTerms] {
+    if {![string match scan_in* [$bterm getName]]} continue
+    set nets [list [$bterm getNet]]
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        if {[string match BUF* [[$inst getMaster] getName]] && $pin eq "A"} {
+          lappend nets [[$inst findITerm Y] getNet]
+        } elseif {$pin ne "SI" && ![string match {scan_in\[*} $pin]} {
+          lappend stray "[$bterm getName]:[$inst getName]/$pin"
+        }
+      }
+    }
+  }
+  check "scan: scan inputs reach only SI pins" [expr {[llength $stray] == 0}] "[llength $stray] other [lrange $stray 0 2]"
 }
 
+set failed 0
+foreach result $results {
+  lassign $result name ok detail
+  puts [format "%-4s %-62s %s" [expr {$ok ? "ok" : "FAIL"}] $name $detail]
+  if {!$ok} {
+    incr failed
+  }
+}
 puts [format "floorplan %s on %s: utilization %.1f%%, %d of %d checks failed" $level $stage $utilization $failed [llength $results]]
 if {$failed} {
   exit 1

@@ -112,38 +112,127 @@ from = ["u_reg_block.read_data"]
 modes = ["func"]
 reason = "read data held in clk until the next transfer, sampled in reg_clk only after the synchronized acknowledge"
 
-# Bumps on M9, 50 um apart on each rail, over the 615 x 226 um outline. They
-# sit on every second strap of the top grid's M9 mesh (VDD straps at
-# x = 7.432 + 25k um, VSS at 5.432 + 25k), VDD at y = 25 + 50j and VSS at
-# y = 50 + 50j, and none over the northeast keep-out, where the straps end
-# at y = 185 um.
+# Bumps on M9, 50 um apart on each rail: every second M9 strap of each net,
+# VDD at y = 25 + 50j and VSS at y = 50 + 50j, wherever the strap runs (none
+# over the northeast keep-out). The lists are generated from the top's
+# floorplan database by scripts/flow/bump_sources.tcl.
 [power]
 sources.VDD = [
-  ["M9", 32.432, 25.0], ["M9", 32.432, 75.0], ["M9", 32.432, 125.0], ["M9", 32.432, 175.0],
-  ["M9", 82.432, 25.0], ["M9", 82.432, 75.0], ["M9", 82.432, 125.0], ["M9", 82.432, 175.0],
-  ["M9", 132.432, 25.0], ["M9", 132.432, 75.0], ["M9", 132.432, 125.0], ["M9", 132.432, 175.0],
-  ["M9", 182.432, 25.0], ["M9", 182.432, 75.0], ["M9", 182.432, 125.0], ["M9", 182.432, 175.0],
-  ["M9", 232.432, 25.0], ["M9", 232.432, 75.0], ["M9", 232.432, 125.0], ["M9", 232.432, 175.0],
-  ["M9", 282.432, 25.0], ["M9", 282.432, 75.0], ["M9", 282.432, 125.0], ["M9", 282.432, 175.0],
-  ["M9", 332.432, 25.0], ["M9", 332.432, 75.0], ["M9", 332.432, 125.0], ["M9", 332.432, 175.0],
-  ["M9", 382.432, 25.0], ["M9", 382.432, 75.0], ["M9", 382.432, 125.0], ["M9", 382.432, 175.0],
-  ["M9", 432.432, 25.0], ["M9", 432.432, 75.0], ["M9", 432.432, 125.0], ["M9", 432.432, 175.0],
-  ["M9", 482.432, 25.0], ["M9", 482.432, 75.0], ["M9", 482.432, 125.0], ["M9", 482.432, 175.0],
-  ["M9", 532.432, 25.0], ["M9", 532.432, 75.0], ["M9", 532.432, 125.0], ["M9", 532.432, 175.0],
-  ["M9", 582.432, 25.0], ["M9", 582.432, 75.0], ["M9", 582.432, 125.0], ["M9", 582.432, 175.0],
+  ["M9", 32.432, 25.0],
+  ["M9", 32.432, 75.0],
+  ["M9", 32.432, 125.0],
+  ["M9", 32.432, 175.0],
+  ["M9", 32.432, 225.0],
+  ["M9", 82.432, 25.0],
+  ["M9", 82.432, 75.0],
+  ["M9", 82.432, 125.0],
+  ["M9", 82.432, 175.0],
+  ["M9", 82.432, 225.0],
+  ["M9", 132.432, 25.0],
+  ["M9", 132.432, 75.0],
+  ["M9", 132.432, 125.0],
+  ["M9", 132.432, 175.0],
+  ["M9", 132.432, 225.0],
+  ["M9", 182.432, 25.0],
+  ["M9", 182.432, 75.0],
+  ["M9", 182.432, 125.0],
+  ["M9", 182.432, 175.0],
+  ["M9", 182.432, 225.0],
+  ["M9", 232.432, 25.0],
+  ["M9", 232.432, 75.0],
+  ["M9", 232.432, 125.0],
+  ["M9", 232.432, 175.0],
+  ["M9", 232.432, 225.0],
+  ["M9", 282.432, 25.0],
+  ["M9", 282.432, 75.0],
+  ["M9", 282.432, 125.0],
+  ["M9", 282.432, 175.0],
+  ["M9", 282.432, 225.0],
+  ["M9", 332.432, 25.0],
+  ["M9", 332.432, 75.0],
+  ["M9", 332.432, 125.0],
+  ["M9", 332.432, 175.0],
+  ["M9", 332.432, 225.0],
+  ["M9", 382.432, 25.0],
+  ["M9", 382.432, 75.0],
+  ["M9", 382.432, 125.0],
+  ["M9", 382.432, 175.0],
+  ["M9", 382.432, 225.0],
+  ["M9", 432.432, 25.0],
+  ["M9", 432.432, 75.0],
+  ["M9", 432.432, 125.0],
+  ["M9", 432.432, 175.0],
+  ["M9", 432.432, 225.0],
+  ["M9", 482.432, 25.0],
+  ["M9", 482.432, 75.0],
+  ["M9", 482.432, 125.0],
+  ["M9", 482.432, 175.0],
+  ["M9", 482.432, 225.0],
+  ["M9", 532.432, 25.0],
+  ["M9", 532.432, 75.0],
+  ["M9", 532.432, 125.0],
+  ["M9", 532.432, 175.0],
+  ["M9", 532.432, 225.0],
+  ["M9", 582.432, 25.0],
+  ["M9", 582.432, 75.0],
+  ["M9", 582.432, 125.0],
+  ["M9", 582.432, 175.0],
+  ["M9", 582.432, 225.0],
+  ["M9", 632.432, 25.0],
+  ["M9", 632.432, 75.0],
+  ["M9", 632.432, 125.0],
+  ["M9", 632.432, 175.0],
 ]
 sources.VSS = [
-  ["M9", 5.432, 50.0], ["M9", 5.432, 100.0], ["M9", 5.432, 150.0], ["M9", 5.432, 200.0],
-  ["M9", 55.432, 50.0], ["M9", 55.432, 100.0], ["M9", 55.432, 150.0], ["M9", 55.432, 200.0],
-  ["M9", 105.432, 50.0], ["M9", 105.432, 100.0], ["M9", 105.432, 150.0], ["M9", 105.432, 200.0],
-  ["M9", 155.432, 50.0], ["M9", 155.432, 100.0], ["M9", 155.432, 150.0], ["M9", 155.432, 200.0],
-  ["M9", 205.432, 50.0], ["M9", 205.432, 100.0], ["M9", 205.432, 150.0], ["M9", 205.432, 200.0],
-  ["M9", 255.432, 50.0], ["M9", 255.432, 100.0], ["M9", 255.432, 150.0], ["M9", 255.432, 200.0],
-  ["M9", 305.432, 50.0], ["M9", 305.432, 100.0], ["M9", 305.432, 150.0], ["M9", 305.432, 200.0],
-  ["M9", 355.432, 50.0], ["M9", 355.432, 100.0], ["M9", 355.432, 150.0], ["M9", 355.432, 200.0],
-  ["M9", 405.432, 50.0], ["M9", 405.432, 100.0], ["M9", 405.432, 150.0], ["M9", 405.432, 200.0],
-  ["M9", 455.432, 50.0], ["M9", 455.432, 100.0], ["M9", 455.432, 150.0], ["M9", 455.432, 200.0],
-  ["M9", 505.432, 50.0], ["M9", 505.432, 100.0], ["M9", 505.432, 150.0], ["M9", 505.432, 200.0],
-  ["M9", 555.432, 50.0], ["M9", 555.432, 100.0], ["M9", 555.432, 150.0], ["M9", 555.432, 200.0],
-  ["M9", 605.432, 50.0], ["M9", 605.432, 100.0], ["M9", 605.432, 150.0],
+  ["M9", 30.432, 50.0],
+  ["M9", 30.432, 100.0],
+  ["M9", 30.432, 150.0],
+  ["M9", 30.432, 200.0],
+  ["M9", 80.432, 50.0],
+  ["M9", 80.432, 100.0],
+  ["M9", 80.432, 150.0],
+  ["M9", 80.432, 200.0],
+  ["M9", 130.432, 50.0],
+  ["M9", 130.432, 100.0],
+  ["M9", 130.432, 150.0],
+  ["M9", 130.432, 200.0],
+  ["M9", 180.432, 50.0],
+  ["M9", 180.432, 100.0],
+  ["M9", 180.432, 150.0],
+  ["M9", 180.432, 200.0],
+  ["M9", 230.432, 50.0],
+  ["M9", 230.432, 100.0],
+  ["M9", 230.432, 150.0],
+  ["M9", 230.432, 200.0],
+  ["M9", 280.432, 50.0],
+  ["M9", 280.432, 100.0],
+  ["M9", 280.432, 150.0],
+  ["M9", 280.432, 200.0],
+  ["M9", 330.432, 50.0],
+  ["M9", 330.432, 100.0],
+  ["M9", 330.432, 150.0],
+  ["M9", 330.432, 200.0],
+  ["M9", 380.432, 50.0],
+  ["M9", 380.432, 100.0],
+  ["M9", 380.432, 150.0],
+  ["M9", 380.432, 200.0],
+  ["M9", 430.432, 50.0],
+  ["M9", 430.432, 100.0],
+  ["M9", 430.432, 150.0],
+  ["M9", 430.432, 200.0],
+  ["M9", 480.432, 50.0],
+  ["M9", 480.432, 100.0],
+  ["M9", 480.432, 150.0],
+  ["M9", 480.432, 200.0],
+  ["M9", 530.432, 50.0],
+  ["M9", 530.432, 100.0],
+  ["M9", 530.432, 150.0],
+  ["M9", 530.432, 200.0],
+  ["M9", 580.432, 50.0],
+  ["M9", 580.432, 100.0],
+  ["M9", 580.432, 150.0],
+  ["M9", 580.432, 200.0],
+  ["M9", 630.432, 50.0],
+  ["M9", 630.432, 100.0],
+  ["M9", 630.432, 150.0],
 ]

@@ -24,7 +24,13 @@ set clock_trunk_nets {clk}
 # registers, that tree is shallower: on the trial top the register latency
 # fell from 789 to 544 ps and the worst clock-gate enable check from -338 to
 # -258 ps (run T10).
-set clock_tree_extra_args {-macro_clustering_size 24 -macro_clustering_max_diameter 60}
+set clock_tree_extra_args {-balance_levels -macro_clustering_size 24 -macro_clustering_max_diameter 60}
+
+# The top's tree spreads its registers over about 260 ps (run T11), and at FF
+# some 10,000 endpoints miss hold before repair. Hold repair is held to 10%
+# of the cells in buffers, so that the top stays routable; what is left is a
+# listed miss until the tree is rebuilt.
+set hold_buffer_percent 10
 set clock_tree_early_masters {rop_slice}
 set clock_tree_early_pins {clk}
 set clock_tree_early_ps [view_insertion_ps [dict get [lindex $macro_views 1] lib SS]]

@@ -15,7 +15,12 @@ read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -max_passes 10
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+# Hold repair stops at the level's buffer budget; what it leaves is reported
+# as a miss rather than ending the run.
+set budget [expr {[info exists hold_buffer_percent] ? $hold_buffer_percent : 30}]
+if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $budget} message]} {
+  utl::warn FLW 150 "hold repair stopped at $budget% of the cells in buffers: $message"
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

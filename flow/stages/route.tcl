@@ -17,7 +17,12 @@ estimate_parasitics -global_routing
 report_timing_stage 5_1_groute_before_repair
 repair_design -max_wire_length $max_wire_length
 repair_timing -setup -repair_tns 100 -max_passes 10
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+# Hold repair stops at the level's buffer budget; what it leaves is reported
+# as a miss rather than ending the run.
+set budget [expr {[info exists hold_buffer_percent] ? $hold_buffer_percent : 30}]
+if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $budget} message]} {
+  utl::warn FLW 150 "hold repair stopped at $budget% of the cells in buffers: $message"
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
