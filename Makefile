@@ -173,6 +173,10 @@ $(BUILD)/%/final.odb: $(BUILD)/%/5_route.odb $(BUILD)/%/stamps/final.hash
 	@$(PYTHON_EXE) scripts/flow/gds.py $* $(BUILD)/$* > $(BUILD)/$*/logs/gds.log 2>&1 \
 	  || (tail -25 $(BUILD)/$*/logs/gds.log; exit 1)
 
+# The top's GDS takes the slice's in.
+$(SLICE)/final.gds: $(SLICE)/final.odb
+$(TOP)/final.odb: $(SLICE)/final.gds
+
 # The slice's chain list comes with its clock tree database.
 $(SLICE)/reports/scan_chains.tsv: $(SLICE)/4_cts.odb
 

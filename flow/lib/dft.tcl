@@ -395,7 +395,6 @@ proc stitch_scan_chains {plan} {
     }
     set items [leaf_order [dict get $domains $domain] [ord::microns_to_dbu [dict get $plan band]]]
     set items [keep_synchronizer_pairs $items]
-    set clock_net [[$block findBTerm $domain] getNet]
     foreach chain [cut_chains $items $count] {
       if {![llength $chain]} {
         error "chain $chain_index on $domain is empty"
@@ -433,7 +432,10 @@ proc stitch_scan_chains {plan} {
           set latch_net [odb::dbNet_create $block scan_lockup_${chain_index}_${link}_q]
           set latch [odb::dbInst_create $block [[ord::get_db] findMaster [kit_cell DLLx1 $first_vt]] scan_lockup_${chain_index}_$link]
           [$latch findITerm D] connect $out_net
-          [$latch findITerm CLK] connect $clock_net
+          # The latch takes the clock of the slice it follows, from the net
+          # on the slice's clock pin; on the port's net, 64 latches spread
+          # over the die would load the root of the tree.
+          [$latch findITerm CLK] connect [[$inst findITerm clk] getNet]
           [$latch findITerm Q] connect $latch_net
           lassign [iterm_xy $so] lx ly
           $latch setLocation $lx $ly

@@ -19,6 +19,7 @@ set macros {fakeregfile_128x64}
 set slice_build [file join [file dirname $build] rop_slice abstract]
 set macro_views [list rop_slice [dict create \
   lef $slice_build/rop_slice.lef \
+  gds [file join [file dirname $slice_build] final.gds] \
   lib [dict create SS $slice_build/rop_slice_SS.lib TT $slice_build/rop_slice_TT.lib FF $slice_build/rop_slice_FF.lib]]]
 
 # constraints
@@ -54,6 +55,13 @@ set image_layers {OUTLINE M4 M5}
 set place_density 0.60
 set max_wire_length 100
 set threads 8
+
+# routing: the top goes from global to detailed route without a repair in
+# between. On the first routed top that repair ran over 25 minutes on the
+# 4,500 hold misses the clock tree leaves (run T11) without reaching a
+# result, so the repair of the clock-tree stages stands and the rest is a
+# listed miss.
+set route_repair 0
 
 # clock tree and repair; hold keeps 10 ps over the constraints for the
 # difference between this level alone and flat timing

@@ -15,17 +15,19 @@ set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
 set overflow [route_globally 5_1_groute]
 estimate_parasitics -global_routing
 report_timing_stage 5_1_groute_before_repair
-repair_design -max_wire_length $max_wire_length
-repair_timing -setup -repair_tns 100 -max_passes 10
-# Hold repair stops at the level's buffer budget; what it leaves is reported
-# as a miss rather than ending the run.
-set budget [expr {[info exists hold_buffer_percent] ? $hold_buffer_percent : 30}]
-if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $budget} message]} {
-  utl::warn FLW 150 "hold repair stopped at $budget% of the cells in buffers: $message"
+if {![info exists route_repair] || $route_repair} {
+  repair_design -max_wire_length $max_wire_length
+  repair_timing -setup -repair_tns 100 -max_passes 10
+  # Hold repair stops at the level's buffer budget; what it leaves is reported
+  # as a miss rather than ending the run.
+  set budget [expr {[info exists hold_buffer_percent] ? $hold_buffer_percent : 30}]
+  if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $budget} message]} {
+    utl::warn FLW 150 "hold repair stopped at $budget% of the cells in buffers: $message"
+  }
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
 }
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
 estimate_parasitics -global_routing
 report_placed 5_1_groute [dict create overflow $overflow]
 
