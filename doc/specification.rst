@@ -66,9 +66,27 @@ of 8 ps. There are no generated clocks.
 ``clk`` enters on the south edge at the centre, runs up the channel between
 columns 1 and 2 to a trunk along the spine, and is balanced to the slice clock
 pins plus each slice's own insertion delay from its timing view. Each slice
-builds its own tree. The SRAM clock pins are taken from early in the slice
-tree, which gives their inputs hold margin and their read path setup margin.
-``reg_clk`` has a small tree in the register block.
+builds its own tree. ``reg_clk`` has a small tree in the register block.
+
+Macro clock pins are kept out of the tree builder's balancing and hung on the
+tree afterwards, each macro on a buffer of its own fed from the tree net whose
+arrival puts the macro where we want it:
+
+- The SRAM clock pins in a slice are clocked about 100 ps at SS ahead of the
+  slice's registers. The first tree showed that at FF the SRAM's 50 ps hold
+  time, derated by 10%, needed about 60 ps more than registers on the same
+  clock give its inputs, while those inputs have over 400 ps of setup slack.
+  The read path, from the SRAM to the lane's read data register, gains the
+  same 100 ps of setup.
+- At the top, each slice's clock pin is hung where the trunk's arrival is the
+  top registers' mean less the slice's insertion delay from its slow view, so
+  that the slice's registers and the top's are clocked together.
+
+The tree builder balances a clock gate's branch against the free branches
+coarsely, so two neighbouring flops can be clocked tens of ps apart. The scan
+chains are therefore stitched after the tree, ordered by clock leaf first and
+location second, so that most links of a chain join flops on one leaf buffer
+and only the links between leaves need hold buffers at FF.
 
 Clock gates are ``ICGx1_ASAP7_75t_R`` cells inserted in synthesis on enable
 groups of at least eight registers. Every gate's test enable is on
@@ -369,10 +387,23 @@ smaller than planned because its lanes need no adders wider than 4 bits and
 the resolve multipliers are 8 by 5 bits. The top is larger, because each of
 the eight merge buffers holds 14 beats of 70 bits (15,500 cells together) and
 the skid stages on the quad inputs and the write-back outputs hold two
-entries of 160 and 318 bits. Placed, with scan flops and ties, the slice has
-about 19,500 cells and the top about 45,500, so the block is about 201,000
-cells, against about 224,000 in the requirements. Two lanes save about 5,800
+entries of 160 and 318 bits. Placed, with scan flops and ties, the slice had
+about 19,500 cells and the top about 45,500 at the trial netlist. Routed, with
+spare cells, the clock tree and hold buffers, the slice has 22,273 cells
+(run S14), fillers, decaps and taps left out. The top has 57,311 cells after
+its clock tree and repair (run T12), 6,182 of them hold buffers, so the block
+is about 235,000 cells. Two lanes save about 5,800
 cells per slice but cannot carry one quad per cycle, so ``LANES`` stays 4.
+
+RTL freeze
+----------
+
+The RTL is frozen from the commit that declares it in the README. It was
+frozen after the first pass of both levels through routing and sign-off,
+whose last RTL changes were the register transfer performed again after a
+core reset and the scan chains left to the layout flow in ``rop_top``. A
+later RTL change needs a reason from a report, a review or a failing test,
+named in its commit.
 
 Floorplan
 ---------
@@ -380,9 +411,13 @@ Floorplan
 Slice
 ~~~~~
 
-The slice is a 3:2 rectangle with its long edge horizontal. Its first outline
-is 124 x 83 um, to be fixed at RTL freeze from the measured area at 52%
-utilization. All pins lie on the north edge, which faces the spine (the slice's
+The slice is a 3:2 rectangle with its long edge horizontal. The first outline
+was 124 x 83 um. At RTL freeze the outline was fixed at 132.03 x 88.02 um
+(2,445 sites by 326 rows) for 52% utilization: at global route of the trial
+netlist the standard cells, taps and SRAMs took 5,871 um2, the spare cells
+add about 75 um2, and 5,946 um2 at 52% is a core of 11,435 um2, which with
+the core margins of 0.43 um at the sides and 0.54 um at the top and bottom is
+that outline. All pins lie on the north edge, which faces the spine (the slice's
 own frame). The eight SRAMs (8.36 x 33.6 um each, pins on the left edge on M4)
 stand in one row along the south edge as four lane pairs. Each pair is
 mirrored so that its pins face a shared lane channel of about 10 um, where the
@@ -392,8 +427,9 @@ edge.
 Top
 ~~~
 
-The top is a rectangle, first estimated at 615 x 226 um, with the slices in
-two rows of four on either side of the spine. The lower row is placed R0 and
+The top is a rectangle of 640 x 236.04 um (first estimated at 615 x 226 um
+around the first slice outline), with the slices in two rows of four on
+either side of the spine. The lower row is placed R0 and
 the upper row MX, so that both rows face the spine with their pins.
 
 .. list-table::
@@ -406,20 +442,23 @@ the upper row MX, so that both rows face the spine with their pins.
      - about 25 um
      - distributor, quad pins
    * - slice columns
-     - 4 x 124 um, 12 um channels
+     - 4 x 132.03 um, 12 um channels
      - slices
    * - east strip
-     - at least 48 um
+     - 50.88 um, at least 48 um
      - write-back merge, wb pins below the keep-out
    * - spine
      - about 60 um
      - top logic between the rows
    * - keep-out
-     - 40 x 40 um, northeast corner
+     - at least 40 x 40 um, northeast corner
      - thermal sensor and process monitor, all layers blocked
 
-The width is 25 + 4 x 124 + 3 x 12 + 58 = 615 um, and the height is
-2 x 83 + 60 = 226 um. Register, clock, reset and scan pins are on the south
+The width is 25 + 4 x 132.03 + 3 x 12 + 50.88 = 640 um, and the height is
+2 x 88.02 + 60 = 236.04 um. The keep-out's west edge is snapped outward to
+the site grid and its south edge outward to the middle of a row (at
+195.885 um), so that it is 40.16 um tall: a keep-out edge on a row boundary
+would touch that row's supply rail, which the grid builder then drops. Register, clock, reset and scan pins are on the south
 edge and reach the spine through the channel between columns 1 and 2.
 
 Layers
@@ -444,11 +483,15 @@ Test
 ----
 
 Every flop is a scan flop (``SDFHx1``, which has only an inverted output, so
-chains invert). Chains are stitched by location per clock domain: eight in
-the slice and sixteen at the top, each top chain through slice chains and top
-flops, with ``reg_clk`` flops in chains of their own and a lockup latch
-(``DLLx1``) where a chain leaves a slice. No chain ends on a synchronizer's
-first stage. The SRAM read and write enables are held off while ``scan_en`` is
+chains invert). Chains are stitched on the built clock tree, per clock
+domain, by clock leaf and location (see Clocks and modes): eight in the slice
+and sixteen at the top. At the top, fifteen chains run on ``clk`` through the
+64 slice chains and the top's flops, and the sixteenth holds the ``reg_clk``
+flops alone. A lockup latch (``DLLx1``, open while ``clk`` is low) follows
+every slice chain where the top chain leaves the slice. A synchronizer's
+second stage always follows its first on a chain, so no chain ends on a
+first stage. Each level lists its chains (ports, flops, latches and
+inverting elements) in ``build/LEVEL/reports/scan_chains.tsv``. The SRAM read and write enables are held off while ``scan_en`` is
 high.
 
 Spare cells take 2% of the cell area of each level, in clusters of

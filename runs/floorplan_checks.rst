@@ -31,3 +31,23 @@ The CI checks, each on the globally placed slice (exit 1 in every case):
    SRAM moved onto its neighbour, unfixed     ``macro ...g_ram[1]... is PLACED, not fixed`` and ``macros ... overlap``
    repair cells without supplies              ``supply pin place6754/VSS is not on a GROUND net`` (the real fault of ``slice_03_ci_supplies``)
    ========================================== ================================================
+
+The scan items added at RTL freeze, on the slice's clock-tree database
+before the chains are stitched (``STAGE=4_1_tree``, run S13), where every
+scan input still sits on a tie cell:
+
+.. code-block:: text
+
+   FAIL scan: flops stitched                                           5003 on a tie or open spare_037_SDFHx1_0 spare_036_SDFHx1_0 spare_035_SDFHx1_0
+   floorplan rop_slice on 4_1_tree: utilization 53.5%, 1 of 12 checks failed
+
+On the globally placed database, which CI checks, the chains are not yet
+stitched, so the script checks the flow's chain plan there and says so:
+
+.. code-block:: text
+
+   skip scan: chains are stitched on the built clock tree, after 3_1_global
+   ok   SLVT at most 32% of cells                                      13.4% of 20004
+   ok   scan: every register a scan flop                               0 plain
+   ok   scan: enables on the scan port                                 0 off
+   ok   scan: 8 chains planned                                         clk 8

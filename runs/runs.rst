@@ -1,13 +1,17 @@
 Runs
 ====
 
-Every run that decided something, oldest first. Timing is setup at SS with
-the constraints' derates and uncertainty, clocks ideal. Hold is at SS with
-ideal clocks too, so it is shown only for completeness. Overflow is the
-global router's total on the placed database. No run has reached detailed
-routing, so no DRC count exists yet. Area is standard-cell area without
-welltaps and ties, and cells leave out the same. The RTL changed between
-some runs, so figures of neighbouring rows do not all come from one netlist.
+Every run that decided something, oldest first. Up to T8, timing is setup
+at SS with the constraints' derates and uncertainty, clocks ideal, and hold
+is at SS with ideal clocks too, so it is shown only for completeness. From S7
+on, rows that reached sign-off give its setup slack at SS and hold slack at
+FF on extracted parasitics with propagated clocks; other rows give the
+flow's own figures at the stage named. Overflow is the global router's total.
+DRC is the sign-off deck's count of judged markers (the router's own count
+where the run did not reach sign-off). Area is standard-cell area without
+welltaps, ties, fillers and decaps, and cells leave out the same. The RTL
+changed between some runs, so figures of neighbouring rows do not all come
+from one netlist.
 
 .. table::
 
@@ -28,9 +32,21 @@ some runs, so figures of neighbouring rows do not all come from one netlist.
    T7    rop_top   global route   +51.2     0        +19.9    0        n/a   8,671     43,326 ``place_both_levels``
    S6    rop_slice global route   +45.9     0        +19.7    0        n/a   3,245     19,487 ``place_final``
    T8    rop_top   global route   +23.0     0        +20.4    0        n/a   9,262     45,485 ``place_final``
+   S7    rop_slice detailed route +1.9      0        +8.7     0        0 (rt) 3,531     21,269 ``slice_04_first_route``
+   T9    rop_top   clock tree     n/a       n/a      n/a      n/a      n/a   n/a       n/a    ``top_03_slice_clock``
+   S8    rop_slice sign-off       +70.4     0        -48.1    0        178   3,691     22,488 ``slice_05_first_signoff``
+   S9    rop_slice clock tree     n/a       n/a      -113.1   n/a      n/a   n/a       n/a    ``slice_06_clock_and_scan``
+   S10   rop_slice clock tree     n/a       n/a      n/a      n/a      n/a   3,708     23,243 ``slice_06_clock_and_scan``
+   S11   rop_slice detailed route +9.2      0        +10.0    0        n/a   3,677     22,813 ``slice_06_clock_and_scan``
+   S12   rop_slice sign-off       +14.7     0        +6.0     0        n/a   3,676     22,273 ``slice_07_signoff``
+   S13   rop_slice sign-off       +14.7     0        +6.0     0        0     3,676     22,273 ``slice_07_signoff``
+   S14   rop_slice sign-off, PASS +33.0     0        +8.1     0        0     3,671     22,207 ``slice_07_signoff``
+   T10   rop_top   clock tree     n/a       n/a      n/a      n/a      n/a   n/a       n/a    ``top_04_first_route``
+   T11   rop_top   global route   n/a       n/a      n/a      0        n/a   10,696    56,975 ``top_04_first_route``
+   T12   rop_top   detailed route -155.0    -984.6   -231.6   0        n/a   10,720    57,311 ``top_04_first_route``
    ===== ========= ============== ========= ======== ======== ======== ===== ========= ====== ===========================
 
-WNS is the placement figure. Where a global route was run, its own WNS was
+For S1 to T8, WNS is the placement figure. Where a global route was run, its own WNS was
 -26.4 ps (S1), +17.7 ps (T3), +36.3 ps (T4), +28.4 ps (T5), +47.5 ps (S4),
 +19.0 ps (T6), +20.4 ps (S5) and -12.7 ps with TNS -15.5 ps (T7), +15.9 ps (S6) and +7.0 ps (T8). S3 is the CI check that found unconnected supplies, T1
 stopped in repair on stale parasitics, and T5 tried a placement density of
@@ -39,4 +55,8 @@ stopped in repair on stale parasitics, and T5 tried a placement density of
 
 Pictures of the placed slice and top, and the routing usage of both after
 global route, are ``rop_slice_place.png``, ``rop_top_place.png``,
-``rop_slice_groute_usage.png`` and ``rop_top_groute_usage.png``.
+``rop_slice_groute_usage.png`` and ``rop_top_groute_usage.png``. The routed
+slice of S14 is ``rop_slice_final.png``, and the top of T12 after its clock
+tree is ``rop_top_cts.png``. S9 to S11 and T9 and T10 stopped before detailed
+routing or in it; their figures are the flow's at the stage named. The main
+figures of the signed-off slice are recorded in ``signoff.csv``.

@@ -1,4 +1,4 @@
-# Clock tree helpers: macro clock pins taken early on the tree, and the
+# Clock tree procedures: macro clock pins taken early on the tree, and the
 # project's own latency and skew figures
 
 # Take the macro clock pins off their nets before the tree is built, so that

@@ -1,4 +1,4 @@
-# Pin placement helpers
+# Pin placement procedures
 
 proc port_bits {pattern} {
   set ports {}

@@ -7,81 +7,113 @@ RGBA8 on two 256-bit write-back streams. It is built as eight copies of one
 hardened slice (`rop_slice`, eight 128x64 SRAMs each) plus top logic
 (`rop_top`), in ASAP7 at 889 ps (1.125 GHz).
 
-![The placed top: eight slices in two rows either side of the spine, keep-out at the northeast corner](runs/rop_top_place.png)
+![The routed slice, SRAM row along the south edge](runs/rop_slice_final.png)
 
-The design is at its trial netlist: RTL, testbenches, models, constraints and
-the flow through placement at both levels. It is **not signed off**. Clock
-trees, routing, GDS and the full sign-off run are the next pass.
+The RTL is frozen (see Status). The slice is signed off: `signoff run
+signoff/rop_slice.toml` gives SIGNOFF PASS on its routed database and GDS
+(run S14). The top is **not signed off** and not yet routed: it has its clock
+tree, scan chains and repair (run T12), and its detailed route stops at pin
+access on the slices' clock pins (see Open).
 
 ## Targets and measured results
 
-Figures come from the runs named in the last column (see `runs/runs.rst`);
-placed timing is at SS with 5% OCV and 27 ps setup uncertainty, clocks ideal.
+Sign-off figures come from `signoff run` on the run named in the last
+column (see `runs/runs.rst`): setup at SS with 5% OCV and 27 ps setup
+uncertainty, hold at FF and TT with 8 ps, on extracted parasitics.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock period, slow-corner setup at placement | 889 ps, WNS no worse than -44 ps | slice +45.9 ps, top +23.0 ps (TNS 0) | S6, T8 |
-| same, at global route | | slice +15.9 ps, top +7.0 ps | S6, T8 |
-| global-route overflow | 0 | 0 at both levels | S6, T8 |
+| clock period, setup at SS | 889 ps | slice +33.0 ps (sign-off); top -155.0 ps at its clock tree stage (flow estimate, clock-gate enables) | S14, T12 |
+| hold at FF, both modes | not negative | slice +8.1 ps; top -231.6 ps after repair within its buffer budget (flow estimate) | S14, T12 |
+| scan shift mode | 10 ns | slice setup +5,706 ps, hold +8.1 ps | S14 |
+| global-route overflow | 0 | slice 0; top 0 | S14, T11 |
+| router violations, DRC | none beyond a stock block's | slice 0 and 0 judged (36 of 126 windows drawn); top not routed | S14 |
+| LVS | every pin and port on its net | slice pass; top not run | S14 |
+| static IR drop | slice 1.0%, top 2.0% of the supply | slice 0.51% (3.6 mV); top not run | S14 |
+| clock tree | built, ports within 30 ps of the mean | slice latency 250 ps, skew 36 ps, port registers 16 ps; top registers 808 ps mean, spread 335 ps (flow estimate) | S14, T12 |
+| SRAM clock advance | from the first tree | 87 to 93 ps ahead of the slice registers (target 100 ps at SS) | S14 |
 | slice throughput (`bench_quads_per_cycle`) | 1 quad per cycle | 1.0000 | slice bench `workload` |
 | block throughput (`bench_pixels_per_cycle`) | 16 pixels per cycle | 16.0000 | top bench `workload` |
 | one coverage layer | bounded at 15.88 in the long run | 16.0000 over a 1,536-cycle window | top bench `one_layer` |
 | column 0 and column 3 slices, two streams | 8 pixels per cycle | 8.0000 and 8.0000 | top bench `column0`, `column3` |
 | quad to bank write | at most 7 cycles | 6 cycles | specification, Latency and credit loops |
 | credit pools | loop plus 2 | intake 12 for 7, pixel 14 for 12 | specification, Latency and credit loops |
-| A0 reserve for Change 1 (FIFO head to operation valid) | at least 400 ps at SS | 643.4 ps | S6 |
-| slice utilization | 52% at RTL freeze | 57.4% on 124 x 83 um (open) | S6 |
-| channels between slices | at most 12 um | 12.0 um | T8, `make check-floorplan` |
-| SLVT share | at most 32% of cells | slice 13.7%, top 22.9% | S6, T8 |
-| cells | slice about 26,000, top about 16,000 | slice 19,487, top 45,485 placed; block about 201,000 | S6, T8 |
-| trial synthesis count | `LANES` 4 and 2 | 19,677 and 13,878 slice cells, 40,563 top cells | `runs/synth_counts.rst` |
-| static IR drop, spare cells, hold at FF, clock skew, DRC, LVS | see the specification | not run yet | |
+| A0 reserve for Change 1 (FIFO head to operation valid) | at least 400 ps at SS | 596.9 ps, routed and extracted | S14, `runs/worst_paths.rst` |
+| slice utilization | 52% at RTL freeze | 52.5% on 132.03 x 88.02 um | S14, `make check-final` |
+| channels between slices | at most 12 um | 12.00 um | T12, `scripts/check_floorplan.tcl` |
+| SLVT share | at most 32% of cells | slice 12.3%, top 19.6% | S14, T12 |
+| spare cells | 2% of cell area, every row point within 15 um of each kind | slice 2.34%, worst 6.7 um; top 2.30%, worst 11.1 um | S14, T12, `scripts/check_spares.tcl` |
+| cells | slice about 26,000, top about 16,000 | slice 22,207 routed; top 57,311 at its clock tree (6,182 hold buffers); block about 235,000 | S14, T12 |
+| coverage | 90% of lines and branches | slice 100% and 100%; top 100% and 99.6% | sign-off `coverage` |
+| mutants | 26 of 30, 14 of 20 in control | slice 30 and 19; top 28 and 18 | sign-off `mutants` |
+| scan shift through every chain | every chain flushes | slice 8 of 8 chains; top fails its flop count (56,341 listed, 56,339 in the netlist) | `make scan-flush` |
+| four-state run after each reset | no control output unknown | pass at both levels, 0 unknowns | `make fourstate` |
+| power | (SRAMs 3.5 mW each) | slice 89.2 mW at TT on the workload | S14 |
+| flat timing across the hierarchy | | not run: the top is not routed | |
 
 ## Status
 
+The RTL was frozen at the commit that carries this README, after the first
+pass of both levels through routing and sign-off. A later RTL change needs a
+reason from a report, a review or a failing test.
+
 Closed in this pass:
 
-- The specification (`doc/specification.rst`), the interface (`doc/interface.rst`),
-  the design review table with findings R1 to R9 (`doc/design_review.rst`) and
-  the findings of the two Murphi models (`doc/model_findings.rst`).
-- The RTL of both levels, the reference model and its cases, and both
-  testbenches. Every run of both benches passes in `signoff run --only
-  lock,design,bench,mutants` at both levels.
-- Constraints for `func` and `shift` at both levels, the sign-off
-  configuration, and `signoff run --early` passing on the placed slice and
-  the synthesized top.
-- Both levels placed on their floorplans at 889 ps within the -44 ps bound,
-  with scan flops and clock gates in, the top on the placed slice's abstract.
+- Cases R10 to R13 of the plan's second review, each with its test:
+  four open passes per slice at most, checked at the quad ports of every
+  top run; resolve after a pass's last write; register transfers that a
+  core reset meets are performed again after it and acknowledged once
+  (the RTL change of this pass, checked by the register handshake model);
+  a pass's tag, color, mode and fill come from its `last` quad, and every
+  quad of a pass has one mode.
+- The slice from RTL to GDS, signed off (S14): scan chains stitched on the
+  built tree by clock leaf, spare cells with the Change 1 group at the FIFO
+  head, SRAM clock pins on tap buffers 90 ps ahead, hold repaired at SS and
+  FF together, M5 straps 2.7 um apart for the IR-drop share, LEF and
+  SS, TT and FF views written one corner a session from the routed slice.
+- The slice outline fixed for 52% utilization, and the top outline that
+  follows from it (640 x 236.04 um).
+- The project's own checks: floorplan, SLVT and scan structure, spare
+  cells, four-state run and scan flush, each seen to fail on a bad input
+  (`runs/floorplan_checks.rst`, `runs/own_checks.rst`), and the flat timing
+  script, which has not run yet.
+- CI runs coverage at both levels from this RTL freeze on.
 
 Open:
 
-- Slice utilization is 57.4% on the first outline of 124 x 83 um, against
-  the 52% that fixes the outline at RTL freeze (about 127 x 85 um at today's
-  area). The placed-floorplan check fails on it until then.
-- The top logic counts about 45,000 cells against the requirements' 16,000
-  and the plan's 22,000, mostly the merge buffers and the skid stages. It is
-  within the sign-off size limit of 1.5 times 32,000 at synthesis.
-- A single slice fed without a gap at two layers per tile first stalls after
-  about 27 tiles, because the allocation rule then puts a new pass in the
-  half that resolve still serves and the blend wins the read port; 48 such
-  tiles give 0.994 quad per cycle. The slice workload run (24 tiles, one in
-  four at three layers, which lets resolve catch up) measures 1.0000. The top
-  workload, where each slice gets half load, is not affected.
-- Surviving mutants, within the bars but without a test that catches them:
-  the SRAM write gate on `scan_en` (not visible at the ports in functional
-  use), and in the top the register handshake's arming after a register
-  reset and its `request_write` register, a read data bit, the merge's empty
-  flag, a tile-compare bit and the header's group count in one slice.
-- Synthesis may merge the lane operation valid register with the
-  `quad_credit` register, since both compute the same function at
-  `LANES` = 4. Change 1 needs them apart, so the synthesis script must keep
-  them (and the per-lane forwarding select copies) with a `keep` attribute on
-  the cells; this is not in the flow yet.
-- Not yet run: scan stitching, spare cells, clock trees, routing, GDS,
-  power and IR drop, coverage, gate-level simulation and the full sign-off.
-  No level is signed off.
+- The top is not routed. Its detailed route stops at pin access:
+  `[ERROR DRT-0073] No access point for u_slice1/clk (rop_slice)`, for all
+  eight slices. The other slice pins were accessed. The slice pins became one
+  M5 wire wide in this pass (the deck's M5.W.3 rejects two), and the slices
+  stand at x = 25 + 144.03 i um, off the top's 0.048 um M5 track grid; the
+  clock pin's net is the only one with ten loads on a tap buffer at the
+  slice's edge. The cause is not yet found. Without a routed top there is no
+  top GDS, no full top sign-off run and no flat timing.
+- The top's clock tree spreads its registers over 335 ps (mean 808 ps at
+  SS), since the tree builder balances 160 clock gates against the free
+  branches with delay buffers (`runs/top_04_first_route.rst`). At FF about
+  10,300 endpoints miss hold before repair; repair stops at its budget of
+  10% of the cells (6,182 buffers), leaving -231.6 ps. Setup misses by
+  -155.0 ps at clock-gate enable checks, whose gates are clocked some 280 ps
+  before the registers that launch their enables. The next step is a trunk
+  of our own along the spine with the gates at its leaves, or a register
+  stage on the long enables (an RTL change with this report as its reason).
+- The top's scan flush fails its count: the chain list gives 56,341 scan
+  flops and the netlist 56,339, and `scripts/check_spares.tcl` finds one
+  spare flop's output (`spare_083_SDFHx1_0/QN`) loaded by more than its chain
+  link. Both are in the top's stitching and are not yet traced.
+- `signoff run --early` on the top's clock-tree database fails `constrained`.
+- Survivors of the mutant runs, with no legal stimulus that shows them: the
+  slice's SRAM write gate on `scan_en`; the top's `read_data[24]` (a counter
+  past 2^24), the merge's empty term, `req_armed` and `armed` of the register
+  handshake, which the specification's reset lengths never reach.
+- The SRAM has a typical timing view only, so paths through it, and its
+  power, are estimates. The DRC draws 36 of the slice's 126 windows.
+- The flow's own clock figures (`reports/*_clock.rpt`) count the SRAM
+  clock pins among the registers; the sign-off figures do not.
 
-The placed figures come from commit 1946ff5 (RTL, constraints and flow as run); the bench figures from the commit that carries this README.
+Figures in this README come from the runs named in the table, on the RTL,
+constraints and flow of commit ab982e3; the RTL is that of e3801ed.
 
 ## Layout of the repository
 
@@ -92,31 +124,42 @@ The placed figures come from commit 1946ff5 (RTL, constraints and flow as run); 
 | `model/` | Python reference model, Murphi protocol models (`make model`) |
 | `tests/` | case generator, model self-test, generated cases |
 | `constraints/` | SDC per level and mode |
-| `flow/` | Tcl flow library and per-level setup, floorplan, clock and ECO files |
-| `signoff/` | sign-off configuration and the specification's limits |
+| `flow/` | Tcl flow library, stages, and per-level setup, floorplan, clock and ECO files |
+| `scripts/` | the project's own checks (floorplan, spares, four-state, scan flush, flat timing) and flow utilities |
+| `signoff/` | sign-off configuration, the specification's limits and the pending list |
 | `doc/` | specification, interface, design review, model findings |
 | `runs/` | table of runs, run records, layout pictures, synthesis counts |
 
 ## Tools
 
-The flow uses Yosys (with `read_slang`), OpenROAD, Verilator, Python 3 and
-KLayout as installed on the build machine, with the ASAP7 kit of
-OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`. Sign-off is the
-installed `signoff` command, which the project needs and does not contain.
-`make model` needs rumur (Debian package `rumur`).
+The flow uses Yosys (with `read_slang`), OpenROAD, OpenSTA, Verilator, Icarus
+Verilog, Python 3 and KLayout as installed on the build machine, with the
+ASAP7 kit of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7` (its
+`def2stream` merges the GDS). Sign-off is the installed `signoff` command,
+which the project needs and does not contain. `make model` needs rumur
+(Debian package `rumur`).
 
 ## Building and testing
 
-    make place-slice        # synthesis, floorplan and placement of the slice
-    make place-top          # the top on the slice's placed abstract
+    make final-slice        # the slice from synthesis to its routed database and GDS
+    make abstract-slice     # its LEF and SS, TT and FF views, one corner a session
+    make final-top          # the top on the slice's views, to its GDS
+    make signoff            # every level from a clean checkout, the sign-off
+                            # command at both levels and the project's checks
+    make check-final check-spares flat-timing fourstate scan-flush
+                            # the project's own checks on the final databases
     make count              # trial synthesis counts at LANES=4 and LANES=2
     make model              # Murphi models (outside CI)
+
+Stages rerun when the content of their inputs changes (`build/LEVEL/stamps`).
+A slice run to GDS takes about 30 minutes and a top run about 70 on 8
+threads; `make signoff` takes a few hours.
 
 The test command, which CI runs, is:
 
     make ci
 
 It runs the model self-test and the case generator check, `signoff run
---only lock,design,bench,mutants` at both levels, the slice flow through
-global placement with its constraint, macro and supply checks, and
-`signoff run --early` at both levels.
+--only lock,design,bench,mutants,coverage` at both levels, the slice flow
+through global placement with its constraint, macro, supply, floorplan and
+scan-plan checks, and `signoff run --early` at both levels.
