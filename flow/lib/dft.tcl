@@ -199,6 +199,7 @@ proc keep_synchronizer_pairs {items} {
     }
   }
   set ordered {}
+  set paired {}
   foreach item $items {
     set name [lindex $item 0]
     if {[dict exists $second $name]} continue
@@ -209,11 +210,13 @@ proc keep_synchronizer_pairs {items} {
         error "synchronizer first stage $name has no second stage $partner on the chain"
       }
       lappend ordered [dict get $second $partner]
-      dict unset second $partner
+      lappend paired $partner
     }
   }
-  if {[dict size $second]} {
-    error "synchronizer second stages without a first stage: [dict keys $second]"
+  foreach name [dict keys $second] {
+    if {$name ni $paired} {
+      error "synchronizer second stage $name has no first stage on the chain"
+    }
   }
   return $ordered
 }
