@@ -31,8 +31,9 @@ floorplan and CI checks are in ``floorplan_checks.rst``.
 On the real databases (runs S14 and T12): the four-state run passes at both
 levels with 0 unknowns (slice 1,290 cycles; top three runs, each reset first
 alone and together); the scan flush passes all 8 slice chains (625 or 626
-flops each, 1,384 shift cycles) and fails at the top (see
+flops each, 1,384 shift cycles) and all 16 top chains on T13 (8,734 shift
+cycles), after it had found two flops counted twice at the top in T12 (see
 ``top_04_first_route``); the spare check passes at the slice (2.34%, worst
-6.7 um, Change 1 group within 2.9 um of the FIFO head's centroid) and fails
-one item at the top. The flat timing script has not run, since the top is not
+6.7 um, Change 1 group within 2.9 um of the FIFO head's centroid) and at the
+top on T13 (2.30%, worst 11.1 um). The flat timing script has not run, since the top is not
 routed.

@@ -44,6 +44,7 @@ from one netlist.
    T10   rop_top   clock tree     n/a       n/a      n/a      n/a      n/a   n/a       n/a    ``top_04_first_route``
    T11   rop_top   global route   n/a       n/a      n/a      0        n/a   10,696    56,975 ``top_04_first_route``
    T12   rop_top   detailed route -155.0    -984.6   -231.6   0        n/a   10,720    57,311 ``top_04_first_route``
+   T13   rop_top   detailed route -159.9    -759.3   -222.0   0        n/a   10,733    56,964 ``top_04_first_route``
    ===== ========= ============== ========= ======== ======== ======== ===== ========= ====== ===========================
 
 For S1 to T8, WNS is the placement figure. Where a global route was run, its own WNS was

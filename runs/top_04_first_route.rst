@@ -85,11 +85,31 @@ only the clock pins failed. The clock pin's net is the one with ten loads
 The cause is not yet found, so the top has no routed database, GDS or full
 sign-off run in this pass.
 
-The project's checks on the clock-tree database: the floorplan and scan
-check passes (15 of 15), the spare check passes but for one spare flop whose
-output is loaded beyond its chain link, and the scan flush stops at its
-count, 56,341 scan flops on the chains against 56,339 in the netlist.
-``signoff run --early`` on the same database fails ``constrained`` on a path
-with no bound into the SI pin of ``u_reg_front.u_core_run_sync.stage1``, a
-``reg_clk`` synchronizer fed from a ``clk`` flop on a chain. The three point
-at the top's stitching of its two clock domains and are open.
+The project's checks on T12's clock-tree database: the floorplan and scan
+check passed (15 of 15), the spare check failed one item, and the scan flush
+stopped at its count:
+
+.. code-block:: text
+
+   FAIL spare inputs tied, outputs unloaded   ... 1 faults: spare_083_SDFHx1_0/QN loaded
+   FAIL 56339 scan flops in the netlist, 56341 on the chains
+
+A synchronizer's second stage that came after its first in the chain order
+went on the chain twice, so its scan input ended on another flop and two
+flops were counted twice; it now goes on once. The spare check took only SI
+pins as chain links, and that spare flop feeds a slice's scan input; it now
+takes those too.
+
+T13 is T12's tree stitched again with that fix, and with each slice's clock
+tap buffer placed halfway to its tap as a trial. The floorplan check, the
+spare check (2.30%, worst 11.1 um) and the scan flush (16 of 16 chains,
+8,734 shift cycles) pass on its clock-tree database. Pin access failed as
+before on the eight clock pins, so the trial was dropped; a scratch run with
+the slice clock nets set to signal type failed the same way.
+
+``signoff run --early`` on T12's database fails ``constrained``: "clk to
+reg_clk: no bound on the paths to u_reg_front.u_core_run_sync.stage1/SI".
+Chain 15 holds the ``reg_clk`` flops alone, but the constraints time
+``scan_in[15]`` on ``clk``. Timing it on ``reg_clk`` made the early run on
+the synthesized top, which has no chains, report the scan false paths as
+matching nothing, so that change was held back.

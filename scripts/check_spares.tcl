@@ -290,14 +290,16 @@ if {[info exists spare_change1_group]} {
 
 # ties and loads
 # After stitching, a spare flop's SI and QN are on its chain, so any driver
-# counts for SI, and QN may reach the next SI, a lockup latch, a buffer or
-# the scan output.
+# counts for SI, and QN may reach the next SI, a slice's scan input, a lockup
+# latch, a buffer or the scan output.
 proc chain_only {net inst} {
   set sequential [[$inst getMaster] isSequential]
   foreach load [$net getITerms] {
     if {[$load getInst] eq $inst} continue
     set cell [[[$load getInst] getMaster] getName]
-    if {!$sequential || !([[$load getMTerm] getName] eq "SI" || [regexp {^(BUF|DLL)} $cell])} {
+    set pin [[$load getMTerm] getName]
+    set chain_pin [expr {$pin eq "SI" || [string match {scan_in\[*} $pin]}]
+    if {!$sequential || !($chain_pin || [regexp {^(BUF|DLL)} $cell])} {
       return 0
     }
   }

@@ -12,7 +12,7 @@ hardened slice (`rop_slice`, eight 128x64 SRAMs each) plus top logic
 The RTL is frozen (see Status). The slice is signed off: `signoff run
 signoff/rop_slice.toml` gives SIGNOFF PASS on its routed database and GDS
 (run S14). The top is **not signed off** and not yet routed: it has its clock
-tree, scan chains and repair (run T12), and its detailed route stops at pin
+tree, scan chains and repair (runs T12, T13), and its detailed route stops at pin
 access on the slices' clock pins (see Open).
 
 ## Targets and measured results
@@ -23,14 +23,14 @@ uncertainty, hold at FF and TT with 8 ps, on extracted parasitics.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock period, setup at SS | 889 ps | slice +33.0 ps (sign-off); top -155.0 ps at its clock tree stage (flow estimate, clock-gate enables) | S14, T12 |
-| hold at FF, both modes | not negative | slice +8.1 ps; top -231.6 ps after repair within its buffer budget (flow estimate) | S14, T12 |
+| clock period, setup at SS | 889 ps | slice +33.0 ps (sign-off); top -159.9 ps at its clock tree stage (flow estimate, clock-gate enables) | S14, T13 |
+| hold at FF, both modes | not negative | slice +8.1 ps; top -222.0 ps after repair within its buffer budget (flow estimate) | S14, T13 |
 | scan shift mode | 10 ns | slice setup +5,706 ps, hold +8.1 ps | S14 |
 | global-route overflow | 0 | slice 0; top 0 | S14, T11 |
 | router violations, DRC | none beyond a stock block's | slice 0 and 0 judged (36 of 126 windows drawn); top not routed | S14 |
 | LVS | every pin and port on its net | slice pass; top not run | S14 |
 | static IR drop | slice 1.0%, top 2.0% of the supply | slice 0.51% (3.6 mV); top not run | S14 |
-| clock tree | built, ports within 30 ps of the mean | slice latency 250 ps, skew 36 ps, port registers 16 ps; top registers 808 ps mean, spread 335 ps (flow estimate) | S14, T12 |
+| clock tree | built, ports within 30 ps of the mean | slice latency 250 ps, skew 36 ps, port registers 16 ps; top registers 805 ps mean, spread 337 ps (flow estimate) | S14, T13 |
 | SRAM clock advance | from the first tree | 87 to 93 ps ahead of the slice registers (target 100 ps at SS) | S14 |
 | slice throughput (`bench_quads_per_cycle`) | 1 quad per cycle | 1.0000 | slice bench `workload` |
 | block throughput (`bench_pixels_per_cycle`) | 16 pixels per cycle | 16.0000 | top bench `workload` |
@@ -42,11 +42,11 @@ uncertainty, hold at FF and TT with 8 ps, on extracted parasitics.
 | slice utilization | 52% at RTL freeze | 52.5% on 132.03 x 88.02 um | S14, `make check-final` |
 | channels between slices | at most 12 um | 12.00 um | T12, `scripts/check_floorplan.tcl` |
 | SLVT share | at most 32% of cells | slice 12.3%, top 19.6% | S14, T12 |
-| spare cells | 2% of cell area, every row point within 15 um of each kind | slice 2.34%, worst 6.7 um; top 2.30%, worst 11.1 um | S14, T12, `scripts/check_spares.tcl` |
-| cells | slice about 26,000, top about 16,000 | slice 22,207 routed; top 57,311 at its clock tree (6,182 hold buffers); block about 235,000 | S14, T12 |
+| spare cells | 2% of cell area, every row point within 15 um of each kind | slice 2.34%, worst 6.7 um; top 2.30%, worst 11.1 um | S14, T13, `scripts/check_spares.tcl` |
+| cells | slice about 26,000, top about 16,000 | slice 22,207 routed; top about 57,000 at its clock tree (6,182 hold buffers); block about 235,000 | S14, T13 |
 | coverage | 90% of lines and branches | slice 100% and 100%; top 100% and 99.6% | sign-off `coverage` |
 | mutants | 26 of 30, 14 of 20 in control | slice 30 and 19; top 28 and 18 | sign-off `mutants` |
-| scan shift through every chain | every chain flushes | slice 8 of 8 chains; top fails its flop count (56,341 listed, 56,339 in the netlist) | `make scan-flush` |
+| scan shift through every chain | every chain flushes | slice 8 of 8 chains; top 16 of 16 chains (56,339 flops, 64 lockup latches) at its clock tree | S14, T13, `make scan-flush` |
 | four-state run after each reset | no control output unknown | pass at both levels, 0 unknowns | `make fourstate` |
 | power | (SRAMs 3.5 mW each) | slice 89.2 mW at TT on the workload | S14 |
 | flat timing across the hierarchy | | not run: the top is not routed | |
@@ -83,26 +83,29 @@ Open:
 
 - The top is not routed. Its detailed route stops at pin access:
   `[ERROR DRT-0073] No access point for u_slice1/clk (rop_slice)`, for all
-  eight slices. The other slice pins were accessed. The slice pins became one
-  M5 wire wide in this pass (the deck's M5.W.3 rejects two), and the slices
-  stand at x = 25 + 144.03 i um, off the top's 0.048 um M5 track grid; the
-  clock pin's net is the only one with ten loads on a tap buffer at the
-  slice's edge. The cause is not yet found. Without a routed top there is no
-  top GDS, no full top sign-off run and no flat timing.
-- The top's clock tree spreads its registers over 335 ps (mean 808 ps at
+  eight slices, while every other slice pin was accessed. Ruled out so far
+  (runs T12, T13): the M5 track grid (the other pins of slices 1 and 3 are
+  off it too and are reached), the tap buffer in front of the pin (moved
+  halfway to its tap in T13, same result) and the net's clock type (set to
+  signal in a scratch run, same result). The slice pins became one M5 wire
+  wide in this pass, since the deck's M5.W.3 rejects two. Without a routed
+  top there is no top GDS, no full top sign-off run and no flat timing.
+- The top's clock tree spreads its registers over 337 ps (mean 805 ps at
   SS), since the tree builder balances 160 clock gates against the free
   branches with delay buffers (`runs/top_04_first_route.rst`). At FF about
   10,300 endpoints miss hold before repair; repair stops at its budget of
-  10% of the cells (6,182 buffers), leaving -231.6 ps. Setup misses by
-  -155.0 ps at clock-gate enable checks, whose gates are clocked some 280 ps
+  10% of the cells (about 6,200 buffers), leaving -222.0 ps. Setup misses
+  by 159.9 ps at clock-gate enable checks, whose gates are clocked some 280 ps
   before the registers that launch their enables. The next step is a trunk
   of our own along the spine with the gates at its leaves, or a register
   stage on the long enables (an RTL change with this report as its reason).
-- The top's scan flush fails its count: the chain list gives 56,341 scan
-  flops and the netlist 56,339, and `scripts/check_spares.tcl` finds one
-  spare flop's output (`spare_083_SDFHx1_0/QN`) loaded by more than its chain
-  link. Both are in the top's stitching and are not yet traced.
-- `signoff run --early` on the top's clock-tree database fails `constrained`.
+- The top's chain 15 holds the `reg_clk` flops alone, but the constraints
+  time `scan_in[15]` and `scan_out[15]` on `clk`, so `signoff run --early`
+  on the top's clock-tree database fails `constrained` ("clk to reg_clk: no
+  bound on the paths to u_reg_front.u_core_run_sync.stage1$_DFF_P_/SI").
+  Timing those pins on `reg_clk` made the early run on the synthesized top,
+  which has no chains yet, report the scan false paths as matching nothing,
+  so that change waits for a constraint that serves both.
 - Survivors of the mutant runs, with no legal stimulus that shows them: the
   slice's SRAM write gate on `scan_en`; the top's `read_data[24]` (a counter
   past 2^24), the merge's empty term, `req_armed` and `armed` of the register
@@ -113,7 +116,10 @@ Open:
   clock pins among the registers; the sign-off figures do not.
 
 Figures in this README come from the runs named in the table, on the RTL,
-constraints and flow of commit ab982e3; the RTL is that of e3801ed.
+constraints and flow of commit ab982e3 (S14, T12). T13 is the flow of the
+commit that carries this README plus a trial placement of the slices' clock
+tap buffers that changed nothing and was dropped. The RTL is that of
+e3801ed.
 
 ## Layout of the repository
 
