@@ -104,8 +104,17 @@ T13 is T12's tree stitched again with that fix, and with each slice's clock
 tap buffer placed halfway to its tap as a trial. The floorplan check, the
 spare check (2.30%, worst 11.1 um) and the scan flush (16 of 16 chains,
 8,734 shift cycles) pass on its clock-tree database. Pin access failed as
-before on the eight clock pins, so the trial was dropped; a scratch run with
-the slice clock nets set to signal type failed the same way.
+before on the eight clock pins, so the trial was dropped. A scratch run with
+the slice clock nets set to signal type failed the same way, and one with
+the slice clock pins taken off their net stopped at the next pin:
+
+.. code-block:: text
+
+   [ERROR DRT-0073] No access point for u_slice2/pix_credit (rop_slice).
+
+So the router finds no access to several slice pins, not to the clock pin
+alone. The slice's pins are one M5 wire wide since S13 (two wires broke the
+deck's M5.W.3); three wires, an odd multiple, is the next try.
 
 ``signoff run --early`` on T12's database fails ``constrained``: "clk to
 reg_clk: no bound on the paths to u_reg_front.u_core_run_sync.stage1/SI".

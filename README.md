@@ -83,13 +83,15 @@ Open:
 
 - The top is not routed. Its detailed route stops at pin access:
   `[ERROR DRT-0073] No access point for u_slice1/clk (rop_slice)`, for all
-  eight slices, while every other slice pin was accessed. Ruled out so far
-  (runs T12, T13): the M5 track grid (the other pins of slices 1 and 3 are
-  off it too and are reached), the tap buffer in front of the pin (moved
-  halfway to its tap in T13, same result) and the net's clock type (set to
-  signal in a scratch run, same result). The slice pins became one M5 wire
-  wide in this pass, since the deck's M5.W.3 rejects two. Without a routed
-  top there is no top GDS, no full top sign-off run and no flat timing.
+  eight slices. With the clock pins taken off their net in a scratch run,
+  it stops the same way at `pix_credit`, so more slice pins than the clock
+  pin have no access. The slice pins became one M5 wire wide in this pass,
+  since the deck's M5.W.3 rejects two; pins three wires wide, which the rule
+  allows, are the next try (a slice and top rebuild). Ruled out so far: the
+  M5 track grid (pins of slices 1 and 3 are off it and some are reached),
+  the tap buffer in front of the clock pin (moved in T13) and the clock net
+  type. Without a routed top there is no top GDS, no full top sign-off run
+  and no flat timing.
 - The top's clock tree spreads its registers over 337 ps (mean 805 ps at
   SS), since the tree builder balances 160 clock gates against the free
   branches with delay buffers (`runs/top_04_first_route.rst`). At FF about
