@@ -22,12 +22,20 @@ set upper_y [expr {$slice_height + $spine_height}]
 if {abs($upper_y + $slice_height - $die_height) > 0.01} {
   error "slice rows and spine ([expr {$upper_y + $slice_height}] um) do not fill the die height"
 }
+# The slice's signal pins are single M5 wires on its own M5 tracks, so each
+# slice stands on a whole M5 pitch: off that grid the router finds no access
+# point on some of them (DRT-0073). The nominal column is moved east by less
+# than a pitch.
+set pin_layer [[ord::get_db_tech] findLayer M5]
+set pin_pitch [$pin_layer getPitch]
 foreach inst [$block getInsts] {
   if {[$inst getMaster] ne $slice_master} continue
   if {![regexp {^u_slice(\d)$} [$inst getName] -> index]} {
     error "unexpected slice instance [$inst getName]"
   }
   set x [expr {$west_strip + ($index % 4) * ($slice_width + $slice_channel)}]
+  set x_dbu [ord::microns_to_dbu $x]
+  set x [ord::dbu_to_microns [expr {(($x_dbu + $pin_pitch - 1) / $pin_pitch) * $pin_pitch}]]
   set y [expr {$index < 4 ? 0.0 : $upper_y}]
   $inst setOrient [expr {$index < 4 ? "R0" : "MX"}]
   $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
