@@ -31,16 +31,22 @@ set wb_inputs [get_ports wb*_ready]
 set wb_outputs [get_ports {wb*_valid wb*_data[*] wb*_addr[*] wb*_tag[*]}]
 set reg_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
 set reg_outputs [get_ports {reg_ack reg_rdata[*]}]
-set scan_inputs [get_ports scan_in*]
-set scan_outputs [get_ports scan_out*]
+# Chains 0 to 14 run on clk through the slices; chain 15 holds the reg_clk
+# flops alone.
+set scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
+  scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]
+  scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set reg_scan_input [get_ports {scan_in[15]}]
+set reg_scan_output [get_ports {scan_out[15]}]
 
 # The write-back pins drive a wire across the channel to the color back end.
 set_load 10 $wb_outputs
 
 source /opt/signoff/sdc.tcl
 
-# Every pin is driven and strobed at 40% of the shift period. The scan pins
-# are timed on clk, which clocks the chains through the slices.
+# Every pin is driven and strobed at 40% of the shift period. Scan pins are
+# timed on the clock of their chain.
 set clk_inputs [concat $quad_inputs $wb_inputs $scan_inputs]
 set clk_outputs [concat $quad_outputs $wb_outputs $scan_outputs]
 set outside [at_mean_arrival clk]
@@ -50,10 +56,10 @@ set_output_delay {*}$outside -max 4000 $clk_outputs
 set_output_delay {*}$outside -min 0 $clk_outputs
 
 set outside [at_mean_arrival reg_clk]
-set_input_delay {*}$outside -max 4000 $reg_inputs
-set_input_delay {*}$outside -min 0 $reg_inputs
-set_output_delay {*}$outside -max 4000 $reg_outputs
-set_output_delay {*}$outside -min 0 $reg_outputs
+set_input_delay {*}$outside -max 4000 [concat $reg_inputs $reg_scan_input]
+set_input_delay {*}$outside -min 0 [concat $reg_inputs $reg_scan_input]
+set_output_delay {*}$outside -max 4000 [concat $reg_outputs $reg_scan_output]
+set_output_delay {*}$outside -min 0 [concat $reg_outputs $reg_scan_output]
 
 # asynchronous resets
 # rst_n and reg_rst_n are asynchronous and meet only the first stage of their

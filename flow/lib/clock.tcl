@@ -261,3 +261,107 @@ proc view_insertion_ps {lib} {
   }
   return [expr {$unit eq "n" ? 1000.0 * $delay : $delay}]
 }
+
+# The clock gate that a register's clock pin is behind, the nearest one up
+# the tree through buffers, or "" for a register on the free branches
+proc clock_gate_above {iterm} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    set driver ""
+    foreach each [$net getITerms] {
+      if {[$each isOutputSignal]} {
+        set driver [$each getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [$driver getMaster]
+    if {[string match ICG* [$master getName]]} {
+      return $driver
+    }
+    if {![string match BUF* [$master getName]]} {
+      return ""
+    }
+    set iterm [$driver findITerm A]
+  }
+  return ""
+}
+
+# Register clock latencies of one clock, split by the clock gate above each:
+# {free {arrival ...} GATE {arrival ...} ...}, in ps at the loaded corner
+proc gated_register_latencies {clock} {
+  set groups [dict create free {}]
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_macro]} continue
+    if {[catch {get_property $pin arrival_max_rise} arrival] || $arrival eq ""} continue
+    set gate [clock_gate_above [sta::sta_to_db_pin $pin]]
+    dict lappend groups [expr {$gate eq "" ? "free" : [$gate getName]}] $arrival
+  }
+  return $groups
+}
+
+proc mean_of {values} {
+  set sum 0.0
+  foreach value $values {
+    set sum [expr {$sum + $value}]
+  }
+  return [expr {$sum / max([llength $values], 1)}]
+}
+
+# The tree builder balances the gated branches against the free ones coarsely,
+# and mostly early: a gate's registers can sit 100 ps and more ahead of the
+# free registers, and the gate itself earlier still, which takes that time
+# from the path to its enable. Each gate whose registers' mean is early by
+# more than half a buffer's delay gets buffers in front of its clock pin, in
+# a few rounds of measuring, until that mean meets the free registers' mean.
+# Late gated branches are left as they are.
+proc balance_gated_branches {clock buffer rounds} {
+  global first_vt
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster [kit_cell $buffer $first_vt]]
+  set step_ps 20.0
+  set added 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    estimate_parasitics -placement
+    set groups [gated_register_latencies $clock]
+    set target [mean_of [dict get $groups free]]
+    set inserted 0
+    set worst 0.0
+    dict for {gate arrivals} $groups {
+      if {$gate eq "free"} continue
+      set early [expr {$target - [mean_of $arrivals]}]
+      set worst [expr {max($worst, $early)}]
+      set count [expr {int(floor($early / $step_ps + 0.5))}]
+      if {$count < 1} continue
+      set inst [$block findInst $gate]
+      set clock_pin [$inst findITerm CLK]
+      lassign [$clock_pin getAvgXY] ok x y
+      for {set index 0} {$index < $count} {incr index} {
+        set feed [$clock_pin getNet]
+        set name clock_gate_delay_${added}
+        set delay [odb::dbInst_create $block $master $name]
+        set net [odb::dbNet_create $block ${name}_clk]
+        $net setSigType CLOCK
+        $clock_pin disconnect
+        [$delay findITerm A] connect $feed
+        [$delay findITerm Y] connect $net
+        $clock_pin connect $net
+        $delay setLocation $x $y
+        $delay setPlacementStatus PLACED
+        incr added
+        incr inserted
+      }
+    }
+    utl::info FLW 123 [format "gated branches, round %d: free registers' mean %.1f ps, earliest gate mean %.1f ps ahead, %d buffers added" \
+      $round $target $worst $inserted]
+    detailed_placement
+    if {!$inserted} break
+  }
+  estimate_parasitics -placement
+  return $added
+}

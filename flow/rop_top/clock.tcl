@@ -39,3 +39,9 @@ set clock_tree_early_ps [view_insertion_ps [dict get [lindex $macro_views 1] lib
 # search allows for.
 set clock_tap_buffer BUFx4
 set clock_tap_delay_ps 20
+
+# Gated branches: buffers in front of each early clock gate, in three rounds,
+# until its registers' mean meets the free registers' mean (on the tree of
+# T12, gated registers from 555 ps, free ones from 705 ps; clock-gate enable
+# checks missed setup by up to 258 ps).
+set clock_gate_balance [list clk BUFx4 3]

@@ -17,6 +17,9 @@ clock_tree_synthesis -buf_list $clock_tree_buffers -root_buf $clock_tree_root_bu
   {*}[expr {[info exists clock_tree_extra_args] ? $clock_tree_extra_args : {-balance_levels}}]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+if {[info exists clock_gate_balance]} {
+  balance_gated_branches {*}$clock_gate_balance
+}
 set taps [attach_macro_clock_pins $held $clock_tree_early_ps]
 set stream [open [report_file 4_1_tree taps] w]
 foreach tap $taps {

@@ -4,7 +4,6 @@ source flow/lib/load.tcl
 source flow/lib/report.tcl
 
 load_stage 4_2_scan SS_FF
-source flow/$level/clock.tcl
 set_kit_dont_use
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
@@ -12,6 +11,9 @@ set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
 # Port budgets follow the built tree, so the constraints are read with it.
 set ::clock_tree_built 1
 read_constraints
+# The level's clock wire setting comes after the kit's, which the constraints
+# bring in.
+source flow/$level/clock.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -max_passes 10
