@@ -62,6 +62,13 @@ set threads 8
 # result, so the repair of the clock-tree stages stands and the rest is a
 # listed miss.
 set route_repair 0
+# Global route's capacity per layer for the detailed route. With 0.25 on
+# every layer (T14) the top's global route put 33% of M2 to use, M6 18% and
+# M7 almost nothing, and the detailed router's first pass left 27,262
+# violations, over half of them on M2, in the spine beside the slices' pin
+# rows. These settings move a quarter of the M2 demand to M4 to M6 with no
+# overflow on T14's database.
+set route_layer_adjustments {M2 0.5 M3 0.35 M4 0.35 M5 0.15 M6 0.15 M7 0.15}
 
 # clock tree and repair; hold keeps 10 ps over the constraints for the
 # difference between this level alone and flat timing

@@ -9,7 +9,13 @@ source flow/$level/clock.tcl
 set_kit_dont_use
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
-set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
+if {[info exists route_layer_adjustments]} {
+  foreach {layer adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+} else {
+  set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
+}
 
 # global route, then repair against its wires
 set overflow [route_globally 5_1_groute]
