@@ -18,10 +18,6 @@ clock_tree_synthesis -buf_list $clock_tree_buffers -root_buf $clock_tree_root_bu
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 if {[info exists clock_gate_balance]} {
-  # The long clock wires get their repeaters first: measured before them, a
-  # gate at the end of a long wire seemed late and kept its early registers.
-  repair_clock_nets -max_wire_length $max_wire_length
-  detailed_placement
   balance_gated_branches {*}$clock_gate_balance
 }
 set taps [attach_macro_clock_pins $held $clock_tree_early_ps]
