@@ -1,8 +1,9 @@
 # Flat timing of the block across the hierarchy, in OpenSTA:
 #   MODE=func|shift CORNER=SS|FF sta -no_init -exit scripts/flat/flat_timing.tcl
-# Both levels' final netlists are linked into one design, the top's SPEF is
-# read for the top and the slice's for each of the eight copies by its
-# instance path, and the top's constraints of the mode are applied. Exits
+# Both levels' final netlists are linked into one design, the top's SPEF of
+# the corner from its sign-off run is read for the top and the slice's for
+# each of the eight copies by its instance path, and the top's constraints of
+# the mode are applied; so both sign-off runs come first. Exits
 # non-zero on a negative setup or hold slack or when anything is missing.
 
 set mode $::env(MODE)
@@ -33,9 +34,10 @@ read_verilog [need build/rop_slice/final.v]
 read_verilog [need build/rop_top/final.v]
 link_design rop_top
 
-read_spef [need build/rop_top/final.spef]
+# Sign-off's own extraction at the corner, from each level's sign-off run
+read_spef [need build/signoff/rop_top/parasitics/$corner.spef]
 foreach slice [get_cells u_slice*] {
-  read_spef -path [get_full_name $slice] [need build/rop_slice/final.spef]
+  read_spef -path [get_full_name $slice] [need build/signoff/rop_slice/parasitics/$corner.spef]
 }
 
 # The top's constraints of the mode, on the built tree; the SRAM derate of
