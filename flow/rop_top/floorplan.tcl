@@ -24,18 +24,23 @@ if {abs($upper_y + $slice_height - $die_height) > 0.01} {
 }
 # The slice's signal pins are single M5 wires on its own M5 tracks, so each
 # slice stands on a whole M5 pitch: off that grid the router finds no access
-# point on some of them (DRT-0073). The nominal column is moved east by less
-# than a pitch.
+# point on some of them (DRT-0073). Each column is moved west onto the grid,
+# so that no channel grows past its nominal width (T15, moved east, had
+# channels of 12.02 um).
 set pin_layer [[ord::get_db_tech] findLayer M5]
 set pin_pitch [$pin_layer getPitch]
+set column_x {}
+set x_dbu [ord::microns_to_dbu $west_strip]
+for {set column 0} {$column < 4} {incr column} {
+  lappend column_x [expr {($x_dbu / $pin_pitch) * $pin_pitch}]
+  set x_dbu [expr {[lindex $column_x end] + [ord::microns_to_dbu [expr {$slice_width + $slice_channel}]]}]
+}
 foreach inst [$block getInsts] {
   if {[$inst getMaster] ne $slice_master} continue
   if {![regexp {^u_slice(\d)$} [$inst getName] -> index]} {
     error "unexpected slice instance [$inst getName]"
   }
-  set x [expr {$west_strip + ($index % 4) * ($slice_width + $slice_channel)}]
-  set x_dbu [ord::microns_to_dbu $x]
-  set x [ord::dbu_to_microns [expr {(($x_dbu + $pin_pitch - 1) / $pin_pitch) * $pin_pitch}]]
+  set x [ord::dbu_to_microns [lindex $column_x [expr {$index % 4}]]]
   set y [expr {$index < 4 ? 0.0 : $upper_y}]
   $inst setOrient [expr {$index < 4 ? "R0" : "MX"}]
   $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
