@@ -112,6 +112,14 @@ from = ["u_reg_block.read_data"]
 modes = ["func"]
 reason = "read data held in clk until the next transfer, sampled in reg_clk only after the synchronized acknowledge"
 
+# scan inputs into the slices' chains
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_slice*.scan_in"]
+modes = ["func"]
+reason = "with scan_en held low a scan input reaches only the SI pin of the first flop of a slice chain, which captures nothing; shift mode times these paths on clk"
+
 # Bumps on M9, 50 um apart on each rail: every second M9 strap of each net,
 # VDD at y = 25 + 50j and VSS at y = 50 + 50j, wherever the strap runs (none
 # over the northeast keep-out). The lists are generated from the top's
