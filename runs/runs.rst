@@ -15,37 +15,42 @@ from one netlist.
 
 .. table::
 
-   ===== ========= ============== ========= ======== ======== ======== ===== ========= ====== ===========================
-   run   level     stage reached  WNS ps    TNS ps   hold ps  overflow DRC   area um2  cells  record
-   ===== ========= ============== ========= ======== ======== ======== ===== ========= ====== ===========================
-   S1    rop_slice placement      +9.8      0        +19.6    0        n/a   2,828     18,566 ``slice_01_first_place``
-   S2    rop_slice placement      +117.5    0        +19.7    n/a      n/a   3,090     19,588 ``slice_02_scan_enable``
-   S3    rop_slice global place   n/a       n/a      n/a      n/a      n/a   n/a       n/a    ``slice_03_ci_supplies``
-   T1    rop_top   global place   +72.4     0        +20.1    n/a      n/a   7,753     38,867 ``slice_03_ci_supplies``
-   T2    rop_top   placement      +59.9     0        +19.7    n/a      n/a   7,946     39,438 ``top_01_long_legs``
-   T3    rop_top   global route   +61.2     0        +19.7    0        n/a   8,481     42,057 ``top_01_long_legs``
-   T4    rop_top   global route   +81.4     0        +19.7    0        n/a   8,480     42,021 ``top_01_long_legs``
-   T5    rop_top   global route   +56.5     0        +19.8    0        n/a   8,503     42,320 ``top_01_long_legs``
-   S4    rop_slice global route   +86.3     0        +19.6    0        n/a   3,002     18,056 ``place_both_levels``
-   T6    rop_top   global route   +55.9     0        +19.7    0        n/a   8,619     42,728 ``top_02_spine``
-   S5    rop_slice global route   +55.4     0        +19.6    0        n/a   3,221     19,359 ``place_both_levels``
-   T7    rop_top   global route   +51.2     0        +19.9    0        n/a   8,671     43,326 ``place_both_levels``
-   S6    rop_slice global route   +45.9     0        +19.7    0        n/a   3,245     19,487 ``place_final``
-   T8    rop_top   global route   +23.0     0        +20.4    0        n/a   9,262     45,485 ``place_final``
-   S7    rop_slice detailed route +1.9      0        +8.7     0        0 (rt) 3,531     21,269 ``slice_04_first_route``
-   T9    rop_top   clock tree     n/a       n/a      n/a      n/a      n/a   n/a       n/a    ``top_03_slice_clock``
-   S8    rop_slice sign-off       +70.4     0        -48.1    0        178   3,691     22,488 ``slice_05_first_signoff``
-   S9    rop_slice clock tree     n/a       n/a      -113.1   n/a      n/a   n/a       n/a    ``slice_06_clock_and_scan``
-   S10   rop_slice clock tree     n/a       n/a      n/a      n/a      n/a   3,708     23,243 ``slice_06_clock_and_scan``
-   S11   rop_slice detailed route +9.2      0        +10.0    0        n/a   3,677     22,813 ``slice_06_clock_and_scan``
-   S12   rop_slice sign-off       +14.7     0        +6.0     0        n/a   3,676     22,273 ``slice_07_signoff``
-   S13   rop_slice sign-off       +14.7     0        +6.0     0        0     3,676     22,273 ``slice_07_signoff``
-   S14   rop_slice sign-off, PASS +33.0     0        +8.1     0        0     3,671     22,207 ``slice_07_signoff``
-   T10   rop_top   clock tree     n/a       n/a      n/a      n/a      n/a   n/a       n/a    ``top_04_first_route``
-   T11   rop_top   global route   n/a       n/a      n/a      0        n/a   10,696    56,975 ``top_04_first_route``
-   T12   rop_top   detailed route -155.0    -984.6   -231.6   0        n/a   10,720    57,311 ``top_04_first_route``
-   T13   rop_top   detailed route -159.9    -759.3   -222.0   0        n/a   10,733    56,964 ``top_04_first_route``
-   ===== ========= ============== ========= ======== ======== ======== ===== ========= ====== ===========================
+   === ========= ============== ====== ======== ======= ======== ====== ======== ====== ===========================
+   run level     stage reached  WNS ps TNS ps   hold ps overflow DRC    area um2 cells  record
+   === ========= ============== ====== ======== ======= ======== ====== ======== ====== ===========================
+   S1  rop_slice placement      +9.8   0        +19.6   0        n/a    2,828    18,566 ``slice_01_first_place``
+   S2  rop_slice placement      +117.5 0        +19.7   n/a      n/a    3,090    19,588 ``slice_02_scan_enable``
+   S3  rop_slice global place   n/a    n/a      n/a     n/a      n/a    n/a      n/a    ``slice_03_ci_supplies``
+   T1  rop_top   global place   +72.4  0        +20.1   n/a      n/a    7,753    38,867 ``slice_03_ci_supplies``
+   T2  rop_top   placement      +59.9  0        +19.7   n/a      n/a    7,946    39,438 ``top_01_long_legs``
+   T3  rop_top   global route   +61.2  0        +19.7   0        n/a    8,481    42,057 ``top_01_long_legs``
+   T4  rop_top   global route   +81.4  0        +19.7   0        n/a    8,480    42,021 ``top_01_long_legs``
+   T5  rop_top   global route   +56.5  0        +19.8   0        n/a    8,503    42,320 ``top_01_long_legs``
+   S4  rop_slice global route   +86.3  0        +19.6   0        n/a    3,002    18,056 ``place_both_levels``
+   T6  rop_top   global route   +55.9  0        +19.7   0        n/a    8,619    42,728 ``top_02_spine``
+   S5  rop_slice global route   +55.4  0        +19.6   0        n/a    3,221    19,359 ``place_both_levels``
+   T7  rop_top   global route   +51.2  0        +19.9   0        n/a    8,671    43,326 ``place_both_levels``
+   S6  rop_slice global route   +45.9  0        +19.7   0        n/a    3,245    19,487 ``place_final``
+   T8  rop_top   global route   +23.0  0        +20.4   0        n/a    9,262    45,485 ``place_final``
+   S7  rop_slice detailed route +1.9   0        +8.7    0        0 (rt) 3,531    21,269 ``slice_04_first_route``
+   T9  rop_top   clock tree     n/a    n/a      n/a     n/a      n/a    n/a      n/a    ``top_03_slice_clock``
+   S8  rop_slice sign-off       +70.4  0        -48.1   0        178    3,691    22,488 ``slice_05_first_signoff``
+   S9  rop_slice clock tree     n/a    n/a      -113.1  n/a      n/a    n/a      n/a    ``slice_06_clock_and_scan``
+   S10 rop_slice clock tree     n/a    n/a      n/a     n/a      n/a    3,708    23,243 ``slice_06_clock_and_scan``
+   S11 rop_slice detailed route +9.2   0        +10.0   0        n/a    3,677    22,813 ``slice_06_clock_and_scan``
+   S12 rop_slice sign-off       +14.7  0        +6.0    0        n/a    3,676    22,273 ``slice_07_signoff``
+   S13 rop_slice sign-off       +14.7  0        +6.0    0        0      3,676    22,273 ``slice_07_signoff``
+   S14 rop_slice sign-off, PASS +33.0  0        +8.1    0        0      3,671    22,207 ``slice_07_signoff``
+   T10 rop_top   clock tree     n/a    n/a      n/a     n/a      n/a    n/a      n/a    ``top_04_first_route``
+   T11 rop_top   global route   n/a    n/a      n/a     0        n/a    10,696   56,975 ``top_04_first_route``
+   T12 rop_top   detailed route -155.0 -984.6   -231.6  0        n/a    10,720   57,311 ``top_04_first_route``
+   T13 rop_top   detailed route -159.9 -759.3   -222.0  0        n/a    10,733   56,964 ``top_04_first_route``
+   S15 rop_slice sign-off, PASS +74.8  0        +4.6    0        0      3,607    21,841 ``top_05_routed``
+   T14 rop_top   detailed route -215.4 -26276.4 -191.7  0        n/a    10,769   57,392 ``top_05_routed``
+   T15 rop_top   sign-off       -77.5  -402     -78.6   0        0      10,772   57,285 ``top_05_routed``
+   T16 rop_top   global route   -162.2 -10476.0 -117.7  0        n/a    10,791   57,513 ``top_05_routed``
+   T17 rop_top   clock tree     -121.1 -354.0   -118.3  n/a      n/a    10,818   57,165 ``top_05_routed``
+   === ========= ============== ====== ======== ======= ======== ====== ======== ====== ===========================
 
 For S1 to T8, WNS is the placement figure. Where a global route was run, its own WNS was
 -26.4 ps (S1), +17.7 ps (T3), +36.3 ps (T4), +28.4 ps (T5), +47.5 ps (S4),
@@ -61,3 +66,16 @@ slice of S14 is ``rop_slice_final.png``, and the top of T12 after its clock
 tree is ``rop_top_cts.png``. S9 to S11 and T9 and T10 stopped before detailed
 routing or in it; their figures are the flow's at the stage named. The main
 figures of the signed-off slice are recorded in ``signoff.csv``.
+
+S15 to T17 (``top_05_routed``): S15 is the slice rebuilt with the repair
+stage's clock wires on M5, signed off again after its GDS was written anew
+by the same flow (S15b, same figures). T14 and T16 give their global-route
+figures; T14 was stopped after the detailed router's second pass (4,779
+violations) and T16 in its first. T15 is the first routed top: router 0
+violations, sign-off DRC 0 judged on 308 of 1,536 windows; its WNS and TNS
+are sign-off's at SS, its hold at FF (-95.3 ps at SS). T17 is the top of
+the floorplan with the slice columns moved west, made by a ``make`` that
+was meant only to check T15's spare cells and found the floorplan changed;
+it was stopped at the start of detailed routing, and T15's final database,
+which that make did not reach, stayed as it was. The routed top of T15 is
+``rop_top_final.png``.

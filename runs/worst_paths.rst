@@ -2,8 +2,9 @@ Worst paths
 ===========
 
 Excerpts of the worst paths of the signed-off slice (run S14, from
-``signoff run``'s timing reports, times in ns) and of the top at its clock
-tree stage (run T12, from the flow's reports, times in ps).
+``signoff run``'s timing reports, times in ns), of the top at its clock
+tree stage (run T12, from the flow's reports, times in ps) and of the first
+routed top (run T15, from ``signoff run``'s reports, times in ns).
 
 Slice, setup at SS
 ------------------
@@ -65,3 +66,40 @@ registers that launch their enables (see ``top_04_first_route``):
    Startpoint: u_distributor.g_stream[0].u_skid.out_valid$_SDFFE_PN0P_
    Endpoint: _38484_ (rising clock gating-check end-point clocked by clk)
                                -132.4   slack (VIOLATED)
+
+Routed top, setup at SS (T15)
+-----------------------------
+
+The write-back output gate's enable, from the ``wb0_ready`` port (budget
+0.445 ns after the registers' mean clock arrival) to a clock gate whose clock
+pin is 0.36 ns ahead of its registers:
+
+.. code-block:: text
+
+   Startpoint: wb0_ready (input port clocked by clk)
+   Endpoint: _52277_ (rising clock gating-check end-point clocked by clk)
+        1    6.6643    0.0358    0.0176    1.1974 ^ wb0_ready (in)
+                       0.0461    0.0042    1.3121 ^ _52277_/ENA (ICGx1_ASAP7_75t_R)
+                                           1.3121   data arrival time
+                       0.0131    0.0001    1.3309 ^ _52277_/CLK (ICGx1_ASAP7_75t_R)
+                                -0.0694    1.2346   library setup time
+                                          -0.0775   slack (VIOLATED)
+
+Routed top, hold at FF (T15)
+----------------------------
+
+A scan-chain link from a gated register to a free one 0.11 ns later on the
+tree; hold repair at the clock-tree stage stopped at its buffer budget
+before it reached these:
+
+.. code-block:: text
+
+   Startpoint: u_distributor.g_stream[1].u_skid.out_data[108]$_DFFE_PP_
+   Endpoint: u_distributor.g_stream[1].u_skid.skid_data[100]$_DFF_P_
+                       0.0110    0.0014    0.3639 ^ u_distributor.g_stream[1].u_skid.out_data[108]$_DFFE_PP_/CLK
+        2    1.4860    0.0153    0.0295    0.3934 v u_distributor.g_stream[1].u_skid.out_data[108]$_DFFE_PP_/QN
+                       0.0062    0.0001    0.4089 v u_distributor.g_stream[1].u_skid.skid_data[100]$_DFF_P_/SI
+                       0.0184    0.0026    0.4751 ^ u_distributor.g_stream[1].u_skid.skid_data[100]$_DFF_P_/CLK
+                                 0.0065    0.4875   library hold time
+                                          -0.0786   slack (VIOLATED)
+
