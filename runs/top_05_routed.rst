@@ -133,10 +133,12 @@ report's own lines:
   the last flop of their chain, and a few heavily loaded flop outputs were
   never repaired after routing.
 - IR: every instance over 20 mV of VSS drop lies in the first or the last
-  row of the spine (y = 89.10 um and 146.88 um), beside the slice rows. The
-  outer rail of those rows has no strap via, so it is fed only from its far
-  ends. The power grid's straps must reach those rows; this is a floorplan
-  change.
+  row of the spine (y = 89.10 um and 146.88 um), beside the slice rows. On
+  the floorplan database the VSS rail at y = 89.10 um had 16 vias to the
+  straps between x = 30 and 450 um, against 235 on every other rail: the
+  slices' power-grid halo (1.08 um) ended the straps exactly on that rail.
+  With a halo of 0.54 um the rail gets 235 vias on the floorplan stage; no
+  top has been routed with it yet.
 - crossings: eight scan inputs that enter a slice chain directly were
   reported as unlisted crossings into ``u_slice*.scan_in`` in the
   functional mode. They now have a ``static`` entry with its reason, and

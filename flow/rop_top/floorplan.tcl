@@ -140,8 +140,12 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Each slice is joined from M7 onto its M6 straps.
+# Each slice is joined from M7 onto its M6 straps. The halo that keeps the
+# core grid's straps off a slice is half the rows' cut-back (1.08 um), so the
+# straps reach past the outer rail of the spine's first and last rows; with
+# a halo equal to the cut-back that rail got 16 vias instead of 235, and the
+# top's VSS dropped 20.6% there (T15).
 define_pdn_grid -name slice -macro -cells rop_slice -voltage_domains CORE \
-  -orient {R0 MX} -halo {1.0 1.08 1.0 1.08}
+  -orient {R0 MX} -halo {1.0 0.54 1.0 0.54}
 add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch {0.34 0.08}
 pdngen

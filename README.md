@@ -108,8 +108,10 @@ Open (each with its row in `signoff/pending`):
   44.45 ps (955 of 1,942), and a clock slew of 87.6 ps at 3 pins against 60.
 - Top IR drop (T15): VSS 20.6% and VDD 2.10% against 2%. Every instance over
   20 mV of VSS drop is in the first or last row of the spine, beside the
-  slice rows, whose outer rail has no via to a strap. The power grid of the
-  top floorplan has to reach those rows.
+  slice rows, whose outer rail has no via to a strap. The floorplan now
+  keeps the straps 0.54 um off the slices instead of 1.08 um, and that rail
+  gets 235 vias in the spine, as the others do, on the floorplan database;
+  no top has been routed or analysed with it yet.
 - Top equivalence (T15, `equiv` and `rtl`): the slices' `scan_in` pins are
   tied low in the RTL and stitched in the layout, so 64 macro inputs differ;
   the configuration's `[[inserted]]` takes top ports only. A gate on
@@ -127,7 +129,8 @@ Open (each with its row in `signoff/pending`):
   no top has been routed on it; the top's clock-tree stage of that floorplan
   exists (T17) and was not routed in this pass.
 - `make signoff` has not been run end to end; each stage and check was run
-  on its own. HEAD's flow differs from T15's only in that floorplan.
+  on its own. HEAD's flow differs from T15's only in the top floorplan (the
+  column snap and the power grid's halo).
 - Survivors of the mutant runs, with no legal stimulus that shows them: the
   slice's SRAM write gate on `scan_en`; the top's `read_data[24]` (a counter
   past 2^24), the merge's empty term, `req_armed` and `armed` of the register
@@ -143,7 +146,8 @@ Open (each with its row in `signoff/pending`):
 Figures in this README come from the runs named in the table. S15 is the
 slice on the flow of commit 66b086a; the later flow changes leave the slice
 as it was. T15 is the top on the flow of commit ec489ee; HEAD differs from
-it only in the slice columns' snap to the M5 grid. The top's first sign-off
+it only in the top floorplan: the slice columns' snap to the M5 grid and the
+power grid's halo around the slices. The top's first sign-off
 run and the flat timing ran on T15's final database with the slice of S15.
 
 ## Layout of the repository
