@@ -3,6 +3,7 @@
   "files": [
     "rtl/rop_rr_arbiter.sv",
     "rtl/rop_skid.sv",
+    "rtl/rop_head_fifo.sv",
     "rtl/rop_distributor.sv",
     "rtl/rop_merge_buffer.sv",
     "rtl/rop_packer.sv",

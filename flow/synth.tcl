@@ -58,8 +58,18 @@ delete t:\$print
 renames -wire
 opt -purge
 
-# clock gates ahead of flop mapping
-clockgate -pos $clock_gate_cell ENA:CLK:GCLK -tie_lo SE -min_net_size $clock_gate_min_registers
+# Clock gates ahead of flop mapping. The flops of the modules listed in
+# clock_gate_skip_modules keep their enable as a mux in front of D, for an
+# enable that comes too late for a gate's clock pin.
+set clock_gate_selection {}
+if {[info exists clock_gate_skip_modules] && [llength $clock_gate_skip_modules]} {
+  set clock_gate_selection [list *]
+  foreach module $clock_gate_skip_modules {
+    lappend clock_gate_selection ${module}* %d
+  }
+}
+clockgate -pos $clock_gate_cell ENA:CLK:GCLK -tie_lo SE -min_net_size $clock_gate_min_registers \
+  {*}$clock_gate_selection
 
 # flops in the first Vt, then logic over every Vt for delay
 dfflibmap -liberty [kit_seq_lib SS $first_vt] {*}$dont_use_args

@@ -1,8 +1,9 @@
 // Quad distributor at the west end of the spine.
-// Each stream lands in a skid stage, and its head quad is steered to a slice by
-// the tile address. Per slice a round-robin arbiter picks one of the four heads
-// in a cycle where the slice has an intake credit, and the winner goes into the
-// slice's output register. Credits come back one per quad_credit pulse.
+// Each stream lands in a head queue of two entries, and its head quad is
+// steered to a slice by the tile address. Per slice a round-robin arbiter picks
+// one of the four heads in a cycle where the slice has an intake credit, and
+// the winner goes into the slice's output register. Credits come back one per
+// quad_credit pulse.
 module rop_distributor #(
   parameter int CREDITS = 12
 ) (
@@ -29,7 +30,7 @@ module rop_distributor #(
   logic [3:0]           head_valid;
   logic [3:0][159:0]    head_data;
   logic [3:0]           head_pop;
-  logic [3:0][2:0]      head_slice;
+  logic [3:0][7:0]      head_slice;
   logic [7:0][3:0]      request;
   logic [7:0][3:0]      grant;
   logic [7:0][3:0]      credit_count;
@@ -47,26 +48,32 @@ module rop_distributor #(
     end
   end
 
-  // stream skid stages
+  // stream head queues
   for (genvar n = 0; n < 4; n++) begin : g_stream
-    rop_skid #(
-      .WIDTH (160)
-    ) u_skid (
+    logic [2:0] in_slice;
+
+    // steering: slice = tile_x[2:0] ^ {tile_y[1], tile_y[0], tile_y[2]},
+    // decoded as each quad enters its queue
+    assign in_slice[2] = quad_data[n][133] ^ quad_data[n][146];
+    assign in_slice[1] = quad_data[n][132] ^ quad_data[n][145];
+    assign in_slice[0] = quad_data[n][131] ^ quad_data[n][147];
+
+    rop_head_fifo #(
+      .WIDTH  (160),
+      .SLICES (8)
+    ) u_queue (
       .clk       (clk),
       .rst_n     (rst_n),
       .hold      (hold_q),
       .in_valid  (quad_valid[n]),
       .in_ready  (quad_ready[n]),
       .in_data   (quad_data[n]),
+      .in_slice  (8'b1 << in_slice),
       .out_valid (head_valid[n]),
       .out_data  (head_data[n]),
+      .out_slice (head_slice[n]),
       .out_ready (head_pop[n])
     );
-
-    // steering: slice = tile_x[2:0] ^ {tile_y[1], tile_y[0], tile_y[2]}
-    assign head_slice[n][2] = head_data[n][133] ^ head_data[n][146];
-    assign head_slice[n][1] = head_data[n][132] ^ head_data[n][145];
-    assign head_slice[n][0] = head_data[n][131] ^ head_data[n][147];
   end
 
   // per slice arbitration and output register
@@ -74,7 +81,7 @@ module rop_distributor #(
     logic [159:0] selected;
 
     for (genvar n = 0; n < 4; n++) begin : g_request
-      assign request[s][n] = head_valid[n] & (head_slice[n] == 3'(s));
+      assign request[s][n] = head_valid[n] & head_slice[n][s];
     end
 
     rop_rr_arbiter #(

@@ -358,6 +358,75 @@ proc remove_dead_driver_inst {inst} {
 # lockup latch, because the slice's last flop and the next element sit on
 # different branches of the tree. The chains are listed in
 # reports/scan_chains.tsv.
+# A net of the scan enable's tree: the port's own net, or one that a buffer
+# drives from it (a spare's tied SE is neither).
+proc scan_enable_net {net} {
+  global scan_enable_port
+  while {1} {
+    if {[$net getSigType] ne "SIGNAL"} {
+      return 0
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $scan_enable_port} {
+        return 1
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+  }
+}
+
+# A hardened block's scan input takes the chain through an AND with the scan
+# enable, so that it reads 0 outside shift as its tie does in the RTL. The
+# enable comes from the scan enable net of the nearest scan flop or clock
+# gate, a leaf of the enable's buffer tree.
+proc scan_enable_gate {iterm chain_net name} {
+  global first_vt
+  set block [ord::get_db_block]
+  lassign [iterm_xy $iterm] x y
+  if {![info exists ::scan_enable_sinks]} {
+    set ::scan_enable_sinks {}
+    foreach inst [$block getInsts] {
+      set se [$inst findITerm SE]
+      if {$se eq "NULL" || [$se getNet] eq "NULL"} continue
+      if {![scan_enable_net [$se getNet]]} continue
+      lappend ::scan_enable_sinks [list {*}[inst_xy $inst] [$se getNet]]
+    }
+  }
+  set best ""
+  set best_distance 0
+  foreach sink $::scan_enable_sinks {
+    lassign $sink ix iy net
+    set distance [expr {abs($ix - $x) + abs($iy - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no scan enable net near [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  set out [odb::dbNet_create $block ${name}_y]
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster [kit_cell AND2x2 $first_vt]] $name]
+  [$gate findITerm A] connect $chain_net
+  [$gate findITerm B] connect $best
+  [$gate findITerm Y] connect $out
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  return $out
+}
+
 proc stitch_scan_chains {plan} {
   global first_vt kit_scan_flop build
   set block [ord::get_db_block]
@@ -421,7 +490,7 @@ proc stitch_scan_chains {plan} {
           set old [$si getNet]
           $si disconnect
           lappend tie_nets [net_name $old]
-          $si connect $previous
+          $si connect [scan_enable_gate $si $previous scan_gate_${chain_index}_$link]
           set so [$inst findITerm "scan_out\[$index\]"]
           set out_net [$so getNet]
           if {$out_net ne "NULL"} {

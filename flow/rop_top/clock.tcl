@@ -27,10 +27,13 @@ set clock_trunk_nets {clk}
 set clock_tree_extra_args {-balance_levels -macro_clustering_size 24 -macro_clustering_max_diameter 60}
 
 # The top's tree spreads its registers over about 260 ps (run T11), and at FF
-# some 10,000 endpoints miss hold before repair. Hold repair is held to 10%
-# of the cells in buffers, so that the top stays routable; what is left is a
-# listed miss until the tree is rebuilt.
-set hold_buffer_percent 10
+# some 10,000 endpoints miss hold before repair. At 10% of the cells in
+# buffers, hold repair stopped with 6,199 buffers in (RSZ-0060), and run T15
+# missed hold at 4,673 endpoints at FF, 3,924 of them in the write-back
+# merge's buffer entries, from the spine's last pixel stage and the east
+# slices' pixel ports. T15 routed with no violation at 58,346 cells, so the
+# budget is 20%.
+set hold_buffer_percent 20
 set clock_tree_early_masters {rop_slice}
 set clock_tree_early_pins {clk}
 set clock_tree_early_ps [view_insertion_ps [dict get [lindex $macro_views 1] lib SS]]

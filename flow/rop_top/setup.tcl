@@ -8,6 +8,11 @@ set vt_list {LVT RVT SLVT}
 set clock_period_ps 889
 set clock_gate_cell ICGx1_ASAP7_75t_R
 set clock_gate_min_registers 8
+# The write-back output registers load on ~wb_valid | wbN_ready, an input port
+# with 445 ps of input delay: behind a clock gate, whose clock pin comes early
+# by its own branch, that enable missed setup (run T15: "fail setup/func/SS:
+# -0.077525 ns, wb0_ready to _52277_/ENA"). Their enable stays a mux.
+set clock_gate_skip_modules {rop_skid}
 set blackboxes {rop_slice}
 set keep_register_modules {rop_reset_pipe}
 
@@ -56,12 +61,13 @@ set place_density 0.60
 set max_wire_length 100
 set threads 8
 
-# routing: the top goes from global to detailed route without a repair in
-# between. On the first routed top that repair ran over 25 minutes on the
-# 4,500 hold misses the clock tree leaves (run T11) without reaching a
-# result, so the repair of the clock-tree stages stands and the rest is a
-# listed miss.
-set route_repair 0
+# routing: between global and detailed route the top gets electrical repair
+# alone. A full repair there ran over 25 minutes on the 4,500 hold misses the
+# clock tree leaves (run T11) without reaching a result, so hold is repaired
+# at the clock-tree stages only. Without any repair there, run T15 missed the
+# slew and capacitance limits at 39 and 6 pins ("fail slew/func/SS: 39 pins
+# over; worst scan_chain14_out_buffer/A 2.031 ns").
+set route_repair design
 # Global route's capacity per layer for the detailed route. With 0.25 on
 # every layer (T14) the top's global route put 33% of M2 to use, M6 18% and
 # M7 almost nothing, and the detailed router's first pass left 27,262
@@ -69,6 +75,11 @@ set route_repair 0
 # rows. These settings move a quarter of the M2 demand to M4 to M6 with no
 # overflow on T14's database.
 set route_layer_adjustments {M2 0.5 M3 0.35 M4 0.35 M5 0.15 M6 0.15 M7 0.15}
+
+# The scan stage's nets get an electrical repair before timing repair: in run
+# T15 the scan outputs' buffers stood at the ports, far from their chains'
+# last flops, with slews up to 2.03 ns.
+set repair_design_after_scan 1
 
 # clock tree and repair; hold keeps 10 ps over the constraints for the
 # difference between this level alone and flat timing

@@ -16,6 +16,11 @@ read_constraints
 source flow/$level/clock.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+# Nets that the scan stage made (chain links, the scan outputs' buffers) have
+# had no electrical repair; a level that asks for it gets one here.
+if {[info exists repair_design_after_scan] && $repair_design_after_scan} {
+  repair_design -max_wire_length $max_wire_length
+}
 repair_timing -setup -repair_tns 100 -max_passes 10
 # Hold repair stops at the level's buffer budget; what it leaves is reported
 # as a miss rather than ending the run.
