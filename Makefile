@@ -131,6 +131,7 @@ floorplan-top: $(TOP)/2_floorplan.odb
 #   4_3_repair  setup and hold repair                 cts_repair.tcl
 #   4_cts       hold repair in scan shift             cts_shift.tcl
 #   5_route     global and detailed route, fill       route.tcl
+#   5_2_repair  repair on the routed top              routed_repair.tcl (top only)
 #   final       database, DEF, netlist and GDS        final.tcl, scripts/flow/gds.py
 # The top's chains run through the slice's, so its clock tree stage also
 # hashes the slice's chain list.
@@ -148,6 +149,8 @@ $(BUILD)/%/stamps/cts.hash: FORCE
 	  $(FLOW_LIB) $(LEVEL_SETUP) $(CTS_EXTRA_$*)
 $(BUILD)/%/stamps/route.hash: FORCE
 	@$(STAMP) $@ flow/stages/route.tcl $(FLOW_LIB) $(LEVEL_SETUP)
+$(BUILD)/%/stamps/routed_repair.hash: FORCE
+	@$(STAMP) $@ flow/stages/routed_repair.tcl $(FLOW_LIB) $(LEVEL_SETUP)
 $(BUILD)/%/stamps/final.hash: FORCE
 	@$(STAMP) $@ flow/stages/final.tcl scripts/flow/gds.py $(FLOW_LIB) $(LEVEL_SETUP)
 $(BUILD)/%/stamps/groute.hash: FORCE
@@ -172,6 +175,12 @@ $(BUILD)/%/final.odb: $(BUILD)/%/5_route.odb $(BUILD)/%/stamps/final.hash
 	@echo "== $* gds"
 	@$(PYTHON_EXE) scripts/flow/gds.py $* $(BUILD)/$* > $(BUILD)/$*/logs/gds.log 2>&1 \
 	  || (tail -25 $(BUILD)/$*/logs/gds.log; exit 1)
+
+# The top gets a repair on its routed database (5_2_repair), and its final
+# stage starts from that.
+$(TOP)/5_2_repair.odb: $(TOP)/5_route.odb $(TOP)/stamps/routed_repair.hash
+	$(call run,rop_top,flow/stages/routed_repair.tcl,5_2_repair)
+$(TOP)/final.odb: $(TOP)/5_2_repair.odb
 
 # The top's GDS takes the slice's in.
 $(SLICE)/final.gds: $(SLICE)/final.odb
@@ -203,7 +212,7 @@ final-top: $(TOP)/final.odb
 
 # Stamps and databases made by pattern rules are kept.
 .SECONDARY:
-.PRECIOUS: $(BUILD)/%/3_1_global.odb $(BUILD)/%/3_place.odb $(BUILD)/%/4_cts.odb $(BUILD)/%/5_route.odb \
+.PRECIOUS: $(BUILD)/%/3_1_global.odb $(BUILD)/%/3_place.odb $(BUILD)/%/4_cts.odb $(BUILD)/%/5_route.odb $(TOP)/5_2_repair.odb \
   $(BUILD)/%/final.odb
 
 # ---------------------------------------------------------------------------

@@ -3,7 +3,8 @@
 source flow/lib/load.tcl
 source flow/lib/report.tcl
 
-load_stage 5_route
+# A level with a repair on its routed database names that stage.
+load_stage [expr {[info exists final_from] ? $final_from : "5_route"}]
 
 # filler and decap cells in every gap left, each row in its own Vt
 set fillers {}
