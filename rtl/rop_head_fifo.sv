@@ -6,9 +6,13 @@
 // the grant reaches the clock gates of the data. The head is the entry under
 // the read pointer. Each entry keeps the slice that its quad steers to, decoded
 // on the way in, so a slice's request is the head's flag and the valid.
+// The data's head select comes from copies of the read pointer, one for each
+// group of SELECT_BITS bits, so that no select fans out across the whole
+// entry. The synthesis script keeps the copies apart.
 module rop_head_fifo #(
   parameter int WIDTH = 160,
-  parameter int SLICES = 8
+  parameter int SLICES = 8,
+  parameter int SELECT_BITS = 16
 ) (
   input  logic              clk,
   input  logic              rst_n,
@@ -32,6 +36,9 @@ module rop_head_fifo #(
   logic [1:0][WIDTH-1:0]   entry_data;
   logic [1:0][SLICES-1:0]  entry_slice;
 
+  localparam int COPIES = (WIDTH + SELECT_BITS - 1) / SELECT_BITS;
+  logic [COPIES-1:0]       read_copy;
+
   assign out_valid = |used;
   assign push = in_valid & in_ready;
   assign pop = out_valid & out_ready;
@@ -53,11 +60,13 @@ module rop_head_fifo #(
     if (!rst_n) begin
       used <= '0;
       read_pointer <= 1'b0;
+      read_copy <= '0;
       write_pointer <= 1'b0;
       in_ready <= 1'b0;
     end else begin
       used <= used_next;
       read_pointer <= read_pointer ^ pop;
+      read_copy <= read_copy ^ {COPIES{pop}};
       write_pointer <= write_pointer ^ push;
       in_ready <= ~&used_next & ~hold;
     end
@@ -73,7 +82,9 @@ module rop_head_fifo #(
     end
   end
 
-  assign out_data = entry_data[read_pointer];
+  for (genvar b = 0; b < WIDTH; b++) begin : g_select
+    assign out_data[b] = read_copy[b / SELECT_BITS] ? entry_data[1][b] : entry_data[0][b];
+  end
   assign out_slice = entry_slice[read_pointer];
 
 endmodule

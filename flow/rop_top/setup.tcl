@@ -14,7 +14,11 @@ set clock_gate_min_registers 8
 # -0.077525 ns, wb0_ready to _52277_/ENA"). Their enable stays a mux.
 set clock_gate_skip_modules {rop_skid}
 set blackboxes {rop_slice}
-set keep_register_modules {rop_reset_pipe}
+# Equal registers kept apart: the reset pipe's copies, and the distributor
+# queues' read-pointer copies (run T18 at global route: -120.0 ps from
+# u_distributor.g_stream[2].u_queue.read_pointer to slice_data[874], 300 ps
+# of it the pointer's fanout to 160 bit selects).
+set keep_register_modules {rop_reset_pipe rop_head_fifo}
 
 # The slice's SRAM is read as a cell so that its RTL elaborates, though the
 # slice itself stays a black box.
