@@ -18,6 +18,61 @@ proc detach_macro_clock_pins {masters pins} {
   return $held
 }
 
+# Clock gates' clock pins, with their nets, before the tree is built
+proc clock_gate_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set iterm [$inst findITerm CLK]
+    if {[$iterm getNet] ne "NULL"} {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
+# The tree builder can leave a clock gate's clock pin with no net (one of the
+# top's 162 gates, after clock_tree_synthesis with macro clustering). Each
+# such pin goes on the ungated tap that is earliest, counting 1 ps per um of
+# distance, so that the gated branch's balance can only add delay to it.
+# Returns the number of pins connected again.
+proc reconnect_clock_gate_pins {pins} {
+  set block [ord::get_db_block]
+  set dropped {}
+  foreach iterm $pins {
+    if {[$iterm getNet] eq "NULL"} {
+      lappend dropped $iterm
+    }
+  }
+  if {![llength $dropped]} {
+    return 0
+  }
+  estimate_parasitics -placement
+  set taps [clock_taps]
+  if {![llength $taps]} {
+    error "no clock tap for the clock gates that the tree builder left without a clock"
+  }
+  foreach iterm $dropped {
+    lassign [$iterm getAvgXY] ok gx gy
+    set best ""
+    set best_cost 1e30
+    foreach tap $taps {
+      lassign $tap name arrival x y
+      set distance [ord::dbu_to_microns [expr {abs($x - $gx) + abs($y - $gy)}]]
+      set cost [expr {$arrival + $distance}]
+      if {$cost < $best_cost} {
+        set best_cost $cost
+        set best $tap
+      }
+    }
+    lassign $best name arrival
+    $iterm connect [$block findNet $name]
+    utl::warn FLW 124 [format "clock gate %s had no clock after the tree: now on %s (%.1f ps)" \
+      [[$iterm getInst] getName] $name $arrival]
+  }
+  return [llength $dropped]
+}
+
 # Arrival of the rising clock edge at a pin, late, in the constraints' unit
 # (ps)
 proc clock_arrival_ps {pin_name} {

@@ -11,11 +11,13 @@ set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
 
 # tree
 set held [detach_macro_clock_pins $clock_tree_early_masters $clock_tree_early_pins]
+set gate_pins [clock_gate_pins]
 clock_tree_synthesis -buf_list $clock_tree_buffers -root_buf $clock_tree_root_buffer \
   -sink_clustering_enable -sink_clustering_size $clock_sink_cluster_size \
   -sink_clustering_max_diameter $clock_sink_cluster_diameter \
   {*}[expr {[info exists clock_tree_extra_args] ? $clock_tree_extra_args : {-balance_levels}}]
 set_propagated_clock [all_clocks]
+reconnect_clock_gate_pins $gate_pins
 estimate_parasitics -placement
 if {[info exists clock_gate_balance]} {
   balance_gated_branches {*}$clock_gate_balance
