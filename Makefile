@@ -32,7 +32,7 @@ OPENROAD := openroad -no_init -exit -threads $(THREADS)
 export FLOW_HOME PYTHON_EXE KIT_LIB_DIR
 
 .PHONY: all synth-slice floorplan-slice place-slice groute-slice cts-slice route-slice final-slice \
-  abstract-slice synth-top floorplan-top place-top groute-top cts-top route-top final-top count ci-slice \
+  abstract-slice synth-top floorplan-top place-top groute-top cts-top route-top repair-top final-top count ci-slice \
   check-floorplan FORCE
 all: final-top
 
@@ -131,7 +131,7 @@ floorplan-top: $(TOP)/2_floorplan.odb
 #   4_3_repair  setup and hold repair                 cts_repair.tcl
 #   4_cts       hold repair in scan shift             cts_shift.tcl
 #   5_route     global and detailed route, fill       route.tcl
-#   5_2_repair  repair on the routed top              routed_repair.tcl (top only)
+#   5_2_repair  repair on the routed top              routed_repair.tcl (make repair-top)
 #   final       database, DEF, netlist and GDS        final.tcl, scripts/flow/gds.py
 # The top's chains run through the slice's, so its clock tree stage also
 # hashes the slice's chain list.
@@ -176,11 +176,12 @@ $(BUILD)/%/final.odb: $(BUILD)/%/5_route.odb $(BUILD)/%/stamps/final.hash
 	@$(PYTHON_EXE) scripts/flow/gds.py $* $(BUILD)/$* > $(BUILD)/$*/logs/gds.log 2>&1 \
 	  || (tail -25 $(BUILD)/$*/logs/gds.log; exit 1)
 
-# The top gets a repair on its routed database (5_2_repair), and its final
-# stage starts from that.
+# A repair on the top's routed database (5_2_repair), made by make
+# repair-top. It is not yet in the top's chain: the final stage starts from
+# it only where the level sets final_from.
 $(TOP)/5_2_repair.odb: $(TOP)/5_route.odb $(TOP)/stamps/routed_repair.hash
 	$(call run,rop_top,flow/stages/routed_repair.tcl,5_2_repair)
-$(TOP)/final.odb: $(TOP)/5_2_repair.odb
+repair-top: $(TOP)/5_2_repair.odb
 
 # The top's GDS takes the slice's in.
 $(SLICE)/final.gds: $(SLICE)/final.odb

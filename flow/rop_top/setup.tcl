@@ -85,11 +85,11 @@ set route_layer_adjustments {M2 0.5 M3 0.35 M4 0.35 M5 0.15 M6 0.15 M7 0.15}
 # last flops, with slews up to 2.03 ns.
 set repair_design_after_scan 1
 
-# After detailed routing, a repair on the extracted wires (routed_repair.tcl)
-# takes what the clock-tree stages left: hold, slew and capacitance, with up to
-# 5% of the cells in new buffers. The final stage starts from it.
+# After detailed routing, a repair on the extracted wires (routed_repair.tcl,
+# make repair-top) takes what the clock-tree stages left: hold, slew and
+# capacitance, with up to 5% of the cells in new buffers. It is not yet in the
+# top's chain (no final_from): a run with it takes about half an hour more.
 set routed_hold_buffer_percent 5
-set final_from 5_2_repair
 
 # clock tree and repair; hold keeps 10 ps over the constraints for the
 # difference between this level alone and flat timing
