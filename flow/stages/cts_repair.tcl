@@ -28,7 +28,12 @@ set budget [expr {[info exists hold_buffer_percent] ? $hold_buffer_percent : 30}
 if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $budget} message]} {
   utl::warn FLW 150 "hold repair stopped at $budget% of the cells in buffers: $message"
 }
-detailed_placement
+# A repeater that repair leaves over a hardened block can lie farther from a
+# row than the placer's default reach (DPL-0036 on wire33044 at the top).
+if {[catch {detailed_placement} message]} {
+  utl::warn FLW 153 "detailed placement failed ($message), repeated with a reach of 4000 sites and 400 rows"
+  detailed_placement -max_displacement {4000 400}
+}
 check_placement -verbose
 estimate_parasitics -placement
 report_placed 4_3_repair [dict merge [report_clock_tree 4_3_repair] [report_reserved_paths 4_3_repair]]
