@@ -206,10 +206,16 @@ Distributor
 ~~~~~~~~~~~
 
 The distributor sits at the west end of the spine. Each stream has a
-two-entry registered skid stage, so ``quadN_ready`` is a register and a stream
-still runs at one quad per cycle. The head of each skid stage is steered by its
-tile address to one of eight slices. Each slice has a 4:1 round-robin arbiter
-over the streams and a credit counter, and takes at most one quad per cycle.
+two-entry head queue with a registered ready, so ``quadN_ready`` is a
+register and a stream still runs at one quad per cycle. The queue holds the
+same quads in the same cycles as a two-entry skid stage: ``quadN_ready`` is
+high in a cycle after which at least one entry is free and ``hold`` was low.
+Each free entry takes the stream's data in every cycle, so the load of an
+entry depends on its own used flag only, and the head is the older entry,
+selected by a read pointer (one copy of it for each 16 data bits). Each
+entry keeps, decoded on the way in, the slice that its tile address steers
+to. Each slice has a 4:1 round-robin arbiter over the streams and a credit
+counter, and takes at most one quad per cycle.
 
 Spine
 ~~~~~
@@ -386,8 +392,8 @@ the slice with scan, spares and repair, and 22,000 for the top. The slice is
 smaller than planned because its lanes need no adders wider than 4 bits and
 the resolve multipliers are 8 by 5 bits. The top is larger, because each of
 the eight merge buffers holds 14 beats of 70 bits (15,500 cells together) and
-the skid stages on the quad inputs and the write-back outputs hold two
-entries of 160 and 318 bits. Placed, with scan flops and ties, the slice had
+the queues on the quad inputs and the skid stages on the write-back outputs
+hold two entries of 160 and 318 bits. Placed, with scan flops and ties, the slice had
 about 19,500 cells and the top about 45,500 at the trial netlist. Routed, with
 spare cells, the clock tree and hold buffers, the slice has 22,273 cells
 (run S14), fillers, decaps and taps left out. The top has 57,311 cells after
@@ -404,6 +410,15 @@ whose last RTL changes were the register transfer performed again after a
 core reset and the scan chains left to the layout flow in ``rop_top``. A
 later RTL change needs a reason from a report, a review or a failing test,
 named in its commit.
+
+Since the freeze, the second pass of the top changed the distributor, each
+time for a sign-off or global-route report named in the commit: the skid
+stages became head queues whose data loads depend on their own used flags
+(the clock-gate enables of the skid stages came through about ten levels of
+slice-select logic), and the queues' read pointer was copied for each 16
+data bits (its fanout to 160 selects). Neither changes what the ports see:
+a co-simulation against the skid version (``scripts/cosim/run.sh``) compares
+every port in every cycle.
 
 Floorplan
 ---------

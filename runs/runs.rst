@@ -50,6 +50,11 @@ from one netlist.
    T15 rop_top   sign-off       -77.5  -402     -78.6   0        0      10,772   57,285 ``top_05_routed``
    T16 rop_top   global route   -162.2 -10476.0 -117.7  0        n/a    10,791   57,513 ``top_05_routed``
    T17 rop_top   clock tree     -121.1 -354.0   -118.3  n/a      n/a    10,818   57,165 ``top_05_routed``
+   S16 rop_slice sign-off, PASS +74.8  0        +4.6    0        0      3,645    21,841 ``top_06_second_pass``
+   T21 rop_top   sign-off       -73.5  -502     -89.8   0        0      10,920   57,845 ``top_06_second_pass``
+   T18 rop_top   global route   -120.0 -44994.3 -65.6   0        n/a    11,506   61,174 ``top_06_second_pass``
+   T19 rop_top   clock tree     n/a    n/a      n/a     n/a      n/a    n/a      n/a    ``top_06_second_pass``
+   T20 rop_top   clock tree     +2.0   0        +9.3    n/a      n/a    11,113   59,153 ``top_06_second_pass``
    === ========= ============== ====== ======== ======= ======== ====== ======== ====== ===========================
 
 For S1 to T8, WNS is the placement figure. Where a global route was run, its own WNS was
@@ -79,3 +84,14 @@ was meant only to check T15's spare cells and found the floorplan changed;
 it was stopped at the start of detailed routing, and T15's final database,
 which that make did not reach, stayed as it was. The routed top of T15 is
 ``rop_top_final.png``.
+
+S16 to T21 (``top_06_second_pass``): S16 and T21 are ``make signoff`` from a
+clean checkout of commit 8b5bd8b, both levels rebuilt to GDS and signed off,
+with the project's checks after them. T18 (commit 7d6e039, head queues in
+the distributor) was stopped in detailed routing for the read-pointer copy
+that its global route asked for. T19 (commit ef3a84c) stopped in its scan
+stage on a clock gate that the tree builder had left without a clock, and
+T20 (commit f483807) reached the end of its clock-tree stages and was
+stopped before routing, when the time of this pass ran out; its figures are
+the flow's at placement estimates (hold at SS and FF together).
+

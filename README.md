@@ -11,29 +11,36 @@ hardened slice (`rop_slice`, eight 128x64 SRAMs each) plus top logic
 
 The RTL is frozen (see Status). The slice is signed off: `signoff run
 signoff/rop_slice.toml` gives SIGNOFF PASS on its routed database and GDS
-(run S15). The top is routed with no router violation and has its GDS and a
-full sign-off run in both modes (run T15), but is **not signed off**: it
-misses timing, electrical limits, clock port skew, IR drop and the
-equivalence of the slices' scan pins (see Open and `signoff/pending`).
+(runs S15 and S16). `make signoff` has rebuilt both levels from a clean
+checkout to GDS and run the sign-off command and the project's checks (S16
+and T21, commit 8b5bd8b). The top is routed with no router violation and
+has its GDS and full sign-off runs in both modes (T15, T21), but is **not
+signed off**: it misses timing, electrical limits, clock port skew, IR drop
+and the equivalence of the slices' scan pins (see Open and
+`signoff/pending`). HEAD changes the distributor and the top's flow for
+these misses; its top reached the end of its clock-tree stages (T20) and
+has not been routed.
 
 ## Targets and measured results
 
 Sign-off figures come from `signoff run` on the run named in the last
 column (see `runs/runs.rst`): setup at SS with 5% OCV and 27 ps setup
-uncertainty, hold at FF and TT with 8 ps, on extracted parasitics. Slice
-figures are from run S15 and top figures from run T15 unless the row says
-otherwise.
+uncertainty, hold at FF and TT with 8 ps, on extracted parasitics. S16 and
+T21 are `make signoff` from a clean checkout of commit 8b5bd8b (S16 repeats
+S15 exactly). Rows that name T15 are from the first routed top (commit
+ec489ee); T20 gives the flow's own figures at the clock-tree stage of HEAD's
+top.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock period, setup at SS | 889 ps | slice +74.8 ps; top -77.5 ps (8 endpoints: the write-back gate's enable from `wb0_ready`); flat across the hierarchy -97.2 ps | S15, T15 |
-| hold, both modes | not negative | slice +4.6 ps (FF); top -95.3 ps at SS, -78.6 ps at FF (4,673 endpoints at FF); flat -78.6 ps at FF (func), -54.0 ps (shift) | S15, T15 |
+| clock period, setup at SS | 889 ps | slice +74.8 ps; top -73.5 ps (23 endpoints: the distributor skid gates' enables); flat across the hierarchy -81.5 ps; HEAD's top +2.0 ps at its clock-tree stage, not routed | S16, T21, T20 |
+| hold, both modes | not negative | slice +4.6 ps (FF); top -45.2 ps at SS, -89.8 ps at FF (5,034 endpoints at FF); flat -89.8 ps at FF (func), -41.0 ps (shift); HEAD's top +9.3 ps at its clock-tree stage | S16, T21, T20 |
 | scan shift mode | 10 ns | slice setup +5,736 ps, hold +4.6 ps; top flat setup +505.8 ps, hold -54.0 ps at FF | S15, T15 |
 | global-route overflow | 0 | slice 0; top 0 | S15, T15 |
 | router violations, DRC | none beyond a stock block's | slice 0 and 0 judged (36 of 126 windows drawn); top router 0, DRC 0 judged (308 of 1,536 windows drawn) | S15, T15 |
 | LVS | every pin and port on its net | slice pass; top pass | S15, T15 |
-| static IR drop | slice 1.0%, top 2.0% of the supply | slice 0.51% (3.6 mV); top VDD 2.10%, VSS 20.6% (first and last spine rows) | S15, T15 |
-| clock tree | built, ports within 30 ps of the mean | slice latency 250 ps, skew 33 ps, port registers 15 ps; top port registers 87.5 ps from the mean at SS, slew 87.6 ps at 3 pins | S15, T15 |
+| static IR drop | slice 1.0%, top 2.0% of the supply | slice 0.51% (3.6 mV); top VDD 17.0%, VSS 17.8% at the slices' centres, with the slices' own 89.1 mW each counted | S16, T21 |
+| clock tree | built, ports within 30 ps of the mean | slice latency 250 ps, skew 33 ps, port registers 15 ps; top port registers 59.2 ps from the mean at SS (785 of 1,942), slew 65.5 ps at 9 pins | S16, T21 |
 | SRAM clock advance | from the first tree | 87 to 93 ps ahead of the slice registers (target 100 ps at SS) | S14 |
 | slice throughput (`bench_quads_per_cycle`) | 1 quad per cycle | 1.0000 | slice bench `workload` |
 | block throughput (`bench_pixels_per_cycle`) | 16 pixels per cycle | 16.0000 | top bench `workload` |
@@ -43,7 +50,7 @@ otherwise.
 | credit pools | loop plus 2 | intake 12 for 7, pixel 14 for 12 | specification, Latency and credit loops |
 | A0 reserve for Change 1 (FIFO head to operation valid) | at least 400 ps at SS | 596.9 ps, routed and extracted | S14, `runs/worst_paths.rst` |
 | slice utilization | 52% at RTL freeze | 52.2% on 132.03 x 88.02 um | S15, `make check-final` |
-| channels between slices | at most 12 um | 12.02 um (T15); 11.97 um on the floorplan now in the flow, not yet routed | T15, `scripts/check_floorplan.tcl` |
+| channels between slices | at most 12 um | 11.97 um | T21, `scripts/check_floorplan.tcl` |
 | SLVT share | at most 32% of cells | slice 12.6%, top 19.4% | S15, T15 |
 | spare cells | 2% of cell area, every row point within 15 um of each kind | slice 2.35%, worst 6.7 um; top 2.29%, worst 11.1 um | S15, T15 |
 | cells | slice about 26,000, top about 16,000 | slice 22,720 placed (18,347 logic); top 58,346 placed (37,063 logic, 6,193 hold buffers from the tree stage); block about 240,000 | S15, T15 |
@@ -51,15 +58,21 @@ otherwise.
 | mutants | 26 of 30, 14 of 20 in control | slice 100% and 95% in control; top 93.3% and 90% in control | sign-off `mutants` |
 | scan shift through every chain | every chain flushes | slice 8 of 8 chains; top 16 of 16 chains (56,339 flops, 64 lockup latches), on the final databases | S15, T15, `make scan-flush` |
 | four-state run after each reset | no control output unknown | pass at both levels, 0 unknowns | `make fourstate` |
-| power | (SRAMs 3.5 mW each) | slice 89.1 mW at TT on the workload; top top logic 31.7 mW at TT (the slices counted by their views: none) | S15, T15 |
-| flat timing across the hierarchy | | func SS setup -97.2 ps, hold -95.3 ps; func FF setup +123.1 ps, hold -78.6 ps; shift SS hold -28.7 ps, FF -54.0 ps | T15 with S15, `scripts/flat/flat_timing.tcl` |
+| power | (SRAMs 3.5 mW each) | slice 89.1 mW at TT on the workload; top 744.8 mW with each slice's own run counted (31.7 mW of top logic in T15) | S16, T21 |
+| flat timing across the hierarchy | | func SS setup -81.5 ps, hold -45.2 ps; func FF setup +133.2 ps, hold -89.8 ps; shift SS hold -15.7 ps, FF -41.0 ps | T21 with S16, `scripts/flat/flat_timing.tcl` |
 
 ## Status
 
 The RTL was frozen at commit 6966a61, after the first pass of both levels
 through routing and sign-off; the RTL of that commit is the RTL of every
-figure here. A later RTL change needs a reason from a report, a review or a
-failing test; the first full pass asks for one (clock-gate enables, below).
+sign-off figure here. A later RTL change needs a reason from a report, a
+review or a failing test. The first full pass asked for one, and commits
+7d6e039 and ef3a84c change the distributor, each with its report line: head
+queues in place of the skid stages, so that no clock-gate enable comes
+through the slice-select logic, and a copy of the read pointer for each 16
+data bits (`runs/top_06_second_pass.rst`). The ports see the same cycles:
+the top bench gives the same figures, and `scripts/cosim/run.sh` compares
+the distributor with its skid version in every cycle.
 
 Closed:
 
@@ -87,68 +100,62 @@ Closed:
   (`runs/floorplan_checks.rst`, `runs/own_checks.rst`): floorplan, SLVT and
   scan structure, spare cells, four-state run and scan flush (both levels'
   final databases: 8 of 8 and 16 of 16 chains), flat timing.
+- `make signoff` from a clean checkout (S16, T21, commit 8b5bd8b): both
+  levels to GDS, the sign-off command at both levels and the project's
+  checks. The slice passes; the top fails as listed under Open.
+- The top floorplan's channels (11.97 um) and the spine rows' VSS rail,
+  both checked on T21.
 - CI runs coverage at both levels.
 
 Open (each with its row in `signoff/pending`):
 
-- Top timing (T15). Setup -77.5 ps at SS on 8 endpoints, all the enable of
-  the write-back output gate from `wb0_ready`; hold -95.3 ps at SS and
-  -78.6 ps at FF (4,673 endpoints at FF). Hold repair at the clock-tree
-  stage stops at its budget of 10% of the cells (6,193 buffers, 7,815
-  endpoints missing before it), and there is no repair after routing yet:
-  the next step is a scripted repair on the routed database. The enables of
-  the distributor's skid-stage gates come through about ten levels of
-  slice-select logic (-162.2 ps at global route in T16), and a gate's clock
-  pin is early by its own branch, so these enables need an RTL change: the
-  report line is in `runs/top_05_routed.rst`.
-- Top electrical limits (T15): 39 pins over the slew limit, worst the scan
-  chains' output buffers at the ports (2.03 ns), and 6 over the capacitance
-  limit (worst 76.9 fF); no electrical repair after routing.
-- Top clocks (T15): port registers up to 87.5 ps from the mean at SS against
-  44.45 ps (955 of 1,942), and a clock slew of 87.6 ps at 3 pins against 60.
-- Top IR drop (T15): VSS 20.6% and VDD 2.10% against 2%. Every instance over
-  20 mV of VSS drop is in the first or last row of the spine, beside the
-  slice rows, whose outer rail has no via to a strap. The floorplan now
-  keeps the straps 0.54 um off the slices instead of 1.08 um, and that rail
-  gets 235 vias in the spine, as the others do, on the floorplan database;
-  no top has been routed or analysed with it yet.
-- Top equivalence (T15, `equiv` and `rtl`): the slices' `scan_in` pins are
-  tied low in the RTL and stitched in the layout, so 64 macro inputs differ;
-  the configuration's `[[inserted]]` takes top ports only. A gate on
-  `scan_en` in front of each slice scan input at stitching would make them
-  equal in functional mode.
-- The T15 run also failed `crossings` (eight scan inputs straight into a
-  slice chain) and `levels`. The crossings now have a `static` entry, and
-  `signoff run --only crossings` on T15 passes. `levels` failed because the
-  slice's GDS was written again by the same flow after the slice's run (a
-  new date in its header); the slice's run repeated on it passes (S15b),
-  and `signoff run --only levels` on T15 then passes. A whole run of the
-  top has not been repeated with these.
-- Channels between slices: 12.02 um in T15. The floorplan now moves each
-  slice column west onto the M5 grid (11.97 um, pin access complete), but
-  no top has been routed on it; the top's clock-tree stage of that floorplan
-  exists (T17) and was not routed in this pass.
-- `make signoff` has not been run end to end; each stage and check was run
-  on its own. HEAD's flow differs from T15's only in the top floorplan (the
-  column snap and the power grid's halo).
+- No top of HEAD's RTL and flow has been routed or signed off. T20 reached
+  the end of its clock-tree stages (setup +2.0 ps, hold +9.3 ps at
+  placement estimates, 5,292 hold buffers at a budget of 20%) and was not
+  routed in this pass. Its flow adds an electrical repair after the scan
+  stage and after global route, an AND with `scan_en` in front of each slice
+  scan input, a fix for a clock gate that the tree builder leaves without a
+  clock (FLW-0124) and a longer placement reach after a failed legalisation
+  (FLW-0153).
+- Top timing (T21, commit 8b5bd8b): setup -73.5 ps at SS on 23 endpoints,
+  the distributor skid gates' enables that HEAD's head queues remove; hold
+  -45.2 ps at SS and -89.8 ps at FF (5,034 endpoints at FF).
+- Top electrical limits (T21): 75 pins over the slew limit (worst a scan
+  output buffer, 1.97 ns) and 7 over the capacitance limit.
+- Top clocks (T21): port registers up to 59.2 ps from the mean at SS against
+  44.45 ps (785 of 1,942), clock slew 65.5 ps at 9 pins against 60 ps.
+- Top IR drop (T21): 17.0% on VDD and 17.8% on VSS against 2%, worst at the
+  slices' centres. The sign-off command now counts each slice's own power
+  (89.1 mW, 744.8 mW in all, about 4.9 W/mm2); the spine rows' VSS fault of
+  T15 is gone. The M8 and M9 mesh and one source point a bump need to be
+  reworked for that load. `record` fails on the power figure, as
+  `runs/signoff.csv` still holds T15's 31.7 mW.
+- Top equivalence (T21, `equiv` and `rtl`): the slices' `scan_in` pins are
+  tied low in the RTL and stitched in the layout (64 macro inputs differ).
+  HEAD's scan stage gates them with `scan_en`; not yet signed off.
+- The repair on the routed top (`make repair-top`) is written and was tried
+  up to its incremental global route on T15's routed top; it is not in the
+  top's chain.
+- The top bench's mutants ran on commit 7d6e039 (the same four survivors as
+  before); commit ef3a84c's RTL has been through the bench and the
+  co-simulation, and its mutants run in CI.
 - Survivors of the mutant runs, with no legal stimulus that shows them: the
   slice's SRAM write gate on `scan_en`; the top's `read_data[24]` (a counter
   past 2^24), the merge's empty term, `req_armed` and `armed` of the register
   handshake, which the specification's reset lengths never reach.
 - The SRAM has a typical timing view only, so paths through it, and its
   power, are estimates. The DRC draws 36 of the slice's 126 windows and 308
-  of the top's 1,536; the top's power counts the slices as their views,
-  which carry none.
+  of the top's 1,536 in T15 (T21's run drew its own windows and passed).
 - The flow's own clock figures (`reports/*_clock.rpt`) count the SRAM
   clock pins and the lockup latches among the registers; the sign-off
   figures do not.
 
-Figures in this README come from the runs named in the table. S15 is the
-slice on the flow of commit 66b086a; the later flow changes leave the slice
-as it was. T15 is the top on the flow of commit ec489ee; HEAD differs from
-it only in the top floorplan: the slice columns' snap to the M5 grid and the
-power grid's halo around the slices. The top's first sign-off
-run and the flat timing ran on T15's final database with the slice of S15.
+Figures in this README come from the runs named in the table. S15 and S16
+are the slice on the flow of commit 66b086a, which later flow changes leave
+as it was; S16 repeats S15 from a clean checkout. T21 is the top of commit
+8b5bd8b, built and signed off by `make signoff`. HEAD changes the
+distributor's RTL and the top's flow after it (`runs/top_06_second_pass.rst`);
+HEAD's top has figures only up to its clock-tree stage (T20).
 
 ## Layout of the repository
 
@@ -183,12 +190,15 @@ which the project needs and does not contain. `make model` needs rumur
                             # command at both levels and the project's checks
     make check-final check-spares flat-timing fourstate scan-flush
                             # the project's own checks on the final databases
+    make repair-top         # repair on the routed top (not yet in the chain)
+    scripts/cosim/run.sh    # the distributor against its skid version
     make count              # trial synthesis counts at LANES=4 and LANES=2
     make model              # Murphi models (outside CI)
 
 Stages rerun when the content of their inputs changes (`build/LEVEL/stamps`).
 A slice run to GDS takes about 35 minutes and a top run about 2 h 30 min
-on 8 threads (1 h 45 min of it detailed routing); `make signoff` takes a few hours.
+on 8 threads (1 h 45 min of it detailed routing); `make signoff` took about
+three hours (S16 and T21).
 
 The test command, which CI runs, is:
 
