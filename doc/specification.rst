@@ -490,6 +490,29 @@ to reach their M4 supply stripes. Its M6 straps are its supply pins, which the
 top reaches from M7. The top has an M8 and M9 mesh fed by bumps on M9 at
 50 um pitch per rail, then M7 straps down to the slices and the spine grid.
 
+Each slice draws about 89 mW, so the top carries about 0.75 W over
+0.15 mm2 (4.9 W/mm2), which is far above what the first top grid was sized
+for. M8 and M9 carry nothing but power, so both are a dense mesh of 1.6 um
+straps at 1.0 um spacing (5.2 um per VDD and VSS pair, 31% of each layer per
+net). Wider straps would need two cuts at every via (from 1.805 um), and long
+straps of 1 um and more need the 1.0 um spacing. M7 keeps 0.544 um straps,
+now 9.6 um apart, a pitch that divides the slice column pitch of 144 um. A
+VSS and VDD pair lies on the middle of every slice.
+
+The bumps are taken as 16 um square pads on a 50 um grid per rail. The
+columns lie within 9.5 um of every slice's middle, the VSS rows run through
+the lower slices' middles and the VDD rows lie halfway between. A pad joins
+every M9 strap of its net wholly beneath it (two or three), and sign-off gets
+those straps under each pad as its power sources.
+
+Sign-off's analysis takes each slice's power at the middle of each of its M6
+pins, so that one via array there carries the whole pin's share, where the
+slice's cells draw their current along the whole pin. Our own check
+(``make check-ir-top``) runs the same solver with the slices' pins, and the
+top's own M6 straps and V6 vias, taken as ideal. It gives the drop of the
+top's grid from the bumps to the slice pins, to which the slice's own run
+adds its share.
+
 The static IR-drop limit of 3% per rail is shared between the levels, since
 their drops add: 1.0% for the slice and 2.0% for the top. Each SRAM is taken
 as 3.5 mW.

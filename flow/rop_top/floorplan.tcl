@@ -125,14 +125,28 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# The slices draw 89 mW each (4.9 W/mm2 over the die), so M8 and M9, which
+# carry nothing else, are a dense mesh: straps of 1.6 um (below the two-cut
+# width of 1.805 um) at the 1.0 um spacing that long wide straps need. With
+# straps of 1.6 um at 25 um, the drop was 17% (T21).
+# The M7 pitch of 9.6 um divides the slice column pitch of 144 um, and the
+# offset puts a VSS and VDD pair on the middle of every slice, where the
+# top's IR analysis draws each slice pin's current.
+set m7_width 0.544
+set m7_spacing 0.128
+set m7_pitch 9.6
+set core_x0 [ord::dbu_to_microns [$core_box xMin]]
+set slice_center_x [expr {[lindex $column_x 0] / double([ord::microns_to_dbu 1.0]) + $slice_width / 2.0}]
+set m7_offset [expr {fmod($slice_center_x - ($m7_width + $m7_spacing) / 2.0 - $core_x0, $m7_pitch)}]
+
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 25.0 -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 25.0 -offset 5.0
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 5.2 -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 5.2 -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -149,3 +163,26 @@ define_pdn_grid -name slice -macro -cells rop_slice -voltage_domains CORE \
   -orient {R0 MX} -halo {1.0 0.54 1.0 0.54}
 add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch {0.34 0.08}
 pdngen
+
+# Each slice must have an M7 strap of both nets within 0.5 um of its middle.
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] ne $slice_master} continue
+  set box [$inst getBBox]
+  set middle [expr {([$box xMin] + [$box xMax]) / 2}]
+  foreach net_name {VDD VSS} {
+    set nearest ""
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M7"} continue
+        if {[$wire yMax] < [$box yMin] || [$wire yMin] > [$box yMax]} continue
+        set distance [expr {abs(([$wire xMin] + [$wire xMax]) / 2 - $middle)}]
+        if {$nearest eq "" || $distance < $nearest} {
+          set nearest $distance
+        }
+      }
+    }
+    if {$nearest eq "" || $nearest > [ord::microns_to_dbu 0.5]} {
+      error "no $net_name M7 strap within 0.5 um of the middle of [$inst getName]"
+    }
+  }
+}

@@ -1,53 +1,83 @@
-# Bump points of the top's supplies for the sign-off IR-drop check, printed
+# Bump pads of the top's supplies for the sign-off IR-drop check, printed
 # as the [power] sources of signoff/rop_top.toml:
 #   LEVEL=rop_top BUILD_DIR=build/rop_top openroad -no_init -exit scripts/flow/bump_sources.tcl
-# Bumps stand on M9 at 50 um pitch per rail, on every second M9 strap of each
-# net, VDD on rows at y = 25 + 50j and VSS at y = 50 + 50j, wherever the strap
-# runs (none over the keep-out).
+# Bumps stand on M9 at 50 um pitch per rail. The columns sit as close to the
+# slices' middles as one 50 um grid allows, the VSS rows run through the
+# middles of the lower slices and the VDD rows halfway between them. Each
+# bump is a 16 um square pad that joins every M9 strap of its net lying
+# wholly beneath it, so each of those straps gets a feed point every 1.6 um
+# (one strap width) along the pad. No strap runs over the keep-out.
 source flow/lib/load.tcl
 load_stage 2_floorplan
 
 set pitch 50.0
+set pad 16.0
+set step 1.6
 set block [ord::get_db_block]
-foreach {net_name first_y} {VDD 25.0 VSS 50.0} {
+set die_box [$block getDieArea]
+set die_right [ord::dbu_to_microns [$die_box xMax]]
+set die_top [ord::dbu_to_microns [$die_box yMax]]
+
+# bump grid from the slices
+set residues {}
+set lower_middle_y ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "rop_slice"} continue
+  set box [$inst getBBox]
+  set middle_x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set middle_y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  lappend residues [expr {fmod($middle_x, $pitch)}]
+  if {$lower_middle_y eq "" || $middle_y < $lower_middle_y} {
+    set lower_middle_y $middle_y
+  }
+}
+if {[llength $residues] != 8} {
+  error "found [llength $residues] slices, not 8"
+}
+set column_x [expr {[tcl::mathop::+ {*}$residues] / [llength $residues]}]
+set row_y [dict create VSS [expr {fmod($lower_middle_y, $pitch)}]]
+dict set row_y VDD [expr {fmod([dict get $row_y VSS] + $pitch / 2.0, $pitch)}]
+
+foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
   set straps {}
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
       if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
-      set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-      lappend straps [list $x [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box yMax]]]
+      lappend straps [list \
+        [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]] \
+        [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box yMax]]]
     }
   }
   if {![llength $straps]} {
     error "no M9 straps on $net_name"
   }
-  # straps by x, each with the spans it runs over
-  set spans [dict create]
-  foreach strap $straps {
-    lassign $strap x y0 y1
-    dict lappend spans $x [list $y0 $y1]
-  }
-  set die_top [ord::dbu_to_microns [[$block getDieArea] yMax]]
-  set points {}
-  set index 0
-  foreach x [lsort -real [dict keys $spans]] {
-    if {$index % 2 == 1} {
-      for {set y $first_y} {$y < $die_top} {set y [expr {$y + $pitch}]} {
-        foreach span [dict get $spans $x] {
-          lassign $span y0 y1
-          if {$y >= $y0 && $y <= $y1} {
-            lappend points [format {["M9", %.3f, %.1f]} $x $y]
-            break
-          }
+
+  puts "sources.$net_name = \["
+  set bumps 0
+  for {set bump_x $column_x} {$bump_x < $die_right} {set bump_x [expr {$bump_x + $pitch}]} {
+    for {set bump_y [dict get $row_y $net_name]} {$bump_y < $die_top} {set bump_y [expr {$bump_y + $pitch}]} {
+      set pad_points {}
+      foreach strap [lsort -real -index 0 $straps] {
+        lassign $strap x0 x1 y0 y1
+        if {$x0 < $bump_x - $pad / 2 || $x1 > $bump_x + $pad / 2} continue
+        if {$y0 > $bump_y - $pad / 2 || $y1 < $bump_y + $pad / 2} continue
+        set x [expr {($x0 + $x1) / 2}]
+        set points {}
+        for {set y [expr {$bump_y - $pad / 2 + $step / 2}]} {$y < $bump_y + $pad / 2} {set y [expr {$y + $step}]} {
+          lappend points [format {["M9", %.3f, %.3f]} $x $y]
+        }
+        lappend pad_points [join $points ", "]
+      }
+      if {[llength $pad_points]} {
+        incr bumps
+        puts "  # bump [format {%.1f %.1f} $bump_x $bump_y]"
+        foreach line $pad_points {
+          puts "  $line,"
         }
       }
     }
-    incr index
-  }
-  puts "sources.$net_name = \["
-  foreach point $points {
-    puts "  $point,"
   }
   puts "\]"
+  utl::info FLW 160 "$net_name: $bumps bumps"
 }
