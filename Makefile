@@ -273,6 +273,7 @@ signoff: final-slice abstract-slice final-top
 	@failed=""; \
 	for step in "signoff run signoff/rop_slice.toml" "signoff run signoff/rop_top.toml" \
 	    "$(MAKE) --no-print-directory check-final" "$(MAKE) --no-print-directory check-spares" \
+	    "$(MAKE) --no-print-directory check-ir-top" \
 	    "$(MAKE) --no-print-directory flat-timing" "$(MAKE) --no-print-directory fourstate" \
 	    "$(MAKE) --no-print-directory scan-flush"; do \
 	  echo "== $$step"; $$step || failed="$$failed; $$step"; \

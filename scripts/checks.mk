@@ -2,12 +2,14 @@
 #   make fourstate     four-state Icarus run of both levels after each reset
 #   make scan-flush    scan shift through every chain of each level's newest
 #                      database (final, 4_cts or 3_place), SCAN_LEVELS picks levels
+#   make check-ir-top  the top's IR drop with the slices' supply pins ideal,
+#                      after both levels' sign-off runs
 
 BUILD ?= build
 KIT_LIB_DIR ?= $(BUILD)/kit/lib
 SCAN_LEVELS ?= rop_slice rop_top
 
-.PHONY: fourstate scan-flush
+.PHONY: fourstate scan-flush check-ir-top
 
 fourstate:
 	@bash scripts/fourstate/run.sh rtl $(BUILD)/checks/fourstate
@@ -18,4 +20,14 @@ scan-flush: $(KIT_LIB_DIR)/.unpacked
 	  echo "== scan flush $$level"; \
 	  python3 scripts/scan_flush/flush.py $$level --out $(BUILD)/checks/scan_flush/$$level || status=1; \
 	done; \
+	exit $$status
+
+check-ir-top:
+	@mkdir -p $(BUILD)/checks
+	@slice_mw=$$(python3 -c "import json; print(json.load(open('$(BUILD)/signoff/rop_slice/report.json'))['figures']['power_mw'])") && \
+	limit=$$(python3 -c "import tomllib; print(tomllib.load(open('signoff/rop_top.limits.toml', 'rb'))['limits']['ir_drop_pct'])") && \
+	TOP_DB=$(BUILD)/rop_top/final.odb POWER_TSV=$(BUILD)/signoff/rop_top/power/instances.tsv \
+	  SLICE_MW=$$slice_mw SOURCES=signoff/rop_top.toml LIMIT_PCT=$$limit OUT_DIR=$(BUILD)/checks/ir_top \
+	  openroad -no_splash -no_init -threads 1 -exit scripts/check_ir_top.tcl > $(BUILD)/checks/ir_top.log 2>&1; \
+	status=$$?; grep -E "^(ok|FAIL) " $(BUILD)/checks/ir_top.log || { echo "FAIL ir-top: no result"; status=1; }; \
 	exit $$status
