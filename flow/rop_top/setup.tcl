@@ -65,13 +65,16 @@ set place_density 0.60
 set max_wire_length 100
 set threads 8
 
-# routing: between global and detailed route the top gets electrical repair
-# alone. A full repair there ran over 25 minutes on the 4,500 hold misses the
-# clock tree leaves (run T11) without reaching a result, so hold is repaired
-# at the clock-tree stages only. Without any repair there, run T15 missed the
-# slew and capacitance limits at 39 and 6 pins ("fail slew/func/SS: 39 pins
-# over; worst scan_chain14_out_buffer/A 2.031 ns").
-set route_repair design
+# routing: between global and detailed route the top gets electrical and
+# setup repair. A full repair there ran over 25 minutes on the 4,500 hold
+# misses the clock tree leaves (run T11) without reaching a result, so hold
+# is repaired at the clock-tree stages and on the routed database. Without
+# any repair there, run T15 missed the slew and capacitance limits at 39 and
+# 6 pins ("fail slew/func/SS: 39 pins over; worst scan_chain14_out_buffer/A
+# 2.031 ns"). With electrical repair alone, T22 went from +2.0 ps after the
+# tree to -78.7 ps at global route (TNS -5.3 ns), on paths whose capture
+# clock comes 131 ps before the launch clock.
+set route_repair setup
 # Global route's capacity per layer for the detailed route. With 0.25 on
 # every layer (T14) the top's global route put 33% of M2 to use, M6 18% and
 # M7 almost nothing, and the detailed router's first pass left 27,262

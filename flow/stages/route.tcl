@@ -21,9 +21,13 @@ if {[info exists route_layer_adjustments]} {
 set overflow [route_globally 5_1_groute]
 estimate_parasitics -global_routing
 report_timing_stage 5_1_groute_before_repair
-if {[info exists route_repair] && $route_repair eq "design"} {
-  # electrical repair alone, against the global route's wires
+if {[info exists route_repair] && $route_repair in {design setup}} {
+  # electrical repair, and setup repair where asked, against the global
+  # route's wires
   repair_design -max_wire_length $max_wire_length
+  if {$route_repair eq "setup"} {
+    repair_timing -setup -repair_tns 100 -max_passes 10
+  }
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental
