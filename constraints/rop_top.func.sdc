@@ -63,14 +63,6 @@ set_output_delay {*}$outside 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] s
 set_false_path -from [get_ports scan_in*]
 set_false_path -to [get_ports scan_out*]
 
-# Inside each slice a scan input reaches, through one buffer, only the SI pin
-# of its chain's first flop, which captures nothing with scan_en low (the
-# slice's floorplan check holds that structure). The slice's timing view
-# cannot see scan_en, and a lockup latch that opens on the falling edge
-# would give these paths half a cycle, so they are cut in this mode; shift
-# mode times them.
-set_false_path -to [get_pins u_slice*/scan_in*]
-
 # register port
 set outside [at_mean_arrival reg_clk]
 set_input_delay {*}$outside -max 2000 $reg_inputs

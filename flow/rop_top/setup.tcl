@@ -68,7 +68,7 @@ set threads 8
 # routing: between global and detailed route the top gets electrical and
 # setup repair. A full repair there ran over 25 minutes on the 4,500 hold
 # misses the clock tree leaves (run T11) without reaching a result, so hold
-# is repaired at the clock-tree stages and on the routed database. Without
+# is repaired at the clock-tree stages only. Without
 # any repair there, run T15 missed the slew and capacitance limits at 39 and
 # 6 pins ("fail slew/func/SS: 39 pins over; worst scan_chain14_out_buffer/A
 # 2.031 ns"). With electrical repair alone, T22 went from +2.0 ps after the
