@@ -55,6 +55,9 @@ from one netlist.
    T18 rop_top   global route   -120.0 -44994.3 -65.6   0        n/a    11,506   61,174 ``top_06_second_pass``
    T19 rop_top   clock tree     n/a    n/a      n/a     n/a      n/a    n/a      n/a    ``top_06_second_pass``
    T20 rop_top   clock tree     +2.0   0        +9.3    n/a      n/a    11,113   59,153 ``top_06_second_pass``
+   T22 rop_top   detailed route -78.7  -5,263   -35.5   0        n/a    11,325   59,999 ``top_07_power_grid``
+   T23 rop_top   sign-off       +3.0   0        -49.5   0        0      11,374   60,172 ``top_07_power_grid``
+   T24 rop_top   routed repair  n/a    n/a      +10.0   n/a      n/a    n/a      n/a    ``top_07_power_grid``
    === ========= ============== ====== ======== ======= ======== ====== ======== ====== ===========================
 
 For S1 to T8, WNS is the placement figure. Where a global route was run, its own WNS was
@@ -95,3 +98,13 @@ T20 (commit f483807) reached the end of its clock-tree stages and was
 stopped before routing, when the time of this pass ran out; its figures are
 the flow's at placement estimates (hold at SS and FF together).
 
+T22 to T24 (``top_07_power_grid``): T22 is HEAD's top on the flow of commit
+f483807, continued from T20's clock-tree database; its figures are the
+flow's at global route, and it was stopped in the third pass of detailed
+routing (2,818 violations) to give its cores to T23. T23 (commit 93e8750)
+has the new power grid and setup repair at global route, and is routed and
+signed off in both modes; its global-route figures were WNS -0.1 ps and
+hold -55.5 ps. T24 ran the routed repair stage on T23's routed database:
+hold went from -49.5 ps to +10.0 ps at placement (1,929 buffers), and its
+detailed route was stopped at 1,519,892 violations in its first pass. The
+global-route picture of T23 is ``rop_top_groute_t23.png``.

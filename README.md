@@ -13,13 +13,14 @@ The RTL is frozen (see Status). The slice is signed off: `signoff run
 signoff/rop_slice.toml` gives SIGNOFF PASS on its routed database and GDS
 (runs S15 and S16). `make signoff` has rebuilt both levels from a clean
 checkout to GDS and run the sign-off command and the project's checks (S16
-and T21, commit 8b5bd8b). The top is routed with no router violation and
-has its GDS and full sign-off runs in both modes (T15, T21), but is **not
-signed off**: it misses timing, electrical limits, clock port skew, IR drop
-and the equivalence of the slices' scan pins (see Open and
-`signoff/pending`). HEAD changes the distributor and the top's flow for
-these misses; its top reached the end of its clock-tree stages (T20) and
-has not been routed.
+and T21, commit 8b5bd8b). The top of HEAD's RTL is routed with no router
+violation and has its GDS and a full sign-off run in both modes (T23,
+commit 93e8750, with the top's later configuration and constraint fixes
+checked on the same database), but is **not signed off**: it misses hold
+(-49.5 ps at FF), clock port skew and clock slew, IR drop as the command
+models the slices, and one port-budget item (see Open and
+`signoff/pending`). Setup, DRC, LVS, routing, equivalence, crossings and
+the electrical limits pass.
 
 ## Targets and measured results
 
@@ -27,20 +28,20 @@ Sign-off figures come from `signoff run` on the run named in the last
 column (see `runs/runs.rst`): setup at SS with 5% OCV and 27 ps setup
 uncertainty, hold at FF and TT with 8 ps, on extracted parasitics. S16 and
 T21 are `make signoff` from a clean checkout of commit 8b5bd8b (S16 repeats
-S15 exactly). Rows that name T15 are from the first routed top (commit
-ec489ee); T20 gives the flow's own figures at the clock-tree stage of HEAD's
-top.
+S15 exactly). T23 is the top of HEAD's RTL on the flow of commit 93e8750
+(`runs/top_07_power_grid.rst`). Rows that name T15 are from the first
+routed top (commit ec489ee).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock period, setup at SS | 889 ps | slice +74.8 ps; top -73.5 ps (23 endpoints: the distributor skid gates' enables); flat across the hierarchy -81.5 ps; HEAD's top +2.0 ps at its clock-tree stage, not routed | S16, T21, T20 |
-| hold, both modes | not negative | slice +4.6 ps (FF); top -45.2 ps at SS, -89.8 ps at FF (5,034 endpoints at FF); flat -89.8 ps at FF (func), -41.0 ps (shift); HEAD's top +9.3 ps at its clock-tree stage | S16, T21, T20 |
+| clock period, setup at SS | 889 ps | slice +74.8 ps; top +3.0 ps; flat across the hierarchy -38.0 ps (an input port path, see Open) | S16, T23 |
+| hold, both modes | not negative | slice +4.6 ps (FF); top -29.8 ps at SS, -49.5 ps at FF (1,759 endpoints at FF); flat -31.3 ps at FF (func), -24.8 ps (shift) | S16, T23 |
 | scan shift mode | 10 ns | slice setup +5,736 ps, hold +4.6 ps; top flat setup +505.8 ps, hold -54.0 ps at FF | S15, T15 |
-| global-route overflow | 0 | slice 0; top 0 | S15, T15 |
-| router violations, DRC | none beyond a stock block's | slice 0 and 0 judged (36 of 126 windows drawn); top router 0, DRC 0 judged (308 of 1,536 windows drawn) | S15, T15 |
-| LVS | every pin and port on its net | slice pass; top pass | S15, T15 |
-| static IR drop | slice 1.0%, top 2.0% of the supply | slice 0.51% (3.6 mV); top VDD 17.0%, VSS 17.8% at the slices' centres, with the slices' own 89.1 mW each counted | S16, T21 |
-| clock tree | built, ports within 30 ps of the mean | slice latency 250 ps, skew 33 ps, port registers 15 ps; top port registers 59.2 ps from the mean at SS (785 of 1,942), slew 65.5 ps at 9 pins | S16, T21 |
+| global-route overflow | 0 | slice 0; top 0 | S15, T23 |
+| router violations, DRC | none beyond a stock block's | slice 0 and 0 judged (36 of 126 windows drawn); top router 0, DRC 0 judged (308 of 1,536 windows drawn) | S15, T23 |
+| LVS | every pin and port on its net | slice pass; top pass | S15, T23 |
+| static IR drop | slice 1.0%, top 2.0% of the supply | slice 0.51% (3.6 mV); top VDD 3.30%, VSS 3.65% at the slices' middles as sign-off models them (17.0% and 17.8% in T21); 0.61% and 0.62% with the slices' pins ideal (`make check-ir-top`) | S16, T23 |
+| clock tree | built, ports within 30 ps of the mean | slice latency 250 ps, skew 33 ps, port registers 15 ps; top port registers 47.7 ps from the mean at SS (4 of 2,016 over 44.45 ps), clock slew 80.1 ps at 26 spare-flop clock pins | S16, T23 |
 | SRAM clock advance | from the first tree | 87 to 93 ps ahead of the slice registers (target 100 ps at SS) | S14 |
 | slice throughput (`bench_quads_per_cycle`) | 1 quad per cycle | 1.0000 | slice bench `workload` |
 | block throughput (`bench_pixels_per_cycle`) | 16 pixels per cycle | 16.0000 | top bench `workload` |
@@ -50,16 +51,16 @@ top.
 | credit pools | loop plus 2 | intake 12 for 7, pixel 14 for 12 | specification, Latency and credit loops |
 | A0 reserve for Change 1 (FIFO head to operation valid) | at least 400 ps at SS | 596.9 ps, routed and extracted | S14, `runs/worst_paths.rst` |
 | slice utilization | 52% at RTL freeze | 52.2% on 132.03 x 88.02 um | S15, `make check-final` |
-| channels between slices | at most 12 um | 11.97 um | T21, `scripts/check_floorplan.tcl` |
-| SLVT share | at most 32% of cells | slice 12.6%, top 19.4% | S15, T15 |
-| spare cells | 2% of cell area, every row point within 15 um of each kind | slice 2.35%, worst 6.7 um; top 2.29%, worst 11.1 um | S15, T15 |
-| cells | slice about 26,000, top about 16,000 | slice 22,720 placed (18,347 logic); top 58,346 placed (37,063 logic, 6,193 hold buffers from the tree stage); block about 240,000 | S15, T15 |
+| channels between slices | at most 12 um | 11.97 um | T23, `scripts/check_floorplan.tcl` |
+| SLVT share | at most 32% of cells | slice 12.6%, top 19.9% | S15, T23 |
+| spare cells | 2% of cell area, every row point within 15 um of each kind | slice 2.35%, worst 6.7 um; top 2.37%, worst 12.4 um (two spare flops' outputs reported loaded) | S15, T23 |
+| cells | slice about 26,000, top about 16,000 | slice 22,720 placed (18,347 logic); top 60,172 routed (42,869 synthesized); block about 242,000 | S15, T23 |
 | coverage | 90% of lines and branches | slice 100% and 100%; top 100% and 99.6% | sign-off `coverage` |
 | mutants | 26 of 30, 14 of 20 in control | slice 100% and 95% in control; top 93.3% and 90% in control | sign-off `mutants` |
-| scan shift through every chain | every chain flushes | slice 8 of 8 chains; top 16 of 16 chains (56,339 flops, 64 lockup latches), on the final databases | S15, T15, `make scan-flush` |
+| scan shift through every chain | every chain flushes | slice 8 of 8 chains; top 16 of 16 chains, on the final databases | S15, T23, `make scan-flush` |
 | four-state run after each reset | no control output unknown | pass at both levels, 0 unknowns | `make fourstate` |
-| power | (SRAMs 3.5 mW each) | slice 89.1 mW at TT on the workload; top 744.8 mW with each slice's own run counted (31.7 mW of top logic in T15) | S16, T21 |
-| flat timing across the hierarchy | | func SS setup -81.5 ps, hold -45.2 ps; func FF setup +133.2 ps, hold -89.8 ps; shift SS hold -15.7 ps, FF -41.0 ps | T21 with S16, `scripts/flat/flat_timing.tcl` |
+| power | (SRAMs 3.5 mW each) | slice 89.1 mW at TT on the workload; top 744.7 mW with each slice's own run counted | S16, T23 |
+| flat timing across the hierarchy | | func SS setup -38.0 ps, hold -18.8 ps; func FF setup +117.0 ps, hold -31.3 ps; shift SS hold -3.8 ps, FF -24.8 ps | T23 with S16, `scripts/flat/flat_timing.tcl` |
 
 ## Status
 
@@ -105,37 +106,52 @@ Closed:
   checks. The slice passes; the top fails as listed under Open.
 - The top floorplan's channels (11.97 um) and the spine rows' VSS rail,
   both checked on T21.
+- The top of HEAD's RTL routed and signed off in both modes (T23): setup
+  +3.0 ps, router 0 violations, DRC 0 judged, LVS, routing, equivalence
+  with the RTL (the slices' scan inputs now gated by `scan_en`), crossings
+  and electrical limits pass, power 744.7 mW. Setup repair at global route
+  took T22's -78.7 ps there to -0.1 ps.
+- The top's power grid for the slices' 89 mW each: a dense M8 and M9 mesh,
+  M7 pairs on each slice's middle, bumps as 16 um pads (T21's 17.0% to
+  3.30% as sign-off models the slices).
 - CI runs coverage at both levels.
 
 Open (each with its row in `signoff/pending`):
 
-- No top of HEAD's RTL and flow has been routed or signed off. T20 reached
-  the end of its clock-tree stages (setup +2.0 ps, hold +9.3 ps at
-  placement estimates, 5,292 hold buffers at a budget of 20%) and was not
-  routed in this pass. Its flow adds an electrical repair after the scan
-  stage and after global route, an AND with `scan_en` in front of each slice
-  scan input, a fix for a clock gate that the tree builder leaves without a
-  clock (FLW-0124) and a longer placement reach after a failed legalisation
-  (FLW-0153).
-- Top timing (T21, commit 8b5bd8b): setup -73.5 ps at SS on 23 endpoints,
-  the distributor skid gates' enables that HEAD's head queues remove; hold
-  -45.2 ps at SS and -89.8 ps at FF (5,034 endpoints at FF).
-- Top electrical limits (T21): 75 pins over the slew limit (worst a scan
-  output buffer, 1.97 ns) and 7 over the capacitance limit.
-- Top clocks (T21): port registers up to 59.2 ps from the mean at SS against
-  44.45 ps (785 of 1,942), clock slew 65.5 ps at 9 pins against 60 ps.
-- Top IR drop (T21): 17.0% on VDD and 17.8% on VSS against 2%, worst at the
-  slices' centres. The sign-off command now counts each slice's own power
-  (89.1 mW, 744.8 mW in all, about 4.9 W/mm2); the spine rows' VSS fault of
-  T15 is gone. The M8 and M9 mesh and one source point a bump need to be
-  reworked for that load. `record` fails on the power figure, as
-  `runs/signoff.csv` still holds T15's 31.7 mW.
-- Top equivalence (T21, `equiv` and `rtl`): the slices' `scan_in` pins are
-  tied low in the RTL and stitched in the layout (64 macro inputs differ).
-  HEAD's scan stage gates them with `scan_en`; not yet signed off.
-- The repair on the routed top (`make repair-top`) is written and was tried
-  up to its incremental global route on T15's routed top; it is not in the
-  top's chain.
+- Top hold (T23): -29.8 ps at SS, -38.0 ps at TT and -49.5 ps at FF (1,759
+  endpoints at FF, worst from the slices' pixel outputs into the merge
+  buffers). The routed repair stage (`make repair-top`) took the same
+  database to +10.0 ps with 1,929 hold buffers (T24), but its detailed
+  route read 1,519,892 violations at 60% of its first pass and was stopped;
+  it stays out of the top's chain until that is understood.
+- Top clocks (T23): port registers up to 47.7 ps from the mean at SS against
+  44.45 ps (4 of 2,016), clock slew 80.1 ps at 26 pins against 60 ps (spare
+  flops' clock pins, at TT).
+- Top IR drop (T23): 3.30% on VDD and 3.65% on VSS against 2.0%, at the
+  slices' middles. This row is marked `tool:`. The command draws each
+  slice's power at the middle of each of its M6 supply pins, so the one via
+  array there carries that pin's whole share, where the slice's cells draw
+  their current along the pin. Our own check, `make check-ir-top` (the same
+  solver with the slices' pins and the top's M6 and V6 ideal), reads 0.61%
+  and 0.62%. The grid was rebuilt for the slices' real power
+  (`runs/top_07_power_grid.rst`); T21 dropped 17.0% and 17.8%.
+- Top `sdc` (T23): nine scan inputs reach the AND with `scan_en` in front
+  of a slice chain rather than an SI pin, and the specification gives scan
+  inputs no input budget in the func mode. The project's floorplan check
+  fails on the same nine ports ("scan inputs reach only SI pins"), as it
+  predates those gates.
+- Top spares (T23): the spare check reports two spare flops' outputs as
+  loaded (`spare_068_SDFHx1_0/QN`, `spare_283_SDFHx1_0/QN`), not yet traced.
+- Flat timing (T23 with S16): setup -38.0 ps at SS on `wb1_ready` into the
+  merge's output register, a port path that the flat script refers to its
+  own clock reference (sign-off's port budgets pass); hold -18.8 ps at SS
+  and -31.3 ps at FF in func, -3.8 ps and -24.8 ps in shift.
+- The T23 database was built with the func constraints' false path to the
+  slices' `scan_in` pins and the static `scan_in` crossing entry, which
+  match nothing once `scan_en` gates those pins. Both were removed after
+  the flow stages had run; `exceptions` and `crossings` pass with them
+  removed on the same database (`signoff run --only`), and the flow's
+  timing had no path through them.
 - The top bench's mutants ran on commit 7d6e039 (the same four survivors as
   before); commit ef3a84c's RTL has been through the bench and the
   co-simulation, and its mutants run in CI.
@@ -153,9 +169,10 @@ Open (each with its row in `signoff/pending`):
 Figures in this README come from the runs named in the table. S15 and S16
 are the slice on the flow of commit 66b086a, which later flow changes leave
 as it was; S16 repeats S15 from a clean checkout. T21 is the top of commit
-8b5bd8b, built and signed off by `make signoff`. HEAD changes the
-distributor's RTL and the top's flow after it (`runs/top_06_second_pass.rst`);
-HEAD's top has figures only up to its clock-tree stage (T20).
+8b5bd8b, built and signed off by `make signoff`. T23 is the top of HEAD's
+RTL on the flow of commit 93e8750, which HEAD keeps; HEAD's later commits
+change only the top's constraints and sign-off configuration as described
+under Open, one comment in the top's setup, and the documents.
 
 ## Layout of the repository
 
@@ -167,7 +184,7 @@ HEAD's top has figures only up to its clock-tree stage (T20).
 | `tests/` | case generator, model self-test, generated cases |
 | `constraints/` | SDC per level and mode |
 | `flow/` | Tcl flow library, stages, and per-level setup, floorplan, clock and ECO files |
-| `scripts/` | the project's own checks (floorplan, spares, four-state, scan flush, flat timing) and flow utilities |
+| `scripts/` | the project's own checks (floorplan, spares, four-state, scan flush, flat timing, the top's IR drop) and flow utilities |
 | `signoff/` | sign-off configuration, the specification's limits and the pending list |
 | `doc/` | specification, interface, design review, model findings |
 | `runs/` | table of runs, run records, layout pictures, synthesis counts |
@@ -190,7 +207,9 @@ which the project needs and does not contain. `make model` needs rumur
                             # command at both levels and the project's checks
     make check-final check-spares flat-timing fourstate scan-flush
                             # the project's own checks on the final databases
-    make repair-top         # repair on the routed top (not yet in the chain)
+    make check-ir-top       # the top's IR drop with the slices' pins ideal,
+                            # after both levels' sign-off runs
+    make repair-top         # repair on the routed top (not in the chain)
     scripts/cosim/run.sh    # the distributor against its skid version
     make count              # trial synthesis counts at LANES=4 and LANES=2
     make model              # Murphi models (outside CI)
