@@ -30,3 +30,8 @@ uncertainty_ns = [0.008, 0.027]
 [[goal]]
 figure = "bench_quads_per_cycle"
 min = 1.0
+
+# outline fixed at RTL freeze: 132.03 x 88.02 um, 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 11622.0

@@ -56,7 +56,16 @@ output_ns = [0.0, 2.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
-# clocks, resets and scan pins in functional mode
+# scan pins in functional mode, held static by the tester
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# clocks and resets in functional mode
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
@@ -76,3 +85,8 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_pixels_per_cycle"
 min = 16.0
+
+# outline fixed at RTL freeze: 640 x 236.04 um, eight slices with 12 um channels
+[[goal]]
+figure = "die_area_um2"
+max = 151070.0
