@@ -50,18 +50,17 @@ set_output_delay {*}$outside -max 445 $wb_outputs
 set_output_delay {*}$outside -min 0 $wb_outputs
 
 # scan pins
-# Chains 0 to 14 run on clk through the slices; chain 15 holds the reg_clk
-# flops alone, so its pins are timed on reg_clk below.
-set_input_delay {*}$outside 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]
-  scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
-set_output_delay {*}$outside 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]
-  scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12]
-  scan_out[13] scan_out[14]}]
-
-# With scan_en low, scan_in reaches only SI pins that capture nothing, and
-# scan_out repeats the last flop of its chain, which is read only in shift.
-set_false_path -from [get_ports scan_in*]
-set_false_path -to [get_ports scan_out*]
+# The tester holds the scan pins static in this mode, but they keep the same
+# 40% budget as in shift. Chains 0 to 14 run on clk through the slices; chain
+# 15 holds the reg_clk flops alone, so its pins are timed on reg_clk below.
+set scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
+  scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]
+  scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_input_delay {*}$outside -max 356 $scan_inputs
+set_input_delay {*}$outside -min 0 $scan_inputs
+set_output_delay {*}$outside -max 356 $scan_outputs
+set_output_delay {*}$outside -min 0 $scan_outputs
 
 # register port
 set outside [at_mean_arrival reg_clk]
@@ -69,8 +68,10 @@ set_input_delay {*}$outside -max 2000 $reg_inputs
 set_input_delay {*}$outside -min 0 $reg_inputs
 set_output_delay {*}$outside -max 2000 $reg_outputs
 set_output_delay {*}$outside -min 0 $reg_outputs
-set_input_delay {*}$outside 0 [get_ports {scan_in[15]}]
-set_output_delay {*}$outside 0 [get_ports {scan_out[15]}]
+set_input_delay {*}$outside -max 2000 [get_ports {scan_in[15]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$outside -max 2000 [get_ports {scan_out[15]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[15]}]
 
 # asynchronous resets
 # rst_n and reg_rst_n are asynchronous and meet only the first stage of their

@@ -420,3 +420,59 @@ proc balance_gated_branches {clock buffer rounds} {
   estimate_parasitics -placement
   return $added
 }
+
+# Register clock pins whose estimated slew is over limit_ps go on leaf
+# buffers of their own, one for each group of such pins on a net that lie
+# within reach_um of the group's first pin. The tree builder hangs a lone sink
+# (a spare flop in a channel, say) straight on a branch net that runs far past
+# it, and a leaf cluster at the edge of its diameter can end on a long wire.
+# Returns the number of buffers inserted.
+proc buffer_slow_clock_sinks {limit_ps reach_um buffer} {
+  global first_vt
+  set reach [ord::microns_to_dbu $reach_um]
+  set slow [dict create]
+  set total 0
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] is_macro]} continue
+    set slew [get_property $pin slew_max_rise]
+    if {$slew eq "" || $slew <= $limit_ps} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "no net on clock pin [get_full_name $pin]"
+    }
+    lassign [$iterm getAvgXY] ok x y
+    dict lappend slow [[$iterm getNet] getName] [list $pin $x $y]
+    incr total
+  }
+  set count 0
+  dict for {net_name sinks} $slow {
+    while {[llength $sinks]} {
+      lassign [lindex $sinks 0] seed seed_x seed_y
+      set group {}
+      set rest {}
+      foreach sink $sinks {
+        lassign $sink pin x y
+        if {abs($x - $seed_x) + abs($y - $seed_y) <= $reach} {
+          lappend group $sink
+        } else {
+          lappend rest $sink
+        }
+      }
+      set sinks $rest
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach sink $group {
+        set sum_x [expr {$sum_x + [lindex $sink 1]}]
+        set sum_y [expr {$sum_y + [lindex $sink 2]}]
+      }
+      set x [ord::dbu_to_microns [expr {round($sum_x / [llength $group])}]]
+      set y [ord::dbu_to_microns [expr {round($sum_y / [llength $group])}]]
+      insert_buffer -buffer_cell [kit_cell $buffer $first_vt] -load_pins [lmap sink $group {lindex $sink 0}] \
+        -location [list $x $y] -buffer_name clock_leaf_$count -net_name clock_leaf_${count}_clk
+      [[sta::sta_to_db_pin [lindex $group 0 0]] getNet] setSigType CLOCK
+      incr count
+    }
+  }
+  utl::info FLW 160 "$count leaf buffers for $total clock pins over $limit_ps ps"
+  return $count
+}

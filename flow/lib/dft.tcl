@@ -356,7 +356,8 @@ proc remove_dead_driver_inst {inst} {
 # domains are never mixed. At the top
 # the slices' own chains are segments of the top chains, each followed by a
 # lockup latch, because the slice's last flop and the next element sit on
-# different branches of the tree. The chains are listed in
+# different branches of the tree, unless the slice ends the chain. The chains
+# are listed in
 # reports/scan_chains.tsv.
 # A net of the scan enable's tree: the port's own net, or one that a buffer
 # drives from it (a spare's tied SE is neither).
@@ -501,6 +502,15 @@ proc stitch_scan_chains {plan} {
             }
           }
           set out_net [output_net $so scan_slice_${chain_index}_$link]
+          # A chain that ends in a slice goes to its port without a latch: the
+          # port is strobed at 40% of the period in both modes, which a latch
+          # opening on the falling edge would leave 89 ps to reach in func.
+          if {$link == [llength $chain] - 1} {
+            set previous $out_net
+            incr flops $length
+            incr link
+            continue
+          }
           set latch_net [odb::dbNet_create $block scan_lockup_${chain_index}_${link}_q]
           set latch [odb::dbInst_create $block [[ord::get_db] findMaster [kit_cell DLLx1 $first_vt]] scan_lockup_${chain_index}_$link]
           [$latch findITerm D] connect $out_net

@@ -575,3 +575,49 @@ proc insert_spare_cells {} {
     $spare_area [expr {100.0 * $spare_area / ($cell_area + $spare_area)}] [expr {$cell_area + $spare_area}]]
   write_spare_inventory $build/reports/spares.tsv
 }
+
+# Spare flops nearest a block of registers go onto another clock port before
+# the tree is built, so that the tree gives them leaves of that clock and the
+# chains take them with that clock's flops. Returns the flops moved.
+proc reclock_spare_flops {port pattern count} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    error "no net on port $port for the spare flops"
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  set registers 0
+  set spares {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential]} continue
+    lassign [$inst getLocation] x y
+    if {[string match $pattern [$inst getName]]} {
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr registers
+    } elseif {[string match spare_* [$inst getName]]} {
+      lappend spares [list $inst $x $y]
+    }
+  }
+  if {!$registers || [llength $spares] < $count} {
+    error "found $registers registers matching $pattern and [llength $spares] spare flops"
+  }
+  set center_x [expr {$sum_x / $registers}]
+  set center_y [expr {$sum_y / $registers}]
+  set ranked [lsort -real -index 1 [lmap spare $spares {
+    lassign $spare inst x y
+    list $inst [expr {abs($x - $center_x) + abs($y - $center_y)}]
+  }]]
+  set moved {}
+  foreach entry [lrange $ranked 0 [expr {$count - 1}]] {
+    lassign $entry inst distance
+    set iterm [$inst findITerm CLK]
+    $iterm disconnect
+    $iterm connect [$bterm getNet]
+    lappend moved [$inst getName]
+    utl::info FLW 134 [format "spare flop %s on %s, %.1f um from the %s registers' centre" \
+      [$inst getName] $port [ord::dbu_to_microns [expr {round($distance)}]] $pattern]
+  }
+  return $moved
+}

@@ -161,7 +161,12 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # top's VSS dropped 20.6% there (T15).
 define_pdn_grid -name slice -macro -cells rop_slice -voltage_domains CORE \
   -orient {R0 MX} -halo {1.0 0.54 1.0 0.54}
-add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch {0.34 0.08}
+# Every crossing of M7 with a slice's M6 strap takes 4 x 7 cuts at a pitch
+# of 0.078 um (46 nm apart, V6.S.1-2-3 wants 45) in place of 3 x 2, since
+# sign-off draws each slice pin's current through the one array at the
+# slice's middle (3.30% and 3.65% on T23's database, 2.53% and 2.96% with
+# these arrays).
+add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch 0.078
 pdngen
 
 # Each slice must have an M7 strap of both nets within 0.5 um of its middle.

@@ -73,8 +73,13 @@ set threads 8
 # 6 pins ("fail slew/func/SS: 39 pins over; worst scan_chain14_out_buffer/A
 # 2.031 ns"). With electrical repair alone, T22 went from +2.0 ps after the
 # tree to -78.7 ps at global route (TNS -5.3 ns), on paths whose capture
-# clock comes 131 ps before the launch clock.
-set route_repair setup
+# clock comes 131 ps before the launch clock. Hold is repaired there too: the
+# clock tree stages estimate the clock wires, and on T23 the gated branches
+# into the merge buffers came 47 ps later after routing than that estimate,
+# while the slices' taps came 14 ps earlier, so 1,759 endpoints missed hold
+# at FF by up to 49.5 ps. The global route's wires gave -55.4 ps on the same
+# path.
+set route_repair hold
 # Global route's capacity per layer for the detailed route. With 0.25 on
 # every layer (T14) the top's global route put 33% of M2 to use, M6 18% and
 # M7 almost nothing, and the detailed router's first pass left 27,262

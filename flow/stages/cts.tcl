@@ -1,6 +1,7 @@
 # Clock tree, with the SRAM clock pins on early taps
 source flow/lib/load.tcl
 source flow/lib/report.tcl
+source flow/lib/spares.tcl
 
 load_stage 3_place
 read_constraints
@@ -10,6 +11,9 @@ set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
 
 # tree
+if {[info exists spare_flops_reclocked]} {
+  reclock_spare_flops {*}$spare_flops_reclocked
+}
 set held [detach_macro_clock_pins $clock_tree_early_masters $clock_tree_early_pins]
 set gate_pins [clock_gate_pins]
 clock_tree_synthesis -buf_list $clock_tree_buffers -root_buf $clock_tree_root_buffer \

@@ -21,12 +21,22 @@ if {[info exists route_layer_adjustments]} {
 set overflow [route_globally 5_1_groute]
 estimate_parasitics -global_routing
 report_timing_stage 5_1_groute_before_repair
-if {[info exists route_repair] && $route_repair in {design setup}} {
-  # electrical repair, and setup repair where asked, against the global
-  # route's wires
+if {[info exists clock_sink_slew_ps]} {
+  buffer_slow_clock_sinks $clock_sink_slew_ps $clock_sink_reach BUFx4
+  estimate_parasitics -global_routing
+}
+if {[info exists route_repair] && $route_repair in {design setup hold}} {
+  # electrical repair, and setup and hold repair where asked, against the
+  # global route's wires
   repair_design -max_wire_length $max_wire_length
-  if {$route_repair eq "setup"} {
+  if {$route_repair in {setup hold}} {
     repair_timing -setup -repair_tns 100 -max_passes 10
+  }
+  if {$route_repair eq "hold"} {
+    set budget [expr {[info exists hold_buffer_percent] ? $hold_buffer_percent : 30}]
+    if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $budget} message]} {
+      utl::warn FLW 150 "hold repair stopped at $budget% of the cells in buffers: $message"
+    }
   }
   global_route -start_incremental
   detailed_placement
