@@ -313,28 +313,33 @@ if {[regexp {^[123]_} $stage]} {
   }
   check "scan: $expected chains listed" [expr {$chains == $expected}] "$chains in $chain_file"
 
-  # Each scan input reaches, through buffers, only scan-input pins: the top's
-  # functional constraints cut the paths into the slices' scan inputs on this.
+  # Each scan input starts exactly one chain: through buffers it reaches the SI
+  # pin of a scan flop or, at the top, a scan_en gate in front of a slice's
+  # scan_in pin. The top's functional constraints cut the paths from the scan
+  # inputs on this, since with scan_en low neither captures them.
+  source scripts/scan_reach.tcl
+  set inputs 0
+  set to_flops 0
+  set to_slices 0
   set stray {}
   foreach bterm [$block getBTerms] {
     if {![string match scan_in* [$bterm getName]]} continue
-    set nets [list [$bterm getNet]]
-    while {[llength $nets]} {
-      set net [lindex $nets 0]
-      set nets [lrange $nets 1 end]
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set inst [$iterm getInst]
-        set pin [[$iterm getMTerm] getName]
-        if {[string match BUF* [[$inst getMaster] getName]] && $pin eq "A"} {
-          lappend nets [[$inst findITerm Y] getNet]
-        } elseif {$pin ne "SI" && ![string match {scan_in\[*} $pin]} {
-          lappend stray "[$bterm getName]:[$inst getName]/$pin"
-        }
-      }
+    incr inputs
+    set ends [scan_reach [$bterm getNet]]
+    set kinds [lmap end $ends {lindex $end 0}]
+    if {$kinds eq "si"} {
+      incr to_flops
+    } elseif {$kinds eq "slice"} {
+      incr to_slices
+    } elseif {![llength $ends]} {
+      lappend stray "[$bterm getName] to nothing"
+    } else {
+      lappend stray "[$bterm getName] to [join [lmap end $ends {lindex $end 1}] {, }]"
     }
   }
-  check "scan: scan inputs reach only SI pins" [expr {[llength $stray] == 0}] "[llength $stray] other [lrange $stray 0 2]"
+  check "scan: each scan input on one SI pin or scan_en gate" \
+    [expr {$inputs == $expected && [llength $stray] == 0}] \
+    "$inputs inputs, $to_flops to a flop, $to_slices through a gate to a slice, [llength $stray] other [join [lrange $stray 0 2] {; }]"
 }
 
 set failed 0
