@@ -32,7 +32,7 @@ proc center {inst} {
 }
 
 proc faults_text {faults} {
-  set text "[llength $faults] faults"
+  set text [expr {[llength $faults] == 1 ? "1 fault" : "[llength $faults] faults"}]
   if {[llength $faults]} {
     append text ": [join [lrange $faults 0 3] {, }]"
   }
@@ -289,38 +289,16 @@ if {[info exists spare_change1_group]} {
 }
 
 # ties and loads
-# After stitching, a spare flop's SI and QN are on its chain, so any driver
-# counts for SI, and QN may reach the next SI, a slice's scan input, a lockup
-# latch, a buffer or the scan output.
-proc chain_only {net inst} {
-  set sequential [[$inst getMaster] isSequential]
-  foreach load [$net getITerms] {
-    if {[$load getInst] eq $inst} continue
-    set cell [[[$load getInst] getMaster] getName]
-    set pin [[$load getMTerm] getName]
-    set chain_pin [expr {$pin eq "SI" || [string match {scan_in\[*} $pin]}]
-    if {!$sequential || !($chain_pin || [regexp {^(BUF|DLL)} $cell])} {
-      return 0
-    }
-  }
-  return [expr {$sequential || [llength [$net getBTerms]] == 0}]
-}
-
+# After stitching, a spare flop's SI is on its chain, so any driver counts
+# there.
 set faults {}
 foreach inst [concat $gates $flops] {
   foreach iterm [$inst getITerms] {
     set mterm [$iterm getMTerm]
-    if {[$mterm getSigType] ne "SIGNAL"} continue
+    if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] eq "OUTPUT"} continue
     set pin [$mterm getName]
-    set net [$iterm getNet]
-    if {[$mterm getIoType] eq "OUTPUT"} {
-      if {$net ne "NULL" && ![chain_only $net $inst]} {
-        lappend faults "[$inst getName]/$pin loaded"
-      }
-      continue
-    }
     if {[[$inst getMaster] isSequential] && $pin in {CLK SE}} continue
-    set driver [driver_of $net]
+    set driver [driver_of [$iterm getNet]]
     if {$pin eq "SI"} {
       set ok [expr {$driver ne ""}]
     } else {
@@ -331,8 +309,49 @@ foreach inst [concat $gates $flops] {
     }
   }
 }
-check "spare inputs tied, outputs unloaded" [expr {[llength $gates] && [llength $faults] == 0}] \
+check "spare inputs tied" [expr {[llength $gates] && [llength $faults] == 0}] \
   "[llength $gates] gates, [llength $flops] flops, [llength $ties] ties; [faults_text $faults]"
+
+# A spare flop's QN may only carry its chain to the next element: through
+# buffers and lockup latches to one SI pin, one scan_en gate in front of a
+# slice's scan_in pin, or the scan output. Any other load is a use.
+source scripts/scan_reach.tcl
+set faults {}
+set open 0
+set links 0
+set gated 0
+foreach inst $gates {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend faults "[$inst getName]/[[$iterm getMTerm] getName] loaded"
+    }
+  }
+}
+foreach inst $flops {
+  set iterm [$inst findITerm QN]
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] == 1} {
+    incr open
+    continue
+  }
+  set ends [scan_reach $net 1]
+  lassign [lindex $ends 0] kind where
+  if {[llength $ends] == 1 && ($kind in {si slice} || ($kind eq "port" && [string match scan_out* $where]))} {
+    incr links
+    if {$kind eq "slice"} {
+      incr gated
+    }
+  } elseif {[llength $ends]} {
+    lappend faults "[$inst getName]/QN to [join [lmap end $ends {lindex $end 1}] {, }]"
+  } else {
+    lappend faults "[$inst getName]/QN to nothing"
+  }
+}
+check "spare outputs unloaded, QN only on chain links" \
+  [expr {[llength $gates] && [llength $flops] && [llength $faults] == 0}] \
+  "$open open, $links chain links ($gated through a scan_en gate to a slice); [faults_text $faults]"
 
 set faults {}
 foreach inst $flops {
