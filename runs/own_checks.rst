@@ -3,7 +3,9 @@ The project's own checks, shown failing
 
 Each of the project's own checks was run once on a deliberately wrong input,
 in a scratch copy under ``build/`` (never committed), to see it fail. The
-floorplan and CI checks are in ``floorplan_checks.rst``.
+floorplan and CI checks are in ``floorplan_checks.rst``, and the scan
+input and spare output rules behind the ``scan_en`` gates in
+``scan_link_checks.rst``.
 
 .. table::
 
