@@ -81,7 +81,7 @@ spare check passes (118 open). The lines on T23::
 Shown failing
 -------------
 
-``tests/cases/scan_link_faults.tcl`` puts one fault into the database in
+``scripts/faults/scan_link_faults.tcl`` puts one fault into the database in
 memory, just after the check has loaded it, and then the check runs
 unchanged. Nothing is written back. The build folder held links to T23's
 and S16's final databases.
@@ -108,42 +108,42 @@ Every case exits 1. The commands and lines, case by case:
 
    $ FAULT=gate_enable GATE=scan_gate_11_0 CHECK=scripts/check_floorplan.tcl \
        LEVEL=rop_top BUILD_DIR=build/rop_top STAGE=final \
-       openroad -no_init -exit -threads 2 tests/cases/scan_link_faults.tcl
+       openroad -no_init -exit -threads 2 scripts/faults/scan_link_faults.tcl
    fault: scan_gate_11_0/B moved to _00002_
    FAIL scan: each scan input on one SI pin or scan_en gate            16 inputs, 7 to a flop, 8 through a gate to a slice, 1 other scan_in[11] to scan_gate_11_0/A, other input off scan_en
    floorplan rop_top on final: utilization 69.7%, 1 of 15 checks failed
 
    $ FAULT=gate_bypass GATE=scan_gate_11_0 CHECK=scripts/check_floorplan.tcl \
        LEVEL=rop_top BUILD_DIR=build/rop_top STAGE=final \
-       openroad -no_init -exit -threads 2 tests/cases/scan_link_faults.tcl
+       openroad -no_init -exit -threads 2 scripts/faults/scan_link_faults.tcl
    fault: u_slice7/scan_in[2] moved to net33017
    FAIL scan: each scan input on one SI pin or scan_en gate            16 inputs, 7 to a flop, 8 through a gate to a slice, 1 other scan_in[11] to u_slice7/scan_in[2], scan_gate_11_0/A, output to nothing
    floorplan rop_top on final: utilization 69.7%, 1 of 15 checks failed
 
    $ FAULT=input_to_data CHECK=scripts/check_floorplan.tcl \
        LEVEL=rop_slice BUILD_DIR=build/rop_slice STAGE=final \
-       openroad -no_init -exit -threads 2 tests/cases/scan_link_faults.tcl
+       openroad -no_init -exit -threads 2 scripts/faults/scan_link_faults.tcl
    fault: g_lane\[0\].u_lane.blend_mask\[0\]$_DFF_P_/D moved to scan_chain0_in
    FAIL scan: each scan input on one SI pin or scan_en gate            8 inputs, 7 to a flop, 0 through a gate to a slice, 1 other scan_in[0] to g_lane\[0\].u_lane.blend_mask\[0\]$_DFF_P_/D, g_lane\[0\].u_lane.landed\[45\]$_DFF_P_/SI
    floorplan rop_slice on final: utilization 52.2%, 1 of 13 checks failed
 
    $ FAULT=spare_load SPARE=spare_068_SDFHx1_0 LOAD=_33219_ CHECK=scripts/check_spares.tcl \
        LEVEL=rop_top BUILD_DIR=build/rop_top STAGE=final \
-       openroad -no_init -exit -threads 2 tests/cases/scan_link_faults.tcl
+       openroad -no_init -exit -threads 2 scripts/faults/scan_link_faults.tcl
    fault: _33219_/A moved to scan_link_1_226
    FAIL spare outputs unloaded, QN only on chain links       0 open, 383 chain links (1 through a scan_en gate to a slice); 1 fault: spare_068_SDFHx1_0/QN to _33219_/A, scan_gate_1_227 to u_slice0/scan_in[0]
    spares rop_top on final: 1 of 11 checks failed
 
    $ FAULT=gate_enable GATE=scan_gate_1_227 CHECK=scripts/check_spares.tcl \
        LEVEL=rop_top BUILD_DIR=build/rop_top STAGE=final \
-       openroad -no_init -exit -threads 2 tests/cases/scan_link_faults.tcl
+       openroad -no_init -exit -threads 2 scripts/faults/scan_link_faults.tcl
    fault: scan_gate_1_227/B moved to _00002_
    FAIL spare outputs unloaded, QN only on chain links       0 open, 383 chain links (1 through a scan_en gate to a slice); 1 fault: spare_068_SDFHx1_0/QN to scan_gate_1_227/A, other input off scan_en
    spares rop_top on final: 1 of 11 checks failed
 
    $ FAULT=spare_to_data SPARE=spare_000_SDFHx1_0 CHECK=scripts/check_spares.tcl \
        LEVEL=rop_slice BUILD_DIR=build/rop_slice STAGE=final \
-       openroad -no_init -exit -threads 2 tests/cases/scan_link_faults.tcl
+       openroad -no_init -exit -threads 2 scripts/faults/scan_link_faults.tcl
    fault: g_lane\[0\].u_lane.blend_mask\[0\]$_DFF_P_/D moved to scan_link_0_543
    FAIL spare outputs unloaded, QN only on chain links       0 open, 117 chain links (0 through a scan_en gate to a slice); 1 fault: spare_000_SDFHx1_0/QN to g_lane\[0\].u_lane.blend_mask\[0\]$_DFF_P_/D, g_lane\[0\].u_lane.cover_zero$_DFF_P_/SI
    spares rop_slice on final: 1 of 13 checks failed
