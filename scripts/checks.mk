@@ -4,12 +4,20 @@
 #                      database (final, 4_cts or 3_place), SCAN_LEVELS picks levels
 #   make check-ir-top  the top's IR drop with the slices' supply pins ideal,
 #                      after both levels' sign-off runs
+#   make spare-inventory
+#                      the spare cells of each level's final database by kind,
+#                      place, clock, chain and use; SPARE_FROM is the build
+#                      folder read, SPARE_OUT the tables' folder and SPARE_RUNS
+#                      names the runs (rop_slice=S16 rop_top=T23)
 
 BUILD ?= build
 KIT_LIB_DIR ?= $(BUILD)/kit/lib
 SCAN_LEVELS ?= rop_slice rop_top
+SPARE_FROM ?= $(BUILD)
+SPARE_OUT ?= $(BUILD)/checks/spares
+SPARE_RUNS ?=
 
-.PHONY: fourstate scan-flush check-ir-top
+.PHONY: fourstate scan-flush check-ir-top spare-inventory
 
 fourstate:
 	@bash scripts/fourstate/run.sh rtl $(BUILD)/checks/fourstate
@@ -30,4 +38,18 @@ check-ir-top:
 	  SLICE_MW=$$slice_mw SOURCES=signoff/rop_top.toml LIMIT_PCT=$$limit OUT_DIR=$(BUILD)/checks/ir_top \
 	  openroad -no_splash -no_init -threads 1 -exit scripts/check_ir_top.tcl > $(BUILD)/checks/ir_top.log 2>&1; \
 	status=$$?; grep -E "^(ok|FAIL) " $(BUILD)/checks/ir_top.log || { echo "FAIL ir-top: no result"; status=1; }; \
+	exit $$status
+
+spare-inventory:
+	@mkdir -p $(SPARE_OUT) $(BUILD)/checks
+	@status=0; \
+	for level in rop_slice rop_top; do \
+	  run=$$(printf '%s\n' $(SPARE_RUNS) | sed -n "s/^$$level=//p"); \
+	  out=$(SPARE_OUT)/spares_$$level$${run:+_$$run}.csv; \
+	  LEVEL=$$level BUILD_DIR=$(BUILD)/$$level DB=$(SPARE_FROM)/$$level/final.odb OUT=$$out RUN=$$run \
+	    openroad -no_splash -no_init -threads 1 -exit scripts/spare_inventory.tcl \
+	    > $(BUILD)/checks/spare_inventory_$$level.log 2>&1 \
+	    || { tail -5 $(BUILD)/checks/spare_inventory_$$level.log; echo "FAIL spare inventory $$level"; status=1; continue; }; \
+	  grep -A12 "^spare inventory" $(BUILD)/checks/spare_inventory_$$level.log | grep -v "^  chain"; \
+	done; \
 	exit $$status
