@@ -535,8 +535,10 @@ high.
 Spare cells take 2% of the cell area of each level, in clusters of
 ``INVx1``, ``NAND2xp5``, ``NOR2xp33``, ``NAND4xp25``, ``NOR4xp25`` and
 ``SDFHx1`` on a grid of at most 21 um, so that every point of a row lies within
-15 um of each kind. Spare flops sit on clock leaves and in chains. Inputs are
-tied and outputs are left open.
+15 um of each kind. Spare flops sit on clock leaves and in chains, on
+``clk`` except at the top the one nearest the register front end, which is
+moved to ``reg_clk`` before the tree is built. Inputs are tied and outputs are
+left open.
 
 Respin
 ------
@@ -550,4 +552,6 @@ SS, and a ``last`` zero quad still closes its slot. A0 therefore keeps at least
 slice has a dedicated spare group (at least 17 NOR4, 4 NAND4, 4 NOR2 and
 4 inverters) within 5 um of the FIFO head. Change 2 (top) adds a register bit
 that holds ``quad3_ready`` low, using an existing register's write decode and
-one spare flop.
+one spare flop. Synthesis keeps no front-end register for write data bits
+that no register reads, so the bit's write data needs a second spare flop,
+the ``reg_clk`` one next to the front end.

@@ -353,17 +353,37 @@ check "spare outputs unloaded, QN only on chain links" \
   [expr {[llength $gates] && [llength $flops] && [llength $faults] == 0}] \
   "$open open, $links chain links ($gated through a scan_en gate to a slice); [faults_text $faults]"
 
+# Spare flops are on clk, except where the level's settings move some of
+# them onto another clock port before the tree, which must then hold exactly
+# that many.
+set spare_clocks [dict create $clock_port 0]
+if {[info exists spare_flops_reclocked]} {
+  dict set spare_clocks [lindex $spare_flops_reclocked 0] [lindex $spare_flops_reclocked 2]
+}
+set clocked [dict create]
 set faults {}
 foreach inst $flops {
-  if {[source_port [$inst findITerm CLK]] ne $clock_port} {
+  set port [source_port [$inst findITerm CLK]]
+  if {[dict exists $spare_clocks $port]} {
+    dict incr clocked $port
+  } else {
     lappend faults "[$inst getName]/CLK"
   }
   if {[source_port [$inst findITerm SE]] ne $scan_enable_port} {
     lappend faults "[$inst getName]/SE"
   }
 }
-check "spare flops clocked by $clock_port, SE on $scan_enable_port" [expr {[llength $flops] && [llength $faults] == 0}] \
-  "[llength $flops] flops; [faults_text $faults]"
+set per_clock {}
+dict for {port wanted} $spare_clocks {
+  set count [expr {[dict exists $clocked $port] ? [dict get $clocked $port] : 0}]
+  if {$port ne $clock_port && $count != $wanted} {
+    lappend faults "$count on $port, $wanted wanted"
+  }
+  lappend per_clock "$count on $port"
+}
+check "spare flops clocked by [join [dict keys $spare_clocks] { or }], SE on $scan_enable_port" \
+  [expr {[llength $flops] && [llength $faults] == 0}] \
+  "[llength $flops] flops, [join $per_clock {, }]; [faults_text $faults]"
 
 set faults {}
 foreach inst [concat $gates $ties] {

@@ -56,9 +56,3 @@ set clock_gate_balance [list clk BUFx4 3]
 # 1.2 to 1.5 times the extracted slew at TT on those pins.
 set clock_sink_slew_ps 60
 set clock_sink_reach 10.0
-
-# Change 2 needs a new data bit in the register front end as well as the
-# control bit in the clk-domain block, so the spare flop nearest the front end
-# goes onto reg_clk before the tree is built. Every other spare flop stays on
-# clk.
-set spare_flops_reclocked {reg_clk u_reg_front.* 1}

@@ -12,3 +12,9 @@ set spare_grid 21.0
 # Inserted with margin on the 2% and the 15 um reach, as in the slice
 set spare_area_pct 2.5
 set spare_reach 12.0
+
+# Change 2 needs a new data bit in the register front end as well as the
+# control bit in the clk-domain block, so the spare flop nearest the front end
+# goes onto reg_clk before the tree is built. Every other spare flop stays on
+# clk.
+set spare_flops_reclocked {reg_clk u_reg_front.* 1}

@@ -11,6 +11,7 @@ set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
 
 # tree
+source flow/$level/eco.tcl
 if {[info exists spare_flops_reclocked]} {
   reclock_spare_flops {*}$spare_flops_reclocked
 }
