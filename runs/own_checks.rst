@@ -28,6 +28,15 @@ input and spare output rules behind the ``scan_en`` gates in
    ``check_spares.tcl``     Change 1 group moved 8 um                    FAIL at 8.79 um
    ``check_spares.tcl``     one tie input cut, one SE cut, one spare     the three matching items FAIL
                             flop made dont_touch
+   ``check_spares.tcl``     T23's final database, which has no spare     clock check FAIL, "none on reg_clk"
+                            flop on ``reg_clk``
+   ``check_spares.tcl``     top at ``4_2_scan`` with a spare NAND2's A   load check FAIL on
+                            on a spare flop's QN                         ``spare_014_NAND2xp5_0/A`` and
+                                                                         ``spare_014_SDFHx1_0/QN``
+   ``spare_inventory.tcl``  slice S16 with one spare flop's SI cut       "chain 2 is open before
+                                                                         spare_001_SDFHx1_0/SI"; exit 1
+   ``spare_inventory.tcl``  slice S16 with a Change 1 NOR4 input and a   both rows ``wired``, "A from
+                            spare flop's D on ``head_data`` nets         head_data[0]" and "D from head_data[1]"
    ======================== ============================================ ==============================================
 
 On the real databases (runs S14 and T12): the four-state run passes at both
