@@ -429,6 +429,8 @@ proc balance_gated_branches {clock buffer rounds} {
 # Returns the number of buffers inserted.
 proc buffer_slow_clock_sinks {limit_ps reach_um buffer} {
   global first_vt
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster [kit_cell $buffer $first_vt]]
   set reach [ord::microns_to_dbu $reach_um]
   set slow [dict create]
   set total 0
@@ -465,11 +467,22 @@ proc buffer_slow_clock_sinks {limit_ps reach_um buffer} {
         set sum_x [expr {$sum_x + [lindex $sink 1]}]
         set sum_y [expr {$sum_y + [lindex $sink 2]}]
       }
-      set x [ord::dbu_to_microns [expr {round($sum_x / [llength $group])}]]
-      set y [ord::dbu_to_microns [expr {round($sum_y / [llength $group])}]]
-      insert_buffer -buffer_cell [kit_cell $buffer $first_vt] -load_pins [lmap sink $group {lindex $sink 0}] \
-        -location [list $x $y] -buffer_name clock_leaf_$count -net_name clock_leaf_${count}_clk
-      [[sta::sta_to_db_pin [lindex $group 0 0]] getNet] setSigType CLOCK
+      # insert_buffer -location stopped with a floating point exception in
+      # the placer's legality check at the top (pointOffMacro), so the buffer
+      # is made here and legalized by the stage's detailed placement.
+      set net [$block findNet $net_name]
+      set leaf_net [odb::dbNet_create $block clock_leaf_${count}_clk]
+      $leaf_net setSigType CLOCK
+      set leaf [odb::dbInst_create $block $master clock_leaf_$count]
+      [$leaf findITerm A] connect $net
+      [$leaf findITerm Y] connect $leaf_net
+      foreach sink $group {
+        set iterm [sta::sta_to_db_pin [lindex $sink 0]]
+        $iterm disconnect
+        $iterm connect $leaf_net
+      }
+      $leaf setLocation [expr {round($sum_x / [llength $group])}] [expr {round($sum_y / [llength $group])}]
+      $leaf setPlacementStatus PLACED
       incr count
     }
   }
