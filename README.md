@@ -185,7 +185,7 @@ under Open, one comment in the top's setup, and the documents.
 | `flow/` | Tcl flow library, stages, and per-level setup, floorplan, clock and ECO files |
 | `scripts/` | the project's own checks (floorplan, spares, four-state, scan flush, flat timing, the top's IR drop) and flow utilities |
 | `signoff/` | sign-off configuration, the specification's limits and the pending list |
-| `doc/` | specification, interface, design review, model findings |
+| `doc/` | specification, interface, integration notes, design review, model findings |
 | `runs/` | table of runs, run records, layout pictures, synthesis counts |
 
 ## Tools
