@@ -20,11 +20,11 @@ Outline and keep-out
 The die runs from (0, 0) to (640, 236.04) um, and every coordinate here is in
 the block's own frame with its origin at the southwest corner. The rows are
 inset by 0.432 um at the sides and 0.54 um at the top and bottom. The slices
-stand in two rows of four with their pins towards the spine: ``u_slice0`` to
-``u_slice3`` on the south edge (R0) and ``u_slice4`` to ``u_slice7`` on the
-north edge (MX), at x = 24.96, 168.96, 312.96 and 456.96 um. The spine of
-top logic lies between y = 88.02 and 148.02 um, the distributor in the west
-strip and the write-back merge in the east strip.
+stand in two rows of four with their pins towards the spine. ``u_slice0``
+to ``u_slice3`` lie on the south edge (R0) and ``u_slice4`` to ``u_slice7``
+on the north edge (MX), at x = 24.96, 168.96, 312.96 and 456.96 um. The
+spine of top logic lies between y = 88.02 and 148.02 um, the distributor in
+the west strip and the write-back merge in the east strip.
 
 The northeast corner from (599.994, 195.885) to (640, 236.04) um is kept free
 for the die's thermal sensor and process monitor. The block has a placement
