@@ -34,9 +34,9 @@ routed top (commit ec489ee).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock period, setup at SS | 889 ps | slice +74.8 ps; top +3.0 ps; flat across the hierarchy -38.0 ps (an input port path, see Open) | S16, T23 |
-| hold, both modes | not negative | slice +4.6 ps (FF); top -29.8 ps at SS, -49.5 ps at FF (1,759 endpoints at FF); flat -31.3 ps at FF (func), -24.8 ps (shift) | S16, T23 |
-| scan shift mode | 10 ns | slice setup +5,736 ps, hold +4.6 ps; top flat setup +505.8 ps, hold -54.0 ps at FF | S15, T15 |
+| clock period, setup at SS | 889 ps | slice +74.8 ps; top +3.0 ps; flat across the hierarchy +3.1 ps at a flop (`wb1_ready`), 0.0 ps at the scan lockup latches, which borrow | S16, T23 |
+| hold, both modes | not negative | slice +4.6 ps (FF); top -29.8 ps at SS, -49.5 ps at FF (1,759 endpoints at FF); flat -18.8 ps at SS, -31.3 ps at FF (1,130 endpoints at FF) | S16, T23 |
+| scan shift mode | 10 ns | slice setup +5,736 ps, hold +4.6 ps; top flat setup +356.9 ps at SS, hold -31.3 ps at FF | S15, T23 |
 | global-route overflow | 0 | slice 0; top 0 | S15, T23 |
 | router violations, DRC | none beyond a stock block's | slice 0 and 0 judged (36 of 126 windows drawn); top router 0, DRC 0 judged (308 of 1,536 windows drawn) | S15, T23 |
 | LVS | every pin and port on its net | slice pass; top pass | S15, T23 |
@@ -60,7 +60,7 @@ routed top (commit ec489ee).
 | scan shift through every chain | every chain flushes | slice 8 of 8 chains; top 16 of 16 chains, on the final databases | S15, T23, `make scan-flush` |
 | four-state run after each reset | no control output unknown | pass at both levels, 0 unknowns | `make fourstate` |
 | power | (SRAMs 3.5 mW each) | slice 89.1 mW at TT on the workload; top 744.7 mW with each slice's own run counted | S16, T23 |
-| flat timing across the hierarchy | | func SS setup -38.0 ps, hold -18.8 ps; func FF setup +117.0 ps, hold -31.3 ps; shift SS hold -3.8 ps, FF -24.8 ps | T23 with S16, `scripts/flat/flat_timing.tcl` |
+| flat timing across the hierarchy | | setup passes in both modes; hold -18.8 ps at SS (132 endpoints), -31.3 ps at FF (1,130 in func, 1,131 in shift) | T23 with S16, `runs/top_08_flat_timing.rst` |
 
 ## Status
 
@@ -101,6 +101,10 @@ Closed:
   (`runs/floorplan_checks.rst`, `runs/own_checks.rst`): floorplan, SLVT and
   scan structure, spare cells, four-state run and scan flush (both levels'
   final databases: 8 of 8 and 16 of 16 chains), flat timing.
+- Flat timing reads the mode's constraints from the top's sign-off
+  configuration and takes the port budgets from the mean clock arrival at
+  the top's own registers, as sign-off does; its port paths now match
+  sign-off's within 0.2 ps (`runs/top_08_flat_timing.rst`).
 - `make signoff` from a clean checkout (S16, T21, commit 8b5bd8b): both
   levels to GDS, the sign-off command at both levels and the project's
   checks. The slice passes; the top fails as listed under Open.
@@ -142,10 +146,18 @@ Open (each with its row in `signoff/pending`):
   predates those gates.
 - Top spares (T23): the spare check reports two spare flops' outputs as
   loaded (`spare_068_SDFHx1_0/QN`, `spare_283_SDFHx1_0/QN`), not yet traced.
-- Flat timing (T23 with S16): setup -38.0 ps at SS on `wb1_ready` into the
-  merge's output register, a port path that the flat script refers to its
-  own clock reference (sign-off's port budgets pass); hold -18.8 ps at SS
-  and -31.3 ps at FF in func, -3.8 ps and -24.8 ps in shift.
+- Flat timing (T23 with S16): hold -18.8 ps at SS and -31.3 ps at FF in
+  both modes. The top's own paths miss as in sign-off (132 endpoints at SS,
+  962 at FF), and at FF 56 paths from the slices' outputs and 111 into
+  their inputs miss too (worst -21.8 ps into `u_slice4`). Setup passes.
+- The slice's timing views leave out every wire of the slice
+  (`runs/top_08_flat_timing.rst`): `flow/stages/abstract.tcl` extracts the
+  slice but never gives the extraction to the timer. The arcs from `clk` to
+  the outputs are 50 ps short at SS and 38.5 ps at FF against flat timing,
+  so sign-off's hold misses from the slices' outputs (272 at SS, 797 at FF)
+  are not misses in flat timing, and the misses into the slices' inputs are
+  hidden from sign-off. The views have not been written again. This bears
+  on the rows `rop_top:slack` and `flat_timing`.
 - The T23 database was built with the func constraints' false path to the
   slices' `scan_in` pins and the static `scan_in` crossing entry, which
   match nothing once `scan_en` gates those pins. Both were removed after
