@@ -128,7 +128,8 @@ The same error runs the other way at the slices' inputs. Their hold
 constraints in the view are too small, so sign-off passes every path from
 the top into a slice (worst +98.3 ps at SS, +32.3 ps at FF). In flat timing,
 111 of them miss at FF, worst -21.8 ps from ``u_distributor.slice_data[666]``
-into ``u_slice4/u_intake.input_data[26]``.
+into ``u_slice4/u_intake.input_data[26]``. Sign-off reads +33.9 ps on the same
+path, whose pin ``quad_data[26]`` has a hold time of 51.5 ps in the view.
 
 Why the view is short
 ---------------------
