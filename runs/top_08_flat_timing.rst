@@ -117,6 +117,7 @@ In sign-off the slice's part is the view's arc from ``clk`` to the pin
 (278.4 ps at SS, early derate applied), in flat timing the slice's tree,
 register and output buffer. The view is 50 ps short at SS and 38.5 ps at
 FF.
+
 Across the 4,405 top endpoints that a slice output reaches, flat hold slack
 is at least 44 ps better than sign-off's at SS (57 ps on average) and at
 least 31 ps better at FF (39 ps). Flat setup slack is 71 ps worse on average
@@ -148,14 +149,14 @@ them (no port driver) and sign-off's slice extraction, gives this at SS for
    view ``rop_slice_SS.lib``, fall                  281.5      281.5
    ================================================ ========== ==========
 
-The view's table equals the slice's timing with no wire parasitics at all,
-to the hundredth of a ps. ``flow/stages/abstract.tcl`` runs
+The view's table equals the slice's late arrival with no wire parasitics at
+all, to the hundredth of a ps. ``flow/stages/abstract.tcl`` runs
 ``extract_parasitics`` before ``write_timing_model``, but the extraction
 goes into the database and is never given to the timer, so the view leaves
 out every wire of the slice's clock tree and data paths. This is why 70 of
 the slice's outputs have one and the same table. The view's one table also
-serves both min and max. The missing wires cost 49 ps on the early path and
-65 ps on the late path at SS. The view's clock pin also loads the top's tap
+serves both min and max. At SS it is 49 ps short of the slice's early
+arrival and 65 ps short of its late one. The view's clock pin also loads the top's tap
 with 4.5 fF, where the slice's real input takes more, which adds 4 ps at SS
 in flat timing.
 
