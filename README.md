@@ -34,9 +34,9 @@ routed top (commit ec489ee).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock period, setup at SS | 889 ps | slice +74.8 ps; top +3.0 ps; flat across the hierarchy -38.0 ps (an input port path, see Open) | S16, T23 |
-| hold, both modes | not negative | slice +4.6 ps (FF); top -29.8 ps at SS, -49.5 ps at FF (1,759 endpoints at FF); flat -31.3 ps at FF (func), -24.8 ps (shift) | S16, T23 |
-| scan shift mode | 10 ns | slice setup +5,736 ps, hold +4.6 ps; top flat setup +505.8 ps, hold -54.0 ps at FF | S15, T15 |
+| clock period, setup at SS | 889 ps | slice +74.8 ps; top +3.0 ps; flat across the hierarchy +3.1 ps at a flop (`wb1_ready`), 0.0 ps at the scan lockup latches, which borrow | S16, T23 |
+| hold, both modes | not negative | slice +4.6 ps (FF); top -29.8 ps at SS, -49.5 ps at FF (1,759 endpoints at FF); flat -18.8 ps at SS, -31.3 ps at FF (1,130 endpoints at FF) | S16, T23 |
+| scan shift mode | 10 ns | slice setup +5,736 ps, hold +4.6 ps; top flat setup +356.9 ps at SS, hold -31.3 ps at FF | S15, T23 |
 | global-route overflow | 0 | slice 0; top 0 | S15, T23 |
 | router violations, DRC | none beyond a stock block's | slice 0 and 0 judged (36 of 126 windows drawn); top router 0, DRC 0 judged (308 of 1,536 windows drawn) | S15, T23 |
 | LVS | every pin and port on its net | slice pass; top pass | S15, T23 |
@@ -60,7 +60,7 @@ routed top (commit ec489ee).
 | scan shift through every chain | every chain flushes | slice 8 of 8 chains; top 16 of 16 chains, on the final databases | S15, T23, `make scan-flush` |
 | four-state run after each reset | no control output unknown | pass at both levels, 0 unknowns | `make fourstate` |
 | power | (SRAMs 3.5 mW each) | slice 89.1 mW at TT on the workload; top 744.7 mW with each slice's own run counted | S16, T23 |
-| flat timing across the hierarchy | | func SS setup -38.0 ps, hold -18.8 ps; func FF setup +117.0 ps, hold -31.3 ps; shift SS hold -3.8 ps, FF -24.8 ps | T23 with S16, `scripts/flat/flat_timing.tcl` |
+| flat timing across the hierarchy | | setup passes in both modes; hold -18.8 ps at SS (132 endpoints), -31.3 ps at FF (1,130 in func, 1,131 in shift) | T23 with S16, `runs/top_08_flat_timing.rst` |
 
 ## Status
 
@@ -104,6 +104,10 @@ Closed:
   and 16 of 16 chains), flat timing. The scan input and spare output rules
   take the `scan_en` gates in front of the slice chains as chain links, and
   both checks pass on T23 and S16.
+- Flat timing reads the mode's constraints from the top's sign-off
+  configuration and takes the port budgets from the mean clock arrival at
+  the top's own registers, as sign-off does; its port paths now match
+  sign-off's within 0.2 ps (`runs/top_08_flat_timing.rst`).
 - `make signoff` from a clean checkout (S16, T21, commit 8b5bd8b): both
   levels to GDS, the sign-off command at both levels and the project's
   checks. The slice passes; the top fails as listed under Open.
