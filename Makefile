@@ -300,3 +300,4 @@ ci:
 	@bash scripts/ci.sh
 include model/model.mk
 include scripts/checks.mk
+include eco/eco.mk

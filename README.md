@@ -212,6 +212,9 @@ which the project needs and does not contain. `make model` needs rumur
     scripts/cosim/run.sh    # the distributor against its skid version
     make count              # trial synthesis counts at LANES=4 and LANES=2
     make model              # Murphi models (outside CI)
+    make a1-bench           # A1 with Change 1, and with Changes 1 and 2, patched
+                            # from eco/ into copies in build/a1/, model, cases and
+                            # benches (runs/a1_bench.rst)
 
 Stages rerun when the content of their inputs changes (`build/LEVEL/stamps`).
 A slice run to GDS takes about 35 minutes and a top run about 2 h 30 min
