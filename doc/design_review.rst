@@ -3,11 +3,12 @@ Design review
 
 The plan was reviewed before design work, by reviewers who had only the
 requirements and the plan, and R1 to R9 came from that round. A second review
-of the plan on the same terms, made once the RTL was written, gave R10 to
-R13. Each finding below was shown with a failing case and the plan was
-changed. Where the RTL already avoided the case, the fix column says so. The
-last column names the test or run that covers the fix; where that test does
-not exist yet, the row says so.
+of the plan on the same terms, made once the RTL was written, gave R10 to R13.
+The A1 patches in ``eco/`` were reviewed in the same way once they were
+written, which gave R14 to R23. Each finding below was shown with a failing
+case and the plan was changed. Where the RTL already avoided the case, the fix
+column says so. The last column names the test or run that covers the fix;
+where that test does not exist yet, the row says so.
 
 .. list-table::
    :header-rows: 1
@@ -168,8 +169,132 @@ not exist yet, the row says so.
        are undefined.
      - Slice run ``closing_quad`` (zero-coverage ``last`` quads with their
        own color, tag and fill).
+   * - R14
+     - The specification patches of A1 did not apply to the checkout. The
+       spare and respin paragraphs had been reworded since, so the first
+       hunk of each failed, and the second patch deleted the sentence that
+       Change 2 needs the ``reg_clk`` spare flop.
+     - medium
+     - Both patches are made again on the present specification and apply
+       in order, Change 1 then Change 2. The ``reg_clk`` flop sentence is
+       kept in the Change 2 section.
+     - No directed test. The A1 testbench patch applies on top of them, so
+       every A1 run below applies both in order first.
+   * - R15
+     - The Change 2 section built the bit from one spare flop on
+       ``request_wdata[2]`` and about a dozen gates. In T23 that register
+       does not exist, ``reg_wdata[2]`` has no load and every spare flop is
+       on ``clk``, so the change could not be made in metal on T23.
+     - high
+     - The section now takes two spare flops, the ``reg_clk`` one from T25
+       on as ``request_wdata[2]``, and 17 or 18 gates, as the spare
+       inventory of S16 and T23 plans them. A0's top must be T25 or later
+       for both A1 versions. The RTL patch is unchanged, since the RTL keeps
+       the whole write data word.
+     - A1 top run ``quad3_hold`` (to be written) on the RTL with Change 2
+       and on the ECO netlist; the spare check of T25 (one ``reg_clk``
+       spare flop); the equivalence of the A1 top.
+   * - R16
+     - In the zero-quad example of the Interface document, a covered quad at
+       column 0 row 0, a zero quad at column 4 row 0 and a zero ``last``
+       quad at column 0 row 7, the header was said to count 3 groups in A0
+       and 1 in A1. The field counts 8-pixel groups, and the slice sends 6
+       and 2.
+     - medium
+     - The example gives 6 and 2, and the text says that a group of four
+       quads is two 8-pixel groups and two write-back beats.
+     - A1 slice run ``zero_quads`` (to be written), this pass checked at the
+       slice port in both revisions.
+   * - R17
+     - With ``wb0_ready`` low, slice 0 closes two covered one-quad passes
+       and then a pass of a zero ``last`` quad only. The slice sends the
+       third header, but ``STATUS.slots_busy`` still reads 3, not the 2 that
+       the text gave, and falls only after the stream moves again.
+     - low
+     - A tile with no group is counted until the packer of its slice at the
+       top takes its header, which waits for every earlier beat of that
+       slice to reach the write-back output registers, and the count falls
+       4 cycles after that. No RTL change.
+     - A1 top run ``zero_tile_status`` (to be written), this case with
+       ``STATUS`` read before and after the stream is released.
+   * - R18
+     - A write of 0x5 to ``CONTROL`` is performed in cycle W, stream 3 is
+       held from W+2, and ``rst_n`` falls in W+3. ``reg_ack`` is seen during
+       the reset, the write is not repeated, and after the reset
+       ``CONTROL`` reads 0x1 with stream 3 free. The text said that such a
+       write is performed only after the reset.
+     - medium
+     - The ``rst_n`` row allows both outcomes of the free window: the write
+       can take effect before the reset, and may or may not be performed
+       again after it. An acknowledge seen during the reset, or less than 5
+       ``reg_clk`` periods after it starts, does not make the hold certain.
+     - A1 top run ``quad3_hold_reset`` (to be written), a core reset in each
+       cycle around such a write.
+   * - R19
+     - A check of the A1 spare inventory against the Change 1 section
+       expected 23 cells of the slice's group, a NOR2 among them, and found
+       24 cells, 2 from the grid. The reserve was quoted from S14, while the
+       ECO starts from S16.
+     - medium
+     - The section gives the 24 gates as the inventory record does, the
+       distances on S16 (2.9 um to the head's centre, 29.7 um to its
+       farthest register, 55.8 um to ``issue_valid``) and the S16 trial
+       slack of 540.5 ps before and 250.2 ps after.
+     - No directed test. The A1 slice ECO run and its spare inventory after
+       the change (not yet done).
+   * - R20
+     - ``ID`` reads 0x524F5001 in A0 and in A1 without Change 2, yet the two
+       send different beats and ``PIXEL_COUNT`` for the same zero quads. The
+       probe for Change 2, writing 1 to bit 2, overwrote ``enable`` and
+       ``flush`` and so could end a pending flush.
+     - medium
+     - No spare gates are spent on ``ID``. The text says that the registers
+       cannot tell A0 from A1 without Change 2 and lists the revision as an
+       integration requirement. The probe writes 0x5, reads, and writes 0x1,
+       only with ``CONTROL`` at 0x1 and no flush pending.
+     - A1 top run ``revision_probe`` (to be written), on the RTL with and
+       without Change 2.
+   * - R21
+     - Pass P1 covers group G of a tile, and a later pass P2 of that tile
+       touches G only with a zero quad. A0 sends G again with pixels 0 and
+       P2's tag, A1 sends nothing, so a back end that keeps the latest beat
+       per address ends with different pixels. The text claimed the same
+       picture from both revisions.
+     - medium
+     - The claim is gone. The Interface document states only what the ports
+       show and lists, as integration requirements, how the back end must
+       take a group that is not sent and that a pass of zero quads only
+       sends no beat in A1.
+     - A1 top run ``zero_overwrite`` (to be written), this case checked at
+       the write-back ports in both revisions.
+   * - R22
+     - A covered quad leaves the FIFO head in cycle -1 and a zero ``last``
+       quad of its slot in cycle 0. The covered blend is in the issue stage
+       in cycle 0, the close cycle, so the reason given for the slot flags
+       being safe, that the last blend has left the issue stage by the
+       close, was false.
+     - low
+     - The reason now given is that the last blend has entered the issue
+       stage by the close, so the flags show it from cycle 1, the first
+       cycle in which resolve sees the slot closed. No RTL change.
+     - A1 slice run ``zero_last_close`` (to be written), this case with the
+       header checked against the blend's write.
+   * - R23
+     - Streams 0 to 2 send to slice k without a gap while stream 3's last
+       accepted quad waits in its queue for that slice's arbiter. The text
+       did not say what draining stream 3 means or how the driver sees that
+       it is done, and no register covers one stream.
+     - medium
+     - Draining is the driver's work on the sending side. The block shows
+       only that stream 3 accepts nothing from the acknowledge of the write.
+       Accepted quads reach their slice ahead of later ones, and
+       ``STATUS.idle`` shows them delivered only with every stream quiet.
+       This is listed as an integration requirement.
+     - A1 top run ``quad3_drain`` (to be written), this case with the held
+       quads checked at their slice.
 
 Checked and found sound: the spare grid of 21 um against the 15 um rule, the
 blend loop (about 330 ps), the memory read path (240 ps derated), the port
-budgets, Change 2 (about 13 gates), the lockup latch polarity and scan-input
-hold. The spine was found tight at 50 um and planned at 60 um.
+budgets, Change 2 (about 13 gates, two spare flops and 17 or 18 gates since
+R15), the lockup latch polarity and scan-input hold. The spine was found tight
+at 50 um and planned at 60 um.
