@@ -178,8 +178,8 @@ where that test does not exist yet, the row says so.
      - Both patches are made again on the present specification and apply
        in order, Change 1 then Change 2. The ``reg_clk`` flop sentence is
        kept in the Change 2 section.
-     - No directed test. The A1 testbench patch applies on top of them, so
-       every A1 run below applies both in order first.
+     - The ``spec`` step of ``make a1-bench``, which tries each patch
+       before it applies it, Change 1 then Change 2, in both A1 variants.
    * - R15
      - The Change 2 section built the bit from one spare flop on
        ``request_wdata[2]`` and about a dozen gates. In T23 that register
@@ -191,9 +191,9 @@ where that test does not exist yet, the row says so.
        inventory of S16 and T23 plans them. A0's top must be T25 or later
        for both A1 versions. The RTL patch is unchanged, since the RTL keeps
        the whole write data word.
-     - A1 top run ``quad3_hold`` (to be written) on the RTL with Change 2
-       and on the ECO netlist; the spare check of T25 (one ``reg_clk``
-       spare flop); the equivalence of the A1 top.
+     - A1 top run ``registers`` with Change 2 for the function; the spare
+       check of T25 (one ``reg_clk`` spare flop); the equivalence and
+       sign-off of the A1 top ECO (not yet done).
    * - R16
      - In the zero-quad example of the Interface document, a covered quad at
        column 0 row 0, a zero quad at column 4 row 0 and a zero ``last``
@@ -203,8 +203,8 @@ where that test does not exist yet, the row says so.
      - medium
      - The example gives 6 and 2, and the text says that a group of four
        quads is two 8-pixel groups and two write-back beats.
-     - A1 slice run ``zero_quads`` (to be written), this pass checked at the
-       slice port in both revisions.
+     - A1 top run ``zero_quads``, which begins with this pass, and A1 slice
+       run ``zero_quads``, both checking the header against the model.
    * - R17
      - With ``wb0_ready`` low, slice 0 closes two covered one-quad passes
        and then a pass of a zero ``last`` quad only. The slice sends the
@@ -215,8 +215,8 @@ where that test does not exist yet, the row says so.
        top takes its header, which waits for every earlier beat of that
        slice to reach the write-back output registers, and the count falls
        4 cycles after that. No RTL change.
-     - A1 top run ``zero_tile_status`` (to be written), this case with
-       ``STATUS`` read before and after the stream is released.
+     - Not yet covered. This case, with ``STATUS`` read before and after
+       the stream is released, is to be added to A1 top run ``zero_quads``.
    * - R18
      - A write of 0x5 to ``CONTROL`` is performed in cycle W, stream 3 is
        held from W+2, and ``rst_n`` falls in W+3. ``reg_ack`` is seen during
@@ -228,8 +228,9 @@ where that test does not exist yet, the row says so.
        can take effect before the reset, and may or may not be performed
        again after it. An acknowledge seen during the reset, or less than 5
        ``reg_clk`` periods after it starts, does not make the hold certain.
-     - A1 top run ``quad3_hold_reset`` (to be written), a core reset in each
-       cycle around such a write.
+     - A1 top run ``reset_transfer`` with Change 2, a core, register or
+       both resets from each ``reg_clk`` cycle of a write of 0x5 to
+       ``CONTROL``, then ``CONTROL`` and ``quadN_ready`` as the tables give.
    * - R19
      - A check of the A1 spare inventory against the Change 1 section
        expected 23 cells of the slice's group, a NOR2 among them, and found
@@ -252,8 +253,9 @@ where that test does not exist yet, the row says so.
        cannot tell A0 from A1 without Change 2 and lists the revision as an
        integration requirement. The probe writes 0x5, reads, and writes 0x1,
        only with ``CONTROL`` at 0x1 and no flush pending.
-     - A1 top run ``revision_probe`` (to be written), on the RTL with and
-       without Change 2.
+     - A1 top run ``registers`` in both variants (bit 2 reads 0 without
+       Change 2 and reads back with it). The probe itself, with ``enable``
+       and ``flush`` checked after it, is to be added to that run.
    * - R21
      - Pass P1 covers group G of a tile, and a later pass P2 of that tile
        touches G only with a zero quad. A0 sends G again with pixels 0 and
@@ -265,8 +267,9 @@ where that test does not exist yet, the row says so.
        show and lists, as integration requirements, how the back end must
        take a group that is not sent and that a pass of zero quads only
        sends no beat in A1.
-     - A1 top run ``zero_overwrite`` (to be written), this case checked at
-       the write-back ports in both revisions.
+     - A1 slice and top runs ``zero_quads`` (a group that no covered quad
+       touches, checked at the ports against the model). What the back end
+       does with it cannot be tested in the block.
    * - R22
      - A covered quad leaves the FIFO head in cycle -1 and a zero ``last``
        quad of its slot in cycle 0. The covered blend is in the issue stage
@@ -277,8 +280,10 @@ where that test does not exist yet, the row says so.
      - The reason now given is that the last blend has entered the issue
        stage by the close, so the flags show it from cycle 1, the first
        cycle in which resolve sees the slot closed. No RTL change.
-     - A1 slice run ``zero_last_close`` (to be written), this case with the
-       header checked against the blend's write.
+     - A1 slice run ``zero_quads`` checks the pixels of a zero ``last``
+       quad that closes a slot with its blend still in the tracker. The
+       header's cycle is not timed yet, and a check of this case is to be
+       added to that run.
    * - R23
      - Streams 0 to 2 send to slice k without a gap while stream 3's last
        accepted quad waits in its queue for that slice's arbiter. The text
@@ -290,8 +295,10 @@ where that test does not exist yet, the row says so.
        Accepted quads reach their slice ahead of later ones, and
        ``STATUS.idle`` shows them delivered only with every stream quiet.
        This is listed as an integration requirement.
-     - A1 top run ``quad3_drain`` (to be written), this case with the held
-       quads checked at their slice.
+     - A1 top run ``registers`` with Change 2 (no quad on stream 3 after
+       the acknowledge, every pass that stream 3 closed before the hold
+       sent). This case, with stream 3's queue waiting behind streams 0 to
+       2 on one slice, is to be added to that run.
 
 Checked and found sound: the spare grid of 21 um against the 15 um rule, the
 blend loop (about 330 ps), the memory read path (240 ps derated), the port
