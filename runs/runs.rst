@@ -107,4 +107,6 @@ signed off in both modes; its global-route figures were WNS -0.1 ps and
 hold -55.5 ps. T24 ran the routed repair stage on T23's routed database:
 hold went from -49.5 ps to +10.0 ps at placement (1,929 buffers), and its
 detailed route was stopped at 1,519,892 violations in its first pass. The
-global-route picture of T23 is ``rop_top_groute_t23.png``.
+global-route picture of T23 is ``rop_top_groute_t23.png``. The cause of
+T24's violations, and tests of the stage on copies of T23's database, are in
+``top_08_routed_repair``.

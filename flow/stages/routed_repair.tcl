@@ -53,7 +53,22 @@ set budget [expr {[info exists routed_hold_buffer_percent] ? $routed_hold_buffer
 if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $budget} message]} {
   utl::warn FLW 151 "routed hold repair stopped at $budget% of the cells in buffers: $message"
 }
+
+# Cells that repair left alone are locked while the new and resized ones are
+# legalized, so that no routed net moves under its wires.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places_before $name]
+      && [lindex [dict get $places_before $name] 3] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # Nets whose pins changed, or whose cells moved or changed size, lose their
@@ -92,6 +107,18 @@ dict for {name net} $dirty {
 }
 utl::info FLW 152 "routed repair: [llength $moved] cells new or changed, [dict size $dirty] nets to route again ($rewired had wires)"
 global_route -end_incremental
+
+# The routed database keeps the global route's guides on every net, and the
+# detailed router takes every net with guides as one to route, so T24 routed
+# the whole top again. Only the nets without wires keep their guides.
+set cleared 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL" && [llength [$net getGuides]]} {
+    $net clearGuides
+    incr cleared
+  }
+}
+utl::info FLW 154 "routed repair: guides cleared on $cleared routed nets"
 
 detailed_route \
   -output_drc $build/reports/5_2_repair_drc.rpt -droute_end_iter 64 -verbose 1 -or_seed 1
