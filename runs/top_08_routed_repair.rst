@@ -110,4 +110,6 @@ Not done
 The stage is still not safe to run: the violations come from the repair's
 changes, and their cause is open. No detailed route of the fixed stage
 finished, so slack, wire changes of untouched nets and the stage's run time
-are unchecked. The stage stays out of the top's chain (``make repair-top``).
+are unchecked. The types of the markers are not known either: the window's
+pass ends in ``DRT-0206`` before the router writes its report, even with
+``-drc_report_iter_step 1``. The stage stays out of the top's chain (``make repair-top``).
