@@ -507,11 +507,13 @@ those straps under each pad as its power sources.
 
 Sign-off's analysis takes each slice's power at the middle of each of its M6
 pins, so that one via array there carries the whole pin's share, where the
-slice's cells draw their current along the whole pin. Our own check
-(``make check-ir-top``) runs the same solver with the slices' pins, and the
-top's own M6 straps and V6 vias, taken as ideal. It gives the drop of the
-top's grid from the bumps to the slice pins, to which the slice's own run
-adds its share.
+slice's cells draw their current along the whole pin. The slice's own run
+takes its M6 pins as ideal sources, so the drop along a pin, between the
+points where the top's M7 lands on it, belongs to neither run. Our own
+check (``make check-ir-top``) therefore keeps every resistance of the top
+and draws each slice's current at the points along its pins where the
+slice's own run draws it (its V5 arrays), so that the slice's run adds its
+share to this one.
 
 The static IR-drop limit of 3% per rail is shared between the levels, since
 their drops add: 1.0% for the slice and 2.0% for the top. Each SRAM is taken

@@ -108,3 +108,7 @@ hold -55.5 ps. T24 ran the routed repair stage on T23's routed database:
 hold went from -49.5 ps to +10.0 ps at placement (1,929 buffers), and its
 detailed route was stopped at 1,519,892 violations in its first pass. The
 global-route picture of T23 is ``rop_top_groute_t23.png``.
+
+The top's IR check was reworked on T23's database (``top_08_ir_check``).
+The grids compared there were rebuilt on copies of that database and only
+analysed, so none of them is a run.

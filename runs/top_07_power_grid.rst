@@ -104,3 +104,8 @@ not signed off.
 
 The T21 column of ``make check-ir-top`` was run on T21's database with
 T21's bump points. T23's routing passed with the denser M7 straps.
+
+The check's figures above are from its first version, which took the
+slices' pins as ideal. It now draws each slice's current along the pins and
+reads 3.42% and 4.97% on T23, so the ``ir`` row is no longer marked
+``tool:`` (``top_08_ir_check``).

@@ -2,8 +2,9 @@
 #   make fourstate     four-state Icarus run of both levels after each reset
 #   make scan-flush    scan shift through every chain of each level's newest
 #                      database (final, 4_cts or 3_place), SCAN_LEVELS picks levels
-#   make check-ir-top  the top's IR drop with the slices' supply pins ideal,
-#                      after both levels' sign-off runs
+#   make check-ir-top  the top's IR drop down to the points on the slices' pins
+#                      where the slice's own run draws its current, after
+#                      both levels' sign-off runs
 
 BUILD ?= build
 KIT_LIB_DIR ?= $(BUILD)/kit/lib
@@ -27,7 +28,7 @@ check-ir-top:
 	@slice_mw=$$(python3 -c "import json; print(json.load(open('$(BUILD)/signoff/rop_slice/report.json'))['figures']['power_mw'])") && \
 	limit=$$(python3 -c "import tomllib; print(tomllib.load(open('signoff/rop_top.limits.toml', 'rb'))['limits']['ir_drop_pct'])") && \
 	TOP_DB=$(BUILD)/rop_top/final.odb POWER_TSV=$(BUILD)/signoff/rop_top/power/instances.tsv \
-	  SLICE_MW=$$slice_mw SOURCES=signoff/rop_top.toml LIMIT_PCT=$$limit OUT_DIR=$(BUILD)/checks/ir_top \
+	  SLICE_IR=$(BUILD)/signoff/rop_slice/ir SLICE_MW=$$slice_mw SOURCES=signoff/rop_top.toml LIMIT_PCT=$$limit OUT_DIR=$(BUILD)/checks/ir_top \
 	  openroad -no_splash -no_init -threads 1 -exit scripts/check_ir_top.tcl > $(BUILD)/checks/ir_top.log 2>&1; \
 	status=$$?; grep -E "^(ok|FAIL) " $(BUILD)/checks/ir_top.log || { echo "FAIL ir-top: no result"; status=1; }; \
 	exit $$status

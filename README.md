@@ -17,10 +17,10 @@ and T21, commit 8b5bd8b). The top of HEAD's RTL is routed with no router
 violation and has its GDS and a full sign-off run in both modes (T23,
 commit 93e8750, with the top's later configuration and constraint fixes
 checked on the same database), but is **not signed off**: it misses hold
-(-49.5 ps at FF), clock port skew and clock slew, IR drop as the command
-models the slices, and one port-budget item (see Open and
-`signoff/pending`). Setup, DRC, LVS, routing, equivalence, crossings and
-the electrical limits pass.
+(-49.5 ps at FF), clock port skew and clock slew, IR drop (both as the
+command models the slices and by our own check), and one port-budget item
+(see Open and `signoff/pending`). Setup, DRC, LVS, routing, equivalence,
+crossings and the electrical limits pass.
 
 ## Targets and measured results
 
@@ -40,7 +40,7 @@ routed top (commit ec489ee).
 | global-route overflow | 0 | slice 0; top 0 | S15, T23 |
 | router violations, DRC | none beyond a stock block's | slice 0 and 0 judged (36 of 126 windows drawn); top router 0, DRC 0 judged (308 of 1,536 windows drawn) | S15, T23 |
 | LVS | every pin and port on its net | slice pass; top pass | S15, T23 |
-| static IR drop | slice 1.0%, top 2.0% of the supply | slice 0.51% (3.6 mV); top VDD 3.30%, VSS 3.65% at the slices' middles as sign-off models them (17.0% and 17.8% in T21); 0.61% and 0.62% with the slices' pins ideal (`make check-ir-top`) | S16, T23 |
+| static IR drop | slice 1.0%, top 2.0% of the supply | slice 0.51% (3.6 mV); top VDD 3.30%, VSS 3.65% at the slices' middles as sign-off models them (17.0% and 17.8% in T21); VDD 3.42%, VSS 4.97% with each slice's current where its own run draws it along the pins (`make check-ir-top`) | S16, T23 |
 | clock tree | built, ports within 30 ps of the mean | slice latency 250 ps, skew 33 ps, port registers 15 ps; top port registers 47.7 ps from the mean at SS (4 of 2,016 over 44.45 ps), clock slew 80.1 ps at 26 spare-flop clock pins | S16, T23 |
 | SRAM clock advance | from the first tree | 87 to 93 ps ahead of the slice registers (target 100 ps at SS) | S14 |
 | slice throughput (`bench_quads_per_cycle`) | 1 quad per cycle | 1.0000 | slice bench `workload` |
@@ -128,13 +128,16 @@ Open (each with its row in `signoff/pending`):
   44.45 ps (4 of 2,016), clock slew 80.1 ps at 26 pins against 60 ps (spare
   flops' clock pins, at TT).
 - Top IR drop (T23): 3.30% on VDD and 3.65% on VSS against 2.0%, at the
-  slices' middles. This row is marked `tool:`. The command draws each
-  slice's power at the middle of each of its M6 supply pins, so the one via
-  array there carries that pin's whole share, where the slice's cells draw
-  their current along the pin. Our own check, `make check-ir-top` (the same
-  solver with the slices' pins and the top's M6 and V6 ideal), reads 0.61%
-  and 0.62%. The grid was rebuilt for the slices' real power
-  (`runs/top_07_power_grid.rst`); T21 dropped 17.0% and 17.8%.
+  slices' middles. The command draws each slice's power at the middle of each
+  of its M6 supply pins, where the slice's cells draw it along the pins. Our
+  own check, `make check-ir-top`, keeps every resistance of the top and draws
+  each slice's current at the points along its pins where the slice's own
+  run draws it. It reads 3.42% and 4.97%, worst at the pin ends next to the
+  die's north and south edges, since the pins' own resistance between the
+  top's M7 straps (9.6 um apart, 7.6 um short of the pin ends) is counted at
+  neither level otherwise (`runs/top_08_ir_check.rst`). The grid was rebuilt
+  for the slices' real power (`runs/top_07_power_grid.rst`); T21 dropped
+  17.0% and 17.8%.
 - Top `sdc` (T23): nine scan inputs reach the AND with `scan_en` in front
   of a slice chain rather than an SI pin, and the specification gives scan
   inputs no input budget in the func mode. The project's floorplan check
@@ -207,7 +210,7 @@ which the project needs and does not contain. `make model` needs rumur
                             # command at both levels and the project's checks
     make check-final check-spares flat-timing fourstate scan-flush
                             # the project's own checks on the final databases
-    make check-ir-top       # the top's IR drop with the slices' pins ideal,
+    make check-ir-top       # the top's IR drop down to the slices' draw points,
                             # after both levels' sign-off runs
     make repair-top         # repair on the routed top (not in the chain)
     scripts/cosim/run.sh    # the distributor against its skid version
