@@ -114,3 +114,7 @@ T24's violations, and tests of the stage on copies of T23's database, are in
 Flat timing of T23 with S16 (``top_08_flat_timing``) was run again after the
 flat script took sign-off's port references and clock-gate arcs. It is no
 run of its own and has no row above.
+
+The top's IR check was reworked on T23's database (``top_08_ir_check``).
+The grids compared there were rebuilt on copies of that database and only
+analysed, so none of them is a run.
