@@ -22,7 +22,10 @@ set overflow [route_globally 5_1_groute]
 estimate_parasitics -global_routing
 report_timing_stage 5_1_groute_before_repair
 if {[info exists clock_sink_slew_ps]} {
+  global_route -start_incremental
   buffer_slow_clock_sinks $clock_sink_slew_ps $clock_sink_reach BUFx4
+  detailed_placement
+  global_route -end_incremental
   estimate_parasitics -global_routing
 }
 if {[info exists route_repair] && $route_repair in {design setup hold}} {
