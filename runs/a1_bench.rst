@@ -124,26 +124,20 @@ Change 2 with ``quad3_hold`` through one more register, so that it reaches
 Findings
 --------
 
-``eco/change1.spec.patch`` no longer applies. Its hunk in the Specification
-document's Respin section expects the paragraph as it stood before the A0
-text gained two sentences on the second spare flop that Change 2 needs
-(synthesis keeps no front-end register for unread write data bits).
-``eco/change2.spec.patch`` depends on it and fails too. The target's
-``spec`` step fails on both variants and leaves the copies' documents as in
-A0. The Interface document's hunks of both patches apply. The tests above
-were written from the patches' text.
+When the benches were written, ``eco/change1.spec.patch`` no longer applied
+to the A0 documents, whose Respin section had gained two sentences on the
+second spare flop that Change 2 needs, and ``eco/change2.spec.patch`` gave
+Change 2 one spare flop and said the slice header of the Interface example
+counted 3 groups in A0 and 1 in A1 (the field counts 8-pixel groups, so 6
+and 2). The patches were redone against HEAD with those points and the
+other findings of their review fixed (``doc/design_review.rst``, R14 to
+R23). After that, ``make a1-bench`` on commit 0d57d31 passed every step of
+both variants, the ``spec`` steps included: Change 1 slice bench 14 of 14
+items, Change 1 top bench 16 of 16, Change 1 and 2 top bench 16 of 16.
 
-``eco/change2.spec.patch`` still gives Change 2 one spare flop and about a
-dozen gates, where A0's Respin section now asks for a second one on
-``reg_clk``. The RTL patch reads ``request_wdata[2]`` and so keeps that
-front-end bit. The top's sign-off configuration lists ``reg_wdata[2]`` as an
-input that the register map never reads, which no longer holds with
-Change 2.
-
-The Interface patch's example of a pass with two zero quads says that the
-slice header counts 3 groups in A0 and 1 in A1. The header's field counts
-8-pixel groups, so the counts are 6 and 2. The A1 model and its test follow
-the field, and the top bench's ``zero_quads`` case begins with that example.
+The top's sign-off configuration lists ``reg_wdata[2]`` as an input that the
+register map never reads, which no longer holds with Change 2. A1's own
+configuration with Change 2 must leave it out of that list.
 
 Between the specification patches and the RTL patches no disagreement was
 found. Change 1 gates the operation valid alone (pop, allocation, close and
