@@ -48,11 +48,3 @@ set clock_tap_delay_ps 20
 # T12, gated registers from 555 ps, free ones from 705 ps; clock-gate enable
 # checks missed setup by up to 258 ps).
 set clock_gate_balance [list clk BUFx4 3]
-
-# Register clock pins over 60 ps of slew at SS on the global route's wires
-# get leaf buffers of their own. On T23, whose tree was judged on estimated
-# wires alone, 26 pins (lone spare flops, and ends of long leaf nets) had up
-# to 80 ps at TT after routing, against 60 ps. The global route reads about
-# 1.2 to 1.5 times the extracted slew at TT on those pins.
-set clock_sink_slew_ps 60
-set clock_sink_reach 10.0

@@ -21,16 +21,6 @@ if {[info exists route_layer_adjustments]} {
 set overflow [route_globally 5_1_groute]
 estimate_parasitics -global_routing
 report_timing_stage 5_1_groute_before_repair
-# Leaf buffers for slow clock pins go in before any repair, and the global
-# route is run again over them: after an incremental global route of their
-# nets, repair_design stopped on EST-0104 (inconsistent parasitics state) in
-# T25.
-if {[info exists clock_sink_slew_ps] &&
-    [buffer_slow_clock_sinks $clock_sink_slew_ps $clock_sink_reach BUFx4] > 0} {
-  detailed_placement
-  set overflow [route_globally 5_1_groute]
-  estimate_parasitics -global_routing
-}
 if {[info exists route_repair] && $route_repair in {design setup hold}} {
   # electrical repair, and setup and hold repair where asked, against the
   # global route's wires
