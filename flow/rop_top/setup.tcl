@@ -63,7 +63,9 @@ set image_layers {OUTLINE M4 M5}
 # placement, with repeaters on wires over 100 um
 set place_density 0.60
 set max_wire_length 100
-set threads 8
+# The top runs on 14 threads: its detailed route took about 2 h 20 min on 8
+# (T23). Results repeat only at the same count.
+set threads 14
 
 # routing: between global and detailed route the top gets electrical and
 # setup repair. A full repair there ran over 25 minutes on the 4,500 hold
