@@ -9,6 +9,9 @@
 #                      place, clock, chain and use; SPARE_FROM is the build
 #                      folder read, SPARE_OUT the tables' folder and SPARE_RUNS
 #                      names the runs (rop_slice=S16 rop_top=T23)
+#   make layer-compare LEVEL=rop_slice [A0=...] [A1=...]
+#                      A1's GDS against A0's, layer by layer, failing on a
+#                      difference outside the interconnect and via layers
 
 BUILD ?= build
 KIT_LIB_DIR ?= $(BUILD)/kit/lib
@@ -16,8 +19,12 @@ SCAN_LEVELS ?= rop_slice rop_top
 SPARE_FROM ?= $(BUILD)
 SPARE_OUT ?= $(BUILD)/checks/spares
 SPARE_RUNS ?=
+A0 ?= $(BUILD)/$(LEVEL)/final.gds
+A1 ?= $(BUILD)/$(LEVEL)_a1/final.gds
+COMPARE_TILE ?= 20
+COMPARE_THREADS ?= 2
 
-.PHONY: fourstate scan-flush check-ir-top spare-inventory
+.PHONY: fourstate scan-flush check-ir-top spare-inventory layer-compare
 
 fourstate:
 	@bash scripts/fourstate/run.sh rtl $(BUILD)/checks/fourstate
@@ -53,3 +60,9 @@ spare-inventory:
 	  grep -A12 "^spare inventory" $(BUILD)/checks/spare_inventory_$$level.log | grep -v "^  chain"; \
 	done; \
 	exit $$status
+
+layer-compare:
+	@test -n "$(LEVEL)" || { echo "FAIL layer compare: give LEVEL=rop_slice or LEVEL=rop_top"; exit 1; }
+	@mkdir -p $(BUILD)/checks
+	@set -o pipefail; $(PYTHON_EXE) scripts/layer_compare.py $(LEVEL) $(A0) $(A1) \
+	  --tile $(COMPARE_TILE) --threads $(COMPARE_THREADS) | tee $(BUILD)/checks/layer_compare_$(LEVEL).log

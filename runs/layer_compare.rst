@@ -1,0 +1,105 @@
+Layer compare of A0 and A1, tried on S16 and T23
+================================================
+
+The requirements' hand-off is done when a layer compare against A0 shows A1
+differing only on interconnect and via layers. ``scripts/layer_compare.py``
+makes that compare (``make layer-compare LEVEL=... A0=... A1=...``). It
+reads both GDS files, flattens the level's top cell and takes the XOR of
+every layer and datatype in tiles of 20 um on two threads. Labels are
+compared as well, by string and place. Layer names come at run time from
+the kit's KLayout layer properties (``asap7.lyp``), with the lefdef layer
+map of ``asap7.lyt`` for the numbers that the properties leave unnamed
+(235/0, the die area). A difference passes only on M1 to M9 and V0 to V8,
+in their drawing, pin and label datatypes. Any other difference fails, as
+does a layer that the map does not name, a missing or unreadable file, a
+GDS without the level's top cell, or differing database units.
+
+No A1 exists yet, so the compare was tried on stand-ins that
+``scripts/faults/layer_compare_pairs.py`` writes from S16's slice GDS into
+``build/layer_compare/slice_pairs`` (never committed)::
+
+    python3 scripts/faults/layer_compare_pairs.py rop_slice <S16>/final.gds build/layer_compare/slice_pairs
+    make layer-compare LEVEL=rop_slice A0=<S16>/final.gds A1=build/layer_compare/slice_pairs/metal.gds
+
+Results
+-------
+
+.. table::
+
+   ============== ========================================= ====================================================== ======
+   A1 stand-in    change from S16                           result                                                 exit
+   ============== ========================================= ====================================================== ======
+   S16 itself     none                                      ``ok``, 0 differing layers, 35 s                       0
+   ``metal``      M3 wire 5 um long, V2 cut, M5 label       ``ok``, 3 differing layers (V2 0.0052 um2, M3 0.2630   0
+                                                            um2, one M5 label), 38 s
+   ``moved``      AO21x1 at (65.88, 67.50) moved 0.216 um   ``FAIL``, 13 of 16 differing layers not interconnect    1
+   ``added``      INVx1 added at (2.16, 2.16)               ``FAIL``, 13 of 16 differing layers not interconnect    1
+   ``unknown``    box on 63/0                               ``FAIL``, "layers not in the kit's layer map: 63/0"     1
+   none.gds       file missing                              ``FAIL``, "none.gds not found"                          1
+   S16, LEVEL     no top cell ``rop_top``                   ``FAIL``, "has no top cell rop_top (top cells:          1
+   rop_top                                                  rop_slice)"
+   ============== ========================================= ====================================================== ======
+
+The metal pair, as printed::
+
+    layer    name     purpose     XOR area um2  labels  extent um                          verdict
+    25/0     V2       drawing           0.0052       0  (60.00, 44.93) to (60.07, 45.00)   interconnect
+    30/0     M3       drawing           0.2630       0  (60.00, 40.00) to (60.07, 45.00)   interconnect
+    50/2     M5       label             0.0000       1  -                                  interconnect
+
+  ok layer compare rop_slice: 3 differing layers, all interconnect or via, 38 s
+
+The M3 area is below the wire's 0.36 um2 because the new wire crosses
+existing M3. The moved cell, in part::
+
+    1/0      well     drawing           0.0292       0  (65.88, 67.64) to (66.10, 67.77)   NOT ALLOWED
+    2/0      fin      drawing           0.0151       0  (65.88, 67.51) to (66.10, 67.76)   NOT ALLOWED
+    7/0      Gate     drawing           0.0208       0  (65.90, 67.50) to (66.08, 67.76)   NOT ALLOWED
+    19/0     M1       drawing           0.0337       0  (65.90, 67.53) to (66.39, 67.74)   interconnect
+    100/0    BOUNDARY drawing           0.0583       0  (65.88, 67.50) to (66.10, 67.77)   NOT ALLOWED
+
+  FAIL layer compare rop_slice: 13 of 16 differing layers are not interconnect or via (1/0 well drawing;
+  1/251 well pin; 2/0 fin drawing; 3/251 P_SUB pin; 7/0 Gate drawing; ...; 100/0 BOUNDARY drawing), 35 s
+
+The top's GDS
+-------------
+
+T23's GDS against itself fails at once::
+
+    FAIL layer compare: layers not in the kit's layer map: 31/0
+
+Layer 31/0 holds one box, (599.994, 195.885) to (640.000, 236.040) um in
+``rop_top``, which is the 40 x 40 um keep-out at the northeast corner. The
+GDS merge reads the DEF's placement blockages onto a layer named
+``PLACEMENT_BLK``, which the technology's layer map does not number, and
+the GDS writer gave it the free number 31. The slice's GDS has no placement
+blockage and no such layer. The compare stays strict here, because a layer
+the map does not know can't be judged. The box is no mask shape, so the
+GDS merge should drop it (the lefdef option for placement blockages) before
+A0 is handed off, and the top's A0 GDS be written again. Until then every
+compare of the top fails, and ``signoff/pending`` lists it.
+
+To time the top, we removed layer 31/0 from a scratch copy of T23's GDS
+and compared that copy with itself. It passes with no difference:
+
+.. table::
+
+   ================ ============ ========= =========== ==============
+   level            top cell     layers    wall time   peak memory
+   ================ ============ ========= =========== ==============
+   ``rop_slice``    132 x 88 um  34        35 s        0.43 GB
+   ``rop_top``      640 x 236 um 44        12 min 50 s 4.5 GB
+   ================ ============ ========= =========== ==============
+
+Both on two threads, with other jobs loading the machine. Most of the top's
+time is the shape XOR over its 384 tiles. The labels are compared flat (7.7
+million on the top, most of them the cells' own pin labels) and account for
+most of the memory.
+
+Not checked
+-----------
+
+No true A1 has been compared, and no top pair with a difference has run;
+the failing cases were tried on the slice only. V9 and the pad layer are not
+counted as interconnect, and the net and blockage datatypes of the metal
+layers fail like a base layer; neither appears in our GDS.
