@@ -13,6 +13,7 @@
 #   make ci-slice          slice through global placement, failing on constraint,
 #                          macro or supply faults
 #   make check-floorplan   placed slice and top against the floorplan targets
+#   make handoff LEVEL=... hand-off views of one level's final database
 #
 # Stages rerun when the content of their inputs changes: each has a stamp
 # (build/LEVEL/stamps/STAGE.hash) that scripts/flow/stamp.py rewrites only on
@@ -300,3 +301,68 @@ ci:
 	@bash scripts/ci.sh
 include model/model.mk
 include scripts/checks.mk
+
+# ---------------------------------------------------------------------------
+# hand-off views of one level's final database
+#   make handoff LEVEL=rop_slice [REVISION=A0] [HANDOFF_FROM=build/rop_slice]
+#     [HANDOFF_SIGNOFF=build/signoff/rop_slice]
+# HANDOFF_FROM is the level's build folder, which is only read, and
+# HANDOFF_SIGNOFF the sign-off command's output for it, whose parasitics are
+# handed off. A1 names its own folders, e.g. HANDOFF_FROM=build/rop_slice_a1.
+# Liberty views take the functional constraints, one corner a session, on
+# the handed-off SPEF or, with HANDOFF_PARASITICS=extract, on an extraction
+# as for the slice's abstract. SDC files are written one mode a session.
+
+REVISION ?= A0
+HANDOFF_FROM ?= $(BUILD)/$(LEVEL)
+HANDOFF_SIGNOFF ?= $(BUILD)/signoff/$(LEVEL)
+HANDOFF_OUT ?= $(BUILD)/handoff/$(REVISION)/$(LEVEL)
+HANDOFF_THREADS ?= 2
+HANDOFF_PARASITICS ?= spef
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES := func shift
+HANDOFF_OPENROAD := openroad -no_init -no_splash -exit -threads $(HANDOFF_THREADS)
+
+.PHONY: handoff
+handoff: $(KIT_LIB_DIR)/.unpacked
+	@test -n "$(LEVEL)" || { echo "FAIL handoff: give LEVEL=rop_slice or LEVEL=rop_top"; exit 1; }
+	@case "$(HANDOFF_PARASITICS)" in spef|extract) ;; \
+	  *) echo "FAIL handoff: HANDOFF_PARASITICS is spef or extract"; exit 1 ;; esac
+	@for file in $(HANDOFF_FROM)/final.odb $(HANDOFF_FROM)/final.gds $(HANDOFF_FROM)/final.v \
+	    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SIGNOFF)/parasitics/$(corner).spef) \
+	    $(foreach mode,$(HANDOFF_MODES),constraints/$(LEVEL).$(mode).sdc); do \
+	  test -s $$file || { echo "FAIL handoff: $$file not found"; exit 1; }; \
+	done
+	@mkdir -p $(HANDOFF_OUT)/logs
+	@rm -f $(HANDOFF_OUT)/$(LEVEL).* $(HANDOFF_OUT)/$(LEVEL)_* $(HANDOFF_OUT)/SHA256SUMS $(HANDOFF_OUT)/SOURCES
+	@echo "== handoff $(LEVEL) $(REVISION) from $(HANDOFF_FROM)"
+	@cp $(HANDOFF_FROM)/final.gds $(HANDOFF_OUT)/$(LEVEL).gds
+	@cp $(HANDOFF_FROM)/final.v $(HANDOFF_OUT)/$(LEVEL).v
+	@for corner in $(HANDOFF_CORNERS); do \
+	  cp $(HANDOFF_SIGNOFF)/parasitics/$$corner.spef $(HANDOFF_OUT)/$(LEVEL)_$$corner.spef; \
+	done
+	@for corner in $(HANDOFF_CORNERS); do \
+	  echo "== handoff $(LEVEL) Liberty $$corner"; \
+	  LEVEL=$(LEVEL) BUILD_DIR=$(HANDOFF_FROM) HANDOFF_DIR=$(HANDOFF_OUT) CORNER=$$corner THREADS=$(HANDOFF_THREADS) \
+	    PARASITICS=$(HANDOFF_PARASITICS) \
+	    $(HANDOFF_OPENROAD) scripts/handoff/liberty.tcl > $(HANDOFF_OUT)/logs/liberty_$$corner.log 2>&1 \
+	    || { tail -20 $(HANDOFF_OUT)/logs/liberty_$$corner.log; echo "FAIL handoff: Liberty $$corner"; exit 1; }; \
+	done
+	@for mode in $(HANDOFF_MODES); do \
+	  echo "== handoff $(LEVEL) SDC $$mode"; \
+	  LEVEL=$(LEVEL) BUILD_DIR=$(HANDOFF_FROM) HANDOFF_DIR=$(HANDOFF_OUT) MODE=$$mode THREADS=$(HANDOFF_THREADS) \
+	    $(HANDOFF_OPENROAD) scripts/handoff/constraints.tcl > $(HANDOFF_OUT)/logs/sdc_$$mode.log 2>&1 \
+	    || { tail -20 $(HANDOFF_OUT)/logs/sdc_$$mode.log; echo "FAIL handoff: SDC $$mode"; exit 1; }; \
+	done
+	@commit=$$(git rev-parse --short HEAD) && cd $(HANDOFF_OUT) && missing=0 && \
+	for file in $(LEVEL).gds $(LEVEL).lef $(LEVEL).v \
+	    $(foreach corner,$(HANDOFF_CORNERS),$(LEVEL)_$(corner).lib $(LEVEL)_$(corner).spef) \
+	    $(foreach mode,$(HANDOFF_MODES),$(LEVEL).$(mode).sdc); do \
+	  test -s $$file || { echo "FAIL handoff: $$file not written"; missing=1; }; \
+	done && \
+	test $$missing = 0 && \
+	sha256sum $(LEVEL).* $(LEVEL)_* > SHA256SUMS && \
+	{ echo "level $(LEVEL)"; echo "revision $(REVISION)"; echo "database $(abspath $(HANDOFF_FROM))/final.odb"; \
+	  echo "parasitics $(abspath $(HANDOFF_SIGNOFF))/parasitics"; echo "Liberty on $(HANDOFF_PARASITICS)"; echo "commit $$commit"; } > SOURCES && \
+	ls -l $(LEVEL).* $(LEVEL)_* | awk '{printf "  %-28s %12d bytes\n", $$9, $$5}' && \
+	echo "ok handoff $(LEVEL) $(REVISION): $(HANDOFF_OUT)"

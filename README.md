@@ -141,6 +141,15 @@ Open (each with its row in `signoff/pending`):
 - Top `sdc` (T23): nine scan inputs reach the AND with `scan_en` in front
   of a slice chain rather than an SI pin, and the specification gives scan
   inputs no input budget in the func mode.
+- Layer compare (T23): the top's GDS carries the northeast keep-out as a
+  placement blockage on layer 31/0, which the kit's layer map does not
+  define, so every layer compare of the top fails until the GDS merge
+  drops it (`runs/layer_compare.rst`).
+- The slice's abstract (S16) is written after an extraction that leaves
+  timing unannotated (23,405 drivers without parasitics), so its input hold
+  times are up to 50 ps short at SS against the same views on the SPEF
+  (`runs/handoff_views.rst`). The top was built and signed off on it.
+  `make handoff` writes its Liberty views on the sign-off SPEF.
 - Flat timing (T23 with S16): setup -38.0 ps at SS on `wb1_ready` into the
   merge's output register, a port path that the flat script refers to its
   own clock reference (sign-off's port budgets pass); hold -18.8 ps at SS
@@ -183,7 +192,7 @@ under Open, one comment in the top's setup, and the documents.
 | `tests/` | case generator, model self-test, generated cases |
 | `constraints/` | SDC per level and mode |
 | `flow/` | Tcl flow library, stages, and per-level setup, floorplan, clock and ECO files |
-| `scripts/` | the project's own checks (floorplan, spares, four-state, scan flush, flat timing, the top's IR drop) and flow utilities |
+| `scripts/` | the project's own checks (floorplan, spares, four-state, scan flush, flat timing, the top's IR drop, layer compare), hand-off views and flow utilities |
 | `signoff/` | sign-off configuration, the specification's limits and the pending list |
 | `doc/` | specification, interface, design review, model findings |
 | `runs/` | table of runs, run records, layout pictures, synthesis counts |
@@ -211,6 +220,11 @@ which the project needs and does not contain. `make model` needs rumur
     make repair-top         # repair on the routed top (not in the chain)
     scripts/cosim/run.sh    # the distributor against its skid version
     make count              # trial synthesis counts at LANES=4 and LANES=2
+    make handoff LEVEL=rop_slice [REVISION=A0] [HANDOFF_FROM=build/rop_slice]
+                            # GDS, LEF, SS/TT/FF Liberty and SPEF, netlist and
+                            # an SDC per mode in build/handoff/REVISION/LEVEL
+    make layer-compare LEVEL=rop_slice A0=... A1=...
+                            # A1's GDS against A0's, passing only on metal and via layers
     make model              # Murphi models (outside CI)
 
 Stages rerun when the content of their inputs changes (`build/LEVEL/stamps`).
