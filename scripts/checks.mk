@@ -11,7 +11,8 @@
 #                      names the runs (rop_slice=S16 rop_top=T23)
 #   make layer-compare LEVEL=rop_slice [A0=...] [A1=...]
 #                      A1's GDS against A0's, layer by layer, failing on a
-#                      difference outside the interconnect and via layers
+#                      difference outside the interconnect and via layers;
+#                      COMPARE_FLAGS=--flat skips the cell-by-cell pass
 
 BUILD ?= build
 KIT_LIB_DIR ?= $(BUILD)/kit/lib
@@ -23,6 +24,7 @@ A0 ?= $(BUILD)/$(LEVEL)/final.gds
 A1 ?= $(BUILD)/$(LEVEL)_a1/final.gds
 COMPARE_TILE ?= 20
 COMPARE_THREADS ?= 2
+COMPARE_FLAGS ?=
 
 .PHONY: fourstate scan-flush check-ir-top spare-inventory layer-compare
 
@@ -65,4 +67,4 @@ layer-compare:
 	@test -n "$(LEVEL)" || { echo "FAIL layer compare: give LEVEL=rop_slice or LEVEL=rop_top"; exit 1; }
 	@mkdir -p $(BUILD)/checks
 	@set -o pipefail; $(PYTHON_EXE) scripts/layer_compare.py $(LEVEL) $(A0) $(A1) \
-	  --tile $(COMPARE_TILE) --threads $(COMPARE_THREADS) | tee $(BUILD)/checks/layer_compare_$(LEVEL).log
+	  --tile $(COMPARE_TILE) --threads $(COMPARE_THREADS) $(COMPARE_FLAGS) | tee $(BUILD)/checks/layer_compare_$(LEVEL).log

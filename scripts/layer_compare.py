@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Compare the A0 and A1 GDS of a level layer by layer.
 
-    layer_compare.py LEVEL A0.gds A1.gds [--tile UM] [--threads N]
+    layer_compare.py LEVEL A0.gds A1.gds [--tile UM] [--threads N] [--flat]
 
 Passes when every layer that differs is an interconnect or via layer of the
 kit's layer map. Exits 1 on any other difference and on any error.
@@ -84,6 +84,45 @@ def layer_index(layout, used, key):
     return layout.layer(db.LayerInfo(*key))
 
 
+# Cells of the same name are compared first, shape by shape and instance by
+# instance. A layer on which no cell's own shapes differ, and under no added
+# or removed instance, is the same when flattened and needs no XOR. Anything
+# else that the cell compare reports sends every layer to the XOR.
+def suspect_layers(a0, a1, keys):
+    diff = db.LayoutDiff()
+    current = {"layer": None}
+    suspects = set()
+    unhandled = []
+
+    def layers_under(side, cell_index):
+        cell = side.layout.cell(cell_index)
+        return {key for key, index in side.used.items() if not cell.begin_shapes_rec(index).at_end()}
+
+    def shape_differs(*_):
+        suspects.add(current["layer"])
+
+    def begin_layer(info, *_):
+        current["layer"] = (info.layer, info.datatype)
+
+    diff.on_begin_layer.add(begin_layer)
+    for side in ("a", "b"):
+        for kind in ("polygon", "box", "path", "text", "edge", "edge_pair", "point", "user_object"):
+            event = getattr(diff, f"on_{kind}_in_{side}_only", None)
+            if event is not None:
+                event.add(shape_differs)
+    diff.on_instance_in_a_only.add(lambda instance, *_: suspects.update(layers_under(a0, instance.cell_index)))
+    diff.on_instance_in_b_only.add(lambda instance, *_: suspects.update(layers_under(a1, instance.cell_index)))
+    for event in ("dbu_differs", "layer_in_a_only", "layer_in_b_only", "layer_name_differs",
+                  "cell_name_differs", "bbox_differs", "per_layer_bbox_differs"):
+        getattr(diff, f"on_{event}").add(lambda *_, event=event: unhandled.append(event))
+
+    if diff.compare(a0.layout, a1.layout, db.LayoutDiff.Verbose | db.LayoutDiff.NoLayerNames):
+        return set()
+    if unhandled or None in suspects:
+        return set(keys)
+    return suspects & set(keys)
+
+
 def compare_shapes(a0, a1, keys, tile, threads):
     processor = db.TilingProcessor()
     processor.dbu = a0.layout.dbu
@@ -137,6 +176,7 @@ def main():
     parser.add_argument("a1")
     parser.add_argument("--tile", type=float, default=20.0, help="tile edge in um")
     parser.add_argument("--threads", type=int, default=2)
+    parser.add_argument("--flat", action="store_true", help="XOR every layer, without the cell compare")
     arguments = parser.parse_args()
     start = time.time()
     level = arguments.level
@@ -157,10 +197,16 @@ def main():
     print(f"  {len(keys)} layers, top cell {a0_box.width():.2f} x {a0_box.height():.2f} um, "
           f"{arguments.tile:g} um tiles, {arguments.threads} threads")
 
-    differences = compare_shapes(a0, a1, keys, arguments.tile, arguments.threads)
+    if arguments.flat:
+        suspects = keys
+        print(f"  {len(keys)} layers compared by XOR, without the cell compare")
+    else:
+        suspects = sorted(suspect_layers(a0, a1, keys))
+        print(f"  {len(keys) - len(suspects)} layers the same cell by cell, {len(suspects)} compared by XOR")
+    differences = compare_shapes(a0, a1, suspects, arguments.tile, arguments.threads)
 
     rows = []
-    for key, region in zip(keys, differences):
+    for key, region in zip(suspects, differences):
         labels = compare_texts(a0, a1, key)
         if region.is_empty() and labels == 0:
             continue

@@ -6,6 +6,8 @@
 metal.gds    an M3 wire, a V2 cut on it and an M5 label added
 moved.gds    one logic cell moved four sites to the right
 added.gds    one inverter added
+edited.gds   a gate shape added inside INVx1_ASAP7_75t_R, which every
+             instance of it then carries
 unknown.gds  a box on layer 63/0, which the kit does not define
 """
 import pathlib
@@ -65,6 +67,12 @@ def main(level, source, out):
     cell.insert(db.CellInstArray(inverter.cell_index(), db.Trans(um(layout, 2.160, 2.160))))
     layout.write(str(out / "added.gds"))
     print("added.gds: INVx1_ASAP7_75t_R at (2.160, 2.160)")
+
+    layout, cell = read(source, level)
+    inverter = layout.cell("INVx1_ASAP7_75t_R")
+    inverter.shapes(layout.layer(7, 0)).insert(box(layout, 0.0, 0.0, 0.02, 0.02))
+    layout.write(str(out / "edited.gds"))
+    print("edited.gds: gate box (0, 0) to (0.02, 0.02) um inside INVx1_ASAP7_75t_R")
 
     layout, cell = read(source, level)
     cell.shapes(layout.layer(63, 0)).insert(box(layout, 10.0, 10.0, 11.0, 11.0))
