@@ -4,9 +4,15 @@ Layer compare of A0 and A1, tried on S16 and T23
 The requirements' hand-off is done when a layer compare against A0 shows A1
 differing only on interconnect and via layers. ``scripts/layer_compare.py``
 makes that compare (``make layer-compare LEVEL=... A0=... A1=...``). It
-reads both GDS files, flattens the level's top cell and takes the XOR of
-every layer and datatype in tiles of 20 um on two threads. Labels are
-compared as well, by string and place. Layer names come at run time from
+reads both GDS files and first compares cells of the same name, shape by
+shape and instance by instance (KLayout's ``LayoutDiff``). A layer on which
+no cell's own shapes differ, and which no added or removed instance
+carries, is the same when flattened. Every other layer is flattened in the
+level's top cell and compared by XOR in tiles of 20 um on two threads, with
+its labels by string and place. Any other finding of the cell compare (a
+layer or database unit that differs, a changed cell outline) sends every
+layer to the XOR, and ``--flat`` (``COMPARE_FLAGS=--flat``) skips the cell
+compare altogether. Layer names come at run time from
 the kit's KLayout layer properties (``asap7.lyp``), with the lefdef layer
 map of ``asap7.lyt`` for the numbers that the properties leave unnamed
 (235/0, the die area). A difference passes only on M1 to M9 and V0 to V8,
@@ -29,25 +35,30 @@ Results
    ============== ========================================= ====================================================== ======
    A1 stand-in    change from S16                           result                                                 exit
    ============== ========================================= ====================================================== ======
-   S16 itself     none                                      ``ok``, 0 differing layers, 35 s                       0
+   S16 itself     none                                      ``ok``, 0 differing layers, 35 s flat                  0
    ``metal``      M3 wire 5 um long, V2 cut, M5 label       ``ok``, 3 differing layers (V2 0.0052 um2, M3 0.2630   0
-                                                            um2, one M5 label), 38 s
+                                                            um2, one M5 label), 8 s (38 s flat)
    ``moved``      AO21x1 at (65.88, 67.50) moved 0.216 um   ``FAIL``, 13 of 16 differing layers not interconnect    1
    ``added``      INVx1 added at (2.16, 2.16)               ``FAIL``, 13 of 16 differing layers not interconnect    1
+   ``edited``     gate box added inside the INVx1 cell      ``FAIL``, 7/0 Gate, 0.8524 um2 over the whole slice,    1
+                                                            9 s (the same with ``--flat``, 52 s)
    ``unknown``    box on 63/0                               ``FAIL``, "layers not in the kit's layer map: 63/0"     1
    none.gds       file missing                              ``FAIL``, "none.gds not found"                          1
    S16, LEVEL     no top cell ``rop_top``                   ``FAIL``, "has no top cell rop_top (top cells:          1
    rop_top                                                  rop_slice)"
    ============== ========================================= ====================================================== ======
 
-The metal pair, as printed::
+The first runs were flat; the cell compare came after them and gave the
+same tables on every pair. The metal pair, as printed::
+
+      31 layers the same cell by cell, 3 compared by XOR
 
     layer    name     purpose     XOR area um2  labels  extent um                          verdict
     25/0     V2       drawing           0.0052       0  (60.00, 44.93) to (60.07, 45.00)   interconnect
     30/0     M3       drawing           0.2630       0  (60.00, 40.00) to (60.07, 45.00)   interconnect
     50/2     M5       label             0.0000       1  -                                  interconnect
 
-  ok layer compare rop_slice: 3 differing layers, all interconnect or via, 38 s
+  ok layer compare rop_slice: 3 differing layers, all interconnect or via, 8 s
 
 The M3 area is below the wire's 0.36 um2 because the new wire crosses
 existing M3. The moved cell, in part::
@@ -79,27 +90,37 @@ GDS merge should drop it (the lefdef option for placement blockages) before
 A0 is handed off, and the top's A0 GDS be written again. Until then every
 compare of the top fails, and ``signoff/pending`` lists it.
 
-To time the top, we removed layer 31/0 from a scratch copy of T23's GDS
-and compared that copy with itself. It passes with no difference:
+To time the top, we removed layer 31/0 from a scratch copy of T23's GDS,
+compared that copy with itself, and ran it against stand-ins that the same
+script made from it (the moved cell is a NAND2x1 at (47.74, 118.26) um):
 
 .. table::
 
-   ================ ============ ========= =========== ==============
-   level            top cell     layers    wall time   peak memory
-   ================ ============ ========= =========== ==============
-   ``rop_slice``    132 x 88 um  34        35 s        0.43 GB
-   ``rop_top``      640 x 236 um 44        12 min 50 s 4.5 GB
-   ================ ============ ========= =========== ==============
+   ====================== ================ ======================================== ============ ===========
+   A1 stand-in            layers by XOR    result                                   wall time    peak memory
+   ====================== ================ ======================================== ============ ===========
+   the copy, flat         44 of 44         ``ok``, no difference                    12 min 50 s  4.5 GB
+   the copy               0 of 44          ``ok``, no difference                    15 s         0.65 GB
+   ``metal``              3 of 44          ``ok``, V2 0.0052 um2, M3 0.3522 um2,    73 s         0.65 GB
+                                           one M5 label
+   ``moved``              16 of 44         ``FAIL``, 13 of 16 differing layers not  11 min 57 s  4.6 GB
+                                           interconnect (well, fin, gate and the
+                                           rest of the cell's base layers)
+   ====================== ================ ======================================== ============ ===========
 
-Both on two threads, with other jobs loading the machine. Most of the top's
-time is the shape XOR over its 384 tiles. The labels are compared flat (7.7
-million on the top, most of them the cells' own pin labels) and account for
-most of the memory.
+All on two threads, with other jobs loading the machine. The flat run
+spends most of its time on the shape XOR over the top's 384 tiles, and most
+of its memory on the labels, which are compared flat (7.7 million, most of
+them the cells' own pin labels). A moved or added standard cell sends all
+its layers to the XOR, the base layers among them, so such a pair takes
+nearly the flat time; it fails in any case. A metal-only A1 sends only the
+metal and via layers that it changed, and those of any via cell that it
+places anew.
 
 Not checked
 -----------
 
-No true A1 has been compared, and no top pair with a difference has run;
-the failing cases were tried on the slice only. V9 and the pad layer are not
+No true A1 has been compared. The added, edited and unmapped-layer cases
+and the file errors were tried on the slice only. V9 and the pad layer are not
 counted as interconnect, and the net and blockage datatypes of the metal
 layers fail like a base layer; neither appears in our GDS.
