@@ -34,6 +34,12 @@ def main(level, build):
     tech = build / "final.lyt"
     generate_klayout_tech.generate_klayout_tech(
         str(flow_home / "platforms/asap7/KLayout/asap7.lyt"), str(tech), lefs, str(build), [], True)
+    # The top's keep-out is a placement blockage in the DEF, which the kit's
+    # technology would stream to 31/0, a layer outside the kit's layer map.
+    text = tech.read_text()
+    if "<produce-placement-blockages>true<" not in text:
+        sys.exit(f"gds.py: no placement blockage setting in {tech}")
+    tech.write_text(text.replace("<produce-placement-blockages>true<", "<produce-placement-blockages>false<"))
     errors = def2stream.merge_gds(
         pya_mod=pya, tech_file=str(tech), layer_map="", in_def=str(build / "final.def"),
         design_name=level, in_files=" ".join(gds_files), seal_file="",
