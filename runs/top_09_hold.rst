@@ -32,16 +32,56 @@ the clock tree stage worked on those figures, so the 59 ps between the two
 went unrepaired. The global route's wires put the same path at -55.4 ps,
 6 ps on the pessimistic side of sign-off.
 
+The slice's timing views
+------------------------
+
+Flat timing of the same database then showed that the launch side was also
+wrong (``top_08_flat_timing``): the slice views left out every wire of the
+slice, because ``flow/stages/abstract.tcl`` extracted the slice into the
+database and never read the extraction into the timer. The views were
+written again from S16's final database with the extraction read back
+(commit e8e38df; the slice itself is unchanged):
+
+.. code-block:: text
+
+   S16 view, at the smallest load          before    after
+   clk to pix_data[33], SS                 279.9     341.6
+   clk to pix_data[33], FF                 160.3     203.5
+   insertion delay (max_clock_tree_path), SS  208.1  245.9
+   insertion delay (max_clock_tree_path), FF  121.7  162.9
+
+So T23 was balanced to a slice insertion 38 ps short at SS, its sign-off saw
+the slices' outputs 40 to 60 ps early (hold misses at the merge buffers that
+flat timing does not have) and their inputs' hold checks 40 to 50 ps short
+(misses into the slices that sign-off did not see).
+
 Fix
 ---
 
-From T25 on, the top repairs hold once more at global route, against the
-global route's wires and with the slow and fast corners loaded together, after
-its setup repair there (``route_repair hold`` in ``flow/rop_top/setup.tcl``).
-Clock pins whose slew the global route puts over 60 ps at SS get leaf buffers
-of their own in the same step (``buffer_slow_clock_sinks``), which also moves
-the latency of those few registers before hold is repaired. What sign-off
-still finds after detailed routing goes to the routed repair stage.
+From T25 on, the top is built on the new views, and it repairs hold once more
+at global route, against the global route's wires and with the slow and fast
+corners loaded together, after its setup repair there (``route_repair hold``
+in ``flow/rop_top/setup.tcl``). What sign-off still finds after detailed
+routing is left to the routed repair stage, which is not yet usable
+(``top_08_routed_repair``).
+
+T25 also tried leaf buffers for slow clock pins (lone spare flops and the
+far ends of long leaf nets, the cause of T23's clock slew misses) at global
+route, chosen on the global route's slews: on T23's database the global
+route read 1.2 to 1.5 times the extracted slew at TT on those pins. All three
+attempts stopped the route stage, so the step was taken out again and the
+slew misses stay open:
+
+.. code-block:: text
+
+   insert_buffer -location            Signal 8 (floating point exception) in
+                                      dpl::Opendp::pointOffMacro, from
+                                      Resizer::insertBufferPostProcess
+   buffers made in the database,      [ERROR EST-0104] inconsistent parasitics state
+   incremental global route over them   (at repair_design)
+   the same, full global route again  [ERROR EST-0104] inconsistent parasitics state
+
+The same stage without the step runs repair_design on the same database.
 
 A trial of the hold repair on T23's clock tree database showed how long it
 takes: 2,278 endpoints missed hold at global route after setup repair, and
