@@ -11,16 +11,16 @@ hardened slice (`rop_slice`, eight 128x64 SRAMs each) plus top logic
 
 The RTL is frozen (see Status). The slice is signed off: `signoff run
 signoff/rop_slice.toml` gives SIGNOFF PASS on its routed database and GDS
-(runs S15 and S16). `make signoff` has rebuilt both levels from a clean
-checkout to GDS and run the sign-off command and the project's checks (S16
-and T21, commit 8b5bd8b). The top of HEAD's RTL is routed with no router
-violation and has its GDS and a full sign-off run in both modes (T23,
-commit 93e8750, with the top's later configuration and constraint fixes
-checked on the same database), but is **not signed off**: it misses hold
-(-49.5 ps at FF), clock port skew and clock slew, IR drop (both as the
-command models the slices and by our own check), and one port-budget item
-(see Open and `signoff/pending`). Setup, DRC, LVS, routing, equivalence,
-crossings and the electrical limits pass.
+(runs S15 and S16). The top of HEAD's RTL was last routed and signed off in
+both modes as run T23 and is **not signed off**: it misses hold (-49.5 ps at
+FF), clock port skew and clock slew, and IR drop, and HEAD's constraints now
+also time the scan pins in the func mode (see Open and `signoff/pending`).
+Setup, DRC, LVS, routing, equivalence, crossings and the electrical limits
+passed on T23. Since T23 the slice's timing views carry the slice's wires
+(they had none), the top repairs hold at global route, one spare flop sits
+on `reg_clk` for the respin, and a chain that ends in a slice has no lockup
+latch before its port; the top run on these changes (T25) had not reached
+sign-off when this README was written (see Status).
 
 ## Targets and measured results
 
