@@ -6,6 +6,7 @@
 #   make place-slice       placed and repaired slice (3_place.odb)
 #   make groute-slice      global route of the placed slice, usage map and overflow
 #   make abstract-slice    LEF and SS/TT/FF timing views of the placed slice
+#   make eco-slice         A1 Change 1 wired into the routed slice (build/rop_slice_a1/)
 #   make synth-top floorplan-top place-top
 #   make groute-top        global route of the placed top, usage map and overflow
 #   make count             trial synthesis counts per unit at LANES=4 and LANES=2,
@@ -199,6 +200,40 @@ $(SLICE)/abstract/rop_slice.lef: $(SLICE)/final.odb $(SLICE)/stamps/abstract.has
 	$(call run,rop_slice,flow/stages/abstract.tcl,abstract_TT,CORNER=TT)
 	$(call run,rop_slice,flow/stages/abstract.tcl,abstract_FF,CORNER=FF)
 
+# ---------------------------------------------------------------------------
+# A1 Change 1, metal-only on the routed slice: the RTL and the documents with
+# the change's patches applied to a copy, then the spare gates wired into
+# A0's final database, the touched nets routed again and the GDS merged
+
+SLICE_A1 := $(BUILD)/rop_slice_a1
+CHANGE1_PATCHES := eco/change1.rtl.patch eco/change1.spec.patch
+
+$(SLICE_A1)/stamps/sources.hash: FORCE
+	@$(STAMP) $@ $(CHANGE1_PATCHES) $(wildcard rtl/*.sv) doc/specification.rst doc/interface.rst
+$(SLICE_A1)/rtl/.patched: $(SLICE_A1)/stamps/sources.hash
+	@rm -rf $(SLICE_A1)/rtl $(SLICE_A1)/doc
+	@mkdir -p $(SLICE_A1)/rtl $(SLICE_A1)/doc
+	@cp rtl/*.sv $(SLICE_A1)/rtl/
+	@cp doc/specification.rst doc/interface.rst $(SLICE_A1)/doc/
+	@for patch in $(CHANGE1_PATCHES); do patch -s -p1 -d $(SLICE_A1) < $$patch || exit 1; done
+	@touch $@
+
+$(SLICE_A1)/stamps/eco.hash: FORCE
+	@$(STAMP) $@ flow/stages/eco.tcl flow/rop_slice/eco_change1.tcl scripts/flow/gds.py $(FLOW_LIB) \
+	  flow/rop_slice/setup.tcl flow/rop_slice/clock.tcl $(SLICE_SDC)
+$(SLICE_A1)/final.odb: $(SLICE)/final.odb $(SLICE_A1)/stamps/eco.hash
+	@mkdir -p $(SLICE_A1)/logs
+	@echo "== rop_slice A1 eco_change1"
+	@LEVEL=rop_slice BUILD_DIR=$(SLICE_A1) ECO_CHANGE=change1 ECO_START=$(SLICE)/final.odb THREADS=$(THREADS) \
+	  $(OPENROAD) flow/stages/eco.tcl > $(SLICE_A1)/logs/eco_change1.log 2>&1 \
+	  || (tail -25 $(SLICE_A1)/logs/eco_change1.log; exit 1)
+	@echo "== rop_slice A1 gds"
+	@$(PYTHON_EXE) scripts/flow/gds.py rop_slice $(SLICE_A1) > $(SLICE_A1)/logs/gds.log 2>&1 \
+	  || (tail -25 $(SLICE_A1)/logs/gds.log; exit 1)
+
+.PHONY: eco-slice
+eco-slice: $(SLICE_A1)/final.odb $(SLICE_A1)/rtl/.patched
+
 place-slice: $(SLICE)/3_place.odb
 groute-slice: $(SLICE)/reports/3_groute_summary.rpt
 cts-slice: $(SLICE)/4_cts.odb
@@ -214,7 +249,7 @@ final-top: $(TOP)/final.odb
 # Stamps and databases made by pattern rules are kept.
 .SECONDARY:
 .PRECIOUS: $(BUILD)/%/3_1_global.odb $(BUILD)/%/3_place.odb $(BUILD)/%/4_cts.odb $(BUILD)/%/5_route.odb $(TOP)/5_2_repair.odb \
-  $(BUILD)/%/final.odb
+  $(BUILD)/%/final.odb $(SLICE_A1)/final.odb
 
 # ---------------------------------------------------------------------------
 # trial synthesis counts, both accepted lane settings
@@ -266,12 +301,13 @@ flat-timing: $(SLICE)/final.odb $(TOP)/final.odb
 	  grep -E "^(ok|FAIL) " $(BUILD)/flat/$$run.log || { echo "FAIL flat $$run: no result"; failed=1; }; \
 	done; exit $$failed
 
-# Every level from a clean checkout to GDS, the sign-off command at each
-# level (slice first, as the top's run reads the slice's), then the
-# project's own checks. Each step runs even when one before it failed.
-signoff: final-slice abstract-slice final-top
+# Every level from a clean checkout to GDS, the slice's A1, the sign-off
+# command at each level (slice first, as the top's run reads the slice's),
+# then the project's own checks. Each step runs even when one before it failed.
+signoff: final-slice abstract-slice final-top eco-slice
 	@failed=""; \
 	for step in "signoff run signoff/rop_slice.toml" "signoff run signoff/rop_top.toml" \
+	    "signoff run signoff/rop_slice_a1.toml" \
 	    "$(MAKE) --no-print-directory check-final" "$(MAKE) --no-print-directory check-spares" \
 	    "$(MAKE) --no-print-directory check-ir-top" \
 	    "$(MAKE) --no-print-directory flat-timing" "$(MAKE) --no-print-directory fourstate" \

@@ -1,6 +1,6 @@
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -541,13 +541,71 @@
+@@ -543,15 +543,77 @@
  Respin
  ------
  
@@ -13,7 +13,9 @@
 -slice has a dedicated spare group (at least 17 NOR4, 4 NAND4, 4 NOR2 and
 -4 inverters) within 5 um of the FIFO head. Change 2 (top) adds a register bit
 -that holds ``quad3_ready`` low, using an existing register's write decode and
--one spare flop.
+-one spare flop. Synthesis keeps no front-end register for write data bits
+-that no register reads, so the bit's write data needs a second spare flop,
+-the ``reg_clk`` one next to the front end.
 +A0 tapes out with spare cells, and A1 changes only metal. Change 1 is in the
 +slice and so in all eight instances. Change 2 is in the top and awaits the
 +customer's approval, so A1 is built both with and without it. Each change is
@@ -22,7 +24,10 @@
 +again.
 +
 +Change 2 (top) adds a register bit that holds ``quad3_ready`` low, using an
-+existing register's write decode and one spare flop.
++existing register's write decode and one spare flop. Synthesis keeps no
++front-end register for write data bits that no register reads, so the bit's
++write data needs a second spare flop, the ``reg_clk`` one next to the front
++end.
 +
 +Change 1, quads with no coverage
 +~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -76,12 +81,15 @@
 +sent, where A0 sends it with pixels of 0. The Interface document gives what the
 +ports see in each revision.
 +
-+The zero detect is 16 NOR4, 4 NAND4 and a NOR4, and the gate on the operation
-+valid a NOR2 and an inverter: 23 gates of the spare group that each slice
-+has for this change within 5 um of the FIFO head (at least 17 NOR4, 4 NAND4,
-+4 NOR2 and 4 inverters). They take about 360 ps at SS, so A0 keeps at least
-+400 ps of setup slack at SS from the FIFO head to the operation valid, and
-+has 596.9 ps (run S14). The RTL change is ``eco/change1.rtl.patch``.
++The zero detect is 16 NOR4, 4 NAND4 and a NOR4 of the spare group that each
++slice has for this change within 5 um of the FIFO head (at least 17 NOR4,
++4 NAND4, 4 NOR2 and 4 inverters). An inverter of the group drives its result
++to the operation valid, about 55 um away, where a NAND2 and an inverter of the
++nearest spare cluster make the gate: 24 gates in all. They take about 360 ps
++at SS, so A0 keeps at least 400 ps of setup slack at SS from the FIFO head to
++the operation valid, and has 596.9 ps (run S14). The RTL change is
++``eco/change1.rtl.patch``, and ``make eco-slice`` wires it into the routed
++slice.
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -6,7 +6,9 @@

@@ -202,6 +202,8 @@ which the project needs and does not contain. `make model` needs rumur
     make final-slice        # the slice from synthesis to its routed database and GDS
     make abstract-slice     # its LEF and SS, TT and FF views, one corner a session
     make final-top          # the top on the slice's views, to its GDS
+    make eco-slice          # A1 Change 1 on the routed slice: spare gates wired
+                            # in, touched nets routed again, GDS (build/rop_slice_a1)
     make signoff            # every level from a clean checkout, the sign-off
                             # command at both levels and the project's checks
     make check-final check-spares flat-timing fourstate scan-flush
