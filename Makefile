@@ -201,21 +201,27 @@ $(SLICE)/abstract/rop_slice.lef: $(SLICE)/final.odb $(SLICE)/stamps/abstract.has
 	$(call run,rop_slice,flow/stages/abstract.tcl,abstract_FF,CORNER=FF)
 
 # ---------------------------------------------------------------------------
-# A1 Change 1, metal-only on the routed slice: the RTL and the documents with
-# the change's patches applied to a copy, then the spare gates wired into
-# A0's final database, the touched nets routed again and the GDS merged
+# A1 Change 1, metal-only on the routed slice: the RTL, the documents and the
+# reference model with the change's patches applied to a copy, the bench's
+# cases from that model, then the spare gates wired into A0's final database,
+# the touched nets routed again and the GDS merged
 
 SLICE_A1 := $(BUILD)/rop_slice_a1
-CHANGE1_PATCHES := eco/change1.rtl.patch eco/change1.spec.patch
+CHANGE1_PATCHES := eco/change1.rtl.patch eco/change1.spec.patch eco/change1.model.patch
 
 $(SLICE_A1)/stamps/sources.hash: FORCE
-	@$(STAMP) $@ $(CHANGE1_PATCHES) $(wildcard rtl/*.sv) doc/specification.rst doc/interface.rst
+	@$(STAMP) $@ $(CHANGE1_PATCHES) $(wildcard rtl/*.sv) doc/specification.rst doc/interface.rst \
+	  model/rop_model.py tests/gen_cases.py
 $(SLICE_A1)/rtl/.patched: $(SLICE_A1)/stamps/sources.hash
-	@rm -rf $(SLICE_A1)/rtl $(SLICE_A1)/doc
-	@mkdir -p $(SLICE_A1)/rtl $(SLICE_A1)/doc
+	@rm -rf $(SLICE_A1)/rtl $(SLICE_A1)/doc $(SLICE_A1)/model $(SLICE_A1)/tests
+	@mkdir -p $(SLICE_A1)/rtl $(SLICE_A1)/doc $(SLICE_A1)/model $(SLICE_A1)/tests
 	@cp rtl/*.sv $(SLICE_A1)/rtl/
 	@cp doc/specification.rst doc/interface.rst $(SLICE_A1)/doc/
+	@cp model/rop_model.py $(SLICE_A1)/model/
+	@cp tests/gen_cases.py $(SLICE_A1)/tests/
 	@for patch in $(CHANGE1_PATCHES); do patch -s -p1 -d $(SLICE_A1) < $$patch || exit 1; done
+	@mkdir -p $(SLICE_A1)/logs
+	@python3 $(SLICE_A1)/tests/gen_cases.py > $(SLICE_A1)/logs/gen_cases.log
 	@touch $@
 
 $(SLICE_A1)/stamps/eco.hash: FORCE

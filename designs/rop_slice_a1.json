@@ -33,22 +33,22 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "build/rop_slice_a1/tests/cases"
     ],
     "plusargs": [
-      "+test=workload",
-      "+test=one_layer",
-      "+test=same_address",
-      "+test=back_to_back",
-      "+test=closing_quad",
-      "+test=last_write",
-      "+test=random +seed=1",
-      "+test=backpressure +seed=2",
-      "+test=reset_mid_tile +seed=3"
+      "+test=workload +cases=build/rop_slice_a1/tests/cases",
+      "+test=one_layer +cases=build/rop_slice_a1/tests/cases",
+      "+test=same_address +cases=build/rop_slice_a1/tests/cases",
+      "+test=back_to_back +cases=build/rop_slice_a1/tests/cases",
+      "+test=closing_quad +cases=build/rop_slice_a1/tests/cases",
+      "+test=last_write +cases=build/rop_slice_a1/tests/cases",
+      "+test=random +seed=1 +cases=build/rop_slice_a1/tests/cases",
+      "+test=backpressure +seed=2 +cases=build/rop_slice_a1/tests/cases",
+      "+test=reset_mid_tile +seed=3 +cases=build/rop_slice_a1/tests/cases"
     ]
   },
   "spec": "build/rop_slice_a1/doc/specification.rst",
-  "model": "model/rop_model.py",
+  "model": "build/rop_slice_a1/model/rop_model.py",
   "macros": [
     "fakeregfile_128x64"
   ],
