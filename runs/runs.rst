@@ -108,3 +108,11 @@ hold -55.5 ps. T24 ran the routed repair stage on T23's routed database:
 hold went from -49.5 ps to +10.0 ps at placement (1,929 buffers), and its
 detailed route was stopped at 1,519,892 violations in its first pass. The
 global-route picture of T23 is ``rop_top_groute_t23.png``.
+
+A1 of the slice (``slice_08_eco_change1``) is Change 1 wired into S16's
+routed database by ``make eco-slice``: 24 spare gates, 106 nets routed
+again, no cell added, moved or resized. Its own sign-off configuration
+passes with setup +75.1 ps at SS, hold +4.3 ps at FF, 0 router violations
+and 0 judged DRC markers, on S16's cells and area. The new path into
+``u_issue.issue_valid`` keeps +279.6 ps of setup at SS and +70.5 ps of hold
+at FF.

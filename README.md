@@ -118,6 +118,11 @@ Closed:
   M7 pairs on each slice's middle, bumps as 16 um pads (T21's 17.0% to
   3.30% as sign-off models the slices).
 - CI runs coverage at both levels.
+- A1 of the slice, Change 1 (`make eco-slice`): 24 spare gates wired into
+  S16's routed database, signed off by `signoff/rop_slice_a1.toml` (SIGNOFF
+  PASS, proved equal to the RTL with `eco/change1.rtl.patch`, no cell added,
+  moved or resized). The new path into `u_issue.issue_valid` has +279.6 ps
+  of setup at SS and +70.5 ps of hold at FF (`runs/slice_08_eco_change1.rst`).
 
 Open (each with its row in `signoff/pending`):
 
