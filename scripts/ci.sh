@@ -48,6 +48,11 @@ step cases cases_reproduce
 step slice_bench signoff run signoff/rop_slice.toml --only lock,design,bench,mutants,coverage --out $out/rop_slice
 step top_bench signoff run signoff/rop_top.toml --only lock,design,bench,mutants,coverage --out $out/rop_top
 
+# the slice's A1: RTL, model and cases with the Change 1 patches, then its bench
+step slice_a1_sources make --no-print-directory build/rop_slice_a1/rtl/.patched
+step slice_a1_bench signoff run signoff/rop_slice_a1.toml --only lock,design,bench,mutants,coverage \
+  --out $out/rop_slice_a1
+
 # slice flow through global placement, with its constraint, macro, supply
 # and floorplan checks, then early sign-off on the placed database
 step slice_flow make --no-print-directory ci-slice
