@@ -158,7 +158,9 @@ Checks seen to fail
 Not checked
 -----------
 
-``lock`` was not applicable, as this worktree has no locked copy beside it.
+``lock`` was not applicable in this run, as the build tree had no locked
+copy beside it. Run alone on an export of the same commit with the locked
+files beside it, it passes (1 of 1 items).
 The top has not been rebuilt on A1's views; Change 1 leaves the
 slice's ports, pins and clock tree as they were, but its abstract was not
 written again. The scan flush and the four-state run were not repeated on
