@@ -1,4 +1,7 @@
-# Metal-only change (flow/LEVEL/eco_CHANGE.tcl) on the routed database ECO_START
+# Metal-only change on a routed database: spare gates wired in by the
+# change's settings (flow/LEVEL/eco_CHANGE.tcl), the nets whose pins changed
+# routed again, then the new revision's database, DEF, netlist and GDS views.
+# ECO_START is the routed database of the revision before.
 source flow/lib/load.tcl
 source flow/lib/report.tcl
 
