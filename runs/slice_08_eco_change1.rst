@@ -10,7 +10,9 @@ gated one. It destroys the wires of every net whose pins changed, routes
 them with an incremental global route and a detailed route, and writes
 ``build/rop_slice_a1/final.{odb,def,v,gds}``. No cell is added, moved or
 resized, and the fill stays where A0 placed it. The gate list is
-``eco_change1_gates.tsv``, written by the stage.
+``eco_change1_gates.tsv``, written by the stage. The runs below started from
+a copy of S16's build folder with ``make -o build/rop_slice/final.odb
+eco-slice THREADS=4``, since HEAD's flow would otherwise rebuild A0 first.
 
 .. table::
 
