@@ -95,6 +95,11 @@ Sign-off
    PASS  drc          3 of 3 items passed, 261 s
    SIGNOFF PASS rop_slice_a1: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
 
+A second run of the committed stage from S16 (32 minutes) wrote the same
+DEF and netlist byte for byte, and ``signoff run`` on it gave SIGNOFF PASS
+again, now with ``record`` passing against the figures of the first
+(29 passed).
+
 ``rtl`` proves all 72 outputs, 4,993 register next states and 1,168 SRAM
 inputs equal to the RTL with ``eco/change1.rtl.patch`` applied. ``frozen``
 finds no change in ports, clock tree, placement, base layers, pins, pin
