@@ -118,3 +118,11 @@ run of its own and has no row above.
 The top's IR check was reworked on T23's database (``top_08_ir_check``).
 The grids compared there were rebuilt on copies of that database and only
 analysed, so none of them is a run.
+
+Run S17 is A1 of the slice (``slice_08_eco_change1``), which is Change 1 wired into S16's
+routed database by ``make eco-slice``: 24 spare gates, 106 nets routed
+again, no cell added, moved or resized. Its own sign-off configuration
+passes with setup +75.1 ps at SS, hold +4.3 ps at FF, 0 router violations
+and 0 judged DRC markers, on S16's cells and area. The new path into
+``u_issue.issue_valid`` keeps +279.6 ps of setup at SS and +70.5 ps of hold
+at FF.
