@@ -75,13 +75,12 @@ set threads 14
 # 6 pins ("fail slew/func/SS: 39 pins over; worst scan_chain14_out_buffer/A
 # 2.031 ns"). With electrical repair alone, T22 went from +2.0 ps after the
 # tree to -78.7 ps at global route (TNS -5.3 ns), on paths whose capture
-# clock comes 131 ps before the launch clock. Hold is repaired there too: the
-# clock tree stages estimate the clock wires, and on T23 the gated branches
-# into the merge buffers came 47 ps later after routing than that estimate,
-# while the slices' taps came 14 ps earlier, so 1,759 endpoints missed hold
-# at FF by up to 49.5 ps. The global route's wires gave -55.4 ps on the same
-# path.
-set route_repair hold
+# clock comes 131 ps before the launch clock. Hold repair there (route_repair
+# hold) sees what the clock tree stages' estimate misses (T23's gated
+# branches into the merge buffers came 47 ps later routed than estimated),
+# but on T25's database it ran 40 minutes at 4,189 endpoints without
+# finishing its first pass, so the top stops at setup repair.
+set route_repair setup
 # Global route's capacity per layer for the detailed route. With 0.25 on
 # every layer (T14) the top's global route put 33% of M2 to use, M6 18% and
 # M7 almost nothing, and the detailed router's first pass left 27,262
