@@ -58,11 +58,27 @@ flat timing does not have) and their inputs' hold checks 40 to 50 ps short
 Fix
 ---
 
-From T25 on, the top is built on the new views, and it repairs hold once more
-at global route, against the global route's wires and with the slow and fast
-corners loaded together, after its setup repair there (``route_repair hold``
-in ``flow/rop_top/setup.tcl``). What sign-off still finds after detailed
-routing is left to the routed repair stage, which is not yet usable
+From T25 on, the top is built on the new views. T25 was also to repair hold
+once more at global route, against the global route's wires and with the
+slow and fast corners loaded together, after its setup repair there
+(``route_repair hold``). After setup repair the global route put 4,189
+endpoints under hold at FF, worst -74.5 ps and -78.5 ns in all (again the
+merge buffers of slice 2), and the repair ran 40 minutes without finishing its
+first pass:
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 4189 endpoints with hold violations.
+   Iteration | Resized | Buffers | Cloned Gates |   Area   |   WNS   |   TNS   | Endpoint
+           0 |       0 |       0 |            0 |    +0.0% | -74.478 | -78510.938 | u_merge.g_slice[2].u_buffer.entry[262]$_DFFE_PP_/D
+
+It was stopped so that T25 could reach detailed routing and sign-off in the
+time at hand, and the top is back at setup repair only there
+(``route_repair setup``). The same repair at the clock tree stage, on
+estimated wires, put 5,884 buffers in within two minutes. Hold repair at
+global route therefore needs a cheaper form before it goes back in: a
+margin at the clock tree stage for the gated branches only, or the routed
+repair stage once its detailed route keeps the rest of the routing
 (``top_08_routed_repair``).
 
 T25 also tried leaf buffers for slow clock pins (lone spare flops and the
