@@ -126,7 +126,36 @@ Closed:
   S16's routed database, signed off by `signoff/rop_slice_a1.toml` (SIGNOFF
   PASS, proved equal to the RTL with `eco/change1.rtl.patch`, no cell added,
   moved or resized). The new path into `u_issue.issue_valid` has +279.6 ps
-  of setup at SS and +70.5 ps of hold at FF (`runs/slice_08_eco_change1.rst`).
+  of setup at SS and +70.5 ps of hold at FF (`runs/slice_08_eco_change1.rst`,
+  run S17).
+- The A1 changes written into the specification as patches in `eco/`,
+  reviewed case by case (findings R14 to R23 in `doc/design_review.rst`, each
+  fixed), with A1's verification as patches too: `make a1-bench` builds A1
+  with Change 1, and with Changes 1 and 2, and passes the model self-test,
+  the cases and the benches of both variants (Change 1 top bench 16 of 16,
+  Change 1 and 2 top bench 16 of 16, slice 14 of 14; `runs/a1_bench.rst`).
+- The spare inventory of each level (`make spare-inventory`, tables of S16
+  and T23 in `runs/`) and both changes planned gate by gate against it
+  (`runs/spare_inventory.rst`). Change 2 needs a write data register on
+  `reg_clk`, which A0 lacked, so from T25 on the spare flop nearest the
+  register front end is clocked by `reg_clk` before the tree is built.
+- The slice's timing views now carry the slice's extracted wires (they had
+  none, so the top was balanced and signed off against a slice 38 ps faster
+  at SS than it is; `runs/top_09_hold.rst`).
+- Why T23 missed hold after routing, term by term (`runs/top_09_hold.rst`):
+  the gated capture branch into the merge buffers came 47 ps later routed
+  than the clock tree stage estimated, the slices' branch 14 ps earlier.
+- `make check-ir-top` keeps every top resistance and draws each slice's
+  current at the points where the slice's own run draws it
+  (`runs/top_08_ir_check.rst`); it fails on T23 (3.42%, 4.97%), so the top's
+  IR row is a miss of the design, not of the command.
+- `make layer-compare` (A1 against A0 per layer, passing only on metal and
+  via layers) and `make handoff` (GDS, LEF, Liberty and SPEF per corner,
+  netlist and SDC per mode), each tried on the slice and the first shown
+  failing on a moved and an added cell (`runs/layer_compare.rst`,
+  `runs/handoff_views.rst`). The GDS merge no longer streams the top's
+  keep-out to a layer outside the kit's map.
+- Integration notes (`doc/integration.rst`).
 
 Open (each with its row in `signoff/pending`):
 
