@@ -159,8 +159,29 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # straps reach past the outer rail of the spine's first and last rows; with
 # a halo equal to the cut-back that rail got 16 vias instead of 235, and the
 # top's VSS dropped 20.6% there (T15).
-define_pdn_grid -name slice -macro -cells rop_slice -voltage_domains CORE \
+# The slice grid is laid only over the slices' supply pins
+# (-grid_over_pg_pins). Over the whole slice its M7 straps would run onto the
+# die's north and south edges, and pdngen would make 216 M7 pins of each net
+# there.
+define_pdn_grid -name slice -macro -grid_over_pg_pins -cells rop_slice -voltage_domains CORE \
   -orient {R0 MX} -halo {1.0 0.54 1.0 0.54}
+
+# slice M7 pairs
+# The slice's 0.288 um M6 pins drop 3 to 4 mV between M7 straps 9.6 um apart
+# and 14 mV over the 7.6 um from the last strap to each pin end (T23). Over
+# the slices the slice grid's own M7 pairs replace the core's: still a pair
+# on the middle, at a pitch just under half the core's that brings the
+# outermost pairs to about 0.3 um inside the pin ends. The top routes only
+# 395 um of signal wire on M7 (T23).
+set slice_pins [[$slice_master findMTerm VDD] getBBox]
+set slice_pin_reach [expr {$slice_width / 2.0 - [ord::dbu_to_microns [$slice_pins xMin]] - $m7_width - $m7_spacing / 2.0 - 0.3}]
+set slice_m7_pitch [expr {floor(1000.0 * $slice_pin_reach / ceil($slice_pin_reach / ($m7_pitch / 2.0))) / 1000.0}]
+set slice_m7_offset [expr {fmod($slice_width / 2.0 - ($m7_width + $m7_spacing) / 2.0, $slice_m7_pitch)}]
+utl::info FLW 121 [format "slice M7 pitch %.2f um" $slice_m7_pitch]
+add_pdn_stripe -grid slice -layer M7 -width $m7_width -spacing $m7_spacing \
+  -pitch $slice_m7_pitch -offset $slice_m7_offset
+add_pdn_connect -grid slice -layers {M7 M8}
+
 # Every crossing of M7 with a slice's M6 strap takes 4 x 7 cuts at a pitch
 # of 0.078 um (46 nm apart, V6.S.1-2-3 wants 45) in place of 3 x 2, since
 # sign-off draws each slice pin's current through the one array at the
@@ -169,25 +190,31 @@ define_pdn_grid -name slice -macro -cells rop_slice -voltage_domains CORE \
 add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch 0.078
 pdngen
 
-# Each slice must have an M7 strap of both nets within 0.5 um of its middle.
+# Each slice must have an M7 strap of both nets within 0.5 um of its middle
+# and within 1.5 um of both ends of its supply pins.
 foreach inst [$block getInsts] {
   if {[$inst getMaster] ne $slice_master} continue
   set box [$inst getBBox]
-  set middle [expr {([$box xMin] + [$box xMax]) / 2}]
+  set targets [list \
+    middle [expr {([$box xMin] + [$box xMax]) / 2}] 0.5 \
+    "west pin end" [expr {[$box xMin] + [$slice_pins xMin]}] 1.5 \
+    "east pin end" [expr {[$box xMin] + [$slice_pins xMax]}] 1.5]
   foreach net_name {VDD VSS} {
-    set nearest ""
-    foreach swire [[$block findNet $net_name] getSWires] {
-      foreach wire [$swire getWires] {
-        if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M7"} continue
-        if {[$wire yMax] < [$box yMin] || [$wire yMin] > [$box yMax]} continue
-        set distance [expr {abs(([$wire xMin] + [$wire xMax]) / 2 - $middle)}]
-        if {$nearest eq "" || $distance < $nearest} {
-          set nearest $distance
+    foreach {target x limit} $targets {
+      set nearest ""
+      foreach swire [[$block findNet $net_name] getSWires] {
+        foreach wire [$swire getWires] {
+          if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M7"} continue
+          if {[$wire yMax] < [$box yMin] || [$wire yMin] > [$box yMax]} continue
+          set distance [expr {abs(([$wire xMin] + [$wire xMax]) / 2 - $x)}]
+          if {$nearest eq "" || $distance < $nearest} {
+            set nearest $distance
+          }
         }
       }
-    }
-    if {$nearest eq "" || $nearest > [ord::microns_to_dbu 0.5]} {
-      error "no $net_name M7 strap within 0.5 um of the middle of [$inst getName]"
+      if {$nearest eq "" || $nearest > [ord::microns_to_dbu $limit]} {
+        error "no $net_name M7 strap within $limit um of the $target of [$inst getName]"
+      }
     }
   }
 }
