@@ -1,12 +1,15 @@
 # Bump pads of the top's supplies for the sign-off IR-drop check, printed
 # as the [power] sources of signoff/rop_top.toml:
 #   LEVEL=rop_top BUILD_DIR=build/rop_top openroad -no_init -exit scripts/flow/bump_sources.tcl
-# Bumps stand on M9 at 50 um pitch per rail. The columns sit as close to the
-# slices' middles as one 50 um grid allows, the VSS rows run through the
-# middles of the lower slices and the VDD rows halfway between them. Each
-# bump is a 16 um square pad that joins every M9 strap of its net lying
+# Bumps stand on M9 at 50 um pitch per rail. Both rails share the rows, which
+# lie symmetric about the die's middle, so that the outer rows of each rail
+# are 18 um from the north and south edges. In a row the VDD and VSS bumps
+# alternate 25 um apart, the VDD columns 12.5 um west and the VSS columns
+# 12.5 um east of the slices' middles, as near as one 50 um grid allows.
+# Each bump is a 16 um square pad that joins every M9 strap of its net lying
 # wholly beneath it, so each of those straps gets a feed point every 1.6 um
-# (one strap width) along the pad. No strap runs over the keep-out.
+# (one strap width) along the pad. No strap runs over the keep-out, and no
+# pad stands over the die's edge.
 source flow/lib/load.tcl
 load_stage 2_floorplan
 
@@ -20,23 +23,22 @@ set die_top [ord::dbu_to_microns [$die_box yMax]]
 
 # bump grid from the slices
 set residues {}
-set lower_middle_y ""
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "rop_slice"} continue
   set box [$inst getBBox]
-  set middle_x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-  set middle_y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-  lappend residues [expr {fmod($middle_x, $pitch)}]
-  if {$lower_middle_y eq "" || $middle_y < $lower_middle_y} {
-    set lower_middle_y $middle_y
-  }
+  lappend residues [expr {fmod([ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]], $pitch)}]
 }
 if {[llength $residues] != 8} {
   error "found [llength $residues] slices, not 8"
 }
-set column_x [expr {[tcl::mathop::+ {*}$residues] / [llength $residues]}]
-set row_y [dict create VSS [expr {fmod($lower_middle_y, $pitch)}]]
-dict set row_y VDD [expr {fmod([dict get $row_y VSS] + $pitch / 2.0, $pitch)}]
+set middle_x [expr {[tcl::mathop::+ {*}$residues] / [llength $residues]}]
+set column_x [dict create \
+  VDD [expr {fmod($middle_x - $pitch / 4.0 + $pitch, $pitch)}] \
+  VSS [expr {fmod($middle_x + $pitch / 4.0, $pitch)}]]
+set row_y [expr {fmod($die_top / 2.0, $pitch)}]
+if {$row_y < $pad / 2} {
+  set row_y [expr {$row_y + $pitch}]
+}
 
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
@@ -55,8 +57,9 @@ foreach net_name {VDD VSS} {
 
   puts "sources.$net_name = \["
   set bumps 0
-  for {set bump_x $column_x} {$bump_x < $die_right} {set bump_x [expr {$bump_x + $pitch}]} {
-    for {set bump_y [dict get $row_y $net_name]} {$bump_y < $die_top} {set bump_y [expr {$bump_y + $pitch}]} {
+  for {set bump_x [dict get $column_x $net_name]} {$bump_x + $pad / 2 <= $die_right} {set bump_x [expr {$bump_x + $pitch}]} {
+    if {$bump_x < $pad / 2} continue
+    for {set bump_y $row_y} {$bump_y + $pad / 2 <= $die_top} {set bump_y [expr {$bump_y + $pitch}]} {
       set pad_points {}
       foreach strap [lsort -real -index 0 $straps] {
         lassign $strap x0 x1 y0 y1
