@@ -117,13 +117,15 @@ Power and bumps
 The block's supply pins are its M9 straps of VDD and VSS, 1.6 um wide and
 5.2 um per pair, over the whole block outside the keep-out. Sign-off feeds
 them from bumps on M9, taken as 16 um square pads on a 50 um grid per rail,
-each joining the straps of its net that lie wholly beneath it. The bump
-columns stand at x = 32 + 50k um (k = 0 to 12), within 9.5 um of every
-slice's middle. The VSS rows lie at y = 44, 94, 144 and 194 um, through the
-lower slices' middles, and the VDD rows at y = 19, 69, 119, 169 and 219 um,
-halfway between. The keep-out takes the bumps at (632, 194) and (632, 219),
-so there are 64 VDD and 51 VSS bumps. The chip's bump map must put a pad of
-the right net at each of these points, or the drops below do not hold.
+each joining the straps of its net that lie wholly beneath it. Both rails
+have rows at y = 18, 68, 118, 168 and 218 um. The VDD columns stand at
+x = 19.5 + 50k um (k = 0 to 12) and the VSS columns at x = 44.5 + 50k um
+(k = 0 to 11), 12.5 um either side of the slices' middles as near as the
+grid allows. The keep-out takes the VDD bump at (619.5, 218), so there are
+64 VDD and 60 VSS bumps. The chip's bump map must put a pad of the right net
+at each of these points, or the drops below do not hold. Up to T25 the map
+had common columns at x = 32 + 50k um, VSS rows at y = 44, 94, 144 and
+194 um and VDD rows at y = 19, 69, 119, 169 and 219 um.
 ``scripts/flow/bump_sources.tcl`` prints the points from the top's
 floorplan into the ``[power]`` table of ``signoff/rop_top.toml``.
 
@@ -173,7 +175,11 @@ taken as ideal. The run record "Top power grid for the slices' real power"
 gives the analysis. The next top run has 4 x 7 cuts in place of 3 x 2 at
 each crossing of M7 with a slice's M6 pin. Laid on T23's database, these
 arrays bring the sign-off figure to 2.53% and 2.96%, still over the top's
-share, so T23's drop will change but is not expected to pass.
+share, so T23's drop will change but is not expected to pass. The run after
+T25 adds the slice grid's own M7 pairs at 4.62 um and the bump rows above.
+Laid on T23's database they read 1.38% and 1.58% in ``make check-ir-top``
+and 3.07% and 3.17% in sign-off's model, which draws each slice's power at
+its middle, now farther from the bumps of each rail.
 
 Clocks
 ------

@@ -495,15 +495,21 @@ Each slice draws about 89 mW, so the top carries about 0.75 W over
 for. M8 and M9 carry nothing but power, so both are a dense mesh of 1.6 um
 straps at 1.0 um spacing (5.2 um per VDD and VSS pair, 31% of each layer per
 net). Wider straps would need two cuts at every via (from 1.805 um), and long
-straps of 1 um and more need the 1.0 um spacing. M7 keeps 0.544 um straps,
-now 9.6 um apart, a pitch that divides the slice column pitch of 144 um. A
-VSS and VDD pair lies on the middle of every slice.
+straps of 1 um and more need the 1.0 um spacing. M7 keeps 0.544 um straps.
+Outside the slices they are 9.6 um apart, a pitch that divides the slice
+column pitch of 144 um. Over each slice they are 4.62 um apart, with a VSS
+and VDD pair on the slice's middle and the outermost pairs about 0.3 um
+inside the ends of its M6 pins, since the 0.288 um pins drop several
+millivolts between straps 9.6 um apart. These straps end at the slice's
+outermost pins, short of the die's edge.
 
-The bumps are taken as 16 um square pads on a 50 um grid per rail. The
-columns lie within 9.5 um of every slice's middle, the VSS rows run through
-the lower slices' middles and the VDD rows lie halfway between. A pad joins
-every M9 strap of its net wholly beneath it (two or three), and sign-off gets
-those straps under each pad as its power sources.
+The bumps are taken as 16 um square pads on a 50 um grid per rail. Both
+rails share five rows, symmetric about the die's middle and 18 um from its
+north and south edges, where the slices' outermost pins lie. In a row the
+VDD and VSS pads alternate 25 um apart, the VDD columns 12.5 um west and the
+VSS columns 12.5 um east of the slices' middles, as near as the grid allows.
+A pad joins every M9 strap of its net wholly beneath it (two or three), and
+sign-off gets those straps under each pad as its power sources.
 
 Sign-off's analysis takes each slice's power at the middle of each of its M6
 pins, so that one via array there carries the whole pin's share, where the

@@ -109,9 +109,107 @@ the extra straps cost little. M7 cannot be made wider to help: the flow's KLayou
 at most 640 nm across an upright M7 (M7.W.2) and the technology LEF's width
 table ends at 0.544 um.
 
+Grid for the run after T25
+--------------------------
+
+T25 carries only the 0.078 um cut pitch. Two changes, both to the top
+alone, bring the check under 2.0% on both nets when laid on T23's database.
+
+The slice grid now has its own M7 pairs, 4.62 um apart, still with a pair on
+each slice's middle. The pitch is the largest up to half the core's (4.8 um)
+that brings the outermost pairs to about 0.3 um inside the pin ends, so the
+last 7.6 um of each pin are fed too. With ``-grid_over_pg_pins`` the grid
+covers only the slice's supply pins, and its straps stop at the outermost
+pins (y = 0.74 and 1.29 um at the south edge) in place of running onto the
+die's edge, where pdngen made 216 M7 pins of each net. The floorplan now
+also stops if a slice has no M7 strap of either net within 1.5 um of each
+end of its pins.
+
+The bump rows of both rails now lie at y = 18, 68, 118, 168 and 218 um,
+18 um from the north and south edges. To keep the pads 25 um apart, as
+before, the two rails no longer share columns: VDD stands 12.5 um west and
+VSS 12.5 um east of the slices' middles (64 VDD and 60 VSS bumps, from 64
+and 51). The ``[power]`` sources were generated again by
+``scripts/flow/bump_sources.tcl`` from the new floorplan.
+
+Neither change alone is enough. The new M7 alone leaves VSS at 2.73%,
+worst at the die's edges 42 to 44 um from the VSS rows, and the new rows
+alone leave the pins' own drop between the 9.6 um straps (3.29%, 3.21%).
+Together they read, worst slices of each net::
+
+   ok ir-top VDD u_slice0: 1.38% (9.7 mV) at (47.4720, 1.4370), at most 2.0%
+   ok ir-top VDD u_slice4: 1.30% (9.1 mV) at (47.4720, 229.2030), at most 2.0%
+   ok ir-top VSS u_slice4: 1.58% (11.1 mV) at (125.5520, 234.9870), at most 2.0%
+   ok ir-top VSS u_slice6: 1.55% (10.8 mV) at (413.5520, 234.9870), at most 2.0%
+
+The figures below come from T23's database with the supplies rebuilt by the
+power grid section of the floorplan (the signal wires removed, since pdngen
+leaves out straps that touch them), then this check and the copy that draws
+each slice's power as sign-off does. The T25 row reproduces the table above.
+
+.. table::
+
+   ================================================= ============= =============
+   grid on T23's database                            this check    as sign-off
+                                                     VDD, VSS      VDD, VSS
+   ================================================= ============= =============
+   T25 (cuts at 0.078 um), T23's bump map            3.13%, 4.62%  2.53%, 2.96%
+   T25, new bump rows                                3.29%, 3.21%  3.25%, 3.25%
+   slice M7 at 4.62 um, T23's bump map               1.51%, 2.73%  2.28%, 2.83%
+   **slice M7 at 4.62 um, new bump rows (proposed)** 1.38%, 1.58%  3.07%, 3.17%
+   the same, VDD columns on the slices' middles      1.40%, 1.91%  2.22%, 3.18%
+   ================================================= ============= =============
+
+The new bump map costs sign-off's figure 0.8% on VDD and 0.3% on VSS. Sign-off draws each
+slice's whole power on the line through its middle, 44 um from the die's
+edge, where T23's map had a VSS row and a column of both rails within 9 um.
+The new columns stand 3.5 um to 21.5 um from the slices' middles and the
+rows 25 um from them, and the worst points are the middles farthest from a
+column of their net (u_slice0 on VDD, u_slice7 on VSS)::
+
+   FAIL ir-top VDD: 3.07% (21.5 mV) over 2.0%
+   FAIL ir-top VSS: 3.17% (22.2 mV) over 2.0%
+
+No map on the 50 um grid per rail serves both: rows near the die's edges
+for both rails put them 25 um from the slices' middles, and two interleaved
+column sets cannot both lie near all four slice middles, which span 18 um
+of the 50 um grid. The last row keeps VDD's columns on the middles and
+moves only VSS's by 25 um, which helps VDD in sign-off's model (2.22%) but
+leaves VSS at 1.91% in this check and 3.18% in sign-off's. We chose the map
+with both rails 12.5 um off the middles, which passes this check with the
+most margin.
+
+The floorplan stage itself was run on a copy of T23's ``1_synth.odb``
+(3 min 20 s). pdngen, the strap checks of the floorplan and
+``check_power_grid`` on both nets pass, and the floorplan's supply pins are
+the 123 M9 pins of each net that T23 has, with no M7 pin::
+
+   [INFO FLW-0121] slice M7 pitch 4.62 um
+   [INFO PSM-0040] All shapes on net VDD are connected.
+   [INFO PSM-0040] All shapes on net VSS are connected.
+
+With the slice grid's pitch forced back to 9.6 um on a copy, the new end
+check stops the floorplan as it must::
+
+   Error: regrid.tcl, 33 no VDD M7 strap within 1.5 um of the west pin end of u_slice0
+
+For a quick DRC, the supply shapes of M5 to M9 and V5 to V8 and the slices'
+M6 pins in four windows (the west pin end of u_slice2 at the south edge,
+u_slice2's middle by the spine, u_slice6's east end at the north edge and
+the keep-out's corner) were run through the flow's KLayout deck, on the new
+floorplan and on T23's. Both give only the via-width classes V5.M6.AUX.2,
+V6.M7.AUX.2 and V7.M8.AUX.2, which T23's grid also has and sign-off passed
+(2,645 V6 and 18,472 V7 markers away from the window borders, from 553 and
+12,891, since there are more and larger arrays). No other class appears
+away from the window borders.
+
 Not checked
 -----------
 
-None of these grids has been through DRC or a routed top run. The VSS figure at the die's north and south edges needs the
-bump map as well, which was not changed here. The check was run with one
-slice power (S16's) for all eight slices, as sign-off does.
+None of these grids has been through a routed top run. The new M7 pairs
+take about a quarter of M7 over the slices for each net, where the top
+routed almost nothing in T23, but placement and routing of the next run
+will show whether anything moves. The quick DRC covers four windows only,
+and leaves out M1 to M4 and the slices' own layout. Sign-off's own IR run
+was not repeated on these grids, only its stand-in. The check was run with
+one slice power (S16's) for all eight slices, as sign-off does.
