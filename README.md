@@ -161,46 +161,50 @@ Open (each with its row in `signoff/pending`):
 
 - Top hold (T23): -29.8 ps at SS, -38.0 ps at TT and -49.5 ps at FF (1,759
   endpoints at FF, worst from the slices' pixel outputs into the merge
-  buffers). The routed repair stage (`make repair-top`) took the same
-  database to +10.0 ps with 1,929 hold buffers (T24), but its detailed
-  route read 1,519,892 violations at 60% of its first pass and was stopped;
-  it stays out of the top's chain until that is understood.
+  buffers). Two causes were found (`runs/top_09_hold.rst`): the slice views
+  had none of the slice's wires (fixed), and the gated capture branch into
+  the merge buffers comes 47 ps later routed than the clock tree stage
+  estimates. T25 repairs hold at the clock tree stage on the fixed views, but
+  its global route still put 4,189 endpoints under hold at FF (worst
+  -74.5 ps), and hold repair against the global route's wires did not finish
+  a pass in 40 minutes, so it was stopped. The routed repair stage repairs
+  such a database (T24: +10.0 ps with 1,929 buffers) but its detailed route
+  reroutes the whole top; two faults of the stage are fixed and the main
+  cause is still open (`runs/top_08_routed_repair.rst`).
+- Top setup on the scan ports (T25, global route): with the func budget that
+  the specification now gives scan pins, `scan_out[14]` misses by 342.2 ps
+  and four more scan port paths by up to 157.2 ps. Every scan port stands on
+  the south edge's centre, while the chains begin and end across the die; the
+  chains' ends or the ports must move.
 - Top clocks (T23): port registers up to 47.7 ps from the mean at SS against
-  44.45 ps (4 of 2,016), clock slew 80.1 ps at 26 pins against 60 ps (spare
-  flops' clock pins, at TT).
-- Top IR drop (T23): 3.30% on VDD and 3.65% on VSS against 2.0%, at the
-  slices' middles. The command draws each slice's power at the middle of each
-  of its M6 supply pins, where the slice's cells draw it along the pins. Our
-  own check, `make check-ir-top`, keeps every resistance of the top and draws
-  each slice's current at the points along its pins where the slice's own
-  run draws it. It reads 3.42% and 4.97%, worst at the pin ends next to the
-  die's north and south edges, since the pins' own resistance between the
-  top's M7 straps (9.6 um apart, 7.6 um short of the pin ends) is counted at
-  neither level otherwise (`runs/top_08_ir_check.rst`). The grid was rebuilt
-  for the slices' real power (`runs/top_07_power_grid.rst`); T21 dropped
-  17.0% and 17.8%.
-- Top `sdc` (T23): nine scan inputs reach the AND with `scan_en` in front
-  of a slice chain rather than an SI pin, and the specification gives scan
-  inputs no input budget in the func mode.
-- Layer compare (T23): the top's GDS carries the northeast keep-out as a
-  placement blockage on layer 31/0, which the kit's layer map does not
-  define, so every layer compare of the top fails until the GDS merge
-  drops it (`runs/layer_compare.rst`).
-- The slice's abstract (S16) is written after an extraction that leaves
-  timing unannotated (23,405 drivers without parasitics), so its input hold
-  times are up to 50 ps short at SS against the same views on the SPEF
-  (`runs/handoff_views.rst`). The top was built and signed off on it.
-  `make handoff` writes its Liberty views on the sign-off SPEF.
-- Flat timing (T23 with S16): setup -38.0 ps at SS on `wb1_ready` into the
-  merge's output register, a port path that the flat script refers to its
-  own clock reference (sign-off's port budgets pass); hold -18.8 ps at SS
-  and -31.3 ps at FF in func, -3.8 ps and -24.8 ps in shift.
-- The T23 database was built with the func constraints' false path to the
-  slices' `scan_in` pins and the static `scan_in` crossing entry, which
-  match nothing once `scan_en` gates those pins. Both were removed after
-  the flow stages had run; `exceptions` and `crossings` pass with them
-  removed on the same database (`signoff run --only`), and the flow's
-  timing had no path through them.
+  44.45 ps (4 of 2,016), clock slew 80.1 ps at 26 pins against 60 ps at TT
+  (lone spare flops and the far ends of long leaf nets). Leaf buffers for
+  those pins at global route stopped the route stage three times (a
+  floating point exception in `insert_buffer`, then EST-0104) and were taken
+  out again.
+- Top IR drop (T23): 3.30% on VDD and 3.65% on VSS against 2.0% as the
+  command models the slices; `make check-ir-top` reads 3.42% and 4.97%. T25
+  has denser V6 arrays at the slices' pins. HEAD's floorplan, not yet run,
+  puts M7 pairs 4.62 um apart over every slice and both rails' bumps in five
+  rows reaching 18 um from the north and south edges: on T23's database
+  with its supplies rebuilt, 1.38% and 1.58% in our check, 3.07% and 3.17%
+  in the command's model, which draws each slice's power on the line through
+  its middle (`runs/top_08_ir_check.rst`).
+- Top `sdc` (T23): the func mode had no budget for scan pins; the
+  constraints now give them the specification's (commit 39457d3), not yet
+  through sign-off.
+- Layer compare of the top: T23's GDS carries the keep-out on 31/0, outside
+  the kit's map; the merge leaves it out from commit dc93bee, and no top GDS
+  has been written with that yet.
+- Flat timing (T23 with S16): hold -18.8 ps at SS and -31.3 ps at FF in
+  both modes, on the top's own spine and merge paths as in sign-off and at
+  the slice boundary; setup passes. It was run before the views were fixed.
+- Run T25 (the top on HEAD's flow but for the grid and the route stage's
+  later edits; below) was in detailed routing, with 22,174 violations after
+  its first pass, when this README was written; it has no sign-off yet.
+- A1 of the top (Change 2, and the top on A1's slices), A1's hand-off
+  views and release 1.0 are not built. `make signoff` has not been run from
+  a clean checkout since T21.
 - The top bench's mutants ran on commit 7d6e039 (the same four survivors as
   before); commit ef3a84c's RTL has been through the bench and the
   co-simulation, and its mutants run in CI.
@@ -216,12 +220,15 @@ Open (each with its row in `signoff/pending`):
   figures do not.
 
 Figures in this README come from the runs named in the table. S15 and S16
-are the slice on the flow of commit 66b086a, which later flow changes leave
-as it was; S16 repeats S15 from a clean checkout. T21 is the top of commit
-8b5bd8b, built and signed off by `make signoff`. T23 is the top of HEAD's
-RTL on the flow of commit 93e8750, which HEAD keeps; HEAD's later commits
-change only the top's constraints and sign-off configuration as described
-under Open, one comment in the top's setup, and the documents.
+are the slice on the flow of commit 66b086a; S16 repeats S15 from a clean
+checkout, and its views were written again with the slice's wires by
+commit e8e38df (the slice itself is unchanged). S17 is A1 of the slice,
+Change 1 on S16's routed database. T21 is the top of commit 8b5bd8b, built
+and signed off by `make signoff`. T23 is the top of HEAD's RTL on the flow
+of commit 93e8750. T25 is the top on the flow and slice views of commit e8e38df to
+its clock tree stage (8 threads) and of commit b154473 from global route on
+(14 threads, setup repair only at global route); HEAD's floorplan and bump
+map came later and are not in T25.
 
 ## Layout of the repository
 
