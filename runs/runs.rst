@@ -59,7 +59,7 @@ from one netlist.
    T23 rop_top   sign-off       +3.0   0        -49.5   0        0      11,374   60,172 ``top_07_power_grid``
    T24 rop_top   routed repair  n/a    n/a      +10.0   n/a      n/a    n/a      n/a    ``top_07_power_grid``
    S17 rop_slice sign-off, PASS +75.1  0        +4.3    0        0      3,645    21,841 ``slice_08_eco_change1``
-   T25 rop_top   detailed route -342.2 -614.9   -74.5   0        n/a    11,387   60,553 ``top_10_t25``
+   T25 rop_top   global route   -342.2 -614.9   -74.5   0        n/a    11,387   60,553 ``top_10_t25``
    === ========= ============== ====== ======== ======= ======== ====== ======== ====== ===========================
 
 For S1 to T8, WNS is the placement figure. Where a global route was run, its own WNS was
@@ -120,6 +120,9 @@ run of its own and has no row above.
 The top's IR check was reworked on T23's database (``top_08_ir_check``).
 The grids compared there were rebuilt on copies of that database and only
 analysed, so none of them is a run.
+
+T25 (``top_10_t25``) was in detailed routing when its row was written; its
+figures are the global route's, after setup repair.
 
 S17 is A1 of the slice (``slice_08_eco_change1``), which is Change 1 wired into S16's
 routed database by ``make eco-slice``: 24 spare gates, 106 nets routed
