@@ -6,7 +6,6 @@ source flow/lib/load.tcl
 source flow/lib/report.tcl
 
 set change $::env(ECO_CHANGE)
-source flow/$level/eco_$change.tcl
 if {[info exists ::env(THREADS)]} {
   set_thread_count $::env(THREADS)
 }
@@ -52,11 +51,17 @@ proc find_iterm {inst_name pin} {
 }
 
 # A spare is free while its inputs are on tie cells and its output drives
-# nothing.
+# nothing. A spare flop is free while its D is on a tie cell and its QN drives
+# only the next link of its scan chain, and it keeps its clock, scan enable
+# and chain.
 proc check_free_spare {inst_name} {
   set inst [[ord::get_db_block] findInst $inst_name]
   if {$inst eq "NULL"} {
     error "ECO: no spare $inst_name"
+  }
+  if {[[$inst getMaster] isSequential]} {
+    check_free_spare_flop $inst
+    return
   }
   foreach iterm [$inst getITerms] {
     if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
@@ -74,11 +79,70 @@ proc check_free_spare {inst_name} {
   }
 }
 
+proc check_free_spare_flop {inst} {
+  set inst_name [$inst getName]
+  set net [[$inst findITerm D] getNet]
+  set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+  if {$driver eq "NULL" || ![string match TIE* [[[$driver getInst] getMaster] getName]]} {
+    error "ECO: spare flop $inst_name/D is not on a tie cell"
+  }
+  if {[[$inst findITerm CLK] getNet] eq "NULL"} {
+    error "ECO: spare flop $inst_name has no clock"
+  }
+  set net [[$inst findITerm QN] getNet]
+  if {$net ne "NULL"} {
+    check_chain_link $inst_name $net
+  }
+}
+
+# A chain link may pass hold buffers on its way to the next scan input.
+proc check_chain_link {inst_name net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SI"} continue
+    set load [$iterm getInst]
+    set inputs [lmap each [$load getITerms] {expr {[$each isInputSignal] ? $each : [continue]}}]
+    set output [lmap each [$load getITerms] {expr {[$each isOutputSignal] ? $each : [continue]}}]
+    if {[llength $inputs] != 1 || [llength $output] != 1 || [[$load getMaster] isSequential]
+        || [[lindex $output 0] getNet] eq "NULL"} {
+      error "ECO: spare flop $inst_name drives [$load getName]/[[$iterm getMTerm] getName], not its scan chain"
+    }
+    check_chain_link $inst_name [[lindex $output 0] getNet]
+  }
+}
+
+# The settings may look nets up in A0's database, so they are read after it.
+source flow/$level/eco_$change.tcl
+
+# A spare flop in the table names its existing QN net, which keeps its chain
+# link and gains the new loads, and its D is the only pin it moves to.
+proc is_flop {inst_name} {
+  return [[[[ord::get_db_block] findInst $inst_name] getMaster] isSequential]
+}
+
 # nets named by an A0 pin, read before any edit
 set nets [dict create]
 foreach gate $eco_gates {
   lassign $gate inst_name function pins
   check_free_spare $inst_name
+  if {[is_flop $inst_name]} {
+    foreach {pin net_name} $pins {
+      if {$pin eq "QN"} {
+        set net [[find_iterm $inst_name QN] getNet]
+        if {$net eq "NULL"} {
+          error "ECO: spare flop $inst_name has no QN net"
+        }
+        dict set nets $net_name $net
+      } elseif {$pin ne "D"} {
+        error "ECO: spare flop $inst_name/$pin may not move, only D and QN's loads change"
+      }
+    }
+    if {[info exists eco_flop_clocks] && [dict exists $eco_flop_clocks $inst_name]} {
+      set clocks [lmap clock [get_property [get_pins $inst_name/CLK] clocks] {get_name $clock}]
+      if {$clocks ne [dict get $eco_flop_clocks $inst_name]} {
+        error "ECO: spare flop $inst_name is clocked by {$clocks}, not [dict get $eco_flop_clocks $inst_name]"
+      }
+    }
+  }
   foreach {pin net_name} $pins {
     if {[string first / $net_name] < 0} continue
     set slash [string last / $net_name]
@@ -137,7 +201,9 @@ foreach gate $eco_gates {
   set connections {}
   foreach {pin net_name} $pins {
     set net [eco_net $net_name]
-    connect_pin [find_iterm $inst_name $pin] $net
+    if {$pin ne "QN" || ![is_flop $inst_name]} {
+      connect_pin [find_iterm $inst_name $pin] $net
+    }
     lappend connections "$pin=[$net getName]"
   }
   set inst [$block findInst $inst_name]
