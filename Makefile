@@ -7,6 +7,8 @@
 #   make groute-slice      global route of the placed slice, usage map and overflow
 #   make abstract-slice    LEF and SS/TT/FF timing views of the placed slice
 #   make eco-slice         A1 Change 1 wired into the routed slice (build/rop_slice_a1/)
+#   make eco-top           A1 of the top without Change 2: A0's top with the A1 slices (build/rop_top_a1/)
+#   make eco-top-change2   A1 of the top with Change 2 wired into its spares (build/rop_top_a1_change2/)
 #   make synth-top floorplan-top place-top
 #   make groute-top        global route of the placed top, usage map and overflow
 #   make count             trial synthesis counts per unit at LANES=4 and LANES=2,
@@ -241,6 +243,70 @@ $(SLICE_A1)/final.odb: $(SLICE)/final.odb $(SLICE_A1)/stamps/eco.hash
 .PHONY: eco-slice
 eco-slice: $(SLICE_A1)/final.odb $(SLICE_A1)/rtl/.patched
 
+# ---------------------------------------------------------------------------
+# A1 of the top, on A0's routed top, in two versions: rop_top_a1 has Change 1
+# in its slices only, so its database is A0's and its GDS takes the A1
+# slice's; rop_top_a1_change2 has Change 2 wired into the top's spares on
+# top of that. Each version's sources are a copy of the tracked files with
+# the RTL, bench and specification patches of its changes, and its cases
+# come from the patched model.
+
+TOP_A1 := $(BUILD)/rop_top_a1
+TOP_A1_CHANGE2 := $(BUILD)/rop_top_a1_change2
+
+# $(call a1_tree,FOLDER,CHANGES): each change's RTL, bench, specification
+# and, where it has one, constraints patch, in the order of the changes
+define a1_tree
+	@rm -rf $(1)/tree
+	@mkdir -p $(1)/tree $(1)/logs
+	@git ls-files -- . ':!runs' ':!tests/cases' | tar -cf - -T - | tar -xf - -C $(1)/tree
+	@for patch in $(foreach change,$(2),eco/$(change).rtl.patch eco/$(change).tb.patch eco/$(change).spec.patch \
+	    $(wildcard eco/$(change).sdc.patch)); do \
+	  patch -s -p1 -d $(1)/tree --forward --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	@cd $(1)/tree && python3 tests/gen_cases.py > ../logs/gen_cases.log
+	@touch $(1)/tree/.patched
+endef
+
+$(TOP_A1)/stamps/sources.hash: FORCE
+	@$(STAMP) $@ $(wildcard eco/change1.*.patch) $(shell git ls-files -- . ':!runs' ':!tests/cases')
+$(TOP_A1)/tree/.patched: $(TOP_A1)/stamps/sources.hash
+	$(call a1_tree,$(TOP_A1),change1)
+$(TOP_A1_CHANGE2)/stamps/sources.hash: FORCE
+	@$(STAMP) $@ $(wildcard eco/change[12].*.patch) $(shell git ls-files -- . ':!runs' ':!tests/cases')
+$(TOP_A1_CHANGE2)/tree/.patched: $(TOP_A1_CHANGE2)/stamps/sources.hash
+	$(call a1_tree,$(TOP_A1_CHANGE2),change1 change2)
+
+# A0's top metal with the A1 slices' GDS merged in
+$(TOP_A1)/final.odb: $(TOP)/final.odb $(SLICE_A1)/final.odb
+	@mkdir -p $(TOP_A1)/logs
+	@echo "== rop_top A1 on A0's top metal"
+	@cp $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP_A1)/
+	@sed 's|^gds $(SLICE)/final.gds$$|gds $(SLICE_A1)/final.gds|' $(TOP)/final_views.txt > $(TOP_A1)/final_views.txt
+	@grep -qx "gds $(SLICE_A1)/final.gds" $(TOP_A1)/final_views.txt \
+	  || (echo "no slice GDS line in $(TOP)/final_views.txt"; exit 1)
+	@$(PYTHON_EXE) scripts/flow/gds.py rop_top $(TOP_A1) > $(TOP_A1)/logs/gds.log 2>&1 \
+	  || (tail -25 $(TOP_A1)/logs/gds.log; exit 1)
+
+$(TOP_A1_CHANGE2)/stamps/eco.hash: FORCE
+	@$(STAMP) $@ flow/stages/eco.tcl flow/rop_top/eco_change2.tcl scripts/flow/gds.py $(FLOW_LIB) \
+	  flow/rop_top/setup.tcl flow/rop_top/clock.tcl $(TOP_SDC)
+# The stage times the change on the constraints of A1 with Change 2.
+$(TOP_A1_CHANGE2)/final.odb: $(TOP_A1)/final.odb $(TOP_A1_CHANGE2)/stamps/eco.hash $(TOP_A1_CHANGE2)/tree/.patched
+	@mkdir -p $(TOP_A1_CHANGE2)/logs
+	@echo "== rop_top A1 eco_change2"
+	@LEVEL=rop_top BUILD_DIR=$(TOP_A1_CHANGE2) ECO_CHANGE=change2 ECO_START=$(TOP_A1)/final.odb THREADS=$(THREADS) \
+	  SDC_FUNC=$(TOP_A1_CHANGE2)/tree/constraints/rop_top.func.sdc \
+	  $(OPENROAD) flow/stages/eco.tcl > $(TOP_A1_CHANGE2)/logs/eco_change2.log 2>&1 \
+	  || (tail -25 $(TOP_A1_CHANGE2)/logs/eco_change2.log; exit 1)
+	@echo "== rop_top A1 change2 gds"
+	@$(PYTHON_EXE) scripts/flow/gds.py rop_top $(TOP_A1_CHANGE2) > $(TOP_A1_CHANGE2)/logs/gds.log 2>&1 \
+	  || (tail -25 $(TOP_A1_CHANGE2)/logs/gds.log; exit 1)
+
+.PHONY: eco-top eco-top-change2
+eco-top: $(TOP_A1)/final.odb $(TOP_A1)/tree/.patched
+eco-top-change2: $(TOP_A1_CHANGE2)/final.odb $(TOP_A1_CHANGE2)/tree/.patched
+
 place-slice: $(SLICE)/3_place.odb
 groute-slice: $(SLICE)/reports/3_groute_summary.rpt
 cts-slice: $(SLICE)/4_cts.odb
@@ -256,7 +322,7 @@ final-top: $(TOP)/final.odb
 # Stamps and databases made by pattern rules are kept.
 .SECONDARY:
 .PRECIOUS: $(BUILD)/%/3_1_global.odb $(BUILD)/%/3_place.odb $(BUILD)/%/4_cts.odb $(BUILD)/%/5_route.odb $(TOP)/5_2_repair.odb \
-  $(BUILD)/%/final.odb $(SLICE_A1)/final.odb
+  $(BUILD)/%/final.odb $(SLICE_A1)/final.odb $(TOP_A1)/final.odb $(TOP_A1_CHANGE2)/final.odb
 
 # ---------------------------------------------------------------------------
 # trial synthesis counts, both accepted lane settings
@@ -308,13 +374,14 @@ flat-timing: $(SLICE)/final.odb $(TOP)/final.odb
 	  grep -E "^(ok|FAIL) " $(BUILD)/flat/$$run.log || { echo "FAIL flat $$run: no result"; failed=1; }; \
 	done; exit $$failed
 
-# Every level from a clean checkout to GDS, the slice's A1, the sign-off
+# Every level from a clean checkout to GDS, A1 of both levels, the sign-off
 # command at each level (slice first, as the top's run reads the slice's),
 # then the project's own checks. Each step runs even when one before it failed.
-signoff: final-slice abstract-slice final-top eco-slice
+signoff: final-slice abstract-slice final-top eco-slice eco-top eco-top-change2
 	@failed=""; \
 	for step in "signoff run signoff/rop_slice.toml" "signoff run signoff/rop_top.toml" \
-	    "signoff run signoff/rop_slice_a1.toml" \
+	    "signoff run signoff/rop_slice_a1.toml" "signoff run signoff/rop_top_a1.toml" \
+	    "signoff run signoff/rop_top_a1_change2.toml" \
 	    "$(MAKE) --no-print-directory check-final" "$(MAKE) --no-print-directory check-spares" \
 	    "$(MAKE) --no-print-directory check-ir-top" \
 	    "$(MAKE) --no-print-directory flat-timing" "$(MAKE) --no-print-directory fourstate" \

@@ -45,7 +45,7 @@ check-ir-top:
 	@slice_mw=$$(python3 -c "import json; print(json.load(open('$(BUILD)/signoff/rop_slice/report.json'))['figures']['power_mw'])") && \
 	limit=$$(python3 -c "import tomllib; print(tomllib.load(open('signoff/rop_top.limits.toml', 'rb'))['limits']['ir_drop_pct'])") && \
 	TOP_DB=$(BUILD)/rop_top/final.odb POWER_TSV=$(BUILD)/signoff/rop_top/power/instances.tsv \
-	  SLICE_IR=$(BUILD)/signoff/rop_slice/ir SLICE_MW=$$slice_mw SOURCES=signoff/rop_top.toml LIMIT_PCT=$$limit OUT_DIR=$(BUILD)/checks/ir_top \
+	  SLICE_IR=$(BUILD)/signoff/rop_slice/ir SLICE_MW=$$slice_mw SOURCES=signoff/rop_top.power.toml LIMIT_PCT=$$limit OUT_DIR=$(BUILD)/checks/ir_top \
 	  openroad -no_splash -no_init -threads 1 -exit scripts/check_ir_top.tcl > $(BUILD)/checks/ir_top.log 2>&1; \
 	status=$$?; grep -E "^(ok|FAIL) " $(BUILD)/checks/ir_top.log || { echo "FAIL ir-top: no result"; status=1; }; \
 	exit $$status

@@ -1,5 +1,5 @@
 # Bump pads of the top's supplies for the sign-off IR-drop check, printed
-# as the [power] sources of signoff/rop_top.toml:
+# as the [power] sources of signoff/rop_top.power.toml:
 #   LEVEL=rop_top BUILD_DIR=build/rop_top openroad -no_init -exit scripts/flow/bump_sources.tcl
 # Bumps stand on M9 at 50 um pitch per rail. The columns sit as close to the
 # slices' middles as one 50 um grid allows, the VSS rows run through the
