@@ -5,8 +5,8 @@ design = "designs/rop_top_a1.json"
 # (Change 1), from make eco-top. The top's metal is A0's, so its database and
 # netlist are copies of A0's, and the GDS merges the A1 slice's layout. The
 # RTL and bench are the copy with Change 1's RTL, bench and specification
-# patches applied. A0's final
-# netlist stands as the synthesised one, because A1 is never synthesised.
+# patches applied. A0's final netlist stands as the synthesised one, because
+# A1 is never synthesised.
 [files]
 synth = "build/rop_top_a1/final.v"
 odb = "build/rop_top_a1/final.odb"
