@@ -156,6 +156,13 @@ Closed:
   `runs/handoff_views.rst`). The GDS merge no longer streams the top's
   keep-out to a layer outside the kit's map.
 - Integration notes (`doc/integration.rst`).
+- A1 of the top in both versions (`make eco-top`, `make eco-top-change2`,
+  `signoff/rop_top_a1.toml`, `signoff/rop_top_a1_change2.toml`). Change 2's
+  table is found by function on A0's top: 20 spare gates and the two spare
+  flops, with a constraints patch for the new crossing. On a stand-in of T25
+  made from T23 its netlist is proved equal to the RTL with both changes, and
+  nothing frozen moved; it has not been routed or signed off
+  (`runs/top_10_eco_change2.rst`).
 
 Open (each with its row in `signoff/pending`):
 
@@ -254,6 +261,10 @@ which the project needs and does not contain. `make model` needs rumur
     make final-top          # the top on the slice's views, to its GDS
     make eco-slice          # A1 Change 1 on the routed slice: spare gates wired
                             # in, touched nets routed again, GDS (build/rop_slice_a1)
+    make eco-top            # A1 of the top without Change 2: A0's top with the
+                            # A1 slices' GDS (build/rop_top_a1)
+    make eco-top-change2    # A1 of the top with Change 2 wired into its spares
+                            # (build/rop_top_a1_change2)
     make signoff            # every level from a clean checkout, the sign-off
                             # command at both levels and the project's checks
     make check-final check-spares flat-timing fourstate scan-flush
