@@ -1,6 +1,6 @@
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -550,13 +550,9 @@
+@@ -552,13 +552,9 @@
  equivalent to the RTL with its patch in ``eco/`` applied, and signed off
  again.
  
@@ -17,7 +17,7 @@
  
  Change 1, quads with no coverage
  ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-@@ -656,3 +652,61 @@
+@@ -658,3 +654,74 @@
  drives 16.9 fF, through the six new gates in series (285 ps). The routed and
  extracted reserve before the change was 596.9 ps on S14. The RTL change is
  ``eco/change1.rtl.patch``.
@@ -44,9 +44,11 @@
 +``enable`` and ``flush`` take four. A term in the ``CONTROL`` read select
 +returns it as bit 2.
 +
-+The change takes two spare flops and 17 or 18 gates. The plan below is made
-+on T23, with the ``reg_clk`` flop from a trial of the clock tree stage that
-+moves it:
++The change takes two spare flops and 20 gates. The table is built on A0's
++top by ``flow/rop_top/eco_change2.tcl``, which finds the nets by function
++and takes the nearest free spare of each kind, so a NAND4 or NOR4 may stand
++for a NAND2 or NOR2 with its other inputs left on their tie cells. Both flops
++keep their bit inverted on QN. On a stand-in of T25 made from T23 it gives:
 +
 +.. list-table::
 +   :header-rows: 1
@@ -56,9 +58,14 @@
 +     - Function
 +   * - front end
 +     - the ``reg_clk`` spare flop, 2 NAND2, NOR2 and INV
-+     - ``request_wdata[2]``, loaded from ``reg_wdata[2]``
++     - ``request_wdata[2]``, loaded from ``reg_wdata[2]`` on the enable of
++       the front end's clock gate
++   * - front end
++     - 2 INV
++     - a hold delay on ``reg_wdata[2]``, which the other write data bits
++       get from a hold buffer
 +   * - register block
-+     - a spare flop on ``clk``, 2 INV, 2 NAND2 and a NAND4 used as a NAND3
++     - a spare flop on ``clk``, INV, 3 NAND2 and NOR2
 +     - the bit, written on the ``CONTROL`` decode and cleared by the reset
 +   * - spine
 +     - 4 INV
@@ -67,8 +74,12 @@
 +     - NAND2 and INV
 +     - the ready register's D, held low by the bit
 +   * - read select
-+     - 2 or 3 gates
++     - a NAND4 used as a NAND3, INV and NAND2
 +     - bit 2 of the read data register's D
++
++The bit's write data crosses from ``reg_clk`` like the other transfer bits,
++so the constraints of A1 with Change 2 (``eco/change2.sdc.patch``) add the
++``reg_clk`` spare flop to the held transfer registers.
 +
 +The bit's output has no retiming register on its way west, so its path from
 +the register block flop to stream 3's ready register crosses the spine in one
@@ -77,8 +88,10 @@
 +86.8 ps, since the spare flop's clock arrives 140 ps after the ready
 +register's and each inverter then drives about 100 um. The ready register's
 +own path goes from 182.3 ps to 142.5 ps, and the bit's flop has 400.6 ps from
-+the ``CONTROL`` decode. The ECO run must show these paths
-+at SS and FF after extraction. The RTL change is ``eco/change2.rtl.patch``.
++the ``CONTROL`` decode. On the stand-in, on the same kind of estimate, the
++bit's path has 159.5 ps and the ready register's own path goes from 145.1 ps
++to 102.0 ps. The ECO run must show these paths at SS and FF after
++extraction. The RTL change is ``eco/change2.rtl.patch``.
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -319,7 +319,11 @@

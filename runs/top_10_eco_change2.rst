@@ -175,4 +175,5 @@ stand-in's clock wires were not routed again, the ``reg_clk`` flop sat in a
 ``clk`` chain, and the shift mode, ``structure`` and ``crossings`` (with the
 new crossing entry) were not run. ``make eco-top`` was not run, because it
 needs T25 and the A1 slice in the same build folder. The specification's
-patch still lists the planned 17 or 18 gates.
+patch (``eco/change2.spec.patch``) now gives the 20 gates of this table, and
+its figures come from the stand-in, not from T25.
