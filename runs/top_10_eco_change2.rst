@@ -34,7 +34,8 @@ change, and the stage's detailed route and later steps are unchanged.
 
 The settings find each A0 net from RTL register or port names, through the
 netlist, and check by case analysis where the structure alone could pick the
-wrong polarity:
+wrong net or polarity. Buffers are not counted as gates, since hold repair
+places them differently from run to run:
 
 .. table::
 
@@ -45,7 +46,8 @@ wrong polarity:
                                       ``enable`` and ``flush`` registers' D, high
                                       while ``request_write`` is low
    register block's core reset        input of ``flush``'s D gate driven from a    ``...g_branch[10]...chain_n[1]``,
-                                      reset pipe register, and its inverter        ``_32574_``
+                                      reset pipe register, and the inverter on it  ``_32574_``
+                                      nearest ``flush``
    front end's load enable            ENA of the clock gate of                     ``_32897_`` (``_59792_``)
                                       ``u_reg_front.request_wdata[0]``
    ready register of quad input 3     behind the buffers of port ``quad3_ready``   ``...g_stream[3].u_queue.in_ready``

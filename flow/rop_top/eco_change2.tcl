@@ -53,10 +53,21 @@ proc source_cell {net} {
   }
 }
 
-# nets feeding a register's D through at most depth gates
+# Nets feeding a register's D through at most depth gates. Buffers do not
+# count, since hold repair puts them on different paths from run to run.
+proc through_buffers {net} {
+  while 1 {
+    set cell [driver_of $net]
+    if {![string match BUF* [[$cell getMaster] getName]]} {
+      return $net
+    }
+    set net [pin_net $cell A]
+  }
+}
+
 proc input_cone {inst depth} {
   set cone {}
-  set front [list [pin_net $inst D]]
+  set front [list [through_buffers [pin_net $inst D]]]
   for {set level 0} {$level < $depth} {incr level} {
     set next {}
     foreach net $front {
@@ -64,7 +75,7 @@ proc input_cone {inst depth} {
       if {[[$cell getMaster] isSequential]} continue
       foreach iterm [$cell getITerms] {
         if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-          lappend next [$iterm getNet]
+          lappend next [through_buffers [$iterm getNet]]
         }
       }
     }
@@ -104,27 +115,35 @@ proc logic_value {cases net} {
 }
 
 # CONTROL write decode, low on a CONTROL write: the one net near both the
-# enable and the flush register's D, which is high while request_write is low
+# enable and the flush register's D that is high while request_write is low
 set enable_register [find_register {u_reg_block.enable$*}]
 set flush_register [find_register {u_reg_block.flush$*}]
 set write_register [find_register {u_reg_front.request_write$*}]
 set write_control_n [only_one "the CONTROL write decode" [lmap net [input_cone $enable_register 2] {
-  expr {$net in [input_cone $flush_register 2] ? $net : [continue]}
+  expr {$net in [input_cone $flush_register 2]
+    && [logic_value [list $write_register QN 1] $net] eq "1" ? $net : [continue]}
 }]]
-if {[logic_value [list $write_register QN 1] $write_control_n] ne "1"} {
-  error "ECO change2: [$write_control_n getName] is not high without a write"
-}
 
 # core reset of the register block, as the flush register's D sees it,
-# and its active-high copy
+# and its active-high copy, from the inverter on it nearest the block
 set reset_n [only_one "the register block's reset" [lmap net [input_cone $flush_register 1] {
   expr {[string match u_reset_pipe.* [[source_cell $net] getName]] ? $net : [continue]}
 }]]
-set reset [only_one "the register block's active-high reset" [lmap iterm [$reset_n getITerms] {
+lassign [$flush_register getLocation] flush_x flush_y
+set reset {}
+foreach iterm [$reset_n getITerms] {
   set inst [$iterm getInst]
-  expr {[$iterm isInputSignal] && [string match INV* [[$inst getMaster] getName]] ?
-    [[$inst findITerm Y] getNet] : [continue]}
-}]]
+  if {![$iterm isInputSignal] || ![string match INV* [[$inst getMaster] getName]]} continue
+  lassign [$inst getLocation] x y
+  set distance [expr {abs($x - $flush_x) + abs($y - $flush_y)}]
+  if {$reset eq "" || $distance < [lindex $reset 1]} {
+    set reset [list [pin_net $inst Y] $distance]
+  }
+}
+if {$reset eq ""} {
+  error "ECO change2: no inverter on the register block's reset [$reset_n getName]"
+}
+set reset [lindex $reset 0]
 
 # load enable of the front end's transfer registers, on their clock gate
 set wdata_register [find_register {u_reg_front.request_wdata\[0\]$*}]
