@@ -209,9 +209,15 @@ Open (each with its row in `signoff/pending`):
 - Run T25 (the top on HEAD's flow but for the grid and the route stage's
   later edits; below) was in detailed routing, with 22,174 violations after
   its first pass, when this README was written; it has no sign-off yet.
-- A1 of the top (Change 2, and the top on A1's slices), A1's hand-off
-  views and release 1.0 are not built. `make signoff` has not been run from
-  a clean checkout since T21.
+- A1 of the top is not built. Change 2's ECO (`make eco-top-change2`, 20
+  spare gates and two spare flops) and both A1 top configurations exist, and
+  the wiring was tried on a copy of T23 with its spare flop moved to
+  `reg_clk` as T25 has it: `rtl`, `equiv` and `frozen` pass there, the
+  detailed route and sign-off were not run (`runs/top_11_eco_change2.rst`).
+  They wait for T25. The ECO stage has changed since S17, with the same
+  wiring of the slice up to its detailed route. A1's hand-off views and
+  release 1.0 are not built, and `make signoff` has not been run from a
+  clean checkout since T21.
 - The top bench's mutants ran on commit 7d6e039 (the same four survivors as
   before); commit ef3a84c's RTL has been through the bench and the
   co-simulation, and its mutants run in CI.
@@ -292,8 +298,8 @@ which the project needs and does not contain. `make model` needs rumur
                             # benches (runs/a1_bench.rst)
 
 Stages rerun when the content of their inputs changes (`build/LEVEL/stamps`).
-A slice run to GDS takes about 35 minutes and a top run about 2 h 30 min
-on 8 threads (1 h 45 min of it detailed routing); `make signoff` took about
+A slice run to GDS takes about 35 minutes on 8 threads, and a top run
+about 2 h 30 min (T23 on 8 threads; the top now runs on 14); `make signoff` took about
 three hours (S16 and T21).
 
 The test command, which CI runs, is:
