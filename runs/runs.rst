@@ -121,8 +121,9 @@ The top's IR check was reworked on T23's database (``top_08_ir_check``).
 The grids compared there were rebuilt on copies of that database and only
 analysed, so none of them is a run.
 
-T25 (``top_10_t25``) was in detailed routing when its row was written; its
-figures are the global route's, after setup repair.
+T25 (``top_10_t25``) ended in its detailed route with the session (3,702
+violations after the first optimization pass); its figures are the global
+route's, after setup repair.
 
 S17 is A1 of the slice (``slice_08_eco_change1``), which is Change 1 wired into S16's
 routed database by ``make eco-slice``: 24 spare gates, 106 nets routed

@@ -49,5 +49,10 @@ Hold at global route is -74.5 ps at FF, 4,189 endpoints, worst again into
 close hold after routing.
 
 The detailed route's first pass left 22,174 violations (24 minutes at 14
-threads). The run was still routing when the figures above were recorded;
-it has no sign-off yet.
+threads), its first optimization pass 3,702 (about 33 minutes); T23 had
+23,001 and 3,848 there on 8 threads. The run was in its second optimization
+pass (1,578 violations at 40% of it) when the session ended, about 1 h 30
+min into the detailed route, and it ended with the session. It has no
+routed database and no sign-off; the next run repeats it from global route.
+The placed top after global route is ``rop_top_groute_t25.png`` (cells grey,
+M4 and M5 drawn).

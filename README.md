@@ -19,8 +19,8 @@ Setup, DRC, LVS, routing, equivalence, crossings and the electrical limits
 passed on T23. Since T23 the slice's timing views carry the slice's wires
 (they had none), the top repairs hold at global route, one spare flop sits
 on `reg_clk` for the respin, and a chain that ends in a slice has no lockup
-latch before its port; the top run on these changes (T25) had not reached
-sign-off when this README was written (see Status).
+latch before its port; the top run on these changes (T25) ended in its
+detailed route and has no sign-off (see Status).
 
 ## Targets and measured results
 
@@ -156,13 +156,6 @@ Closed:
   `runs/handoff_views.rst`). The GDS merge no longer streams the top's
   keep-out to a layer outside the kit's map.
 - Integration notes (`doc/integration.rst`).
-- A1 of the top in both versions (`make eco-top`, `make eco-top-change2`,
-  `signoff/rop_top_a1.toml`, `signoff/rop_top_a1_change2.toml`). Change 2's
-  table is found by function on A0's top: 20 spare gates and the two spare
-  flops, with a constraints patch for the new crossing. On a stand-in of T25
-  made from T23 its netlist is proved equal to the RTL with both changes, and
-  nothing frozen moved; it has not been routed or signed off
-  (`runs/top_11_eco_change2.rst`).
 
 Open (each with its row in `signoff/pending`):
 
@@ -206,9 +199,10 @@ Open (each with its row in `signoff/pending`):
 - Flat timing (T23 with S16): hold -18.8 ps at SS and -31.3 ps at FF in
   both modes, on the top's own spine and merge paths as in sign-off and at
   the slice boundary; setup passes. It was run before the views were fixed.
-- Run T25 (the top on HEAD's flow but for the grid and the route stage's
-  later edits; below) was in detailed routing, with 22,174 violations after
-  its first pass, when this README was written; it has no sign-off yet.
+- Run T25 (the top on the fixed views and the scan budget; see below) ended
+  in its detailed route with the session, after 3,702 violations in its
+  first optimization pass (`runs/top_10_t25.rst`); it has no routed database
+  and no sign-off.
 - A1 of the top is not built. Change 2's ECO (`make eco-top-change2`, 20
   spare gates and two spare flops) and both A1 top configurations exist, and
   the wiring was tried on a copy of T23 with its spare flop moved to
