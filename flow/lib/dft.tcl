@@ -428,6 +428,63 @@ proc scan_enable_gate {iterm chain_net name} {
   return $out
 }
 
+# Each chain begins and ends on a register near its ports, where the plan
+# asks for it (port_ends). A level's ports can stand far from the stretch of
+# the die that its chain's location order covers: at the top every scan port
+# is on the south edge in the channel between slice columns 1 and 2, and in
+# T25 the scan port paths crossed up to half the die (scan_out[14] -342.2 ps
+# at global route against the port budget). The 2 x count flops nearest the
+# ports' centre, synchronizer stages and spares left out, are taken out of the
+# order before it is cut, and each chain gets two of them, nearest first, as
+# its first and last element; the chain's own stretch then hangs between them
+# on two long links, which are register to register paths of a whole period.
+# Returns {ends items}, ends as {head0 tail0 head1 tail1 ...}.
+proc chain_port_ends {items first_chain count} {
+  set block [ord::get_db_block]
+  set sum_x 0.0
+  set sum_y 0.0
+  set ports 0
+  for {set index $first_chain} {$index < $first_chain + $count} {incr index} {
+    foreach name [list "scan_in\[$index\]" "scan_out\[$index\]"] {
+      set bterm [$block findBTerm $name]
+      if {$bterm eq "NULL"} {
+        error "no port $name for the chain ends"
+      }
+      lassign [iterm_xy_bterm $bterm] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr ports
+    }
+  }
+  set centre_x [expr {$sum_x / $ports}]
+  set centre_y [expr {$sum_y / $ports}]
+  set candidates {}
+  foreach item $items {
+    lassign $item name length x y kind
+    if {$kind ne "flop" || [regexp {sync|^spare_} $name]} continue
+    lappend candidates [list [expr {abs($x - $centre_x) + abs($y - $centre_y)}] $name $item]
+  }
+  if {[llength $candidates] < 2 * $count} {
+    error "only [llength $candidates] registers for the ends of $count chains"
+  }
+  set nearest [lrange [lsort -real -index 0 $candidates] 0 [expr {2 * $count - 1}]]
+  set ends {}
+  set taken [dict create]
+  foreach candidate $nearest {
+    lappend ends [lindex $candidate 2]
+    dict set taken [lindex $candidate 1] 1
+  }
+  set rest {}
+  foreach item $items {
+    if {![dict exists $taken [lindex $item 0]]} {
+      lappend rest $item
+    }
+  }
+  utl::info FLW 105 [format "chain ends: %d registers within %.1f um of the ports' centre" \
+    [llength $ends] [ord::dbu_to_microns [expr {round([lindex $nearest end 0])}]]]
+  return [list $ends $rest]
+}
+
 proc stitch_scan_chains {plan} {
   global first_vt kit_scan_flop build
   set block [ord::get_db_block]
@@ -468,9 +525,17 @@ proc stitch_scan_chains {plan} {
     }
     set items [leaf_order [dict get $domains $domain] [ord::microns_to_dbu [dict get $plan band]]]
     set items [keep_synchronizer_pairs $items]
+    set ends {}
+    if {[dict exists $plan port_ends] && [dict get $plan port_ends]} {
+      lassign [chain_port_ends $items $chain_index $count] ends items
+    }
     foreach chain [cut_chains $items $count] {
       if {![llength $chain]} {
         error "chain $chain_index on $domain is empty"
+      }
+      if {[llength $ends]} {
+        set chain [list [lindex $ends 0] {*}$chain [lindex $ends 1]]
+        set ends [lrange $ends 2 end]
       }
       set previous [scan_input_net "scan_in\[$chain_index\]" $chain_index]
       set flops 0

@@ -38,10 +38,11 @@ set clock_port clk
 set scan_enable_port scan_en
 
 # scan: fifteen chains on clk through the slices' own chains and the top's
-# flops, and one chain of the reg_clk flops, along vertical bands of 20 um
+# flops, and one chain of the reg_clk flops, along vertical bands of 20 um,
+# each beginning and ending on a register near the scan ports
 proc scan_plan {} {
   set lengths [chain_lengths [file join [file dirname $::build] rop_slice reports scan_chains.tsv]]
-  return [dict create chains {clk 15 reg_clk 1} band 20.0 slice_chains $lengths]
+  return [dict create chains {clk 15 reg_clk 1} band 20.0 slice_chains $lengths port_ends 1]
 }
 
 # floorplan
@@ -99,6 +100,20 @@ set repair_design_after_scan 1
 # capacitance, with up to 5% of the cells in new buffers. It is not yet in the
 # top's chain (no final_from): a run with it takes about half an hour more.
 set routed_hold_buffer_percent 5
+
+# The clock tree stage routes the tree globally once before its hold repair
+# (flow/lib/route_probe.tcl): endpoints under the hold margin on the global
+# route's wires get the difference between estimated and routed slack, up to
+# route_probe_cap_ps, as extra hold uncertainty on their clock pins, and
+# register clock pins over 60 ps of slew there get leaf buffers. On T23,
+# judged on estimated wires alone, 26 clock pins (lone spare flops, ends of
+# long leaf nets) had up to 80.1 ps at TT after routing against 60 ps, and
+# 1,759 endpoints missed hold at FF; the global route read 1.2 to 1.5 times
+# the extracted slew at TT on those pins, and hold 6 ps under sign-off.
+set route_probe_hold 1
+set route_probe_cap_ps 80
+set clock_sink_slew_ps 60
+set clock_sink_reach 10.0
 
 # clock tree and repair; hold keeps 10 ps over the constraints for the
 # difference between this level alone and flat timing

@@ -22,6 +22,22 @@ if {[info exists repair_design_after_scan] && $repair_design_after_scan} {
   repair_design -max_wire_length $max_wire_length
 }
 repair_timing -setup -repair_tns 100 -max_passes 10
+# A level that asks for it routes the tree globally once, to take hold
+# margins and slow clock pins off the global route's wires
+# (flow/lib/route_probe.tcl).
+set probe {}
+if {[info exists route_probe_hold] && $route_probe_hold} {
+  source flow/lib/route_probe.tcl
+  # repair's new buffers are legalized first: a repeater left over a slice
+  # has its pins under the slice's blockages (7,406 overflow in the first
+  # probe, on capacity 0)
+  detailed_placement
+  set probe [route_probe 4_3_repair $hold_margin $clock_sink_slew_ps $clock_sink_reach $route_probe_cap_ps]
+  if {[dict get $probe probe_leaf_buffers]} {
+    detailed_placement
+  }
+  estimate_parasitics -placement
+}
 # Hold repair stops at the level's buffer budget; what it leaves is reported
 # as a miss rather than ending the run.
 set budget [expr {[info exists hold_buffer_percent] ? $hold_buffer_percent : 30}]
@@ -36,5 +52,5 @@ if {[catch {detailed_placement} message]} {
 }
 check_placement -verbose
 estimate_parasitics -placement
-report_placed 4_3_repair [dict merge [report_clock_tree 4_3_repair] [report_reserved_paths 4_3_repair]]
+report_placed 4_3_repair [dict merge [report_clock_tree 4_3_repair] [report_reserved_paths 4_3_repair] $probe]
 save_stage 4_3_repair

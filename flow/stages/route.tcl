@@ -52,6 +52,11 @@ if {[info exists route_repair] && $route_repair in {design setup hold}} {
 }
 estimate_parasitics -global_routing
 report_placed 5_1_groute [dict create overflow $overflow]
+# ROUTE_GLOBAL_ONLY=1 stops here, to judge a change at global route.
+if {[info exists ::env(ROUTE_GLOBAL_ONLY)] && $::env(ROUTE_GLOBAL_ONLY)} {
+  save_stage 5_1_groute
+  return
+}
 
 # detailed route
 # ASAP7's technology LEF has no antenna rules, so there is nothing for
