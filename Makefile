@@ -41,7 +41,7 @@ export FLOW_HOME PYTHON_EXE KIT_LIB_DIR
 all: final-top
 
 FLOW_LIB := flow/lib/kit.tcl flow/lib/load.tcl flow/lib/report.tcl flow/lib/dft.tcl flow/lib/pins.tcl \
-  flow/lib/clock.tcl flow/lib/spares.tcl scripts/flow/layout_image.py
+  flow/lib/clock.tcl flow/lib/spares.tcl flow/lib/route_probe.tcl scripts/flow/layout_image.py
 
 # Run a stage: $(call run,LEVEL,STAGE SCRIPT,LOG NAME[,ENV])
 define run
