@@ -101,19 +101,15 @@ proc capture_clock_pin {pin} {
   return ""
 }
 
-# The probe. Writes reports/<stage>_route_probe.txt with one line per clock
-# pin that gets a margin, and returns a dict of figures.
-proc route_probe {stage hold_margin_ps slew_limit_ps reach_um cap_ps} {
-  global build route_layer_adjustments
-  if {[info exists route_layer_adjustments]} {
-    foreach {layer adjustment} $route_layer_adjustments {
-      set_global_routing_layer_adjustment $layer $adjustment
-    }
-  }
-  set overflow [route_globally ${stage}_probe]
-  estimate_parasitics -global_routing
-
-  # hold endpoints under the margin on the global route's wires
+# Hold margins from the global route. With the global route's wires loaded,
+# every hold endpoint under hold_margin_ps is listed; the estimate on
+# placement is then put back, and each listed endpoint whose estimated slack
+# is the better gets the difference, up to cap_ps, as extra hold uncertainty
+# on its capture clock pin, so that a hold repair on estimated wires leaves
+# the margin on routed ones. Writes reports/<stage>_hold_margins.txt and
+# returns {figures clock_pins}.
+proc hold_margins_from_route {stage hold_margin_ps cap_ps} {
+  global build
   set routed {}
   set worst_routed 0.0
   foreach path_end [find_timing_paths -path_delay min -group_path_count 1000000 \
@@ -123,21 +119,17 @@ proc route_probe {stage hold_margin_ps slew_limit_ps reach_um cap_ps} {
     lappend routed [list $pin $slack]
     set worst_routed [expr {min($worst_routed, $slack)}]
   }
-  set slow [slow_clock_sinks $slew_limit_ps]
-  set slow_pins 0
-  dict for {net sinks} $slow {
-    incr slow_pins [llength $sinks]
-  }
 
-  # the same endpoints on estimated wires
   estimate_parasitics -placement
-  set first_estimated [expr {[llength $routed] ? [get_property [lindex $routed 0 0] slack_min] : 0}]
   set margins [dict create]
   set clock_pins [dict create]
+  set estimated_slack [dict create]
+  set worst_estimated 1e30
   foreach entry $routed {
     lassign $entry pin routed_slack
     set estimated [get_property $pin slack_min]
     if {$estimated eq "" || $estimated > 1e20} continue
+    set worst_estimated [expr {min($worst_estimated, $estimated)}]
     set extra [expr {min($cap_ps, $estimated - $routed_slack)}]
     if {$extra <= 0} continue
     set clock_pin [capture_clock_pin $pin]
@@ -146,44 +138,84 @@ proc route_probe {stage hold_margin_ps slew_limit_ps reach_um cap_ps} {
     dict set clock_pins $name $clock_pin
     if {![dict exists $margins $name] || [dict get $margins $name] < $extra} {
       dict set margins $name $extra
+      dict set estimated_slack $name [list $pin $estimated]
     }
   }
 
   # The margin is set as the clock pin's own uncertainty, which takes the
   # place of the clock's: setup keeps the clock's figure, hold gets the
-  # clock's figure plus the margin.
-  # Every pin's clock is looked up before any uncertainty is set: each new
-  # uncertainty clears the arrivals, and a lookup after it times the whole
-  # level again.
+  # clock's figure plus the margin. Every pin's clock is looked up before any
+  # uncertainty is set: each new uncertainty clears the arrivals, and a
+  # lookup after it times the whole level again.
   set clock_names [dict create]
   dict for {name extra} $margins {
     dict set clock_names $name [get_name [lindex [get_property [dict get $clock_pins $name] clocks] 0]]
   }
-  set stream [open $build/reports/${stage}_route_probe.txt w]
+  set stream [open $build/reports/${stage}_hold_margins.txt w]
   puts $stream "# clock pin, extra hold uncertainty in ps (slack on estimated wires less slack on the global route's)"
+  puts $stream "# written by flow/lib/route_probe.tcl"
+  set largest ""
   dict for {name extra} $margins {
     set pin [dict get $clock_pins $name]
     set clock [dict get $clock_names $name]
-    set setup_uncertainty [clock_uncertainty_ps $clock setup]
-    set hold_uncertainty [clock_uncertainty_ps $clock hold]
-    set_clock_uncertainty -setup $setup_uncertainty $pin
-    set_clock_uncertainty -hold [expr {$hold_uncertainty + $extra}] $pin
+    set_clock_uncertainty -setup [clock_uncertainty_ps $clock setup] $pin
+    set_clock_uncertainty -hold [expr {[clock_uncertainty_ps $clock hold] + $extra}] $pin
     puts $stream [format "%s %.1f" $name $extra]
+    if {$largest eq "" || $extra > [dict get $margins $largest]} {
+      set largest $name
+    }
   }
   close $stream
-  # the worst endpoint's estimated slack before and after the margins, as a
-  # check that the pin's uncertainty took the place of the clock's
-  if {[llength $routed]} {
-    set pin [lindex $routed 0 0]
-    utl::info FLW 171 [format "route probe: %s slack on estimated wires %.1f ps, with its margin %.1f ps" \
-      [get_full_name $pin] $first_estimated [get_property $pin slack_min]]
+  # The endpoint with the largest margin, before and after: its estimated
+  # slack must fall by the margin, as a check that the pin's uncertainty took
+  # the place of the clock's.
+  if {$largest ne ""} {
+    lassign [dict get $estimated_slack $largest] pin before
+    set after [get_property $pin slack_min]
+    set extra [dict get $margins $largest]
+    utl::info FLW 171 [format "hold margins: %s %.1f ps on estimated wires, %.1f ps with its margin of %.1f ps" \
+      [get_full_name $pin] $before $after $extra]
+    if {abs($before - $extra - $after) > 0.5} {
+      error [format "hold margin on %s did not take: %.1f - %.1f != %.1f" $largest $before $extra $after]
+    }
   }
+  utl::info FLW 170 [format "hold margins: %d endpoints under %.0f ps on the global route (worst %.1f ps, %.1f ps on estimated wires), margins on %d clock pins" \
+    [llength $routed] $hold_margin_ps $worst_routed [expr {[llength $routed] ? $worst_estimated : 0}] [dict size $margins]]
+  return [list [dict create ${stage}_margin_endpoints [llength $routed] ${stage}_margin_worst_ps [format %.1f $worst_routed] \
+    ${stage}_margin_pins [dict size $margins]] $clock_pins]
+}
 
+# The clock pins' own uncertainties are taken off again once the repair
+# that needed them is done.
+proc clear_hold_margins {clock_pins} {
+  dict for {name pin} $clock_pins {
+    unset_clock_uncertainty -setup -hold $pin
+  }
+}
+
+# The probe at the clock tree stage: a global route of the placed tree, hold
+# margins from it, and leaf buffers for the clock pins over slew_limit_ps on
+# its wires. Returns {figures clock_pins}.
+proc route_probe {stage hold_margin_ps slew_limit_ps reach_um cap_ps} {
+  global route_layer_adjustments
+  if {[info exists route_layer_adjustments]} {
+    foreach {layer adjustment} $route_layer_adjustments {
+      set_global_routing_layer_adjustment $layer $adjustment
+    }
+  }
+  set overflow [route_globally ${stage}_probe]
+  estimate_parasitics -global_routing
+  set slow [slow_clock_sinks $slew_limit_ps]
+  set slow_pins 0
+  dict for {net sinks} $slow {
+    incr slow_pins [llength $sinks]
+  }
+  lassign [hold_margins_from_route $stage $hold_margin_ps $cap_ps] figures clock_pins
   set buffers [buffer_slow_clock_sinks $slow $reach_um BUFx4]
-  utl::info FLW 170 [format "route probe: overflow %d; %d hold endpoints under %.0f ps on the global route (worst %.1f ps), margins on %d clock pins; %d clock pins over %.0f ps of slew, %d leaf buffers" \
-    $overflow [llength $routed] $hold_margin_ps $worst_routed [dict size $margins] $slow_pins $slew_limit_ps $buffers]
-  return [dict create probe_overflow $overflow probe_hold_endpoints [llength $routed] probe_hold_worst_ps [format %.1f $worst_routed] \
-    probe_margin_pins [dict size $margins] probe_slow_clock_pins $slow_pins probe_leaf_buffers $buffers]
+  utl::info FLW 172 [format "route probe: overflow %d; %d clock pins over %.0f ps of slew, %d leaf buffers" \
+    $overflow $slow_pins $slew_limit_ps $buffers]
+  return [list [dict merge $figures [dict create probe_overflow $overflow probe_slow_clock_pins $slow_pins \
+    probe_leaf_buffers $buffers]] $clock_pins]
 }
 
 # The clock's own setup or hold uncertainty in ps, from the constraints read

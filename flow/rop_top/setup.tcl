@@ -81,7 +81,12 @@ set threads 14
 # branches into the merge buffers came 47 ps later routed than estimated),
 # but on T25's database it ran 40 minutes at 4,189 endpoints without
 # finishing its first pass, so the top stops at setup repair.
-set route_repair setup
+# From T27 the route stage repairs hold on estimated wires with margins from
+# its own global route (route_repair hold_margins, flow/lib/route_probe.tcl):
+# T26's probe at the clock tree stage left -55.6 ps at SS and -49.1 ps at FF
+# at the route stage's global route, on endpoints that the probe had seen
+# within the margin.
+set route_repair hold_margins
 # Global route's capacity per layer for the detailed route. With 0.25 on
 # every layer (T14) the top's global route put 33% of M2 to use, M6 18% and
 # M7 almost nothing, and the detailed router's first pass left 27,262

@@ -32,7 +32,7 @@ if {[info exists route_probe_hold] && $route_probe_hold} {
   # has its pins under the slice's blockages (7,406 overflow in the first
   # probe, on capacity 0)
   detailed_placement
-  set probe [route_probe 4_3_repair $hold_margin $clock_sink_slew_ps $clock_sink_reach $route_probe_cap_ps]
+  lassign [route_probe 4_3_repair $hold_margin $clock_sink_slew_ps $clock_sink_reach $route_probe_cap_ps] probe margin_pins
   if {[dict get $probe probe_leaf_buffers]} {
     detailed_placement
   }

@@ -21,7 +21,30 @@ if {[info exists route_layer_adjustments]} {
 set overflow [route_globally 5_1_groute]
 estimate_parasitics -global_routing
 report_timing_stage 5_1_groute_before_repair
-if {[info exists route_repair] && $route_repair in {design setup hold}} {
+set margin_figures {}
+if {[info exists route_repair] && $route_repair eq "hold_margins"} {
+  # Hold is repaired on estimated wires with margins taken from this global
+  # route (flow/lib/route_probe.tcl): a hold repair on the global route's
+  # wires ran 40 minutes on T25 without finishing a pass. The level is then
+  # routed globally again, repaired for setup on those wires, and routed
+  # globally a last time; an incremental route after the repair stopped on
+  # congestion in T26 (GRT-0116), while a full one allows it.
+  source flow/lib/route_probe.tcl
+  lassign [hold_margins_from_route 5_1_groute $hold_margin $route_probe_cap_ps] margin_figures margin_pins
+  set budget [expr {[info exists hold_buffer_percent] ? $hold_buffer_percent : 30}]
+  if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $budget} message]} {
+    utl::warn FLW 150 "hold repair stopped at $budget% of the cells in buffers: $message"
+  }
+  clear_hold_margins $margin_pins
+  detailed_placement
+  set overflow [route_globally 5_1_groute]
+  estimate_parasitics -global_routing
+  report_timing_stage 5_1_groute_after_hold
+  repair_design -max_wire_length $max_wire_length
+  repair_timing -setup -repair_tns 100 -max_passes 10
+  detailed_placement
+  set overflow [route_globally 5_1_groute]
+} elseif {[info exists route_repair] && $route_repair in {design setup hold}} {
   # electrical repair, and setup and hold repair where asked, against the
   # global route's wires
   repair_design -max_wire_length $max_wire_length
@@ -51,7 +74,7 @@ if {[info exists route_repair] && $route_repair in {design setup hold}} {
   global_route -end_incremental
 }
 estimate_parasitics -global_routing
-report_placed 5_1_groute [dict create overflow $overflow]
+report_placed 5_1_groute [dict merge [dict create overflow $overflow] $margin_figures]
 # ROUTE_GLOBAL_ONLY=1 stops here, to judge a change at global route.
 if {[info exists ::env(ROUTE_GLOBAL_ONLY)] && $::env(ROUTE_GLOBAL_ONLY)} {
   save_stage 5_1_groute
