@@ -136,6 +136,7 @@ floorplan-top: $(TOP)/2_floorplan.odb
 #   4_cts       hold repair in scan shift             cts_shift.tcl
 #   5_route     global and detailed route, fill       route.tcl
 #   5_2_repair  repair on the routed top              routed_repair.tcl (make repair-top)
+#   5_3_swap    Vt swaps for hold on the routed top   hold_swap.tcl
 #   final       database, DEF, netlist and GDS        final.tcl, scripts/flow/gds.py
 # The top's chains run through the slice's, so its clock tree stage also
 # hashes the slice's chain list.
@@ -186,6 +187,15 @@ $(BUILD)/%/final.odb: $(BUILD)/%/5_route.odb $(BUILD)/%/stamps/final.hash
 $(TOP)/5_2_repair.odb: $(TOP)/5_route.odb $(TOP)/stamps/routed_repair.hash
 	$(call run,rop_top,flow/stages/routed_repair.tcl,5_2_repair)
 repair-top: $(TOP)/5_2_repair.odb
+
+# The top's hold misses after detailed routing are taken by Vt swaps on the
+# routed database (5_3_swap), from which its final stage starts.
+$(BUILD)/%/stamps/hold_swap.hash: FORCE
+	@$(STAMP) $@ flow/stages/extract.tcl flow/stages/hold_swap.tcl $(FLOW_LIB) $(LEVEL_SETUP)
+$(TOP)/5_3_swap.odb: $(TOP)/5_route.odb $(TOP)/stamps/hold_swap.hash
+	$(call run,rop_top,flow/stages/extract.tcl,5_route_extract,EXTRACT_STAGE=5_route)
+	$(call run,rop_top,flow/stages/hold_swap.tcl,5_3_swap)
+$(TOP)/final.odb: $(TOP)/5_3_swap.odb
 
 # The top's GDS takes the slice's in.
 $(SLICE)/final.gds: $(SLICE)/final.odb

@@ -106,6 +106,16 @@ set repair_design_after_scan 1
 # top's chain (no final_from): a run with it takes about half an hour more.
 set routed_hold_buffer_percent 5
 
+# What hold misses remain after detailed routing are taken by Vt swaps on the
+# routed database (flow/stages/hold_swap.tcl), with no new cell or wire, and
+# setup misses after that by swaps the other way; the final stage starts
+# from its database.
+set hold_swap_margin_ps 5
+set hold_swap_setup_keep_ps 30
+set hold_swap_hold_keep_ps 15
+set hold_swap_rounds 8
+set final_from 5_3_swap
+
 # The clock tree stage routes the tree globally once before its hold repair
 # (flow/lib/route_probe.tcl): endpoints under the hold margin on the global
 # route's wires get the difference between estimated and routed slack, up to
@@ -116,7 +126,10 @@ set routed_hold_buffer_percent 5
 # 1,759 endpoints missed hold at FF; the global route read 1.2 to 1.5 times
 # the extracted slew at TT on those pins, and hold 6 ps under sign-off.
 set route_probe_hold 1
-set route_probe_cap_ps 80
+# T26's route stage found estimated and routed hold slack up to 80 ps and
+# more apart (u_merge.g_slice[2].u_buffer.entry[142]: +68.3 ps estimated, at
+# most -11.7 ps routed).
+set route_probe_cap_ps 150
 set clock_sink_slew_ps 60
 set clock_sink_reach 10.0
 

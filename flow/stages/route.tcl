@@ -29,17 +29,22 @@ if {[info exists route_repair] && $route_repair eq "hold_margins"} {
   # routed globally again, repaired for setup on those wires, and routed
   # globally a last time; an incremental route after the repair stopped on
   # congestion in T26 (GRT-0116), while a full one allows it.
+  # Two rounds: the first round's buffers move the global route of their
+  # neighbours (T26: -55.6 ps before the first round, -23.0 ps after it).
   source flow/lib/route_probe.tcl
-  lassign [hold_margins_from_route 5_1_groute $hold_margin $route_probe_cap_ps] margin_figures margin_pins
   set budget [expr {[info exists hold_buffer_percent] ? $hold_buffer_percent : 30}]
-  if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $budget} message]} {
-    utl::warn FLW 150 "hold repair stopped at $budget% of the cells in buffers: $message"
+  foreach round {1 2} {
+    lassign [hold_margins_from_route 5_1_groute_round$round $hold_margin $route_probe_cap_ps] figures margin_pins
+    set margin_figures [dict merge $margin_figures $figures]
+    if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $budget} message]} {
+      utl::warn FLW 150 "hold repair stopped at $budget% of the cells in buffers: $message"
+    }
+    clear_hold_margins $margin_pins
+    detailed_placement
+    set overflow [route_globally 5_1_groute]
+    estimate_parasitics -global_routing
+    report_timing_stage 5_1_groute_after_hold$round
   }
-  clear_hold_margins $margin_pins
-  detailed_placement
-  set overflow [route_globally 5_1_groute]
-  estimate_parasitics -global_routing
-  report_timing_stage 5_1_groute_after_hold
   repair_design -max_wire_length $max_wire_length
   repair_timing -setup -repair_tns 100 -max_passes 10
   detailed_placement
