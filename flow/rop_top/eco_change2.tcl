@@ -131,13 +131,26 @@ set reset_n [only_one "the register block's reset" [lmap net [input_cone $flush_
 }]]
 lassign [$flush_register getLocation] flush_x flush_y
 set reset {}
-foreach iterm [$reset_n getITerms] {
-  set inst [$iterm getInst]
-  if {![$iterm isInputSignal] || ![string match INV* [[$inst getMaster] getName]]} continue
-  lassign [$inst getLocation] x y
-  set distance [expr {abs($x - $flush_x) + abs($y - $flush_y)}]
-  if {$reset eq "" || $distance < [lindex $reset 1]} {
-    set reset [list [pin_net $inst Y] $distance]
+# The inverter can sit behind buffers that repair put on the reset net (T26),
+# so the net's buffer tree is searched as a whole.
+set reset_nets [list $reset_n]
+for {set index 0} {$index < [llength $reset_nets]} {incr index} {
+  foreach iterm [[lindex $reset_nets $index] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      lappend reset_nets [pin_net $inst Y]
+    }
+  }
+}
+foreach net $reset_nets {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match INV* [[$inst getMaster] getName]]} continue
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $flush_x) + abs($y - $flush_y)}]
+    if {$reset eq "" || $distance < [lindex $reset 1]} {
+      set reset [list [pin_net $inst Y] $distance]
+    }
   }
 }
 if {$reset eq ""} {
