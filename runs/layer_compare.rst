@@ -120,7 +120,23 @@ places anew.
 Not checked
 -----------
 
-No true A1 has been compared. The added, edited and unmapped-layer cases
+No true A1 had been compared at that point (see T26 below). The added, edited and unmapped-layer cases
 and the file errors were tried on the slice only. V9 and the pad layer are not
 counted as interconnect, and the net and blockage datatypes of the metal
 layers fail like a base layer; neither appears in our GDS.
+
+The top, T26
+------------
+
+``make layer-compare LEVEL=rop_top COMPARE_THREADS=3`` on T26's A0 GDS and
+its A1 without Change 2 (A0's database merged with the A1 slice's GDS, S17):
+44 layers, 33 the same cell by cell, 11 compared by XOR, all 11 differing
+layers interconnect or via (M6 13.86 um2 and V5 0.39 um2 among them, inside
+the slices), 184 s:
+
+.. code-block:: text
+
+   ok layer compare rop_top: 11 differing layers, all interconnect or via, 184 s
+
+T26's GDS has no keep-out on 31/0 any more. A1 with Change 2 has no top GDS
+yet, so its compare was not run.

@@ -60,6 +60,7 @@ from one netlist.
    T24 rop_top   routed repair  n/a    n/a      +10.0   n/a      n/a    n/a      n/a    ``top_07_power_grid``
    S17 rop_slice sign-off, PASS +75.1  0        +4.3    0        0      3,645    21,841 ``slice_08_eco_change1``
    T25 rop_top   global route   -342.2 -614.9   -74.5   0        n/a    11,387   60,553 ``top_10_t25``
+   T26 rop_top   sign-off       0.0    0        -49.4   0        0      12,238   72,260 ``top_12_t26``
    === ========= ============== ====== ======== ======= ======== ====== ======== ====== ===========================
 
 For S1 to T8, WNS is the placement figure. Where a global route was run, its own WNS was
@@ -124,6 +125,12 @@ analysed, so none of them is a run.
 T25 (``top_10_t25``) ended in its detailed route with the session (3,702
 violations after the first optimization pass); its figures are the global
 route's, after setup repair.
+
+T26 (``top_12_t26``) is the top with scan chain ends at the ports, hold
+margins from the global route and Vt swaps on the routed database. Its
+figures are sign-off's: setup 0.0 ps at SS in func, hold -49.4 ps at FF at
+472 endpoints; its area and cells are the flow's counts at its final
+stage.
 
 S17 is A1 of the slice (``slice_08_eco_change1``), which is Change 1 wired into S16's
 routed database by ``make eco-slice``: 24 spare gates, 106 nets routed

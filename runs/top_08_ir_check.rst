@@ -213,3 +213,21 @@ will show whether anything moves. The quick DRC covers four windows only,
 and leaves out M1 to M4 and the slices' own layout. Sign-off's own IR run
 was not repeated on these grids, only its stand-in. The check was run with
 one slice power (S16's) for all eight slices, as sign-off does.
+
+Routed: T26
+-----------
+
+T26 carries the last grid of the table (M7 pairs 4.62 um apart over every
+slice, both rails' bumps in five rows) through placement, routing and
+sign-off (``top_12_t26``). Sign-off reads 3.0721% on VDD (21.5 mV at
+u_slice0) and 3.1716% on VSS (22.2 mV at u_slice7), as the stand-in on
+T23's database foresaw (3.07%, 3.17%); ``make check-ir-top`` passes at
+1.38% and 1.58% (worst u_slice4 on VSS). The routed top's DRC judged no
+marker in its 308 windows. Sign-off's figure stays over 2.0%: it draws each
+slice's whole power at the middle of each of its M6 supply pins, where our
+check spreads it as the slice's own run draws it. The attempts so far: T21
+(17.0%, 17.8%), T23 (3.30%, 3.65%), T25's denser V6 arrays (2.53%, 2.96%
+on T23's database only) and T26 (3.07%, 3.17%). The best figure in
+sign-off's model is therefore still T25's arrays on T23's database, which
+T26's grid does not carry: the M7 pairs over the slices lower our check's
+drop but not the command's, whose current enters at each pin's middle.

@@ -7,20 +7,22 @@ RGBA8 on two 256-bit write-back streams. It is built as eight copies of one
 hardened slice (`rop_slice`, eight 128x64 SRAMs each) plus top logic
 (`rop_top`), in ASAP7 at 889 ps (1.125 GHz).
 
-![The routed top: eight slices about the spine, M4 to M7](runs/rop_top_final.png)
+![The routed top of run T26: eight slices about the spine, with the top's M7 supply pairs over them; cells grey](runs/rop_top_final_t26.png)
 
 The RTL is frozen (see Status). The slice is signed off: `signoff run
 signoff/rop_slice.toml` gives SIGNOFF PASS on its routed database and GDS
-(runs S15 and S16). The top of HEAD's RTL was last routed and signed off in
-both modes as run T23 and is **not signed off**: it misses hold (-49.5 ps at
-FF), clock port skew and clock slew, and IR drop, and HEAD's constraints now
-also time the scan pins in the func mode (see Open and `signoff/pending`).
-Setup, DRC, LVS, routing, equivalence, crossings and the electrical limits
-passed on T23. Since T23 the slice's timing views carry the slice's wires
-(they had none), the top repairs hold at global route, one spare flop sits
-on `reg_clk` for the respin, and a chain that ends in a slice has no lockup
-latch before its port; the top run on these changes (T25) ended in its
-detailed route and has no sign-off (see Status).
+(runs S15 and S16), and its A1 (Change 1) too (S17). The top was last routed
+and signed off in both modes as run T26 and is **not signed off**: setup,
+DRC, LVS, routing, equivalence, crossings, the constraints (scan pins now
+budgeted in func) and the project's floorplan, spare, scan-flush and IR
+checks pass, while hold (-49.4 ps at FF, 472 endpoints), data slew at 28
+pins, clock port skew and slew at a few registers, and IR drop as the
+sign-off command models the slices miss (see Open and `signoff/pending`).
+T26 begins and ends every scan chain near the scan ports, routes the tree
+globally once at the clock tree stage for hold margins and clock leaf
+buffers, repairs hold with margins from the route stage's own global route,
+and swaps Vt on the routed database for the last hold and setup misses
+(`runs/top_12_t26.rst`).
 
 ## Targets and measured results
 
@@ -28,20 +30,22 @@ Sign-off figures come from `signoff run` on the run named in the last
 column (see `runs/runs.rst`): setup at SS with 5% OCV and 27 ps setup
 uncertainty, hold at FF and TT with 8 ps, on extracted parasitics. S16 and
 T21 are `make signoff` from a clean checkout of commit 8b5bd8b (S16 repeats
-S15 exactly). T23 is the top of HEAD's RTL on the flow of commit 93e8750
-(`runs/top_07_power_grid.rst`). Rows that name T15 are from the first
-routed top (commit ec489ee).
+S15 exactly). T26 is the top of HEAD's RTL, its stages run by hand in the
+Makefile's order on 14 threads: to the clock tree on the flow of commit
+3da80b9, from the route stage on that of commit 85c1ceb
+(`runs/top_12_t26.rst`).
+Rows that name T15 are from the first routed top (commit ec489ee).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock period, setup at SS | 889 ps | slice +74.8 ps; top +3.0 ps; flat across the hierarchy +3.1 ps at a flop (`wb1_ready`), 0.0 ps at the scan lockup latches, which borrow | S16, T23 |
-| hold, both modes | not negative | slice +4.6 ps (FF); top -29.8 ps at SS, -49.5 ps at FF (1,759 endpoints at FF); flat -18.8 ps at SS, -31.3 ps at FF (1,130 endpoints at FF) | S16, T23 |
-| scan shift mode | 10 ns | slice setup +5,736 ps, hold +4.6 ps; top flat setup +356.9 ps at SS, hold -31.3 ps at FF | S15, T23 |
-| global-route overflow | 0 | slice 0; top 0 | S15, T23 |
-| router violations, DRC | none beyond a stock block's | slice 0 and 0 judged (36 of 126 windows drawn); top router 0, DRC 0 judged (308 of 1,536 windows drawn) | S15, T23 |
-| LVS | every pin and port on its net | slice pass; top pass | S15, T23 |
-| static IR drop | slice 1.0%, top 2.0% of the supply | slice 0.51% (3.6 mV); top VDD 3.30%, VSS 3.65% at the slices' middles as sign-off models them (17.0% and 17.8% in T21); VDD 3.42%, VSS 4.97% with each slice's current where its own run draws it along the pins (`make check-ir-top`) | S16, T23 |
-| clock tree | built, ports within 30 ps of the mean | slice latency 250 ps, skew 33 ps, port registers 15 ps; top port registers 47.7 ps from the mean at SS (4 of 2,016 over 44.45 ps), clock slew 80.1 ps at 26 spare-flop clock pins | S16, T23 |
+| clock period, setup at SS | 889 ps | slice +74.8 ps; top 0.0 ps in func (+368.0 ps in shift; +91.8 ps at TT, +151.3 ps at FF); flat across the hierarchy 0.0 ps at the scan lockup latches, which borrow | S16, T26 |
+| hold, both modes | not negative | slice +4.6 ps (FF); top -46.4 ps at SS (58 endpoints), -47.5 ps at TT (125), -49.4 ps at FF (472); flat -46.4 ps at SS (74), -49.4 ps at FF (576) | S16, T26 |
+| scan shift mode | 10 ns | slice setup +5,736 ps, hold +4.6 ps; top setup +368.0 ps at SS, hold -49.4 ps at FF (as in func) | S15, T26 |
+| global-route overflow | 0 | slice 0; top 0 | S15, T26 |
+| router violations, DRC | none beyond a stock block's | slice 0 and 0 judged (36 of 126 windows drawn); top router 0, DRC 0 judged (308 of 1,536 windows drawn) | S15, T26 |
+| LVS | every pin and port on its net | slice pass; top pass | S15, T26 |
+| static IR drop | slice 1.0%, top 2.0% of the supply | slice 0.51% (3.6 mV); top VDD 3.07%, VSS 3.17% at the slices' middles as sign-off models them (3.30% and 3.65% in T23); VDD 1.38%, VSS 1.58% with each slice's current where its own run draws it along the pins (`make check-ir-top`, passes) | S16, T26 |
+| clock tree | built, ports within 30 ps of the mean | slice latency 250 ps, skew 33 ps, port registers 15 ps; top latency 540 ps at SS, port registers up to 47.9 ps from the mean (68 of 2,046 over 44.45 ps), clock slew 73.5 ps at 3 pins at TT against 60 ps | S16, T26 |
 | SRAM clock advance | from the first tree | 87 to 93 ps ahead of the slice registers (target 100 ps at SS) | S14 |
 | slice throughput (`bench_quads_per_cycle`) | 1 quad per cycle | 1.0000 | slice bench `workload` |
 | block throughput (`bench_pixels_per_cycle`) | 16 pixels per cycle | 16.0000 | top bench `workload` |
@@ -51,16 +55,16 @@ routed top (commit ec489ee).
 | credit pools | loop plus 2 | intake 12 for 7, pixel 14 for 12 | specification, Latency and credit loops |
 | A0 reserve for Change 1 (FIFO head to operation valid) | at least 400 ps at SS | 596.9 ps, routed and extracted | S14, `runs/worst_paths.rst` |
 | slice utilization | 52% at RTL freeze | 52.2% on 132.03 x 88.02 um | S15, `make check-final` |
-| channels between slices | at most 12 um | 11.97 um | T23, `scripts/check_floorplan.tcl` |
-| SLVT share | at most 32% of cells | slice 12.6%, top 19.9% | S15, T23 |
-| spare cells | 2% of cell area, every row point within 15 um of each kind | slice 2.35%, worst 6.7 um; top 2.37%, worst 12.4 um | S15, T23 |
-| cells | slice about 26,000, top about 16,000 | slice 22,720 placed (18,347 logic); top 60,172 routed (42,869 synthesized); block about 242,000 | S15, T23 |
+| channels between slices | at most 12 um | 11.97 um | T26, `scripts/check_floorplan.tcl` |
+| SLVT share | at most 32% of cells | slice 12.6%, top 16.4% | S15, T26 |
+| spare cells | 2% of cell area, every row point within 15 um of each kind | slice 2.35%, worst 6.7 um; top 2.20%, worst 12.4 um | S15, T26 |
+| cells | slice about 26,000, top about 16,000 | slice 22,720 placed (18,347 logic); top 72,260 routed (42,869 synthesized); block 186,090 as sign-off counts both levels | S15, T26 |
 | coverage | 90% of lines and branches | slice 100% and 100%; top 100% and 99.6% | sign-off `coverage` |
 | mutants | 26 of 30, 14 of 20 in control | slice 100% and 95% in control; top 93.3% and 90% in control | sign-off `mutants` |
-| scan shift through every chain | every chain flushes | slice 8 of 8 chains; top 16 of 16 chains, on the final databases | S15, T23, `make scan-flush` |
+| scan shift through every chain | every chain flushes | slice 8 of 8 chains; top 16 of 16 chains (8,594 shift cycles), on the final databases | S15, T26, `make scan-flush` |
 | four-state run after each reset | no control output unknown | pass at both levels, 0 unknowns | `make fourstate` |
-| power | (SRAMs 3.5 mW each) | slice 89.1 mW at TT on the workload; top 744.7 mW with each slice's own run counted | S16, T23 |
-| flat timing across the hierarchy | | setup passes in both modes; hold -18.8 ps at SS (132 endpoints), -31.3 ps at FF (1,130 in func, 1,131 in shift) | T23 with S16, `runs/top_08_flat_timing.rst` |
+| power | (SRAMs 3.5 mW each) | slice 89.1 mW at TT on the workload; top 745.3 mW with each slice's own run counted | S16, T26 |
+| flat timing across the hierarchy | | setup passes in both modes; hold -46.4 ps at SS (74 endpoints), -49.4 ps at FF (576) in both modes | T26 with S16, `make flat-timing` |
 
 ## Status
 
@@ -157,59 +161,51 @@ Closed:
   keep-out to a layer outside the kit's map.
 - Integration notes (`doc/integration.rst`).
 
+- Every top scan chain begins and ends on a register within 17 um of its
+  ports (T26), so the scan port paths fit the func budget that the
+  specification gives them: the top's `sdc` check passes and its pending
+  row is gone (`runs/top_12_t26.rst`).
+- `make check-ir-top` passes on T26 (1.38% on VDD, 1.58% on VSS) with the
+  grid of M7 pairs 4.62 um apart over the slices and five bump rows.
+- Layer compare of the top: T26's A1 (A0's metal with the A1 slice's GDS)
+  differs from A0 on 11 layers, all interconnect or via (`make layer-compare
+  LEVEL=rop_top`, 184 s).
+- Flat timing of T26 with S16 agrees with the top's sign-off (hold -46.4 ps
+  at SS, -49.4 ps at FF; setup passes).
+
 Open (each with its row in `signoff/pending`):
 
-- Top hold (T23): -29.8 ps at SS, -38.0 ps at TT and -49.5 ps at FF (1,759
-  endpoints at FF, worst from the slices' pixel outputs into the merge
-  buffers). Two causes were found (`runs/top_09_hold.rst`): the slice views
-  had none of the slice's wires (fixed), and the gated capture branch into
-  the merge buffers comes 47 ps later routed than the clock tree stage
-  estimates. T25 repairs hold at the clock tree stage on the fixed views, but
-  its global route still put 4,189 endpoints under hold at FF (worst
-  -74.5 ps), and hold repair against the global route's wires did not finish
-  a pass in 40 minutes, so it was stopped. The routed repair stage repairs
-  such a database (T24: +10.0 ps with 1,929 buffers) but its detailed route
-  reroutes the whole top; two faults of the stage are fixed and the main
-  cause is still open (`runs/top_08_routed_repair.rst`).
-- Top setup on the scan ports (T25, global route): with the func budget that
-  the specification now gives scan pins, `scan_out[14]` misses by 342.2 ps
-  and four more scan port paths by up to 157.2 ps. Every scan port stands on
-  the south edge's centre, while the chains begin and end across the die; the
-  chains' ends or the ports must move.
-- Top clocks (T23): port registers up to 47.7 ps from the mean at SS against
-  44.45 ps (4 of 2,016), clock slew 80.1 ps at 26 pins against 60 ps at TT
-  (lone spare flops and the far ends of long leaf nets). Leaf buffers for
-  those pins at global route stopped the route stage three times (a
-  floating point exception in `insert_buffer`, then EST-0104) and were taken
-  out again.
-- Top IR drop (T23): 3.30% on VDD and 3.65% on VSS against 2.0% as the
-  command models the slices; `make check-ir-top` reads 3.42% and 4.97%. T25
-  has denser V6 arrays at the slices' pins. HEAD's floorplan, not yet run,
-  puts M7 pairs 4.62 um apart over every slice and both rails' bumps in five
-  rows reaching 18 um from the north and south edges: on T23's database
-  with its supplies rebuilt, 1.38% and 1.58% in our check, 3.07% and 3.17%
-  in the command's model, which draws each slice's power on the line through
-  its middle (`runs/top_08_ir_check.rst`).
-- Top `sdc` (T23): the func mode had no budget for scan pins; the
-  constraints now give them the specification's (commit 39457d3), not yet
-  through sign-off.
-- Layer compare of the top: T23's GDS carries the keep-out on 31/0, outside
-  the kit's map; the merge leaves it out from commit dc93bee, and no top GDS
-  has been written with that yet.
-- Flat timing (T23 with S16): hold -18.8 ps at SS and -31.3 ps at FF in
-  both modes, on the top's own spine and merge paths as in sign-off and at
-  the slice boundary; setup passes. It was run before the views were fixed.
-- Run T25 (the top on the fixed views and the scan budget; see below) ended
-  in its detailed route with the session, after 3,702 violations in its
-  first optimization pass (`runs/top_10_t25.rst`); it has no routed database
-  and no sign-off.
-- A1 of the top is not built. Change 2's ECO (`make eco-top-change2`, 20
-  spare gates and two spare flops) and both A1 top configurations exist, and
-  the wiring was tried on a copy of T23 with its spare flop moved to
-  `reg_clk` as T25 has it: `rtl`, `equiv` and `frozen` pass there, the
-  detailed route and sign-off were not run (`runs/top_11_eco_change2.rst`).
-  They wait for T25. The ECO stage has changed since S17, with the same
-  wiring of the slice up to its detailed route. A1's hand-off views and
+- Top hold (T26): -46.4 ps at SS (58 endpoints), -47.5 ps at TT (125) and
+  -49.4 ps at FF (472; T23: 1,759), worst from the spine's pixel stage and
+  the slices' pixel outputs straight into the merge buffers' D and SI pins.
+  T26 repairs hold on estimated wires with margins taken from the global
+  route (a probe at the clock tree stage, then two rounds at the route
+  stage), but each new global route of the repaired netlist moves hold by
+  tens of picoseconds elsewhere, and the last one, after setup repair, gave
+  -48.9 ps. Vt swaps on the routed database took the endpoints under 5 ps
+  from 1,009 to 798; the worst paths have no cell between to swap and need
+  a buffer, which only a routed repair could add, and the routed repair
+  stage is still not safe (`runs/top_08_routed_repair.rst`).
+- Top data slew (T26): 28 pins up to 362.1 ps against 320 ps at SS, on
+  nets that the route stage's last global route, after its setup repair,
+  leaves without an electrical repair.
+- Top clocks (T26): port registers up to 47.9 ps from the mean at SS
+  against 44.45 ps (68 of 2,046; T23: 4 of 2,016), clock slew 73.5 ps at 3
+  pins at TT against 60 ps (T23: 80.1 ps at 26 pins; leaf buffers from the
+  probe took the rest).
+- Top IR drop (T26): 3.07% on VDD and 3.17% on VSS against 2.0% as the
+  command models the slices (each slice's whole power at the middle of each
+  M6 supply pin); our check with each slice's current where its own run
+  draws it passes at 1.58%. Attempts T21 to T26 are in
+  `runs/top_08_ir_check.rst` and `runs/top_12_t26.rst`.
+- `record`: `runs/signoff.csv` held T23's figures; T26's sign-off was run
+  again with `--record` (see `runs/top_12_t26.rst` for its result).
+- A1 of the top: the A1 top without Change 2 is built on T26 (A0's metal,
+  A1 slice GDS, layer compare passes), but its sign-off run was stopped by
+  the machine's memory limit when it ran beside A0's and was not run again.
+  Change 2's ECO on T26 found its nets and spares (22 spare gates, 47 nets to
+  route again, after a fix to its reset lookup) and was in its detailed
+  route when the stop came; it has no sign-off. A1's hand-off views and
   release 1.0 are not built, and `make signoff` has not been run from a
   clean checkout since T21.
 - The top bench's mutants ran on commit 7d6e039 (the same four survivors as
@@ -232,10 +228,9 @@ checkout, and its views were written again with the slice's wires by
 commit e8e38df (the slice itself is unchanged). S17 is A1 of the slice,
 Change 1 on S16's routed database. T21 is the top of commit 8b5bd8b, built
 and signed off by `make signoff`. T23 is the top of HEAD's RTL on the flow
-of commit 93e8750. T25 is the top on the flow and slice views of commit e8e38df to
-its clock tree stage (8 threads) and of commit b154473 from global route on
-(14 threads, setup repair only at global route); HEAD's floorplan and bump
-map came later and are not in T25.
+of commit 93e8750, and T26 the same RTL with its stages run by hand in the
+Makefile's order on 14 threads, to the clock tree on the flow of commit
+3da80b9 and from the route stage on that of commit 85c1ceb.
 
 ## Layout of the repository
 
@@ -293,8 +288,10 @@ which the project needs and does not contain. `make model` needs rumur
 
 Stages rerun when the content of their inputs changes (`build/LEVEL/stamps`).
 A slice run to GDS takes about 35 minutes on 8 threads, and a top run
-about 2 h 30 min (T23 on 8 threads; the top now runs on 14); `make signoff` took about
-three hours (S16 and T21).
+about 3 h 20 min on 14 threads (T26: 1 h 36 min of it in detailed routing,
+peak 27 GB); a top sign-off run takes about 50 minutes, most of it in the
+DRC deck, and needs about 12 GB, so two of them beside a detailed route do
+not fit in 47 GB. `make signoff` took about three hours (S16 and T21).
 
 The test command, which CI runs, is:
 
