@@ -5,14 +5,17 @@ Integration notes
 ASAP7. Its eight ``rop_slice`` instances are inside it, so the chip sees only
 the top's pins, its supplies on M9 and two clocks. This document gives what
 the chip team needs to place and connect it. Figures name the run that gave
-them. T23 is the latest top run with a full sign-off, S16 the slice's signed
-off run. A figure that will change with the next top run is called T23's.
+them. T26 is the latest top run with a full sign-off and S16 the slice's
+signed off run; figures called T23's come from the run before T26 and are
+kept where T26's were not taken again.
 
-The block is not signed off (T23). At its boundary three items are open: the
-spread of the port registers' clocks at SS, the top's IR drop as the sign-off
-command models the slices, and the functional-mode budgets of the scan pins,
-which T23 was not timed with. Each is described below. The README's Status
-section lists the block's other open items, such as hold inside the top.
+The block is not signed off (T26). At its boundary two items are open: the
+spread of the port registers' clocks at SS (up to 47.9 ps from the mean
+against 44.45 ps, 68 of 2,046 registers) and the top's IR drop as the
+sign-off command models the slices (3.07% on VDD, 3.17% on VSS against
+2.0%). The scan pins now meet their functional-mode budgets (T26). Each is
+described below. The README's Status section lists the block's other open
+items, such as hold inside the top.
 
 Outline and keep-out
 --------------------
@@ -198,17 +201,17 @@ clock outputs.
    * - Clock
      - Period, functional
      - Period, shift
-     - Insertion delay at SS, TT, FF (T23)
+     - Insertion delay at SS, TT, FF (T26)
      - Uncertainty, setup and hold
    * - ``clk``
      - 889 ps
      - 10 ns
-     - 517.1, 396.0, 327.7 ps
+     - 540.4, 416.0, 345.4 ps
      - 27 ps, 8 ps
    * - ``reg_clk``
      - 5 ns, asynchronous to ``clk``
      - 10 ns, asynchronous
-     - 141.3, 104.9, 85.0 ps
+     - 141.2, 104.8, 84.8 ps
      - 27 ps, 8 ps
 
 The insertion delay is the mean clock arrival at the block's registers,
@@ -222,8 +225,9 @@ input, the clocks too, as driven by a ``BUFx4_ASAP7_75t_R``.
 The specification keeps every register on a port path within 5% of the
 period from the mean arrival, which is 44.45 ps on ``clk``, 250 ps on
 ``reg_clk`` and 500 ps in shift, so that one reference serves all of them.
-T23 misses this on ``clk`` at SS, where 4 of the 2,016 port registers
-(write-back output registers) are up to 47.7 ps from the mean. At TT and FF
+T26 misses this on ``clk`` at SS, where 68 of the 2,046 port registers are
+up to 47.9 ps from the mean (T23: 4 of 2,016 up to 47.7 ps; the T23 figures
+below are T23's). At TT and FF
 the worst is 42.9 and 41.5 ps, on ``reg_clk`` 6.3 ps, and in shift 187.7 ps
 at SS.
 
@@ -482,7 +486,12 @@ chain's ports, flops, latches and inverting elements in
 ``build/rop_slice/reports/scan_chains.tsv``.
 
 The chains are stitched again in every run, so each length above is T23's.
-Two changes come with the next top run. A chain that ends in a slice goes to
+From T26 on, every chain begins and ends on a top register within 17 um of
+the scan ports, so no chain ends in a slice, every slice segment is
+followed by its lockup latch (64 in all), and each ``scan_out`` changes
+after the rising edge of ``clk``; T26's chain list is in its build folder
+(``reports/scan_chains.tsv``, 56,482 flops in all). Before T26, two changes
+came with the next top run. A chain that ends in a slice goes to
 its ``scan_out`` without a lockup latch, since a latch that opens on the
 falling edge of ``clk`` would leave only 89 ps of the functional output
 budget. In T23 twelve chains end in a slice (0 to 8, 10, 11 and 12). Each
