@@ -162,6 +162,13 @@ whose figures are those of ``runs/signoff.csv``):
    figures: 73,414 placed cells, cell area 12,288 um2, wire 957,357 um, router 0 violations,
             DRC 0 judged (308 of 1,536 windows), power 745.3 mW, clock latency 540.4 ps at SS
 
+The second run, with ``--record``, gave the same figures (hold
+-0.049389 ns, setup 0.0 ns, 745.3 mW) with the pending rows of this commit,
+and ends::
+
+   SIGNOFF OPEN rop_top (not signed off): 25 passed; open: ir, slack, clocks,
+   electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
 Against T23: hold at FF misses at 472 endpoints in place of 1,759 at about
 the same worst slack, setup and the scan port budgets pass, clock slew
 misses at 3 pins in place of 26, the IR figure falls from 3.30%/3.65% to

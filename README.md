@@ -172,6 +172,9 @@ Closed:
   LEVEL=rop_top`, 184 s).
 - Flat timing of T26 with S16 agrees with the top's sign-off (hold -46.4 ps
   at SS, -49.4 ps at FF; setup passes).
+- `runs/signoff.csv` holds T26's figures: its second sign-off run, with
+  `--record`, repeated the first one's figures and ends SIGNOFF OPEN (every
+  miss on a pending row: ir, slack, clocks, electrical).
 
 Open (each with its row in `signoff/pending`):
 
@@ -198,8 +201,6 @@ Open (each with its row in `signoff/pending`):
   M6 supply pin); our check with each slice's current where its own run
   draws it passes at 1.58%. Attempts T21 to T26 are in
   `runs/top_08_ir_check.rst` and `runs/top_12_t26.rst`.
-- `record`: `runs/signoff.csv` held T23's figures; T26's sign-off was run
-  again with `--record` (see `runs/top_12_t26.rst` for its result).
 - A1 of the top: the A1 top without Change 2 is built on T26 (A0's metal,
   A1 slice GDS, layer compare passes), but its sign-off run was stopped by
   the machine's memory limit when it ran beside A0's and was not run again.
