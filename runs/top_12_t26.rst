@@ -198,9 +198,15 @@ on T26 stopped first on its reset lookup (the inverter on the register
 block's reset now sits behind a repair buffer; the lookup now searches the
 net's buffer tree), then found its nets and spares (22 spare gates, spare
 flops ``spare_003`` on ``reg_clk`` and ``spare_014`` on ``clk``, 47 nets to
-route again) and was in its detailed route (965 violations at 60% of the
-first pass, 23 GB) when the session's time for runs ran out; it has no
-routed database or sign-off.
+route again) and went into its detailed route. Its router did not keep to
+those nets: 1,452 violations after the first pass and 1,375 after the
+first optimization pass (about 25 and 27 minutes, 23 GB), 6,875 at 30% of
+the second, when it was stopped to land this stop. The same ECO stage routed
+the slice's Change 1 clean (S17); at the top it meets the fault that the
+routed repair stage met (``top_08_routed_repair``), with spare cells only and
+no new placement, so the cause lies in the detailed route of a few nets on
+the routed top, not in legalization. It has no routed database and no
+sign-off.
 
 The picture of the routed top is ``rop_top_final_t26.png``, made by
 ``scripts/flow/layout_image.py`` from T26's DEF with ``IMAGE_LAYERS="OUTLINE

@@ -205,8 +205,11 @@ Open (each with its row in `signoff/pending`):
   A1 slice GDS, layer compare passes), but its sign-off run was stopped by
   the machine's memory limit when it ran beside A0's and was not run again.
   Change 2's ECO on T26 found its nets and spares (22 spare gates, 47 nets to
-  route again, after a fix to its reset lookup) and was in its detailed
-  route when the stop came; it has no sign-off. A1's hand-off views and
+  route again, after a fix to its reset lookup), but its detailed route of
+  those nets left 1,375 violations after the first optimization pass and
+  rose again in the second, where it was stopped: the fault of the routed
+  repair stage, met here with spare cells alone (`runs/top_12_t26.rst`). It
+  has no sign-off. A1's hand-off views and
   release 1.0 are not built, and `make signoff` has not been run from a
   clean checkout since T21.
 - The top bench's mutants ran on commit 7d6e039 (the same four survivors as
