@@ -229,5 +229,5 @@ check spreads it as the slice's own run draws it. The attempts so far: T21
 (17.0%, 17.8%), T23 (3.30%, 3.65%), T25's denser V6 arrays (2.53%, 2.96%
 on T23's database only) and T26 (3.07%, 3.17%). The best figure in
 sign-off's model is therefore still T25's arrays on T23's database, which
-T26's grid does not carry: the M7 pairs over the slices lower our check's
+T26's grid does not carry: the M7 pairs over the slices lower the project's check's
 drop but not the command's, whose current enters at each pin's middle.

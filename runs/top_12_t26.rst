@@ -201,7 +201,7 @@ flops ``spare_003`` on ``reg_clk`` and ``spare_014`` on ``clk``, 47 nets to
 route again) and went into its detailed route. Its router did not keep to
 those nets: 1,452 violations after the first pass and 1,375 after the
 first optimization pass (about 25 and 27 minutes, 23 GB), 6,875 at 30% of
-the second, when it was stopped to land this stop. The same ECO stage routed
+the second, when it was stopped for the time at hand. The same ECO stage routed
 the slice's Change 1 clean (S17); at the top it meets the fault that the
 routed repair stage met (``top_08_routed_repair``), with spare cells only and
 no new placement, so the cause lies in the detailed route of a few nets on

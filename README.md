@@ -198,7 +198,7 @@ Open (each with its row in `signoff/pending`):
   probe took the rest).
 - Top IR drop (T26): 3.07% on VDD and 3.17% on VSS against 2.0% as the
   command models the slices (each slice's whole power at the middle of each
-  M6 supply pin); our check with each slice's current where its own run
+  M6 supply pin); the project's check with each slice's current where its own run
   draws it passes at 1.58%. Attempts T21 to T26 are in
   `runs/top_08_ir_check.rst` and `runs/top_12_t26.rst`.
 - A1 of the top: the A1 top without Change 2 is built on T26 (A0's metal,
