@@ -135,7 +135,7 @@ floorplan-top: $(TOP)/2_floorplan.odb
 #   4_3_repair  setup and hold repair                 cts_repair.tcl
 #   4_cts       hold repair in scan shift             cts_shift.tcl
 #   5_route     global and detailed route, fill       route.tcl
-#   5_2_repair  repair on the routed top              routed_repair.tcl (make repair-top)
+#   5_2_repair  repair and whole detailed route       routed_repair.tcl
 #   5_3_swap    Vt swaps for hold on the routed top   hold_swap.tcl
 #   final       database, DEF, netlist and GDS        final.tcl, scripts/flow/gds.py
 # The top's chains run through the slice's, so its clock tree stage also
@@ -155,7 +155,7 @@ $(BUILD)/%/stamps/cts.hash: FORCE
 $(BUILD)/%/stamps/route.hash: FORCE
 	@$(STAMP) $@ flow/stages/route.tcl $(FLOW_LIB) $(LEVEL_SETUP)
 $(BUILD)/%/stamps/routed_repair.hash: FORCE
-	@$(STAMP) $@ flow/stages/routed_repair.tcl $(FLOW_LIB) $(LEVEL_SETUP)
+	@$(STAMP) $@ flow/stages/extract.tcl flow/stages/routed_repair.tcl $(FLOW_LIB) $(LEVEL_SETUP)
 $(BUILD)/%/stamps/final.hash: FORCE
 	@$(STAMP) $@ flow/stages/final.tcl scripts/flow/gds.py $(FLOW_LIB) $(LEVEL_SETUP)
 $(BUILD)/%/stamps/groute.hash: FORCE
@@ -181,19 +181,19 @@ $(BUILD)/%/final.odb: $(BUILD)/%/5_route.odb $(BUILD)/%/stamps/final.hash
 	@$(PYTHON_EXE) scripts/flow/gds.py $* $(BUILD)/$* > $(BUILD)/$*/logs/gds.log 2>&1 \
 	  || (tail -25 $(BUILD)/$*/logs/gds.log; exit 1)
 
-# A repair on the top's routed database (5_2_repair), made by make
-# repair-top. It is not yet in the top's chain: the final stage starts from
-# it only where the level sets final_from.
+# A repair on the top's routed database (5_2_repair): electrical and hold
+# repair on its extraction, then a whole detailed route along its guides.
 $(TOP)/5_2_repair.odb: $(TOP)/5_route.odb $(TOP)/stamps/routed_repair.hash
+	$(call run,rop_top,flow/stages/extract.tcl,5_route_extract,EXTRACT_STAGE=5_route)
 	$(call run,rop_top,flow/stages/routed_repair.tcl,5_2_repair)
 repair-top: $(TOP)/5_2_repair.odb
 
-# The top's hold misses after detailed routing are taken by Vt swaps on the
+# The top's hold misses after the routed repair are taken by Vt swaps on the
 # routed database (5_3_swap), from which its final stage starts.
 $(BUILD)/%/stamps/hold_swap.hash: FORCE
 	@$(STAMP) $@ flow/stages/extract.tcl flow/stages/hold_swap.tcl $(FLOW_LIB) $(LEVEL_SETUP)
-$(TOP)/5_3_swap.odb: $(TOP)/5_route.odb $(TOP)/stamps/hold_swap.hash
-	$(call run,rop_top,flow/stages/extract.tcl,5_route_extract,EXTRACT_STAGE=5_route)
+$(TOP)/5_3_swap.odb: $(TOP)/5_2_repair.odb $(TOP)/stamps/hold_swap.hash
+	$(call run,rop_top,flow/stages/extract.tcl,5_2_repair_extract,EXTRACT_STAGE=5_2_repair)
 	$(call run,rop_top,flow/stages/hold_swap.tcl,5_3_swap)
 $(TOP)/final.odb: $(TOP)/5_3_swap.odb
 

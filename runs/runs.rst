@@ -61,6 +61,8 @@ from one netlist.
    S17 rop_slice sign-off, PASS +75.1  0        +4.3    0        0      3,645    21,841 ``slice_08_eco_change1``
    T25 rop_top   global route   -342.2 -614.9   -74.5   0        n/a    11,387   60,553 ``top_10_t25``
    T26 rop_top   sign-off       0.0    0        -49.4   0        0      12,238   72,260 ``top_12_t26``
+   T27 rop_top   sign-off       0.0    0        +3.3    0        0      12,299   73,101 ``top_13_t27``
+   T28 rop_top   sign-off       0.0    0        +3.3    0        0      12,299   73,101 ``top_13_t27``
    === ========= ============== ====== ======== ======= ======== ====== ======== ====== ===========================
 
 For S1 to T8, WNS is the placement figure. Where a global route was run, its own WNS was
@@ -131,6 +133,14 @@ margins from the global route and Vt swaps on the routed database. Its
 figures are sign-off's: setup 0.0 ps at SS in func, hold -49.4 ps at FF at
 472 endpoints; its area and cells are the flow's counts at its final
 stage.
+
+T27 (``top_13_t27``) is T26's routed top through the routed repair (hold and
+electrical repair on its extraction, then a whole detailed route along the
+kept guides) and the swap stage; T28 is T27's routed repair with the swap
+stage's slew swaps. Both are signed off in both modes: hold +3.3 ps at FF,
+setup 0.0 ps at SS; T27 misses data slew at 13 pins, T28 passes it, and
+both miss only the clock row and IR drop besides. Area and cells are the
+flow's counts at the final stage.
 
 S17 is A1 of the slice (``slice_08_eco_change1``), which is Change 1 wired into S16's
 routed database by ``make eco-slice``: 24 spare gates, 106 nets routed

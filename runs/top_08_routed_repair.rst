@@ -113,3 +113,13 @@ finished, so slack, wire changes of untouched nets and the stage's run time
 are unchecked. The types of the markers are not known either: the window's
 pass ends in ``DRT-0206`` before the router writes its report, even with
 ``-drc_report_iter_step 1``. The stage stays out of the top's chain (``make repair-top``).
+
+Outcome
+-------
+
+The stage was rewritten for run T27 (``top_13_t27``): it keeps no wire,
+routes the whole top again in detail along the routed database's global
+route guides (new guides only for the nets that the repair changed), and
+places fillers and decaps before that route. T27's route converged in ten
+passes like the route stage's own. The cause of the violations recorded
+above was not found.

@@ -7,6 +7,11 @@
 # Each lookup stops the stage when it finds nothing, or more than it should.
 set block [ord::get_db_block]
 
+# The whole top is routed again in detail along its guides after the spares
+# are wired in (flow/stages/eco.tcl): a detailed route of the changed nets
+# beside the kept wires did not converge on the top.
+set eco_route_all 1
+
 # Bus bits keep escaped brackets in the database, so names are matched
 # without the escapes.
 proc find_register {pattern} {

@@ -252,6 +252,30 @@ set rewired [destroy_wires]
 utl::info FLW 160 "ECO $change: [llength $eco_gates] spare gates, [dict size $touched] nets to route again ($rewired had wires)"
 global_route -end_incremental
 
+# A level that sets eco_route_all is routed again in detail as a whole, along
+# the guides of its routed database and the new guides of the changed nets:
+# on the top, a detailed route of the changed nets beside the kept wires did
+# not converge (T26, Change 2: 1,375 metal spacing violations on M1 and M2 in
+# its second pass). Cells, places and the clock tree stay as they are; only
+# interconnect changes, as a metal-only revision allows.
+if {[info exists eco_route_all] && $eco_route_all} {
+  set destroyed 0
+  set unguided 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
+      incr unguided
+      utl::warn FLW 166 "ECO $change: net [$net getName] has pins and no guide"
+    }
+  }
+  utl::info FLW 165 "ECO $change: wires of $destroyed nets removed for a whole detailed route, $unguided nets without guides"
+}
+
 # The router can stop on a pin of an untouched net that it finds no access
 # point for (DRT-1231). That cell's nets then lose their wires too, and the
 # route starts again, at most three times.

@@ -14,13 +14,15 @@
 source flow/lib/load.tcl
 source flow/lib/report.tcl
 
-load_stage 5_route SS_FF
+# The routed database: the routed repair's where the level has one.
+set from [expr {[info exists routed_repair] && $routed_repair ? "5_2_repair" : "5_route"}]
+load_stage $from SS_FF
 set ::clock_tree_built 1
 read_constraints
 source flow/$level/clock.tcl
 set_propagated_clock [all_clocks]
 # the extraction of flow/stages/extract.tcl
-set spef $build/5_route.spef
+set spef $build/$from.spef
 if {![file exists $spef]} {
   error "no extraction $spef of the routed database"
 }
@@ -149,6 +151,59 @@ proc swap_round {paths other_check keep_ps next_master first_only label stream} 
 set stream [open $build/reports/5_3_swap.tsv w]
 puts $stream "# Vt swaps for hold and setup on the routed database, written by flow/stages/hold_swap.tcl"
 puts $stream "round\tinstance\tfrom\tto\tendpoint\tslack_ps\tother_slack_ps"
+
+# Clock leaf buffers first, since their swaps move hold and setup at every
+# sink: the specification holds clock pins to 60 ps of slew at TT, and
+# sign-off read 73.5 ps at 3 pins of T26 (76.1 ps at SS here). A leaf buffer
+# with a register clock pin over clock_swap_slew_ss_ps at SS goes one Vt
+# faster. (Port registers' skew is not steered here: on T26 this stage's SS
+# arrivals gave a mean of 549.9 ps with 125 port registers late by over
+# 38.5 ps and none early, where sign-off read a mean of 540.4 ps with 68 early
+# by over 44.45 ps, so swaps steered by these figures would not follow
+# sign-off's.)
+proc clock_leaf_swaps {stream} {
+  global clock_swap_slew_ss_ps
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set wanted [dict create]
+  # register clock pins with a slow slew at SS
+  set slow 0
+  set slews {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set clock_pin [get_pins -quiet "[get_full_name [get_cells -quiet [$inst getName]]]/CLK"]
+    if {$clock_pin eq ""} continue
+    set slew [get_property $clock_pin slew_max]
+    if {$slew eq ""} continue
+    lappend slews [list $slew [$inst getName]]
+    if {$slew <= $clock_swap_slew_ss_ps} continue
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    incr slow
+    dict set wanted [[$driver getInst] getName] faster
+  }
+  foreach entry [lrange [lsort -real -decreasing -index 0 $slews] 0 4] {
+    utl::info FLW 185 [format "clock slew at SS %.1f ps at %s/CLK" {*}$entry]
+  }
+  set swapped 0
+  dict for {leaf way} $wanted {
+    set inst [$block findInst $leaf]
+    set from [[$inst getMaster] getName]
+    set to [expr {$way eq "slower" ? [slower_master $from] : [faster_master $from]}]
+    if {$to eq ""} continue
+    $inst swapMaster [$db findMaster $to]
+    puts $stream [join [list clock $leaf $from $to $way "" ""] \t]
+    incr swapped
+  }
+  utl::info FLW 184 "clock leaf swaps: $slow clock pins over $clock_swap_slew_ss_ps ps of slew at SS, $swapped leaf buffers swapped"
+  return $swapped
+}
+set clock_swaps 0
+if {[info exists clock_swap_slew_ss_ps]} {
+  set clock_swaps [clock_leaf_swaps $stream]
+}
 set total 0
 for {set round 1} {$round <= $hold_swap_rounds} {incr round} {
   set paths [failing_paths min $margin]
@@ -173,7 +228,42 @@ for {set round 1} {$round <= $hold_swap_rounds} {incr round} {
   incr setup_total $count
   if {!$count} break
 }
+# Data slew last: the driver of every net with a load pin over
+# slew_swap_limit_ps at SS goes one Vt faster where its worst hold slack
+# keeps hold_swap_hold_keep_ps. On T27 this stage's extraction gave the same
+# slews at SS as sign-off's (329.8 ps at _45461_/A1 in both), 13 pins over
+# 320 ps on two nets of placement buffers, after the routed repair's
+# electrical repair had run on the route stage's wires.
+set slew_swaps 0
+if {[info exists slew_swap_limit_ps]} {
+  set block [ord::get_db_block]
+  set drivers [dict create]
+  set over 0
+  foreach pin [get_pins -hierarchical -filter "direction==input"] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $slew_swap_limit_ps} continue
+    incr over
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] $driver
+    }
+  }
+  dict for {name driver} $drivers {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    if {$inst eq "NULL" || [$inst isDoNotTouch] || [[$inst getMaster] isBlock]} continue
+    set from [[$inst getMaster] getName]
+    set to [faster_master $from]
+    if {$to eq ""} continue
+    set hold [get_property $driver slack_min]
+    if {$hold ne "" && $hold < $hold_swap_hold_keep_ps} continue
+    $inst swapMaster [[ord::get_db] findMaster $to]
+    puts $stream [join [list slew $name $from $to "" "" [format %.1f $hold]] \t]
+    incr slew_swaps
+  }
+  utl::info FLW 186 "slew swaps: $over input pins over $slew_swap_limit_ps ps at SS, [dict size $drivers] drivers, $slew_swaps swapped"
+}
 close $stream
 utl::info FLW 181 "Vt swaps: $total cells to a slower Vt for hold, $setup_total to a faster one for setup"
-report_placed 5_3_swap [dict create hold_swaps $total setup_swaps $setup_total]
+report_placed 5_3_swap [dict create hold_swaps $total setup_swaps $setup_total clock_swaps $clock_swaps slew_swaps $slew_swaps]
 save_stage 5_3_swap

@@ -1,10 +1,29 @@
 # Repair on the routed database, against its extracted wires: electrical
-# limits, hold and setup, then an incremental global route and a detailed
-# route of the nets whose pins changed or moved. Writes 5_2_repair.odb.
+# limits and hold, with new buffers legalized among the locked cells of the
+# routed database, then a detailed route of the whole level along its global
+# route. Writes 5_2_repair.odb.
+#
+# The detailed route keeps no wire of the routed database. Run T24 (detailed
+# route of only the changed nets beside the kept wires) read 1.5 million
+# violations in its first pass, and a change of 47 nets on T26's final
+# database stood at 1,375 metal spacing violations on M1 and M2 in its second
+# pass (runs/top_08_routed_repair.rst, runs/top_12_t26.rst). Here every net
+# keeps the global route's guides of the routed database, and only the nets
+# that the repair changed get new guides, from an incremental global route:
+# the detailed router then starts from nothing along guides that are almost
+# all the ones that it routed before, as the route stage's own detailed
+# route does. Filler and decap cells go in before the detailed route, so that
+# it sees the decaps' M1 shapes (in the final stage, after routing, they stood
+# beside routed pins that the router had not checked against them).
+#
+# The extraction comes from a session of its own (flow/stages/extract.tcl,
+# <stage>.spef): path ends searched after an in-session extraction stopped
+# OpenSTA with a segmentation fault.
 source flow/lib/load.tcl
 source flow/lib/report.tcl
 
-load_stage 5_route SS_FF
+set from [expr {[info exists routed_repair_from] ? $routed_repair_from : "5_route"}]
+load_stage $from SS_FF
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_constraints
@@ -15,14 +34,22 @@ set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-
-# one set of RC rules serves both corners
-extract_parasitics -ext_model_file $kit_rc_rules
-write_spef $build/reports/5_2_repair_before.spef
-foreach corner {SS FF} {
-  read_spef -corner $corner $build/reports/5_2_repair_before.spef
+if {[info exists ::env(THREADS)]} {
+  set_thread_count $::env(THREADS)
 }
-report_timing_stage 5_2_repair_before
+
+set spef $build/$from.spef
+if {![file exists $spef]} {
+  error "no extraction $spef of the routed database"
+}
+foreach corner {SS FF} {
+  read_spef -corner $corner $spef
+}
+proc slack_figures {} {
+  return [format "setup %.1f ps, hold %.1f ps" \
+    [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::worst_slack_cmd min]}]]
+}
+utl::info FLW 190 "routed repair, before: [slack_figures]"
 
 # pins of every signal net, and every cell's place, before the repair
 proc net_pins {net} {
@@ -48,14 +75,17 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 repair_design -max_wire_length $max_wire_length
-repair_timing -setup -repair_tns 100 -max_passes 10
+utl::info FLW 191 "routed repair, after the electrical repair: [slack_figures]"
 set budget [expr {[info exists routed_hold_buffer_percent] ? $routed_hold_buffer_percent : 5}]
-if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $budget} message]} {
+set margin [expr {[info exists routed_hold_margin] ? $routed_hold_margin : $hold_margin}]
+set keep [expr {[info exists routed_setup_margin] ? $routed_setup_margin : 0}]
+if {[catch {repair_timing -hold -hold_margin $margin -setup_margin $keep -max_buffer_percent $budget} message]} {
   utl::warn FLW 151 "routed hold repair stopped at $budget% of the cells in buffers: $message"
 }
+utl::info FLW 192 "routed repair, after the hold repair (estimated wires on new nets): [slack_figures]"
 
 # Cells that repair left alone are locked while the new and resized ones are
-# legalized, so that no routed net moves under its wires.
+# legalized, so that no routed net moves under its guides.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -71,59 +101,54 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Nets whose pins changed, or whose cells moved or changed size, lose their
-# wires and are routed again.
-set moved {}
+set moved 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
   if {![dict exists $places_before $name] || [dict get $places_before $name] ne $now} {
-    lappend moved $inst
+    incr moved
   }
 }
-set dirty [dict create]
-foreach inst $moved {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set dirty [$net getName] $net
-    }
-  }
-}
+set changed 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
   if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
-    dict set dirty $name $net
+    incr changed
   }
 }
-set rewired 0
-dict for {name net} $dirty {
+global_route -end_incremental
+utl::info FLW 152 "routed repair: $moved cells new or changed, $changed nets with new pins"
+
+# fillers and decaps, then every signal wire goes, the guides stay
+set fillers {}
+foreach vt $vt_list {
+  foreach cell $kit_fillers {
+    lappend fillers [kit_cell $cell $vt]
+  }
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+set destroyed 0
+set unguided {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
-    incr rewired
+    incr destroyed
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
+    lappend unguided [$net getName]
   }
 }
-utl::info FLW 152 "routed repair: [llength $moved] cells new or changed, [dict size $dirty] nets to route again ($rewired had wires)"
-global_route -end_incremental
-
-# The routed database keeps the global route's guides on every net, and the
-# detailed router takes every net with guides as one to route, so T24 routed
-# the whole top again. Only the nets without wires keep their guides.
-set cleared 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL" && [llength [$net getGuides]]} {
-    $net clearGuides
-    incr cleared
-  }
+utl::info FLW 153 "routed repair: wires of $destroyed nets removed, [llength $unguided] nets with pins and no guide"
+if {[llength $unguided]} {
+  utl::warn FLW 155 "routed repair: nets without guides: [lrange $unguided 0 19]"
 }
-utl::info FLW 154 "routed repair: guides cleared on $cleared routed nets"
 
 detailed_route \
   -output_drc $build/reports/5_2_repair_drc.rpt -droute_end_iter 64 -verbose 1 -or_seed 1
 check_antennas -report_file $build/reports/5_2_repair_antenna.rpt
-
-extract_parasitics -ext_model_file $kit_rc_rules
-report_placed 5_2_repair
 save_stage 5_2_repair

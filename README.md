@@ -7,22 +7,22 @@ RGBA8 on two 256-bit write-back streams. It is built as eight copies of one
 hardened slice (`rop_slice`, eight 128x64 SRAMs each) plus top logic
 (`rop_top`), in ASAP7 at 889 ps (1.125 GHz).
 
-![The routed top of run T26: eight slices about the spine, with the top's M7 supply pairs over them; cells grey](runs/rop_top_final_t26.png)
+![The routed top of run T28: eight slices about the spine, with the top's M7 supply pairs over them; cells grey](runs/rop_top_final_t28.png)
 
 The RTL is frozen (see Status). The slice is signed off: `signoff run
 signoff/rop_slice.toml` gives SIGNOFF PASS on its routed database and GDS
 (runs S15 and S16), and its A1 (Change 1) too (S17). The top was last routed
-and signed off in both modes as run T26 and is **not signed off**: setup,
-DRC, LVS, routing, equivalence, crossings, the constraints (scan pins now
-budgeted in func) and the project's floorplan, spare, scan-flush and IR
-checks pass, while hold (-49.4 ps at FF, 472 endpoints), data slew at 28
-pins, clock port skew and slew at a few registers, and IR drop as the
-sign-off command models the slices miss (see Open and `signoff/pending`).
-T26 begins and ends every scan chain near the scan ports, routes the tree
-globally once at the clock tree stage for hold margins and clock leaf
-buffers, repairs hold with margins from the route stage's own global route,
-and swaps Vt on the routed database for the last hold and setup misses
-(`runs/top_12_t26.rst`).
+and signed off in both modes as run T28 and is **not signed off**: setup and
+hold at every corner, data slew and capacitance, DRC, LVS, routing,
+equivalence, crossings, the constraints and the project's floorplan, spare,
+scan-flush and IR checks pass, while clock port skew at SS (40 port
+registers up to 2.4 ps over the limit) and clock slew at two pins, and IR
+drop as the sign-off command models the slices, miss (see Open and
+`signoff/pending`). T27 and T28 repair hold and slew on the routed top's
+extraction and route the whole top again in detail along its kept global
+route guides (`runs/top_13_t27.rst`); T26 before them begins and ends every
+scan chain near the scan ports and takes hold margins from the global
+route (`runs/top_12_t26.rst`).
 
 ## Targets and measured results
 
@@ -30,22 +30,23 @@ Sign-off figures come from `signoff run` on the run named in the last
 column (see `runs/runs.rst`): setup at SS with 5% OCV and 27 ps setup
 uncertainty, hold at FF and TT with 8 ps, on extracted parasitics. S16 and
 T21 are `make signoff` from a clean checkout of commit 8b5bd8b (S16 repeats
-S15 exactly). T26 is the top of HEAD's RTL, its stages run by hand in the
-Makefile's order on 14 threads: to the clock tree on the flow of commit
-3da80b9, from the route stage on that of commit 85c1ceb
-(`runs/top_12_t26.rst`).
+S15 exactly). T28 is the top of HEAD's RTL: T26's stages to the detailed
+route (to the clock tree on the flow of commit 3da80b9, the route stage on
+that of commit 85c1ceb), then the routed repair, swap and final stages of
+the commit that lands `runs/top_13_t27.rst`, run by hand in the Makefile's
+order on 14 threads; its figures are those of `runs/signoff.csv`.
 Rows that name T15 are from the first routed top (commit ec489ee).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock period, setup at SS | 889 ps | slice +74.8 ps; top 0.0 ps in func (+368.0 ps in shift; +91.8 ps at TT, +151.3 ps at FF); flat across the hierarchy 0.0 ps at the scan lockup latches, which borrow | S16, T26 |
-| hold, both modes | not negative | slice +4.6 ps (FF); top -46.4 ps at SS (58 endpoints), -47.5 ps at TT (125), -49.4 ps at FF (472); flat -46.4 ps at SS (74), -49.4 ps at FF (576) | S16, T26 |
-| scan shift mode | 10 ns | slice setup +5,736 ps, hold +4.6 ps; top setup +368.0 ps at SS, hold -49.4 ps at FF (as in func) | S15, T26 |
-| global-route overflow | 0 | slice 0; top 0 | S15, T26 |
-| router violations, DRC | none beyond a stock block's | slice 0 and 0 judged (36 of 126 windows drawn); top router 0, DRC 0 judged (308 of 1,536 windows drawn) | S15, T26 |
-| LVS | every pin and port on its net | slice pass; top pass | S15, T26 |
-| static IR drop | slice 1.0%, top 2.0% of the supply | slice 0.51% (3.6 mV); top VDD 3.07%, VSS 3.17% at the slices' middles as sign-off models them (3.30% and 3.65% in T23); VDD 1.38%, VSS 1.58% with each slice's current where its own run draws it along the pins (`make check-ir-top`, passes) | S16, T26 |
-| clock tree | built, ports within 30 ps of the mean | slice latency 250 ps, skew 33 ps, port registers 15 ps; top latency 540 ps at SS, port registers up to 47.9 ps from the mean (68 of 2,046 over 44.45 ps), clock slew 73.5 ps at 3 pins at TT against 60 ps | S16, T26 |
+| clock period, setup at SS | 889 ps | slice +74.8 ps; top 0.0 ps in func at a scan lockup latch, which borrows (+366.4 ps in shift; +92.0 ps at TT, +148.0 ps at FF); flat across the hierarchy 0.0 ps | S16, T28 |
+| hold, both modes | not negative | slice +4.6 ps (FF); top +25.2 ps at SS, +15.8 ps at TT, +3.3 ps at FF; flat +25.3 ps at SS, -1.0 ps at FF (3 endpoints) | S16, T28 |
+| scan shift mode | 10 ns | slice setup +5,736 ps, hold +4.6 ps; top setup +366.4 ps at SS, hold +3.3 ps at FF (as in func) | S15, T28 |
+| global-route overflow | 0 | slice 0; top 0 | S15, T26 (T28 routes along T26's global route) |
+| router violations, DRC | none beyond a stock block's | slice 0 and 0 judged (36 of 126 windows drawn); top router 0, DRC 0 judged (308 of 1,536 windows drawn) | S15, T28 |
+| LVS | every pin and port on its net | slice pass; top pass | S15, T28 |
+| static IR drop | slice 1.0%, top 2.0% of the supply | slice 0.51% (3.6 mV); top VDD 3.07%, VSS 3.17% at the slices' middles as sign-off models them (3.30% and 3.65% in T23); VDD 1.38%, VSS 1.58% with each slice's current where its own run draws it along the pins (`make check-ir-top` on T26, passes) | S16, T28 |
+| clock tree | built, ports within 30 ps of the mean | slice latency 250 ps, skew 33 ps, port registers 15 ps; top latency 540.3 ps at SS, port registers up to 46.8 ps from the mean at SS (40 of 2,046 over 44.45 ps; TT 41.0 ps, FF 38.7 ps pass), clock slew 73.5 ps at 2 pins at TT against 60 ps | S16, T28 |
 | SRAM clock advance | from the first tree | 87 to 93 ps ahead of the slice registers (target 100 ps at SS) | S14 |
 | slice throughput (`bench_quads_per_cycle`) | 1 quad per cycle | 1.0000 | slice bench `workload` |
 | block throughput (`bench_pixels_per_cycle`) | 16 pixels per cycle | 16.0000 | top bench `workload` |
@@ -55,16 +56,16 @@ Rows that name T15 are from the first routed top (commit ec489ee).
 | credit pools | loop plus 2 | intake 12 for 7, pixel 14 for 12 | specification, Latency and credit loops |
 | A0 reserve for Change 1 (FIFO head to operation valid) | at least 400 ps at SS | 596.9 ps, routed and extracted | S14, `runs/worst_paths.rst` |
 | slice utilization | 52% at RTL freeze | 52.2% on 132.03 x 88.02 um | S15, `make check-final` |
-| channels between slices | at most 12 um | 11.97 um | T26, `scripts/check_floorplan.tcl` |
-| SLVT share | at most 32% of cells | slice 12.6%, top 16.4% | S15, T26 |
-| spare cells | 2% of cell area, every row point within 15 um of each kind | slice 2.35%, worst 6.7 um; top 2.20%, worst 12.4 um | S15, T26 |
-| cells | slice about 26,000, top about 16,000 | slice 22,720 placed (18,347 logic); top 72,260 routed (42,869 synthesized); block 186,090 as sign-off counts both levels | S15, T26 |
+| channels between slices | at most 12 um | 11.97 um | T28, `scripts/check_floorplan.tcl` |
+| SLVT share | at most 32% of cells | slice 12.6%, top 16.4% | S15, T28 |
+| spare cells | 2% of cell area, every row point within 15 um of each kind | slice 2.35%, worst 6.7 um; top 2.19%, worst 12.4 um | S15, T28 |
+| cells | slice about 26,000, top about 16,000 | slice 22,720 placed (18,347 logic); top 73,101 routed (42,869 synthesized); block 186,090 as sign-off counts both levels | S15, T28 |
 | coverage | 90% of lines and branches | slice 100% and 100%; top 100% and 99.6% | sign-off `coverage` |
 | mutants | 26 of 30, 14 of 20 in control | slice 100% and 95% in control; top 93.3% and 90% in control | sign-off `mutants` |
 | scan shift through every chain | every chain flushes | slice 8 of 8 chains; top 16 of 16 chains (8,594 shift cycles), on the final databases | S15, T26, `make scan-flush` |
 | four-state run after each reset | no control output unknown | pass at both levels, 0 unknowns | `make fourstate` |
-| power | (SRAMs 3.5 mW each) | slice 89.1 mW at TT on the workload; top 745.3 mW with each slice's own run counted | S16, T26 |
-| flat timing across the hierarchy | | setup passes in both modes; hold -46.4 ps at SS (74 endpoints), -49.4 ps at FF (576) in both modes | T26 with S16, `make flat-timing` |
+| power | (SRAMs 3.5 mW each) | slice 89.1 mW at TT on the workload; top 745.4 mW with each slice's own run counted | S16, T28 |
+| flat timing across the hierarchy | | setup passes in both modes; hold +25.3 ps at SS, -1.0 ps at FF on 3 endpoints (a slice's pixel output into the merge buffers, +3.3 ps in the top's sign-off) in both modes | T28 with S16, `make flat-timing` |
 
 ## Status
 
@@ -172,31 +173,31 @@ Closed:
   LEVEL=rop_top`, 184 s).
 - Flat timing of T26 with S16 agrees with the top's sign-off (hold -46.4 ps
   at SS, -49.4 ps at FF; setup passes).
-- `runs/signoff.csv` holds T26's figures: its second sign-off run, with
-  `--record`, repeated the first one's figures and ends SIGNOFF OPEN (every
-  miss on a pending row: ir, slack, clocks, electrical).
+- Top hold and data slew (T27, T28): a repair on the routed top's own
+  extraction (829 hold buffers, 12 repeaters) followed by a detailed route
+  of the whole top along its kept global-route guides, which converged in
+  ten passes as the route stage's does (1 h 16 min, no violation), and
+  Vt swaps on its routed database for setup and the last slew. Sign-off of
+  T28: hold +3.3 ps at FF and setup 0.0 ps at SS in both modes, every
+  electrical limit met (T26: hold -49.4 ps at 472 endpoints, slew at 28
+  pins). The old routed repair, which kept the routing and routed only the
+  changed nets, never converged on the top (`runs/top_13_t27.rst`).
+- `runs/signoff.csv` holds T28's figures (`signoff run --record`, SIGNOFF
+  OPEN: 27 checks pass, ir and clocks open on their pending rows).
 
 Open (each with its row in `signoff/pending`):
 
-- Top hold (T26): -46.4 ps at SS (58 endpoints), -47.5 ps at TT (125) and
-  -49.4 ps at FF (472; T23: 1,759), worst from the spine's pixel stage and
-  the slices' pixel outputs straight into the merge buffers' D and SI pins.
-  T26 repairs hold on estimated wires with margins taken from the global
-  route (a probe at the clock tree stage, then two rounds at the route
-  stage), but each new global route of the repaired netlist moves hold by
-  tens of picoseconds elsewhere, and the last one, after setup repair, gave
-  -48.9 ps. Vt swaps on the routed database took the endpoints under 5 ps
-  from 1,009 to 798; the worst paths have no cell between to swap and need
-  a buffer, which only a routed repair could add, and the routed repair
-  stage is still not safe (`runs/top_08_routed_repair.rst`).
-- Top data slew (T26): 28 pins up to 362.1 ps against 320 ps at SS, on
-  nets that the route stage's last global route, after its setup repair,
-  leaves without an electrical repair.
-- Top clocks (T26): port registers up to 47.9 ps from the mean at SS
-  against 44.45 ps (68 of 2,046; T23: 4 of 2,016), clock slew 73.5 ps at 3
-  pins at TT against 60 ps (T23: 80.1 ps at 26 pins; leaf buffers from the
-  probe took the rest).
-- Top IR drop (T26): 3.07% on VDD and 3.17% on VSS against 2.0% as the
+- Top clocks (T28): port registers up to 46.8 ps from the mean at SS
+  against 44.45 ps (40 of 2,046; T26: 68; TT and FF pass), and clock slew
+  73.5 ps at 2 pins at TT against 60 ps, two of nine registers on a trunk
+  buffer at the end of a long wire. Neither is repaired after routing; the
+  routed repair, which now routes every wire again, is where both can be
+  taken next (`runs/top_13_t27.rst`).
+- Flat timing (T28 with S16): hold -1.0 ps at FF on 3 endpoints in both
+  modes, a slice's pixel output into the merge buffers, where the top's
+  sign-off with the slice's timing view reads +3.3 ps; the term of the view
+  that differs is not yet found.
+- Top IR drop (T26 to T28): 3.07% on VDD and 3.17% on VSS against 2.0% as the
   command models the slices (each slice's whole power at the middle of each
   M6 supply pin); the project's check with each slice's current where its own run
   draws it passes at 1.58%. Attempts T21 to T26 are in
