@@ -5,17 +5,18 @@ Integration notes
 ASAP7. Its eight ``rop_slice`` instances are inside it, so the chip sees only
 the top's pins, its supplies on M9 and two clocks. This document gives what
 the chip team needs to place and connect it. Figures name the run that gave
-them. T26 is the latest top run with a full sign-off and S16 the slice's
-signed off run; figures called T23's come from the run before T26 and are
-kept where T26's were not taken again.
+them. T28 is the latest top run with a full sign-off and S16 the slice's
+signed off run; figures called T23's or T26's come from earlier runs and are
+kept where T28's were not taken again.
 
-The block is not signed off (T26). At its boundary two items are open: the
-spread of the port registers' clocks at SS (up to 47.9 ps from the mean
-against 44.45 ps, 68 of 2,046 registers) and the top's IR drop as the
+The block is not signed off (T28). At its boundary two items are open: the
+spread of the port registers' clocks at SS (up to 46.8 ps from the mean
+against 44.45 ps, 40 of 2,046 registers) and the top's IR drop as the
 sign-off command models the slices (3.07% on VDD, 3.17% on VSS against
-2.0%). The scan pins now meet their functional-mode budgets (T26). Each is
-described below. The README's Status section lists the block's other open
-items, such as hold inside the top.
+2.0%). Every port budget, the scan pins' included, is met at every corner
+in both modes (T28). Each is described below. The README's Status section
+lists the block's other open items, such as clock slew at two registers
+inside the top.
 
 Outline and keep-out
 --------------------
@@ -132,7 +133,7 @@ had common columns at x = 32 + 50k um, VSS rows at y = 44, 94, 144 and
 ``scripts/flow/bump_sources.tcl`` prints the points from the top's
 floorplan into the ``[power]`` table of ``signoff/rop_top.toml``.
 
-The block draws 744.7 mW at TT on the top testbench's workload (T23), about
+The block draws 745.4 mW at TT on the top testbench's workload (T28), about
 1.06 A at 0.7 V. Of that, 712.8 mW is the eight slices at 89.1 mW each
 (S16), and the top's own logic and clock take the rest.
 
@@ -201,35 +202,32 @@ clock outputs.
    * - Clock
      - Period, functional
      - Period, shift
-     - Insertion delay at SS, TT, FF (T26)
+     - Insertion delay at SS, TT, FF (T28)
      - Uncertainty, setup and hold
    * - ``clk``
      - 889 ps
      - 10 ns
-     - 540.4, 416.0, 345.4 ps
+     - 540.3, 415.9, 345.2 ps
      - 27 ps, 8 ps
    * - ``reg_clk``
      - 5 ns, asynchronous to ``clk``
      - 10 ns, asynchronous
-     - 141.2, 104.8, 84.8 ps
+     - 141.3, 104.8, 84.8 ps
      - 27 ps, 8 ps
 
 The insertion delay is the mean clock arrival at the block's registers,
 counted from the clock pin and taken midway between early and late arrival
-at each corner. It is the same in both modes. The next top run adds leaf
-buffers at clock pins with high slew and hold buffers at global route, so
-these are T23's figures. Timing is closed with 5% on-chip variation on cells
+at each corner. It is the same in both modes. Timing is closed with 5% on-chip variation on cells
 and nets, setup at SS and hold at FF and TT. The constraints take every
 input, the clocks too, as driven by a ``BUFx4_ASAP7_75t_R``.
 
 The specification keeps every register on a port path within 5% of the
 period from the mean arrival, which is 44.45 ps on ``clk``, 250 ps on
 ``reg_clk`` and 500 ps in shift, so that one reference serves all of them.
-T26 misses this on ``clk`` at SS, where 68 of the 2,046 port registers are
-up to 47.9 ps from the mean (T23: 4 of 2,016 up to 47.7 ps; the T23 figures
-below are T23's). At TT and FF
-the worst is 42.9 and 41.5 ps, on ``reg_clk`` 6.3 ps, and in shift 187.7 ps
-at SS.
+T28 misses this on ``clk`` at SS, where 40 of the 2,046 port registers are
+up to 46.8 ps from the mean (T26: 68 up to 47.9 ps; T23: 4 of 2,016 up to
+47.7 ps). At TT and FF the worst is 41.0 and 38.7 ps, on ``reg_clk`` 7.1 ps
+at SS, and in shift 46.8 ps at SS against 500 ps.
 
 Port budgets
 ------------
@@ -302,11 +300,12 @@ at 0 in functional mode and at 1 in shift. ``rst_n`` and ``reg_rst_n`` are
 asynchronous. Their wires inside the block are bounded to 889 ps from the
 pin to the first stage of their synchronizers, with no hold check.
 
-In T23 the worst port paths were setup +3.0 ps at SS from ``wb1_ready``
-into the merge's output register, output setup +168.6 ps at SS to
-``wb0_valid`` and output hold +34.3 ps at FF to ``wb0_data[141]``. T23 was
-timed with the scan pins cut in functional mode. Their 40% budget came in
-after it, and the next top run is the first to be timed with it.
+In T28 every port path meets its budget in both modes at every corner,
+the scan pins' 40% budget in functional mode included. Output setup is
++154.8 ps at SS to ``wb0_valid``, output hold +37.0 ps at FF to
+``scan_out[6]``, and the worst input hold +25.2 ps at SS from
+``quad3_data[134]`` into the stream 3 input queue (T23, timed with the scan
+pins cut in functional mode: setup +3.0 ps at SS from ``wb1_ready``).
 
 Resets
 ------

@@ -172,11 +172,20 @@ The project's checks on T28
   (+25.3 ps) and misses at FF by -1.0 ps on 3 endpoints, in both modes:
   ``u_slice6/u_pix_out.pix_group[3]`` into ``u_merge.g_slice[6].u_buffer``
   entries 67, 627 and 137, the path on which the top's own sign-off with the
-  slice's timing view reads +3.3 ps. Flat timing gives the launch 2.5 ps of
-  clock reconvergence credit down to the top's tree and traces the slice's
-  own tree to the register (285.3 ps at the flop's clock pin at FF); which
-  term of the view's arc differs by the other 4 ps is not yet found. The
-  flat row stays in ``signoff/pending`` with these figures.
+  slice's timing view reads +3.3 ps. Term by term at FF, with the 5% early
+  derate: the top's clock tap buffer in front of ``u_slice6`` takes 29.5 ps
+  in the sign-off run, which sees the slice's clock pin as the view's pin
+  capacitance, and 27.6 ps flat, which sees the slice's clock net; the
+  view's arc from the slice's clock pin to ``pix_group[3]`` falling is
+  192.3 ps, the slice alone in OpenSTA with its sign-off SPEF and the same
+  pin slew and load gives 191.1 ps (201.1 ps without the derate), and flat
+  timing about 190 ps. Neither the view nor flat timing is wrong by itself:
+  the view's table and its clock pin model are each 1 to 2 ps kind to hold,
+  4.3 ps in all, within the 4 to 6 ps by which flat timing is known to read
+  hold worse than a level alone. The routed repair's hold margin
+  (``routed_hold_margin``, 10 ps on estimated wires) left +3.3 ps after the
+  route; a margin that leaves 5 ps on the slices' outputs would cover it.
+  The flat row stays in ``signoff/pending`` with these figures.
 - ``make scan-flush SCAN_LEVELS=rop_top``: pass, 16 chains, 8,594 shift
   cycles, on T28's final database.
 - IR_TOP
@@ -192,6 +201,6 @@ What is next
   a buffer on those leaves in the same stage, before its hold repair, would
   move them about 15 ps later, inside the limit at every corner. Neither was
   run.
-- Flat hold at FF: compare the slice view's arcs for ``pix_group`` with the
-  slice's own timing at FF and the top's reconvergence credit.
+- Flat hold at FF: a larger hold margin on the slices' outputs in the routed
+  repair (above).
 - Change 2 and A1: CHANGE2

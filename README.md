@@ -195,8 +195,9 @@ Open (each with its row in `signoff/pending`):
   taken next (`runs/top_13_t27.rst`).
 - Flat timing (T28 with S16): hold -1.0 ps at FF on 3 endpoints in both
   modes, a slice's pixel output into the merge buffers, where the top's
-  sign-off with the slice's timing view reads +3.3 ps; the term of the view
-  that differs is not yet found.
+  sign-off with the slice's timing view reads +3.3 ps: the view's arc and
+  its clock pin model are 4.3 ps kinder to hold than the slice's own nets,
+  so the top's hold margin on the slices' outputs needs about 5 ps more.
 - Top IR drop (T26 to T28): 3.07% on VDD and 3.17% on VSS against 2.0% as the
   command models the slices (each slice's whole power at the middle of each
   M6 supply pin); the project's check with each slice's current where its own run
