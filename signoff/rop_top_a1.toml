@@ -58,6 +58,9 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 name = "rop_slice"
 lef = "build/rop_slice/abstract/rop_slice.lef"
 gds = "build/rop_slice_a1/final.gds"
+# Each copy counts with the power of the A1 slice's own sign-off run, which
+# must pass on the same GDS (signoff/rop_slice_a1.toml).
+report = "build/signoff/rop_slice_a1/report.json"
 lib = { slow = "build/rop_slice/abstract/rop_slice_SS.lib", typical = "build/rop_slice/abstract/rop_slice_TT.lib", fast = "build/rop_slice/abstract/rop_slice_FF.lib" }
 model = [
   "build/rop_top_a1/tree/rtl/rop_bitmap.sv",
