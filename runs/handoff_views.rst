@@ -102,3 +102,41 @@ abstract from the ``rop_slice`` folder next to its own build folder, so an
 A1 top in ``build/rop_top_a1`` would read A0's slice views from
 ``build/rop_slice``. The top's GDS also carries layer 31/0 (see
 ``layer_compare``).
+
+Hand-off views of the top, T28
+------------------------------
+
+``make handoff`` on T28's top (A0) and on A1 with Change 2, each read from
+its own build folder and sign-off output, two threads:
+
+.. code-block:: text
+
+   make handoff LEVEL=rop_top REVISION=A0
+   make handoff LEVEL=rop_top REVISION=A1_change2 HANDOFF_FROM=build/rop_top_a1_change2 \
+     HANDOFF_SIGNOFF=build/signoff/rop_top_a1_change2
+
+.. table::
+
+   ====================== ============ ============
+   file                   A0 (bytes)   A1 with Change 2 (bytes)
+   ====================== ============ ============
+   ``rop_top.gds``        148,416,716  148,531,904
+   ``rop_top.lef``        224,469      224,469
+   ``rop_top.v``          17,898,308   17,899,458
+   ``rop_top_SS.lib``     1,141,931    1,142,415
+   ``rop_top_TT.lib``     1,140,565    1,141,048
+   ``rop_top_FF.lib``     1,139,207    1,139,690
+   ``rop_top_SS.spef``    123,915,612  123,908,715
+   ``rop_top_TT.spef``    123,915,612  123,908,715
+   ``rop_top_FF.spef``    123,915,612  123,908,715
+   ``rop_top.func.sdc``   603,435      603,127
+   ``rop_top.shift.sdc``  639,632      591,476
+   ====================== ============ ============
+
+A0's took 7 minutes and A1's 5.5, beside a sign-off run. The views stay in
+the build folder (``build/handoff/REVISION/rop_top``, with ``SHA256SUMS``
+and ``SOURCES``); none is committed. The top's views of A1 without Change 2
+are A0's but for the GDS, and were not written separately. The slice's
+views were written again too, A0 from S16 and A1 from S17 with its own
+sign-off output (``REVISION=A1 HANDOFF_FROM=build/rop_slice_a1
+HANDOFF_SIGNOFF=build/signoff/rop_slice_a1``); both passed.

@@ -141,6 +141,13 @@ stage's slew swaps. Both are signed off in both modes: hold +3.3 ps at FF,
 setup 0.0 ps at SS; T27 misses data slew at 13 pins, T28 passes it, and
 both miss only the clock row and IR drop besides. Area and cells are the
 flow's counts at the final stage.
+A1 of the top on T28 (same record): with Change 2, 22 spare gates wired in
+and the whole top routed again, its own sign-off ends SIGNOFF OPEN with
+28 checks passed (frozen, equivalence to the patched RTL and the cell goals
+among them), hold +3.9 ps at FF, setup 0.0 ps, and the clock and IR rows
+open as A0's. Without Change 2 (A0's database, A1 slice GDS), its first run
+failed only on its configuration's ``[frozen]`` table, which compared A0's
+database with itself.
 
 S17 is A1 of the slice (``slice_08_eco_change1``), which is Change 1 wired into S16's
 routed database by ``make eco-slice``: 24 spare gates, 106 nets routed

@@ -153,3 +153,29 @@ after the scan stage: repair, routing and sign-off of a top with the
 ``reg_clk`` spare flop are left to the next top run, as are the scan flush
 of chain 15 and the flop's clock slew. T23's own spare check now fails on
 the missing ``reg_clk`` flop.
+
+The top's inventory on T28, before and after Change 2
+------------------------------------------------------
+
+``make spare-inventory`` on T28's final database and on A1 with Change 2
+built on it (folders of links to each run's build folders as
+``SPARE_FROM``) wrote ``spares_rop_top_T28.csv`` and
+``spares_rop_top_T28_A1_change2.csv``. Both read 3,456 spare cells and walk
+16 chains:
+
+.. table::
+
+   ========== ======= ============== =======================
+   kind       clock   T28 (A0)       T28, A1 with Change 2
+   ========== ======= ============== =======================
+   INVx1              384 free       374 free, 10 wired
+   NAND2xp5           384 free       380 free, 4 wired
+   NAND4xp25          384 free       380 free, 4 wired
+   NOR2xp33           384 free       384 free
+   NOR4xp25           384 free       382 free, 2 wired
+   SDFHx1     clk     383 free       382 free, 1 wired
+   SDFHx1     reg_clk 1 free         1 wired
+   ========== ======= ============== =======================
+
+The 22 wired cells are the gates of ``runs/eco_change2_gates.tsv``. Tie
+cells are counted in the tables and left out here.

@@ -188,7 +188,11 @@ The project's checks on T28
   The flat row stays in ``signoff/pending`` with these figures.
 - ``make scan-flush SCAN_LEVELS=rop_top``: pass, 16 chains, 8,594 shift
   cycles, on T28's final database.
-- IR_TOP
+- ``make check-ir-top``: pass, 1.38% on VDD (``u_slice0``) and 1.58% on VSS
+  (``u_slice4``) against 2.0%, the same as on T26.
+- ``make layer-compare LEVEL=rop_top``: T28's A1 (A0's database with the A1
+  slice's GDS) against A0 passes, 11 differing layers, all interconnect or
+  via (667 s).
 
 What is next
 ------------
@@ -203,4 +207,78 @@ What is next
   run.
 - Flat hold at FF: a larger hold margin on the slices' outputs in the routed
   repair (above).
-- Change 2 and A1: CHANGE2
+- ``make signoff`` from a clean checkout for release 1.0; the A1
+  sign-offs and hand-off views are below and in ``handoff_views``.
+
+A1 on T28
+---------
+
+A1 without Change 2 is T28's database and netlist with the A1 slice's GDS
+(S17). A1 with Change 2 is Change 2's ECO on that database
+(``flow/stages/eco.tcl`` with ``flow/rop_top/eco_change2.tcl``), which now
+routes the whole top again along its guides after wiring in the spares
+(``eco_route_all``):
+
+.. code-block:: text
+
+   [INFO FLW-0164] ECO change2: spare flops spare_003_SDFHx1_0 on reg_clk and spare_014_SDFHx1_0 on clk
+   [INFO FLW-0160] ECO change2: 22 spare gates, 47 nets to route again (26 had wires)
+   [INFO FLW-0165] ECO change2: wires of 72584 nets removed for a whole detailed route, 0 nets without guides
+   violations after each pass: 23,625, 4,303, 2,873, 148, 12, 5, 5, 1, 1, 0
+   detailed route 1 h 42 min on 10 threads beside two sign-off runs, peak 26.0 GB;
+   antennas 0; the stage 1 h 48 min
+
+On the stage's own extraction, the new paths keep setup +226.0 ps into the
+ready register of quad input 3 and +465.1 ps into the read data register,
+and hold +34.9 ps at ``spare_003`` from ``reg_wdata[2]``
+(``reports/eco_change2_timing.rpt`` in its build folder; gate list
+``runs/eco_change2_gates.tsv``).
+
+A first Change 2 run on T27 was stopped at 80% of its first pass, at
+14,006 violations (T27's own repair: 14,020 at the same point), when T28
+replaced T27 as A0.
+
+The first A1 sign-off on T28 passed its IR check at 0.52% and 0.62%: with
+no report for the hardened slice, the command counted the A1 slices with no
+power. Both A1 configurations now name the A1 slice's own sign-off report,
+and the A1 slice was signed off again first (``signoff run --record
+signoff/rop_slice_a1.toml``: SIGNOFF PASS, 29 checks, 7 min); that first A1
+run was stopped.
+
+Sign-off of A1 with Change 2 (``signoff run --record
+signoff/rop_top_a1_change2.toml``, beside A1's):
+
+.. code-block:: text
+
+   PASS  lock design bench size placement structure crossings grid equiv coverage
+         macros frozen parasitics electrical corners slack rtl power lvs gatesim
+         exceptions constrained sdc routing mutants drc levels goals
+   OPEN  clocks      port_skew/func/SS/clk 47.5 ps (36 of 2,046 over); slew/TT 74.1 ps
+                     at 4 pins
+   OPEN  ir          3.0736% VDD, 3.173% VSS
+   SIGNOFF OPEN rop_top_a1_change2 (not signed off): 28 passed; open: ir, clocks
+
+   equiv: proved equal to the RTL with Change 1 and Change 2's patches (scan_en = 0)
+   frozen: 7 of 7; goals cells_added, cells_removed, cells_resized, cells_moved 0
+   setup 0.0 ps at SS (+328.0 ps in shift), hold +3.9 ps at FF, +23.8 ps at SS
+   74,255 placed cells, wire 959,215 um, router 0 violations, DRC 0 judged, 745.7 mW
+
+The whole detailed route moves the clock wires too, so A1 with Change 2
+reads the clock row a little differently from A0 (47.5 ps against 46.8 ps,
+4 slow pins against 2). ``make layer-compare LEVEL=rop_top
+A1=build/rop_top_a1_change2/final.gds`` against T28's A0 passes with 13
+differing layers (M1 to M7 and V1 to V6), all interconnect or via (565 s).
+
+Sign-off of A1 without Change 2 (``--record``, beside the run above) ended
+SIGNOFF FAIL on its configuration: 26 checks passed, ir and clocks open as
+A0's, and ``frozen`` stopped with ``frozen.start is the final layout
+itself`` (the database is A0's byte for byte: both files have the same
+SHA-256), so the four cell goals had no figure. Its configuration now has
+no ``[frozen]`` table and no cell goals, with that reason written in it;
+what A1 changes at this level is inside the merged GDS, and the layer
+compare above covers it. Its second run, on that configuration (without
+``--record``; the record check compared it with the first run's figures
+and passed), ended::
+
+   SIGNOFF OPEN rop_top_a1 (not signed off): 28 passed; open: ir, clocks;
+   not applicable: frozen, antenna, rebuilt, faults

@@ -12,28 +12,12 @@ synth = "build/rop_top_a1/final.v"
 odb = "build/rop_top_a1/final.odb"
 gds = "build/rop_top_a1/final.gds"
 
-# metal-only against A0
-[frozen]
-start = "build/rop_top/final.odb"
-keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-reason = "A1 changes only metal: instances, placement and the clock tree stay as in A0, and spare cells are wired in"
-
-# no cell added, removed, resized or moved
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
+# No [frozen] table and no cell goals: the database is A0's final database
+# byte for byte (make eco-top copies it), and the command refuses a frozen
+# comparison of a layout with itself ("frozen.start is the final layout
+# itself", run T28). What A1 changes at this level is the slices' layout
+# inside the merged GDS, which make layer-compare checks against A0 layer by
+# layer (interconnect and via layers only).
 
 # modes
 [[mode]]

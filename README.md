@@ -184,6 +184,18 @@ Closed:
   changed nets, never converged on the top (`runs/top_13_t27.rst`).
 - `runs/signoff.csv` holds T28's figures (`signoff run --record`, SIGNOFF
   OPEN: 27 checks pass, ir and clocks open on their pending rows).
+- Change 2's ECO on the routed top (T28): 22 spare gates (spare flops on
+  `reg_clk` and `clk`), 47 nets, then the whole top routed again along its
+  guides with no violation; `signoff/rop_top_a1_change2.toml` passes 28
+  checks, among them frozen instances, placement and clock tree, no cell
+  added, removed, resized or moved, and equivalence with the RTL patched by
+  both changes; ir and clocks stay open as at A0. Layer compare against A0:
+  13 differing layers, all interconnect or via. Spare inventories of the
+  top before and after it: `runs/spares_rop_top_T28*.csv`
+  (`runs/spare_inventory.rst`).
+- The A1 slice signed off again with `--record` (S17's database: SIGNOFF
+  PASS, 29 checks), so that the A1 tops count each slice with its own run's
+  power.
 
 Open (each with its row in `signoff/pending`):
 
@@ -203,17 +215,20 @@ Open (each with its row in `signoff/pending`):
   M6 supply pin); the project's check with each slice's current where its own run
   draws it passes at 1.58%. Attempts T21 to T26 are in
   `runs/top_08_ir_check.rst` and `runs/top_12_t26.rst`.
-- A1 of the top: the A1 top without Change 2 is built on T26 (A0's metal,
-  A1 slice GDS, layer compare passes), but its sign-off run was stopped by
-  the machine's memory limit when it ran beside A0's and was not run again.
-  Change 2's ECO on T26 found its nets and spares (22 spare gates, 47 nets to
-  route again, after a fix to its reset lookup), but its detailed route of
-  those nets left 1,375 violations after the first optimization pass and
-  rose again in the second, where it was stopped: the fault of the routed
-  repair stage, met here with spare cells alone (`runs/top_12_t26.rst`). It
-  has no sign-off. A1's hand-off views and
-  release 1.0 are not built, and `make signoff` has not been run from a
-  clean checkout since T21.
+- A1 of the top (T28): without Change 2 (A0's database with the A1 slice's
+  GDS) and with Change 2 (its ECO on that database: 22 spare gates, the
+  whole top routed again along its guides, 0 violations), each with its own
+  sign-off configuration, end SIGNOFF OPEN with 28 checks passed each, held
+  open only by the same two rows as A0 (clocks, IR). A1 without Change 2 has
+  A0's database byte for byte, so its configuration has no `[frozen]` table
+  (the command refuses to compare a layout with itself); the layer compare
+  covers it. Hand-off views of A0 and A1 build at both levels
+  (`runs/handoff_views.rst`; the top's A1 without Change 2 differs from A0
+  only in its GDS). Release 1.0 is not made, and `make signoff` has not been
+  run from a clean checkout since T21: by the stage times of T26 to T28, the
+  top alone now takes about four hours to GDS on 14 threads with the routed
+  repair, and Change 2's whole route (about 1.5 hours) and five sign-off
+  runs come on top.
 - The top bench's mutants ran on commit 7d6e039 (the same four survivors as
   before); commit ef3a84c's RTL has been through the bench and the
   co-simulation, and its mutants run in CI.
@@ -236,7 +251,9 @@ Change 1 on S16's routed database. T21 is the top of commit 8b5bd8b, built
 and signed off by `make signoff`. T23 is the top of HEAD's RTL on the flow
 of commit 93e8750, and T26 the same RTL with its stages run by hand in the
 Makefile's order on 14 threads, to the clock tree on the flow of commit
-3da80b9 and from the route stage on that of commit 85c1ceb.
+3da80b9 and from the route stage on that of commit 85c1ceb. T27 and T28
+take T26's routed top through the routed repair, swap and final stages of
+the commit that added `runs/top_13_t27.rst`; A1 of the top is built on T28.
 
 ## Layout of the repository
 
