@@ -5,7 +5,7 @@ Hand-off views of S16
 ``build/handoff/REVISION/LEVEL``. It only reads the level's build folder
 (``HANDOFF_FROM``) and the sign-off command's output for it
 (``HANDOFF_SIGNOFF``), so A1 runs it on its own folders with
-``REVISION=A1``. We ran it on the slice of S16, read from a copy of that
+``REVISION=A1``. It was run on the slice of S16, read from a copy of that
 run's build folder that was not written to::
 
     make handoff LEVEL=rop_slice HANDOFF_FROM=<S16>/rop_slice HANDOFF_SIGNOFF=<S16>/signoff/rop_slice

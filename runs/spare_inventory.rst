@@ -3,7 +3,7 @@ Spare inventory of S16 and T23, and what A1 needs from it
 
 The inventory script (``scripts/spare_inventory.tcl``, ``make
 spare-inventory``) lists every spare cell of a level's database with its
-kind, group, place, clock, scan chain and use. We ran it on the final
+kind, group, place, clock, scan chain and use. It was run on the final
 databases of the slice (S16) and the top (T23)::
 
     make spare-inventory SPARE_FROM=<build folder of S16 and T23> SPARE_OUT=runs \
@@ -120,8 +120,8 @@ CONTROL reads bit 2 back only with two or three more gates on
 Trial wiring
 ------------
 
-We wired both changes into copies of S16 and T23 in a scratch session and
-timed them at SS with the flow's constraints and wires estimated from
+Both changes were wired into copies of S16 and T23 in a scratch session,
+and timed at SS with the flow's constraints and wires estimated from
 placement (no OCV, no extraction). Change 2's front-end flop does not exist
 in T23, so ``request_wdata[1]``'s QN stood in for its output.
 

@@ -16,7 +16,7 @@ The grid had been sized for 31.7 mW of top logic: M8 and M9 straps of
 Where the drop is
 -----------------
 
-We ran sign-off's own analysis script again on T21's database with the
+Sign-off's own analysis script was run again on T21's database with the
 resistance of one layer group set near zero at a time, and then with the
 grid rebuilt by ``pdngen`` on the same routed database. Only the supplies
 change, so the figures compare grids, not runs.
