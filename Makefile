@@ -142,6 +142,8 @@ floorplan-top: $(TOP)/2_floorplan.odb
 # hashes the slice's chain list.
 
 LEVEL_SETUP = flow/$*/setup.tcl flow/$*/clock.tcl flow/$*/eco.tcl constraints/$*.func.sdc constraints/$*.shift.sdc
+# settings of the stages after detailed routing (the top's), hashed by those stages only
+CLOSURE_SETUP = $(wildcard flow/$*/closure.tcl)
 CTS_EXTRA_rop_slice :=
 CTS_EXTRA_rop_top := $(SLICE)/reports/scan_chains.tsv
 
@@ -155,9 +157,9 @@ $(BUILD)/%/stamps/cts.hash: FORCE
 $(BUILD)/%/stamps/route.hash: FORCE
 	@$(STAMP) $@ flow/stages/route.tcl $(FLOW_LIB) $(LEVEL_SETUP)
 $(BUILD)/%/stamps/routed_repair.hash: FORCE
-	@$(STAMP) $@ flow/stages/extract.tcl flow/stages/routed_repair.tcl $(FLOW_LIB) $(LEVEL_SETUP)
+	@$(STAMP) $@ flow/stages/extract.tcl flow/stages/routed_repair.tcl $(FLOW_LIB) $(LEVEL_SETUP) $(CLOSURE_SETUP)
 $(BUILD)/%/stamps/final.hash: FORCE
-	@$(STAMP) $@ flow/stages/final.tcl scripts/flow/gds.py $(FLOW_LIB) $(LEVEL_SETUP)
+	@$(STAMP) $@ flow/stages/final.tcl scripts/flow/gds.py $(FLOW_LIB) $(LEVEL_SETUP) $(CLOSURE_SETUP)
 $(BUILD)/%/stamps/groute.hash: FORCE
 	@$(STAMP) $@ flow/stages/groute.tcl scripts/flow/congestion_map.py $(FLOW_LIB) $(LEVEL_SETUP)
 
@@ -191,7 +193,7 @@ repair-top: $(TOP)/5_2_repair.odb
 # The top's hold misses after the routed repair are taken by Vt swaps on the
 # routed database (5_3_swap), from which its final stage starts.
 $(BUILD)/%/stamps/hold_swap.hash: FORCE
-	@$(STAMP) $@ flow/stages/extract.tcl flow/stages/hold_swap.tcl $(FLOW_LIB) $(LEVEL_SETUP)
+	@$(STAMP) $@ flow/stages/extract.tcl flow/stages/hold_swap.tcl $(FLOW_LIB) $(LEVEL_SETUP) $(CLOSURE_SETUP)
 $(TOP)/5_3_swap.odb: $(TOP)/5_2_repair.odb $(TOP)/stamps/hold_swap.hash
 	$(call run,rop_top,flow/stages/extract.tcl,5_2_repair_extract,EXTRACT_STAGE=5_2_repair)
 	$(call run,rop_top,flow/stages/hold_swap.tcl,5_3_swap)

@@ -4,6 +4,10 @@ source flow/lib/kit.tcl
 set level $::env(LEVEL)
 set build $::env(BUILD_DIR)
 source flow/$level/setup.tcl
+# settings of the stages after detailed routing, where the level has them
+if {[file exists flow/$level/closure.tcl]} {
+  source flow/$level/closure.tcl
+}
 set first_vt [lindex $vt_list 0]
 file mkdir $build/reports
 

@@ -100,33 +100,8 @@ set route_layer_adjustments {M2 0.5 M3 0.35 M4 0.35 M5 0.15 M6 0.15 M7 0.15}
 # last flops, with slews up to 2.03 ns.
 set repair_design_after_scan 1
 
-# After detailed routing, a repair on the extracted wires (routed_repair.tcl)
-# takes what the clock-tree and route stages left: slew, capacitance and
-# hold, with up to 5% of the cells in new buffers, hold to routed_hold_margin
-# while every setup slack keeps routed_setup_margin (ps). The level is then
-# routed again in detail along its global route.
-set routed_repair 1
-set routed_hold_buffer_percent 5
-set routed_hold_margin 10
-set routed_setup_margin 10
-
-# What hold misses remain after detailed routing are taken by Vt swaps on the
-# routed database (flow/stages/hold_swap.tcl), with no new cell or wire, and
-# setup misses after that by swaps the other way; the final stage starts
-# from its database.
-set hold_swap_margin_ps 5
-set hold_swap_setup_keep_ps 30
-set hold_swap_hold_keep_ps 15
-set hold_swap_rounds 8
-# Before those, leaf clock buffers go one Vt faster where a register clock
-# pin's slew at SS passes clock_swap_slew_ss_ps (flow/stages/hold_swap.tcl),
-# for the specification's 60 ps at TT: on T26 a clock pin's slew at SS was
-# within 3 ps of its slew at TT.
-set clock_swap_slew_ss_ps 58
-# Last, drivers of nets with an input pin over slew_swap_limit_ps at SS go one
-# Vt faster, for the 320 ps that the Liberty views give at SS.
-set slew_swap_limit_ps 310
-set final_from 5_3_swap
+# The settings of the stages after detailed routing are in
+# flow/rop_top/closure.tcl, which only those stages hash.
 
 # The clock tree stage routes the tree globally once before its hold repair
 # (flow/lib/route_probe.tcl): endpoints under the hold margin on the global

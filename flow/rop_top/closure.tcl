@@ -1,0 +1,34 @@
+# Settings of the top's stages after detailed routing: the routed repair
+# (flow/stages/routed_repair.tcl), the swap stage (flow/stages/hold_swap.tcl)
+# and the final stage's start. flow/lib/load.tcl reads this file after
+# setup.tcl; only those stages hash it, so that a change here reruns the top
+# from its routed repair and leaves the stages up to detailed routing as
+# they are.
+
+# After detailed routing, a repair on the extracted wires (routed_repair.tcl)
+# takes what the clock-tree and route stages left: slew, capacitance and
+# hold, with up to 5% of the cells in new buffers, hold to routed_hold_margin
+# while every setup slack keeps routed_setup_margin (ps). The level is then
+# routed again in detail along its global route.
+set routed_repair 1
+set routed_hold_buffer_percent 5
+set routed_hold_margin 10
+set routed_setup_margin 10
+
+# What hold misses remain after detailed routing are taken by Vt swaps on the
+# routed database (flow/stages/hold_swap.tcl), with no new cell or wire, and
+# setup misses after that by swaps the other way; the final stage starts
+# from its database.
+set hold_swap_margin_ps 5
+set hold_swap_setup_keep_ps 30
+set hold_swap_hold_keep_ps 15
+set hold_swap_rounds 8
+# Before those, leaf clock buffers go one Vt faster where a register clock
+# pin's slew at SS passes clock_swap_slew_ss_ps (flow/stages/hold_swap.tcl),
+# for the specification's 60 ps at TT: on T26 a clock pin's slew at SS was
+# within 3 ps of its slew at TT.
+set clock_swap_slew_ss_ps 58
+# Last, drivers of nets with an input pin over slew_swap_limit_ps at SS go one
+# Vt faster, for the 320 ps that the Liberty views give at SS.
+set slew_swap_limit_ps 310
+set final_from 5_3_swap
