@@ -135,7 +135,8 @@ floorplan-top: $(TOP)/2_floorplan.odb
 #   4_3_repair  setup and hold repair                 cts_repair.tcl
 #   4_cts       hold repair in scan shift             cts_shift.tcl
 #   5_route     global and detailed route, fill       route.tcl
-#   5_2_repair  repair and whole detailed route       routed_repair.tcl
+#   5_2_repair  clock leaves, repair and whole        clock_probe.tcl, routed_repair.tcl
+#               detailed route
 #   5_3_swap    Vt swaps for hold on the routed top   hold_swap.tcl
 #   final       database, DEF, netlist and GDS        final.tcl, scripts/flow/gds.py
 # The top's chains run through the slice's, so its clock tree stage also
@@ -157,7 +158,8 @@ $(BUILD)/%/stamps/cts.hash: FORCE
 $(BUILD)/%/stamps/route.hash: FORCE
 	@$(STAMP) $@ flow/stages/route.tcl $(FLOW_LIB) $(LEVEL_SETUP)
 $(BUILD)/%/stamps/routed_repair.hash: FORCE
-	@$(STAMP) $@ flow/stages/extract.tcl flow/stages/routed_repair.tcl $(FLOW_LIB) $(LEVEL_SETUP) $(CLOSURE_SETUP)
+	@$(STAMP) $@ flow/stages/extract.tcl flow/stages/clock_probe.tcl flow/stages/routed_repair.tcl $(FLOW_LIB) \
+	  $(LEVEL_SETUP) $(CLOSURE_SETUP)
 $(BUILD)/%/stamps/final.hash: FORCE
 	@$(STAMP) $@ flow/stages/final.tcl scripts/flow/gds.py $(FLOW_LIB) $(LEVEL_SETUP) $(CLOSURE_SETUP)
 $(BUILD)/%/stamps/groute.hash: FORCE
@@ -183,10 +185,13 @@ $(BUILD)/%/final.odb: $(BUILD)/%/5_route.odb $(BUILD)/%/stamps/final.hash
 	@$(PYTHON_EXE) scripts/flow/gds.py $* $(BUILD)/$* > $(BUILD)/$*/logs/gds.log 2>&1 \
 	  || (tail -25 $(BUILD)/$*/logs/gds.log; exit 1)
 
-# A repair on the top's routed database (5_2_repair): electrical and hold
+# A repair on the top's routed database (5_2_repair): clock leaves from the
+# clock figures at SS and at FF (one session each), electrical and hold
 # repair on its extraction, then a whole detailed route along its guides.
 $(TOP)/5_2_repair.odb: $(TOP)/5_route.odb $(TOP)/stamps/routed_repair.hash
 	$(call run,rop_top,flow/stages/extract.tcl,5_route_extract,EXTRACT_STAGE=5_route)
+	$(call run,rop_top,flow/stages/clock_probe.tcl,5_route_clock_SS,PROBE_STAGE=5_route CORNER=SS)
+	$(call run,rop_top,flow/stages/clock_probe.tcl,5_route_clock_FF,PROBE_STAGE=5_route CORNER=FF)
 	$(call run,rop_top,flow/stages/routed_repair.tcl,5_2_repair)
 repair-top: $(TOP)/5_2_repair.odb
 

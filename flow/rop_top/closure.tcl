@@ -14,6 +14,21 @@ set routed_repair 1
 set routed_hold_buffer_percent 5
 set routed_hold_margin 10
 set routed_setup_margin 10
+# Before that repair, register clock pins over routed_clock_slew_ps of slew
+# at SS, and port registers more than routed_port_early_ps before their
+# clock's mean arrival at SS or FF, get leaf buffers of their own near them,
+# unless the paths that they launch have less than routed_leaf_setup_keep_ps
+# of setup slack at SS (flow/stages/clock_probe.tcl gives the figures). The
+# specification allows 60 ps of clock slew at TT, and port registers within
+# 5% of the period (44.45 ps) of the mean at every corner; T28's sign-off
+# read 73.5 ps and 46.8 ps early.
+set routed_clock_slew_ps 58
+set routed_port_early_ps 36
+set routed_leaf_setup_keep_ps 40
+# Paths from the slices' outputs keep this much more hold margin in the
+# routed repair, for the difference between the slice's timing view and its
+# own nets that flat timing shows (4.3 ps at FF on T28).
+set routed_slice_hold_extra_ps 6
 
 # What hold misses remain after detailed routing are taken by Vt swaps on the
 # routed database (flow/stages/hold_swap.tcl), with no new cell or wire, and

@@ -74,8 +74,182 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+
+# Clock leaves, before the repair: register clock pins over the clock slew
+# limit, and port registers clocked too early against the mean clock arrival,
+# get a leaf buffer of their own near them, from the figures of
+# flow/stages/clock_probe.tcl at SS and at FF on this stage's extraction
+# (one corner a session). T28's sign-off read 73.5 ps of clock slew at TT on
+# two registers at the far end of a trunk buffer's long wire (60 ps allowed),
+# and 40 port registers up to 46.8 ps before the mean at SS (44.45 ps
+# allowed), on a few leaves of the distributor's input queues and the merge
+# outputs; a leaf buffer adds about 15 to 25 ps at SS. A register whose
+# launched paths have less than routed_leaf_setup_keep_ps of setup slack at
+# SS keeps its leaf.
+source flow/lib/route_probe.tcl
+proc read_clock_probe {file} {
+  set rows {}
+  set stream [open $file]
+  while {[gets $stream line] >= 0} {
+    if {[string match "#*" $line]} continue
+    lappend rows [split $line "\t"]
+  }
+  close $stream
+  if {![llength $rows]} {
+    error "no clock pins in $file"
+  }
+  return $rows
+}
+# Leaf buffers: one for each group of listed pins on a net that lie within
+# reach_um of the group's first pin, at the group's centre, made in the
+# database (as flow/lib/route_probe.tcl does at the clock tree stage, under
+# names of their own) and legalized with the repair's cells. sinks is
+# {net {{iterm x y} ...}}. Returns the number of buffers.
+proc buffer_clock_leaf_sinks {sinks_by_net reach_um buffer} {
+  global first_vt
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster [kit_cell $buffer $first_vt]]
+  set reach [ord::microns_to_dbu $reach_um]
+  set count 0
+  dict for {net_name sinks} $sinks_by_net {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+      error "clock net $net_name not in the database"
+    }
+    while {[llength $sinks]} {
+      lassign [lindex $sinks 0] seed seed_x seed_y
+      set group {}
+      set rest {}
+      foreach sink $sinks {
+        lassign $sink iterm x y
+        if {abs($x - $seed_x) + abs($y - $seed_y) <= $reach} {
+          lappend group $sink
+        } else {
+          lappend rest $sink
+        }
+      }
+      set sinks $rest
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach sink $group {
+        set sum_x [expr {$sum_x + [lindex $sink 1]}]
+        set sum_y [expr {$sum_y + [lindex $sink 2]}]
+      }
+      set leaf_net [odb::dbNet_create $block routed_leaf_${count}_net]
+      set leaf [odb::dbInst_create $block $master routed_leaf_$count]
+      if {$leaf_net eq "NULL" || $leaf eq "NULL"} {
+        error "routed_leaf_$count already in the database"
+      }
+      $leaf_net setSigType CLOCK
+      [$leaf findITerm A] connect $net
+      [$leaf findITerm Y] connect $leaf_net
+      foreach sink $group {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $leaf_net
+      }
+      $leaf setLocation [expr {round($sum_x / [llength $group])}] [expr {round($sum_y / [llength $group])}]
+      $leaf setPlacementStatus PLACED
+      incr count
+    }
+  }
+  return $count
+}
+
+# {pin {why ...}} for the pins that get a leaf buffer
+set leaf_pins [dict create]
+set leaf_figures [dict create]
+set probe [dict create]
+foreach corner {SS FF} {
+  set rows [read_clock_probe $build/reports/${from}_clock_$corner.tsv]
+  dict set probe $corner $rows
+  set sums [dict create]
+  foreach row $rows {
+    lassign $row pin clock net x y port arrival slew launch
+    dict set sums $clock [expr {[dict exists $sums $clock] ? [dict get $sums $clock] + $arrival : $arrival}]
+  }
+  set counts [dict create]
+  foreach row $rows {
+    dict incr counts [lindex $row 1]
+  }
+  foreach row $rows {
+    lassign $row pin clock net x y port arrival slew launch instance terminal
+    set mean [expr {[dict get $sums $clock] / [dict get $counts $clock]}]
+    set offset [expr {$arrival - $mean}]
+    if {$port && $offset < -$routed_port_early_ps} {
+      dict lappend leaf_pins $pin [format "early %.1f ps at %s" $offset $corner]
+    }
+    if {$corner eq "SS" && $slew > $routed_clock_slew_ps} {
+      dict lappend leaf_pins $pin [format "slew %.1f ps at SS" $slew]
+    }
+  }
+}
+# place, net and launch slack at SS of each pin
+set pin_rows [dict create]
+foreach row [dict get $probe SS] {
+  dict set pin_rows [lindex $row 0] $row
+}
+set leaf_sinks [dict create]
+set kept 0
+set report [open $build/reports/5_2_repair_clock_leaves.txt w]
+puts $report "# clock pins that get a leaf buffer of their own, with the reason (flow/stages/routed_repair.tcl)"
+dict for {pin reasons} $leaf_pins {
+  lassign [dict get $pin_rows $pin] name clock net x y port arrival slew launch instance terminal
+  if {$launch < $routed_leaf_setup_keep_ps} {
+    puts $report "kept $pin: [join $reasons {, }]; launch setup slack $launch ps at SS"
+    incr kept
+    continue
+  }
+  set inst [$block findInst $instance]
+  if {$inst eq "NULL" || [$inst findITerm $terminal] eq "NULL"} {
+    error "clock probe pin $pin ($instance $terminal) not in the database"
+  }
+  dict lappend leaf_sinks $net [list [$inst findITerm $terminal] $x $y]
+  puts $report "buffered $pin: [join $reasons {, }]"
+}
+set leaf_count [buffer_clock_leaf_sinks $leaf_sinks $clock_sink_reach BUFx4]
+close $report
+utl::info FLW 196 "routed repair: [dict size $leaf_pins] clock pins early or slow, $kept kept for setup, $leaf_count leaf buffers"
+
 repair_design -max_wire_length $max_wire_length
 utl::info FLW 191 "routed repair, after the electrical repair: [slack_figures]"
+
+# The hold repair sees the scan chains' hops too: the functional constraints
+# hold scan_en low, which leaves every scan input untimed, and the leaf
+# buffers above move some hops' capture clock later.
+unset_case_analysis [get_ports scan_en]
+
+# Paths from the slices' outputs get routed_slice_hold_extra_ps more hold
+# margin, as extra hold uncertainty on their capture clock pins: flat timing
+# of T28 (the slices' own netlists and extraction) read hold on such paths
+# 4.3 ps worse at FF than the top's sign-off with the slice's timing view
+# (runs/top_13_t27.rst), and missed by 1.0 ps on 3 endpoints. Every capture
+# pin's clock is looked up before any uncertainty is set, since each new
+# uncertainty clears the arrivals.
+set slice_capture [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach source [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+    set iterm [sta::sta_to_db_pin $source]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || ![$iterm isOutputSignal]} continue
+    foreach endpoint [get_fanout -from $source -endpoints_only -flat] {
+      set clock_pin [capture_clock_pin $endpoint]
+      if {$clock_pin eq ""} continue
+      set name [get_full_name $clock_pin]
+      if {[dict exists $slice_capture $name]} continue
+      set clocks [get_property $clock_pin clocks]
+      if {[llength $clocks] != 1} continue
+      dict set slice_capture $name [list $clock_pin [get_name [lindex $clocks 0]]]
+    }
+  }
+}
+dict for {name entry} $slice_capture {
+  lassign $entry clock_pin clock
+  set_clock_uncertainty -setup [clock_uncertainty_ps $clock setup] $clock_pin
+  set_clock_uncertainty -hold [expr {[clock_uncertainty_ps $clock hold] + $routed_slice_hold_extra_ps}] $clock_pin
+}
+utl::info FLW 197 "routed repair: [dict size $slice_capture] capture clock pins behind the slices' outputs with $routed_slice_hold_extra_ps ps more hold margin"
+
 set budget [expr {[info exists routed_hold_buffer_percent] ? $routed_hold_buffer_percent : 5}]
 set margin [expr {[info exists routed_hold_margin] ? $routed_hold_margin : $hold_margin}]
 set keep [expr {[info exists routed_setup_margin] ? $routed_setup_margin : 0}]
