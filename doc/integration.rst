@@ -5,18 +5,16 @@ Integration notes
 ASAP7. Its eight ``rop_slice`` instances are inside it, so the chip sees only
 the top's pins, its supplies on M9 and two clocks. This document gives what
 the chip team needs to place and connect it. Figures name the run that gave
-them. T28 is the latest top run with a full sign-off and S16 the slice's
-signed off run; figures called T23's or T26's come from earlier runs and are
-kept where T28's were not taken again.
+them. T29 is the latest top run with a full sign-off and S16 the slice's
+signed off run; figures called T23's, T26's or T28's come from earlier runs
+and are kept where T29's were not taken again.
 
-The block is not signed off (T28). At its boundary two items are open: the
-spread of the port registers' clocks at SS (up to 46.8 ps from the mean
-against 44.45 ps, 40 of 2,046 registers) and the top's IR drop as the
-sign-off command models the slices (3.07% on VDD, 3.17% on VSS against
-2.0%). Every port budget, the scan pins' included, is met at every corner
-in both modes (T28). Each is described below. The README's Status section
-lists the block's other open items, such as clock slew at two registers
-inside the top.
+The block is not signed off (T29). At its boundary one item is open: the
+top's IR drop as the sign-off command models the slices (3.07% on VDD,
+3.17% on VSS against 2.0%). Every port budget, the scan pins' included, is
+met at every corner in both modes, and every port register is within
+44.45 ps of the mean clock arrival (T29). Each is described below. The
+README's Status section lists the block's other open items.
 
 Outline and keep-out
 --------------------
@@ -133,7 +131,7 @@ had common columns at x = 32 + 50k um, VSS rows at y = 44, 94, 144 and
 ``scripts/flow/bump_sources.tcl`` prints the points from the top's
 floorplan into the ``[power]`` table of ``signoff/rop_top.toml``.
 
-The block draws 745.4 mW at TT on the top testbench's workload (T28), about
+The block draws 745.7 mW at TT on the top testbench's workload (T29), about
 1.06 A at 0.7 V. Of that, 712.8 mW is the eight slices at 89.1 mW each
 (S16), and the top's own logic and clock take the rest.
 
@@ -202,17 +200,17 @@ clock outputs.
    * - Clock
      - Period, functional
      - Period, shift
-     - Insertion delay at SS, TT, FF (T28)
+     - Insertion delay at SS, TT, FF (T29)
      - Uncertainty, setup and hold
    * - ``clk``
      - 889 ps
      - 10 ns
-     - 540.3, 415.9, 345.2 ps
+     - 542.4, 417.3, 346.3 ps
      - 27 ps, 8 ps
    * - ``reg_clk``
      - 5 ns, asynchronous to ``clk``
      - 10 ns, asynchronous
-     - 141.3, 104.8, 84.8 ps
+     - 141.2, 104.7, 84.7 ps
      - 27 ps, 8 ps
 
 The insertion delay is the mean clock arrival at the block's registers,
@@ -224,10 +222,11 @@ input, the clocks too, as driven by a ``BUFx4_ASAP7_75t_R``.
 The specification keeps every register on a port path within 5% of the
 period from the mean arrival, which is 44.45 ps on ``clk``, 250 ps on
 ``reg_clk`` and 500 ps in shift, so that one reference serves all of them.
-T28 misses this on ``clk`` at SS, where 40 of the 2,046 port registers are
-up to 46.8 ps from the mean (T26: 68 up to 47.9 ps; T23: 4 of 2,016 up to
-47.7 ps). At TT and FF the worst is 41.0 and 38.7 ps, on ``reg_clk`` 7.1 ps
-at SS, and in shift 46.8 ps at SS against 500 ps.
+T29 meets it at every corner: on ``clk`` the farthest of the 2,046 port
+registers is 33.9 ps from the mean at SS, 28.0 ps at TT and 26.6 ps at FF,
+on ``reg_clk`` 7.0 ps at SS, and in shift 33.9 ps at SS against 500 ps.
+(T28 missed it at SS, with 40 registers up to 46.8 ps early; T29's routed
+repair gives the early ones a leaf buffer of their own.)
 
 Port budgets
 ------------
@@ -300,11 +299,11 @@ at 0 in functional mode and at 1 in shift. ``rst_n`` and ``reg_rst_n`` are
 asynchronous. Their wires inside the block are bounded to 889 ps from the
 pin to the first stage of their synchronizers, with no hold check.
 
-In T28 every port path meets its budget in both modes at every corner,
+In T29 every port path meets its budget in both modes at every corner,
 the scan pins' 40% budget in functional mode included. Output setup is
-+154.8 ps at SS to ``wb0_valid``, output hold +37.0 ps at FF to
-``scan_out[6]``, and the worst input hold +25.2 ps at SS from
-``quad3_data[134]`` into the stream 3 input queue (T23, timed with the scan
++164.3 ps at SS to ``wb0_valid``, output hold +42.4 ps at FF to
+``scan_out[15]``, and the worst input hold +2.2 ps at FF from
+``quad0_data[27]`` into the stream 0 input queue (T23, timed with the scan
 pins cut in functional mode: setup +3.0 ps at SS from ``wb1_ready``).
 
 Resets

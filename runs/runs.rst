@@ -63,6 +63,7 @@ from one netlist.
    T26 rop_top   sign-off       0.0    0        -49.4   0        0      12,238   72,260 ``top_12_t26``
    T27 rop_top   sign-off       0.0    0        +3.3    0        0      12,299   73,101 ``top_13_t27``
    T28 rop_top   sign-off       0.0    0        +3.3    0        0      12,299   73,101 ``top_13_t27``
+   T29 rop_top   sign-off       0.0    0        +2.2    0        0      12,333   73,514 ``top_14_t29``
    === ========= ============== ====== ======== ======= ======== ====== ======== ====== ===========================
 
 For S1 to T8, WNS is the placement figure. Where a global route was run, its own WNS was
@@ -148,6 +149,15 @@ among them), hold +3.9 ps at FF, setup 0.0 ps, and the clock and IR rows
 open as A0's. Without Change 2 (A0's database, A1 slice GDS), its first run
 failed only on its configuration's ``[frozen]`` table, which compared A0's
 database with itself.
+
+T29 (``top_14_t29``) is T26's routed top through the routed repair with
+clock leaves: port registers clocked over 36 ps before the mean, and clock
+pins over 58 ps of slew, get leaf buffers of their own before its hold
+repair, which now also times the scan hops and keeps 6 ps more margin
+behind the slices' outputs. Its sign-off ends SIGNOFF OPEN with only IR
+drop open: port skew 33.9 ps at SS, clock slew 50.8 ps at TT, hold +2.2 ps
+at FF, setup 0.0 ps at SS, in both modes. Area and cells are the flow's
+counts at the final stage.
 
 S17 is A1 of the slice (``slice_08_eco_change1``), which is Change 1 wired into S16's
 routed database by ``make eco-slice``: 24 spare gates, 106 nets routed

@@ -38,19 +38,19 @@ rop_top,bench_pixels_per_cycle_column3,8
 rop_top,bench_pixels_per_cycle_one_layer,16
 rop_top,bench_steady_end_ns,1660.21
 rop_top,bench_steady_start_ns,294.704
-rop_top,cell_area_um2,12349.6
+rop_top,cell_area_um2,12383.7
 rop_top,core_area_um2,150122
 rop_top,die_area_um2,151066
 rop_top,excepted_endpoints,544
 rop_top,exceptions,18
-rop_top,hold_slack_ns,0.003275
+rop_top,hold_slack_ns,0.00218
 rop_top,max_delays_ns,0.889
 rop_top,period_ns,0.889
-rop_top,power_mw,745.404
+rop_top,power_mw,745.674
 rop_top,setup_slack_ns,0
 rop_top,synth_cells,42869
 rop_top,timed_endpoints,69558
-rop_top,wire_length_um,958538
+rop_top,wire_length_um,959178
 rop_top_a1,bench_cycles,2473
 rop_top_a1,bench_pixels_per_cycle,16
 rop_top_a1,bench_pixels_per_cycle_column0,8

@@ -7,22 +7,22 @@ RGBA8 on two 256-bit write-back streams. It is built as eight copies of one
 hardened slice (`rop_slice`, eight 128x64 SRAMs each) plus top logic
 (`rop_top`), in ASAP7 at 889 ps (1.125 GHz).
 
-![The routed top of run T28: eight slices about the spine, with the top's M7 supply pairs over them; cells grey](runs/rop_top_final_t28.png)
+![The routed top of run T29: eight slices about the spine, with the top's M7 supply pairs over them; cells grey](runs/rop_top_final_t29.png)
 
 The RTL is frozen (see Status). The slice is signed off: `signoff run
 signoff/rop_slice.toml` gives SIGNOFF PASS on its routed database and GDS
 (runs S15 and S16), and its A1 (Change 1) too (S17). The top was last routed
-and signed off in both modes as run T28 and is **not signed off**: setup and
-hold at every corner, data slew and capacitance, DRC, LVS, routing,
-equivalence, crossings, the constraints and the project's floorplan, spare,
-scan-flush and IR checks pass, while clock port skew at SS (40 port
-registers up to 2.4 ps over the limit) and clock slew at two pins, and IR
-drop as the sign-off command models the slices, miss (see Open and
-`signoff/pending`). T27 and T28 repair hold and slew on the routed top's
-extraction and route the whole top again in detail along its kept global
-route guides (`runs/top_13_t27.rst`); T26 before them begins and ends every
-scan chain near the scan ports and takes hold margins from the global
-route (`runs/top_12_t26.rst`).
+and signed off in both modes as run T29 and is **not signed off**: 28 of
+the sign-off command's checks pass (setup and hold at every corner, clock
+tree, port skew and clock slew, data slew and capacitance, DRC, LVS,
+routing, equivalence, crossings, the constraints among them), and so do
+the project's floorplan, spare and scan-flush checks, while IR drop as the
+sign-off command models the slices misses (see Open and
+`signoff/pending`). T29 gives early port registers and slow clock pins
+leaf buffers of their own in the routed repair (`runs/top_14_t29.rst`);
+T27 and T28 before it repair hold and slew on the routed top's extraction
+and route the whole top again in detail along its kept global route guides
+(`runs/top_13_t27.rst`).
 
 ## Targets and measured results
 
@@ -30,23 +30,26 @@ Sign-off figures come from `signoff run` on the run named in the last
 column (see `runs/runs.rst`): setup at SS with 5% OCV and 27 ps setup
 uncertainty, hold at FF and TT with 8 ps, on extracted parasitics. S16 and
 T21 are `make signoff` from a clean checkout of commit 8b5bd8b (S16 repeats
-S15 exactly). T28 is the top of HEAD's RTL: T26's stages to the detailed
+S15 exactly). T29 is the top of HEAD's RTL: T26's stages to the detailed
 route (to the clock tree on the flow of commit 3da80b9, the route stage on
-that of commit 85c1ceb), then the routed repair, swap and final stages of
-the commit that lands `runs/top_13_t27.rst`, run by hand in the Makefile's
-order on 14 threads; its figures are those of `runs/signoff.csv`.
+that of commit 85c1ceb), then the clock probe, routed repair, swap and
+final stages of commit 407d37c, run by hand in the Makefile's order (the
+routed repair on 10 threads, the rest on 14); its figures are those of
+`runs/signoff.csv`. A `make` from a clean checkout of commit 51213f3 gave
+the same slice and the same top to the clock tree, byte for byte, and the
+same first pass of the top's detailed route (23,054 violations).
 Rows that name T15 are from the first routed top (commit ec489ee).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock period, setup at SS | 889 ps | slice +74.8 ps; top 0.0 ps in func at a scan lockup latch, which borrows (+366.4 ps in shift; +92.0 ps at TT, +148.0 ps at FF); flat across the hierarchy 0.0 ps | S16, T28 |
-| hold, both modes | not negative | slice +4.6 ps (FF); top +25.2 ps at SS, +15.8 ps at TT, +3.3 ps at FF; flat +25.3 ps at SS, -1.0 ps at FF (3 endpoints) | S16, T28 |
-| scan shift mode | 10 ns | slice setup +5,736 ps, hold +4.6 ps; top setup +366.4 ps at SS, hold +3.3 ps at FF (as in func) | S15, T28 |
-| global-route overflow | 0 | slice 0; top 0 | S15, T26 (T28 routes along T26's global route) |
-| router violations, DRC | none beyond a stock block's | slice 0 and 0 judged (36 of 126 windows drawn); top router 0, DRC 0 judged (308 of 1,536 windows drawn) | S15, T28 |
-| LVS | every pin and port on its net | slice pass; top pass | S15, T28 |
-| static IR drop | slice 1.0%, top 2.0% of the supply | slice 0.51% (3.6 mV); top VDD 3.07%, VSS 3.17% at the slices' middles as sign-off models them (3.30% and 3.65% in T23); VDD 1.38%, VSS 1.58% with each slice's current where its own run draws it along the pins (`make check-ir-top` on T26, passes) | S16, T28 |
-| clock tree | built, ports within 30 ps of the mean | slice latency 250 ps, skew 33 ps, port registers 15 ps; top latency 540.3 ps at SS, port registers up to 46.8 ps from the mean at SS (40 of 2,046 over 44.45 ps; TT 41.0 ps, FF 38.7 ps pass), clock slew 73.5 ps at 2 pins at TT against 60 ps | S16, T28 |
+| clock period, setup at SS | 889 ps | slice +74.8 ps; top 0.0 ps in func at a scan lockup latch, which borrows (+368.8 ps in shift; +92.0 ps at TT, +145.4 ps at FF); flat across the hierarchy 0.0 ps | S16, T29 |
+| hold, both modes | not negative | slice +4.6 ps (FF); top +6.0 ps at SS, +4.5 ps at TT, +2.2 ps at FF; flat +5.8 ps at SS, +2.3 ps at FF | S16, T29 |
+| scan shift mode | 10 ns | slice setup +5,736 ps, hold +4.6 ps; top setup +368.8 ps at SS, hold +2.2 ps at FF (as in func) | S15, T29 |
+| global-route overflow | 0 | slice 0; top 0 | S15, T26 (T29 routes along T26's global route) |
+| router violations, DRC | none beyond a stock block's | slice 0 and 0 judged (36 of 126 windows drawn); top router 0, DRC 0 judged (308 of 1,536 windows drawn) | S15, T29 |
+| LVS | every pin and port on its net | slice pass; top pass | S15, T29 |
+| static IR drop | slice 1.0%, top 2.0% of the supply | slice 0.51% (3.6 mV); top VDD 3.07%, VSS 3.17% at the slices' middles as sign-off models them (3.30% and 3.65% in T23); VDD 1.38%, VSS 1.58% with each slice's current where its own run draws it along the pins (`make check-ir-top` on T29, passes) | S16, T29 |
+| clock tree | built, ports within 30 ps of the mean | slice latency 250 ps, skew 33 ps, port registers 15 ps; top latency 542.4 ps at SS, port registers within 33.9 ps of the mean at SS, 28.0 ps at TT, 26.6 ps at FF (44.45 ps allowed), clock slew 50.8 ps at TT (60 ps allowed) | S16, T29 |
 | SRAM clock advance | from the first tree | 87 to 93 ps ahead of the slice registers (target 100 ps at SS) | S14 |
 | slice throughput (`bench_quads_per_cycle`) | 1 quad per cycle | 1.0000 | slice bench `workload` |
 | block throughput (`bench_pixels_per_cycle`) | 16 pixels per cycle | 16.0000 | top bench `workload` |
@@ -56,16 +59,16 @@ Rows that name T15 are from the first routed top (commit ec489ee).
 | credit pools | loop plus 2 | intake 12 for 7, pixel 14 for 12 | specification, Latency and credit loops |
 | A0 reserve for Change 1 (FIFO head to operation valid) | at least 400 ps at SS | 596.9 ps, routed and extracted | S14, `runs/worst_paths.rst` |
 | slice utilization | 52% at RTL freeze | 52.2% on 132.03 x 88.02 um | S15, `make check-final` |
-| channels between slices | at most 12 um | 11.97 um | T28, `scripts/check_floorplan.tcl` |
-| SLVT share | at most 32% of cells | slice 12.6%, top 16.4% | S15, T28 |
-| spare cells | 2% of cell area, every row point within 15 um of each kind | slice 2.35%, worst 6.7 um; top 2.19%, worst 12.4 um | S15, T28 |
-| cells | slice about 26,000, top about 16,000 | slice 22,720 placed (18,347 logic); top 73,101 routed (42,869 synthesized); block 186,090 as sign-off counts both levels | S15, T28 |
+| channels between slices | at most 12 um | 11.97 um | T29, `scripts/check_floorplan.tcl` |
+| SLVT share | at most 32% of cells | slice 12.6%, top 16.3% | S15, T29 |
+| spare cells | 2% of cell area, every row point within 15 um of each kind | slice 2.35%, worst 6.7 um; top 2.18%, worst 12.4 um | S15, T29 |
+| cells | slice about 26,000, top about 16,000 | slice 22,720 placed (18,347 logic); top 73,514 routed (42,869 synthesized); block 186,090 as sign-off counts both levels | S15, T29 |
 | coverage | 90% of lines and branches | slice 100% and 100%; top 100% and 99.6% | sign-off `coverage` |
 | mutants | 26 of 30, 14 of 20 in control | slice 100% and 95% in control; top 93.3% and 90% in control | sign-off `mutants` |
-| scan shift through every chain | every chain flushes | slice 8 of 8 chains; top 16 of 16 chains (8,594 shift cycles), on the final databases | S15, T26, `make scan-flush` |
+| scan shift through every chain | every chain flushes | slice 8 of 8 chains; top 16 of 16 chains (8,594 shift cycles), on the final databases | S15, T29, `make scan-flush` |
 | four-state run after each reset | no control output unknown | pass at both levels, 0 unknowns | `make fourstate` |
-| power | (SRAMs 3.5 mW each) | slice 89.1 mW at TT on the workload; top 745.4 mW with each slice's own run counted | S16, T28 |
-| flat timing across the hierarchy | | setup passes in both modes; hold +25.3 ps at SS, -1.0 ps at FF on 3 endpoints (a slice's pixel output into the merge buffers, +3.3 ps in the top's sign-off) in both modes | T28 with S16, `make flat-timing` |
+| power | (SRAMs 3.5 mW each) | slice 89.1 mW at TT on the workload; top 745.7 mW with each slice's own run counted | S16, T29 |
+| flat timing across the hierarchy | | setup and hold pass in both modes at SS and FF: hold +5.8 ps at SS, +2.3 ps at FF (T28: -1.0 ps at FF on 3 slice-output paths) | T29 with S16, `make flat-timing` |
 
 ## Status
 
@@ -182,8 +185,24 @@ Closed:
   electrical limit met (T26: hold -49.4 ps at 472 endpoints, slew at 28
   pins). The old routed repair, which kept the routing and routed only the
   changed nets, never converged on the top (`runs/top_13_t27.rst`).
-- `runs/signoff.csv` holds T28's figures (`signoff run --record`, SIGNOFF
-  OPEN: 27 checks pass, ir and clocks open on their pending rows).
+- Top clocks (T29): the routed repair now reads each register's clock
+  arrival midway between early and late at SS and at FF, one corner a
+  session (`flow/stages/clock_probe.tcl`), which is the specification's
+  measure; the late arrival that the flow had read put the port registers
+  30 to 46 ps later than that. Port registers over 36 ps before the mean,
+  and clock pins over 58 ps of slew at SS, get leaf buffers of their own
+  before the hold repair (714 pins, 140 buffers). Sign-off of T29: port
+  registers within 33.9 ps of the mean at SS (T28: 46.8 ps against 44.45),
+  clock slew 50.8 ps at TT (T28: 73.5 ps against 60); the clock row is gone
+  from `signoff/pending` (`runs/top_14_t29.rst`).
+- Flat timing across the hierarchy (T29 with S16, `make flat-timing`):
+  setup and hold pass in both modes at SS and FF, hold +2.3 ps at FF. The
+  routed repair keeps 6 ps more hold margin behind the slices' outputs for
+  the 4.3 ps by which the slice's timing view is kinder to hold there than
+  the slice's own nets (T28 missed by -1.0 ps on 3 such paths); the flat
+  row is gone from `signoff/pending`.
+- `runs/signoff.csv` holds T29's figures (`signoff run --record`, SIGNOFF
+  OPEN: 28 checks pass, ir open on its pending row).
 - Change 2's ECO on the routed top (T28): 22 spare gates (spare flops on
   `reg_clk` and `clk`), 47 nets, then the whole top routed again along its
   guides with no violation; `signoff/rop_top_a1_change2.toml` passes 28
@@ -199,36 +218,29 @@ Closed:
 
 Open (each with its row in `signoff/pending`):
 
-- Top clocks (T28): port registers up to 46.8 ps from the mean at SS
-  against 44.45 ps (40 of 2,046; T26: 68; TT and FF pass), and clock slew
-  73.5 ps at 2 pins at TT against 60 ps, two of nine registers on a trunk
-  buffer at the end of a long wire. Neither is repaired after routing; the
-  routed repair, which now routes every wire again, is where both can be
-  taken next (`runs/top_13_t27.rst`).
-- Flat timing (T28 with S16): hold -1.0 ps at FF on 3 endpoints in both
-  modes, a slice's pixel output into the merge buffers, where the top's
-  sign-off with the slice's timing view reads +3.3 ps: the view's arc and
-  its clock pin model are 4.3 ps kinder to hold than the slice's own nets,
-  so the top's hold margin on the slices' outputs needs about 5 ps more.
-- Top IR drop (T26 to T28): 3.07% on VDD and 3.17% on VSS against 2.0% as the
+- Top IR drop (T26 to T29): 3.07% on VDD and 3.17% on VSS against 2.0% as the
   command models the slices (each slice's whole power at the middle of each
   M6 supply pin); the project's check with each slice's current where its own run
   draws it passes at 1.58%. Attempts T21 to T26 are in
   `runs/top_08_ir_check.rst` and `runs/top_12_t26.rst`.
-- A1 of the top (T28): without Change 2 (A0's database with the A1 slice's
-  GDS) and with Change 2 (its ECO on that database: 22 spare gates, the
-  whole top routed again along its guides, 0 violations), each with its own
-  sign-off configuration, end SIGNOFF OPEN with 28 checks passed each, held
-  open only by the same two rows as A0 (clocks, IR). A1 without Change 2 has
+- A1 of the top is built and signed off on T28, not yet on T29: without
+  Change 2 (A0's database with the A1 slice's GDS) and with Change 2 (its
+  ECO on that database: 22 spare gates, the whole top routed again along
+  its guides, 0 violations), each with its own sign-off configuration, end
+  SIGNOFF OPEN with 28 checks passed each, held open by the same two rows
+  as T28 (clocks, IR). The clock row is now gone from `signoff/pending`,
+  so a sign-off of those T28-based A1 tops would now fail its clock check;
+  A1 is to be built again on T29's routing (the clean build's A0). A1 without Change 2 has
   A0's database byte for byte, so its configuration has no `[frozen]` table
   (the command refuses to compare a layout with itself); the layer compare
   covers it. Hand-off views of A0 and A1 build at both levels
   (`runs/handoff_views.rst`; the top's A1 without Change 2 differs from A0
-  only in its GDS). Release 1.0 is not made, and `make signoff` has not been
-  run from a clean checkout since T21: by the stage times of T26 to T28, the
-  top alone now takes about four hours to GDS on 14 threads with the routed
-  repair, and Change 2's whole route (about 1.5 hours) and five sign-off
-  runs come on top.
+  only in its GDS). Release 1.0 is not made, and `make signoff` has not
+  run to its end from a clean checkout since T21. A clean checkout of
+  commit 51213f3 was built by `make` to the top's detailed route (the
+  slice and the top to the clock tree in 51 minutes, identical to S16 and
+  T26); its route, and the routed repair, A1, Change 2 and the five
+  sign-off runs after it, remain (about seven hours on this machine).
 - The top bench's mutants ran on commit 7d6e039 (the same four survivors as
   before); commit ef3a84c's RTL has been through the bench and the
   co-simulation, and its mutants run in CI.
@@ -254,6 +266,7 @@ Makefile's order on 14 threads, to the clock tree on the flow of commit
 3da80b9 and from the route stage on that of commit 85c1ceb. T27 and T28
 take T26's routed top through the routed repair, swap and final stages of
 the commit that added `runs/top_13_t27.rst`; A1 of the top is built on T28.
+T29 takes T26's routed top through the stages of commit 407d37c.
 
 ## Layout of the repository
 
@@ -296,7 +309,8 @@ which the project needs and does not contain. `make model` needs rumur
                             # the project's own checks on the final databases
     make check-ir-top       # the top's IR drop down to the slices' draw points,
                             # after both levels' sign-off runs
-    make repair-top         # repair on the routed top (not in the chain)
+    make repair-top         # the top to its routed repair (clock leaves, hold
+                            # and electrical repair, whole detailed route)
     scripts/cosim/run.sh    # the distributor against its skid version
     make count              # trial synthesis counts at LANES=4 and LANES=2
     make handoff LEVEL=rop_slice [REVISION=A0] [HANDOFF_FROM=build/rop_slice]
@@ -311,8 +325,10 @@ which the project needs and does not contain. `make model` needs rumur
 
 Stages rerun when the content of their inputs changes (`build/LEVEL/stamps`).
 A slice run to GDS takes about 35 minutes on 8 threads, and a top run
-about 3 h 20 min on 14 threads (T26: 1 h 36 min of it in detailed routing,
-peak 27 GB); a top sign-off run takes about 50 minutes, most of it in the
+about 3 h 20 min on 14 threads to its route stage (T26: 1 h 36 min of it in
+detailed routing, peak 27 GB), then 1 h 20 min (T27, 14 threads) to 2 h
+15 min (T29, 10 threads) for the routed repair, whose whole detailed route
+peaks at 28 GB; a top sign-off run takes about 50 minutes, most of it in the
 DRC deck, and needs about 12 GB, so two of them beside a detailed route do
 not fit in 47 GB. `make signoff` took about three hours (S16 and T21).
 
