@@ -140,3 +140,21 @@ are A0's but for the GDS, and were not written separately. The slice's
 views were written again too, A0 from S16 and A1 from S17 with its own
 sign-off output (``REVISION=A1 HANDOFF_FROM=build/rop_slice_a1
 HANDOFF_SIGNOFF=build/signoff/rop_slice_a1``); both passed.
+
+Hand-off views of the top, T29
+------------------------------
+
+``make handoff LEVEL=rop_top REVISION=A0`` on T29's top, two threads, in
+6 minutes beside a detailed route; it passed and replaced T28's A0 views in
+the build folder:
+
+.. code-block:: text
+
+   rop_top.gds        148,842,388    rop_top_SS.lib     1,141,929
+   rop_top.lef            224,469    rop_top_TT.lib     1,140,556
+   rop_top.v           17,935,203    rop_top_FF.lib     1,139,199
+   rop_top.func.sdc       668,727    rop_top_SS.spef  124,442,000 (TT, FF the same)
+   rop_top.shift.sdc      639,786
+
+A1 of the top was not built on T29 with Change 2, so its views are still
+T28's.

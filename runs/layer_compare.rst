@@ -140,3 +140,17 @@ the slices), 184 s:
 
 T26's GDS has no keep-out on 31/0 any more. A1 with Change 2 has no top GDS
 yet, so its compare was not run.
+
+The top, T29
+------------
+
+``make layer-compare LEVEL=rop_top`` on T29's A0 GDS and its A1 without
+Change 2 (T29's database merged with the A1 slice's GDS, S17): 11 differing
+layers, M1 to M6 and V1 to V5, all interconnect or via, the same XOR areas
+as T26's inside the slices (M6 13.86 um2, V5 0.39 um2), 229 s:
+
+.. code-block:: text
+
+   ok layer compare rop_top: 11 differing layers, all interconnect or via, 229 s
+
+A1 with Change 2 was compared on T28 (``top_13_t27``), not yet on T29.

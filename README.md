@@ -230,7 +230,10 @@ Open (each with its row in `signoff/pending`):
   SIGNOFF OPEN with 28 checks passed each, held open by the same two rows
   as T28 (clocks, IR). The clock row is now gone from `signoff/pending`,
   so a sign-off of those T28-based A1 tops would now fail its clock check;
-  A1 is to be built again on T29's routing (the clean build's A0). A1 without Change 2 has
+  A1 is to be built again on T29's routing (the clean build's A0). On T29
+  so far: A1 without Change 2 (T29's database with the A1 slice's GDS)
+  passes the layer compare against A0 (11 layers, all interconnect or via),
+  and A0's hand-off views are T29's; neither A1 top is signed off on T29. A1 without Change 2 has
   A0's database byte for byte, so its configuration has no `[frozen]` table
   (the command refuses to compare a layout with itself); the layer compare
   covers it. Hand-off views of A0 and A1 build at both levels
