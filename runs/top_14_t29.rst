@@ -179,8 +179,9 @@ After the sign-off run, each with ``make`` on T29's final database:
 
 A sign-off run beside the clean build's detailed route ran the machine out
 of memory at 15:55: the kernel ended the scan flush (first, by its score)
-and then that detailed route (27 GB), which was started again; the
-sign-off run itself went on. The scan flush was run again after it.
+and then that detailed route (27 GB), which was started again and held
+at the start of its detailed route until the sign-off run was in its DRC
+deck; the sign-off run itself went on. The scan flush was run again after it.
 
 What is next
 ------------
@@ -191,9 +192,9 @@ What is next
   T29's database.
 - ``make signoff`` from a clean checkout, for release 1.0, which builds A1
   on the clean A0. A clean checkout of commit 51213f3 has been built to the
-  top's clock tree (identical to T26's, byte for byte), and its route
-  stage's detailed route read T26's counts after its first two passes
-  (23,054 and 4,311); with this flow, its routed repair on 10 threads is
-  expected to give T29 again, which that run will show.
+  top's route stage: its ``5_route`` database is T26's byte for byte (the
+  route stage took 2 h 2 min, started again after the memory stop below),
+  so with this flow its routed repair on 10 threads starts from T29's
+  input; whether it gives T29 again, that run will show.
 - IR drop as the command models the slices stays open with T25's figure as
   the best (``top_08_ir_check``).

@@ -36,8 +36,8 @@ that of commit 85c1ceb), then the clock probe, routed repair, swap and
 final stages of commit 407d37c, run by hand in the Makefile's order (the
 routed repair on 10 threads, the rest on 14); its figures are those of
 `runs/signoff.csv`. A `make` from a clean checkout of commit 51213f3 gave
-the same slice and the same top to the clock tree, byte for byte, and the
-same first pass of the top's detailed route (23,054 violations).
+the same slice (S16) and the same routed top (T26's route stage), byte for
+byte.
 Rows that name T15 are from the first routed top (commit ec489ee).
 
 | target | specification | measured | run |
@@ -240,10 +240,11 @@ Open (each with its row in `signoff/pending`):
   (`runs/handoff_views.rst`; the top's A1 without Change 2 differs from A0
   only in its GDS). Release 1.0 is not made, and `make signoff` has not
   run to its end from a clean checkout since T21. A clean checkout of
-  commit 51213f3 was built by `make` to the top's detailed route (the
-  slice and the top to the clock tree in 51 minutes, identical to S16 and
-  T26); its route, and the routed repair, A1, Change 2 and the five
-  sign-off runs after it, remain (about seven hours on this machine).
+  commit 51213f3 was built by `make` to the top's route stage (the slice
+  and the top to the clock tree in 51 minutes, the route stage in 2 h
+  2 min), each database identical to S16's and T26's byte for byte; the
+  routed repair, A1, Change 2 and the five sign-off runs after it remain
+  (about six hours on this machine).
 - The top bench's mutants ran on commit 7d6e039 (the same four survivors as
   before); commit ef3a84c's RTL has been through the bench and the
   co-simulation, and its mutants run in CI.
