@@ -183,6 +183,14 @@ and then that detailed route (27 GB), which was started again and held
 at the start of its detailed route until the sign-off run was in its DRC
 deck; the sign-off run itself went on. The scan flush was run again after it.
 
+A sign-off run of A1 without Change 2 on T29 (``signoff/rop_top_a1.toml``,
+with ``--record``), started beside the clean build's detailed route with
+the higher out-of-memory score, was ended by the kernel 9.5 minutes in
+(15.3 GB), after lock, design, size, structure, equiv, placement, grid,
+bench, macros, crossings, coverage, rtl, parasitics, electrical, corners
+and slack (30 of 30 items) had passed and before the rest ran. It gave no
+verdict and wrote no figures; A1 on T29 is not signed off.
+
 What is next
 ------------
 
