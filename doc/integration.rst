@@ -6,10 +6,12 @@ ASAP7. Its eight ``rop_slice`` instances are inside it, so the chip sees only
 the top's pins, its supplies on M9 and two clocks. This document gives what
 the chip team needs to place and connect it. Figures name the run that gave
 them. T29 is the latest top run with a full sign-off and S16 the slice's
-signed off run; figures called T23's, T26's or T28's come from earlier runs
-and are kept where T29's were not taken again.
+signed off run; the release run R1 (release 1.0) rebuilt both from a clean
+checkout byte for byte and signed them off again with the same figures.
+Figures called T23's, T26's or T28's come from earlier runs and are kept
+where T29's were not taken again.
 
-The block is not signed off (T29). At its boundary one item is open: the
+The block is not signed off (T29, R1, in A0 and in both versions of A1). At its boundary one item is open: the
 top's IR drop as the sign-off command models the slices (3.07% on VDD,
 3.17% on VSS against 2.0%). Every port budget, the scan pins' included, is
 met at every corner in both modes, and every port register is within
@@ -549,18 +551,23 @@ writing 1 to bit 2 and reading it back.
 Both changes come as patches in ``eco/``, one for the RTL and one for the
 Specification and Interface text of each. The Interface's sections Quads with
 no coverage and Holding quad input 3, which the text patches add, give the
-A1 behaviour above in full. Change 2 uses two spare flops, one
-of them the ``reg_clk`` spare flop that the next top run provides (T23 has
-none), and about 15 spare gates (run record "Spare inventory of S16 and T23,
-and what A1 needs from it"). The A1 scripts on the routed databases, their
-sign-off configuration and the A1 GDS are not in the repository yet.
+A1 behaviour above in full. Change 1 wires 24 spare gates of the group at
+each slice's FIFO head (``make eco-slice``), and Change 2 wires 22 spare
+cells of the top, two of them spare flops, one on ``reg_clk`` and one on
+``clk`` (``make eco-top-change2``; the gate lists are in ``runs/``). Both
+are on the routed A0 databases, no cell is added, removed, moved or
+resized, and a layer compare of each A1 GDS against A0's differs only on
+interconnect and via layers (release run R1, ``runs/release_1_0.rst``).
 
 Views
 -----
 
-The top's build folder holds its routed database, GDS with the slices' GDS
-merged, DEF, Verilog netlist and SPEF (``build/rop_top/final.*``), and the
-two SDC files are in ``constraints/``. They source the sign-off command's SDC
-helper for the mean clock arrival. In a session without the command, each
-budget above is taken against the clock pin by adding the insertion delay
-of the Clocks table. No LEF or Liberty view of ``rop_top`` is built yet.
+``make handoff LEVEL=rop_top REVISION=A0`` (and ``REVISION=A1`` with
+``HANDOFF_FROM`` naming the A1 build folder) writes each revision's views
+into ``build/handoff/REVISION/rop_top``: GDS with the slices' GDS merged,
+LEF, Liberty at SS, TT and FF, the Verilog netlist, SPEF per corner from
+the sign-off run and SDC per mode, with their checksums and sources
+(``runs/handoff_views.rst``). The SDC files source the sign-off command's
+SDC helper for the mean clock arrival. In a session without the command,
+each budget above is taken against the clock pin by adding the insertion
+delay of the Clocks table.

@@ -158,3 +158,31 @@ the build folder:
 
 A1 of the top was not built on T29 with Change 2, so its views are still
 T28's.
+
+Hand-off views, release run R1
+------------------------------
+
+In R1's clean build, ``make handoff`` on two threads wrote the slice's A0
+and A1 views (3 min together), the top's A0 (4 min) and the top's A1 with
+Change 2 (4.5 min, ``REVISION=A1_change2 HANDOFF_FROM=build/rop_top_a1_change2
+HANDOFF_SIGNOFF=build/signoff/rop_top_a1_change2``); each passed. Against
+the views written before from S16, S17 and T29, every file has the same
+checksum but the GDS files, which carry the date on which they were
+written, and the SPEF files, which differ in their date line alone. The top's A1 with Change 2:
+
+.. code-block:: text
+
+   rop_top.gds        148,947,276    rop_top_SS.lib     1,142,413
+   rop_top.lef            224,469    rop_top_TT.lib     1,141,040
+   rop_top.v           17,936,353    rop_top_FF.lib     1,139,681
+   rop_top.func.sdc       669,035    rop_top_SS.spef  124,422,668 (TT, FF the same)
+   rop_top.shift.sdc      651,828
+
+The top's A1 views without Change 2 are A0's but for the GDS, and were not
+written separately. The top's Liberty session still reads the slice views
+of ``build/rop_slice`` (A0's) for an A1 top; the A1 slice's LEF is A0's
+byte for byte, but its Liberty views differ from A0's in pin capacitances
+and arc values (863 or 864 lines of each corner's view in R1), so the
+top's A1 Liberty views are timed on A0's slice views. The A1 tops'
+sign-off configurations read A0's slice views too (see the release
+record, ``release_1_0``, for the size of the difference).

@@ -154,3 +154,23 @@ as T26's inside the slices (M6 13.86 um2, V5 0.39 um2), 229 s:
    ok layer compare rop_top: 11 differing layers, all interconnect or via, 229 s
 
 A1 with Change 2 was compared on T28 (``top_13_t27``), not yet on T29.
+
+Release run R1
+--------------
+
+In R1's clean build, ``make layer-compare`` on each level's A1 against A0:
+
+.. code-block:: text
+
+   rop_slice, A1 (Change 1)          34 layers, 23 the same cell by cell, 11 by XOR:
+     ok layer compare rop_slice: 11 differing layers, all interconnect or via, 13 s
+   rop_top, A1 without Change 2      44 layers, 33 the same cell by cell, 11 by XOR:
+     ok layer compare rop_top: 11 differing layers, all interconnect or via, 196 s
+   rop_top, A1 with Change 2         44 layers, 31 the same cell by cell, 13 by XOR:
+     (A1=build/rop_top_a1_change2/final.gds)
+     ok layer compare rop_top: 13 differing layers, all interconnect or via, 257 s
+
+A1 without Change 2 differs only inside the slices (M1 to M6 and V1 to V5,
+between 32 and 204 um in y, where the slices' Change 1 nets lie). With
+Change 2, the whole top was routed again in detail, so M1 to M7 and V1 to
+V6 differ across the outline (M3: 1,646 um2 of XOR area, M2: 952 um2).

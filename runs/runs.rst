@@ -64,6 +64,11 @@ from one netlist.
    T27 rop_top   sign-off       0.0    0        +3.3    0        0      12,299   73,101 ``top_13_t27``
    T28 rop_top   sign-off       0.0    0        +3.3    0        0      12,299   73,101 ``top_13_t27``
    T29 rop_top   sign-off       0.0    0        +2.2    0        0      12,333   73,514 ``top_14_t29``
+   R1  rop_slice sign-off, PASS +74.8  0        +4.6    0        0      3,645    21,841 ``release_1_0``
+   R1  rop_top   sign-off       0.0    0        +2.2    0        0      12,333   73,514 ``release_1_0``
+   R1A rop_slice sign-off, PASS +75.1  0        +4.3    0        0      3,645    21,841 ``release_1_0``
+   R1A rop_top   sign-off       0.0    0        +2.2    0        0      12,333   73,514 ``release_1_0``
+   R1C rop_top   sign-off       0.0    0        +3.1    0        0      12,333   73,514 ``release_1_0``
    === ========= ============== ====== ======== ======= ======== ====== ======== ====== ===========================
 
 For S1 to T8, WNS is the placement figure. Where a global route was run, its own WNS was
@@ -166,3 +171,13 @@ passes with setup +75.1 ps at SS, hold +4.3 ps at FF, 0 router violations
 and 0 judged DRC markers, on S16's cells and area. The new path into
 ``u_issue.issue_valid`` keeps +279.6 ps of setup at SS and +70.5 ps of hold
 at FF.
+
+R1 is the release run (``release_1_0``): ``make`` from a clean checkout of
+commit 30bdad4, with the sign-off command on every configuration. R1 is A0
+(the slice and the top), R1A is A1 without Change 2 (the A1 slice, and A0's
+top database with the A1 slices' GDS), R1C is A1 of the top with Change 2
+(22 spare gates wired in, the whole top routed again in detail). R1's slice
+and top are S16's and T29's databases byte for byte, and R1A's slice is
+S17's. Every top configuration ends SIGNOFF OPEN with only IR drop open;
+both slice configurations pass. Area and cells are the flow's counts at the
+final stage (the ECOs add no cell).

@@ -58,19 +58,19 @@ rop_top_a1,bench_pixels_per_cycle_column3,8
 rop_top_a1,bench_pixels_per_cycle_one_layer,16
 rop_top_a1,bench_steady_end_ns,1660.21
 rop_top_a1,bench_steady_start_ns,294.704
-rop_top_a1,cell_area_um2,12349.6
+rop_top_a1,cell_area_um2,12383.7
 rop_top_a1,core_area_um2,150122
 rop_top_a1,die_area_um2,151066
 rop_top_a1,excepted_endpoints,544
 rop_top_a1,exceptions,18
-rop_top_a1,hold_slack_ns,0.003275
+rop_top_a1,hold_slack_ns,0.00218
 rop_top_a1,max_delays_ns,0.889
 rop_top_a1,period_ns,0.889
-rop_top_a1,power_mw,745.733
+rop_top_a1,power_mw,746.003
 rop_top_a1,setup_slack_ns,0
-rop_top_a1,synth_cells,74255
+rop_top_a1,synth_cells,74668
 rop_top_a1,timed_endpoints,69558
-rop_top_a1,wire_length_um,958538
+rop_top_a1,wire_length_um,959178
 rop_top_a1_change2,bench_cycles,2473
 rop_top_a1_change2,bench_pixels_per_cycle,16
 rop_top_a1_change2,bench_pixels_per_cycle_column0,8
@@ -78,16 +78,16 @@ rop_top_a1_change2,bench_pixels_per_cycle_column3,8
 rop_top_a1_change2,bench_pixels_per_cycle_one_layer,16
 rop_top_a1_change2,bench_steady_end_ns,1660.21
 rop_top_a1_change2,bench_steady_start_ns,294.704
-rop_top_a1_change2,cell_area_um2,12349.6
+rop_top_a1_change2,cell_area_um2,12383.7
 rop_top_a1_change2,core_area_um2,150122
 rop_top_a1_change2,die_area_um2,151066
 rop_top_a1_change2,excepted_endpoints,548
 rop_top_a1_change2,exceptions,18
-rop_top_a1_change2,hold_slack_ns,0.003922
+rop_top_a1_change2,hold_slack_ns,0.003142
 rop_top_a1_change2,max_delays_ns,0.889
 rop_top_a1_change2,period_ns,0.889
-rop_top_a1_change2,power_mw,745.735
+rop_top_a1_change2,power_mw,746.005
 rop_top_a1_change2,setup_slack_ns,0
-rop_top_a1_change2,synth_cells,74255
+rop_top_a1_change2,synth_cells,74668
 rop_top_a1_change2,timed_endpoints,69562
-rop_top_a1_change2,wire_length_um,959215
+rop_top_a1_change2,wire_length_um,959829

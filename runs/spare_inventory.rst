@@ -160,7 +160,8 @@ The top's inventory on T28, before and after Change 2
 ``make spare-inventory`` on T28's final database and on A1 with Change 2
 built on it (folders of links to each run's build folders as
 ``SPARE_FROM``) wrote ``spares_rop_top_T28.csv`` and
-``spares_rop_top_T28_A1_change2.csv``. Both read 3,456 spare cells and walk
+``spares_rop_top_T28_A1_change2.csv`` (since replaced by R1's tables, which
+are the same line for line, below). Both read 3,456 spare cells and walk
 16 chains:
 
 .. table::
@@ -179,3 +180,35 @@ built on it (folders of links to each run's build folders as
 
 The 22 wired cells are the gates of ``runs/eco_change2_gates.tsv``. Tie
 cells are counted in the tables and left out here.
+
+Release run R1: both levels, before and after each change
+---------------------------------------------------------
+
+In R1's clean build, ``make spare-inventory SPARE_OUT=... SPARE_RUNS="rop_slice=R1
+rop_top=R1"`` on A0, and the same with ``SPARE_FROM`` a folder of links to
+the A1 slice and to A1 of the top with Change 2 (``rop_slice=R1_A1
+rop_top=R1_A1_change2``), wrote ``spares_rop_slice_R1.csv``,
+``spares_rop_slice_R1_A1.csv``, ``spares_rop_top_R1.csv`` and
+``spares_rop_top_R1_A1_change2.csv``. Apart from the run named in the
+header, each equals the table of the same database in an earlier run line
+for line: ``spares_rop_slice_S16.csv``, ``spares_rop_slice_S16_A1.csv``,
+and T28's top tables above (T29's routed repair and swaps touched no
+spare). The slice reads 1,103 spare cells and walks 8 chains:
+
+.. table::
+
+   ========== ======= ============== =======================
+   kind       clock   R1 (A0)        R1, A1 (Change 1)
+   ========== ======= ============== =======================
+   INVx1              122 free       120 free, 2 wired
+   NAND2xp5           118 free       117 free, 1 wired
+   NAND4xp25          122 free       118 free, 4 wired
+   NOR2xp33           122 free       122 free
+   NOR4xp25           135 free       118 free, 17 wired
+   SDFHx1     clk     118 free       118 free
+   ========== ======= ============== =======================
+
+The 24 wired cells are the gates of ``runs/eco_change1_gates.tsv``. The
+top's counts are those of the T28 table above, for A0 and for A1 with
+Change 2; A1 without Change 2 has A0's top database, so its top inventory
+is A0's.

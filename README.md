@@ -5,39 +5,73 @@ end. It takes 2x2 quads of 16-sample coverage on four 160-bit streams,
 accumulates them per pixel in tile SRAMs and resolves every finished tile to
 RGBA8 on two 256-bit write-back streams. It is built as eight copies of one
 hardened slice (`rop_slice`, eight 128x64 SRAMs each) plus top logic
-(`rop_top`), in ASAP7 at 889 ps (1.125 GHz).
+(`rop_top`), in ASAP7 at 889 ps (1.125 GHz), 186,090 cells as sign-off
+counts both levels, and in two revisions: A0, and A1, a metal-only respin
+that adds Change 1 in every slice and, as an option, Change 2 in the top.
 
-![The routed top of run T29: eight slices about the spine, with the top's M7 supply pairs over them; cells grey](runs/rop_top_final_t29.png)
+![The routed top of release run R1 (T29's database byte for byte): eight slices about the spine, with the top's M7 supply pairs over them; cells grey](runs/rop_top_final_t29.png)
 
-The RTL is frozen (see Status). The slice is signed off: `signoff run
-signoff/rop_slice.toml` gives SIGNOFF PASS on its routed database and GDS
-(runs S15 and S16), and its A1 (Change 1) too (S17). The top was last routed
-and signed off in both modes as run T29 and is **not signed off**: 28 of
-the sign-off command's checks pass (setup and hold at every corner, clock
-tree, port skew and clock slew, data slew and capacitance, DRC, LVS,
-routing, equivalence, crossings, the constraints among them), and so do
-the project's floorplan, spare and scan-flush checks, while IR drop as the
-sign-off command models the slices misses (see Open and
-`signoff/pending`). T29 gives early port registers and slow clock pins
-leaf buffers of their own in the routed repair (`runs/top_14_t29.rst`);
-T27 and T28 before it repair hold and slew on the routed top's extraction
-and route the whole top again in detail along its kept global route guides
-(`runs/top_13_t27.rst`).
+## Release 1.0
+
+Release 1.0 is built and judged by run R1: a clean clone of commit 30bdad4
+(later commits change documents and records only), built by `make` to GDS
+at both levels, A1 of both levels with and without Change 2, the sign-off
+command on all five configurations and the project's checks
+(`runs/release_1_0.rst`). The make targets and the runs of `make signoff`'s
+list were started by hand in its order, two or three side by side, since a
+single `make signoff` runs them one after another (by R1's stage times,
+an estimate of about six hours from the top's routed repair on, and about
+ten from an empty build folder).
+
+Signed off (SIGNOFF PASS): the slice, A0 and A1 (`signoff/rop_slice.toml`,
+`signoff/rop_slice_a1.toml`).
+
+Not signed off: the top, in each of its three configurations (A0, A1
+without Change 2, A1 with Change 2). Each ends SIGNOFF OPEN with every
+check passed but one, IR drop as the sign-off command models the slices
+(3.07% on VDD and 3.17% on VSS against 2.0%; the one row in
+`signoff/pending`). The project's own check of the same grid with each
+slice's current where the slice's own run draws it passes at 1.38% and
+1.58% (`make check-ir-top`). Every other check of the sign-off command
+passes at both levels and in both revisions, and so do the project's own
+checks; the tables below give each target with its figure.
+
+| figure | target | A0 | A1 | A1 with Change 2 |
+|---|---|---|---|---|
+| sign-off, slice | SIGNOFF PASS | PASS, 28 checks | PASS, 29 checks (frozen and equivalence to the patched RTL included) | (as A1) |
+| sign-off, top | SIGNOFF PASS | OPEN: 28 pass, IR open | OPEN: 28 pass, IR open | OPEN: 29 pass (frozen included), IR open |
+| setup at SS, 889 ps | not negative | slice +74.8 ps; top 0.0 ps | slice +75.1 ps; top 0.0 ps | top 0.0 ps |
+| hold, both modes, worst corner | not negative | slice +4.6 ps; top +2.2 ps (FF) | slice +4.3 ps; top +2.2 ps | top +3.1 ps (FF) |
+| port registers from the mean clock arrival | at most 44.45 ps | top 33.9 ps (SS) | 33.9 ps | 34.8 ps |
+| clock slew at TT | at most 60 ps | top 50.8 ps | 50.8 ps | 49.7 ps |
+| router violations, DRC markers judged | 0 | 0 and 0 at both levels | 0 and 0 | 0 and 0 |
+| LVS, equivalence with the RTL | pass | pass at both levels | pass (slice RTL with Change 1) | pass (RTL with Changes 1 and 2) |
+| static IR drop | slice 1.0%, top 2.0% | slice 0.51%; top 3.07% VDD, 3.17% VSS (own check 1.38%, 1.58%) | the same | the same |
+| power at TT, workload | (SRAMs 3.5 mW each) | slice 89.1 mW; top 745.7 mW | slice 89.1 mW; top 746.0 mW | top 746.0 mW |
+| ECO gates, on spares only | at most 30 | | Change 1: 24 per slice, 106 nets | Change 2: 22 in the top, 47 nets |
+| cells added, removed, resized or moved | 0 | | 0 (slice `[frozen]`) | 0 (top `[frozen]`: instances, placement, clock tree) |
+| layer compare against A0 | metal and via layers only | | slice 11 layers, top 11 layers, all metal or via | top 13 layers, all metal or via |
+| scan flush, four-state, spares, floorplan checks | pass | pass (16 and 8 chains, 0 unknowns, 2.18% and 2.35% spares) | | |
+| flat timing across the hierarchy, SS and FF, both modes | not negative | setup and hold pass: hold +5.8 ps at SS, +2.3 ps at FF | | |
+
+A0 of the top in R1 is T29's database byte for byte, and A1 without Change
+2 is that database with the A1 slices' GDS; the A0 slice is S16 and the A1
+slice S17, byte for byte. More figures, with the run that made each, follow.
 
 ## Targets and measured results
 
 Sign-off figures come from `signoff run` on the run named in the last
 column (see `runs/runs.rst`): setup at SS with 5% OCV and 27 ps setup
-uncertainty, hold at FF and TT with 8 ps, on extracted parasitics. S16 and
-T21 are `make signoff` from a clean checkout of commit 8b5bd8b (S16 repeats
-S15 exactly). T29 is the top of HEAD's RTL: T26's stages to the detailed
-route (to the clock tree on the flow of commit 3da80b9, the route stage on
-that of commit 85c1ceb), then the clock probe, routed repair, swap and
-final stages of commit 407d37c, run by hand in the Makefile's order (the
-routed repair on 10 threads, the rest on 14); its figures are those of
-`runs/signoff.csv`. A `make` from a clean checkout of commit 51213f3 gave
-the same slice (S16) and the same routed top (T26's route stage), byte for
-byte.
+uncertainty, hold at FF and TT with 8 ps, on extracted parasitics. T29 is
+the top of HEAD's RTL: T26's stages to the detailed route (to the clock
+tree on the flow of commit 3da80b9, the route stage on that of commit
+85c1ceb), then the clock probe, routed repair, swap and final stages of
+commit 407d37c, run by hand in the Makefile's order (the routed repair on
+10 threads, the rest on 14). The release run R1, `make` from a clean
+checkout of commit 30bdad4, built the same slice as S16 and the same top
+as T29, byte for byte, and its sign-off runs read the same figures, so
+each figure named S16 or T29 below is R1's too; `runs/signoff.csv` holds
+R1's.
 Rows that name T15 are from the first routed top (commit ec489ee).
 
 | target | specification | measured | run |
@@ -210,41 +244,51 @@ Closed:
   added, removed, resized or moved, and equivalence with the RTL patched by
   both changes; ir and clocks stay open as at A0. Layer compare against A0:
   13 differing layers, all interconnect or via. Spare inventories of the
-  top before and after it: `runs/spares_rop_top_T28*.csv`
+  top before and after it: `runs/spares_rop_top_R1*.csv` (T28's tables were the same line for line)
   (`runs/spare_inventory.rst`).
 - The A1 slice signed off again with `--record` (S17's database: SIGNOFF
   PASS, 29 checks), so that the A1 tops count each slice with its own run's
   power.
 
-Open (each with its row in `signoff/pending`):
+- Release 1.0 (run R1, `runs/release_1_0.rst`): from a clean checkout of
+  commit 30bdad4, `make` rebuilt the slice (S16), the top (T29) and A1 of
+  the slice (S17) byte for byte, built A1 of the top without Change 2 and
+  with it (22 spare gates, 0 router violations), and the sign-off command
+  ran on all five configurations with `--record`: both slices SIGNOFF PASS;
+  A0, A1 and A1 with Change 2 of the top SIGNOFF OPEN with only IR drop
+  open (A1 with Change 2: 29 checks pass, frozen instances, placement and
+  clock tree and equivalence with the RTL patched by both changes among
+  them; hold +3.1 ps at FF, setup 0.0 ps, port skew 34.8 ps, clock slew
+  49.7 ps). check-final, check-spares, fourstate, scan-flush, flat-timing
+  and check-ir-top pass on A0; the layer compares of both levels' A1 (with
+  and without Change 2) pass; spare inventories of both levels before and
+  after each change (`runs/spares_*_R1*.csv`); hand-off views of A0 and A1
+  at both levels.
 
-- Top IR drop (T26 to T29): 3.07% on VDD and 3.17% on VSS against 2.0% as the
-  command models the slices (each slice's whole power at the middle of each
-  M6 supply pin); the project's check with each slice's current where its own run
-  draws it passes at 1.58%. Attempts T21 to T26 are in
-  `runs/top_08_ir_check.rst` and `runs/top_12_t26.rst`.
-- A1 of the top is built and signed off on T28, not yet on T29: without
-  Change 2 (A0's database with the A1 slice's GDS) and with Change 2 (its
-  ECO on that database: 22 spare gates, the whole top routed again along
-  its guides, 0 violations), each with its own sign-off configuration, end
-  SIGNOFF OPEN with 28 checks passed each, held open by the same two rows
-  as T28 (clocks, IR). The clock row is now gone from `signoff/pending`,
-  so a sign-off of those T28-based A1 tops would now fail its clock check;
-  A1 is to be built again on T29's routing (the clean build's A0). On T29
-  so far: A1 without Change 2 (T29's database with the A1 slice's GDS)
-  passes the layer compare against A0 (11 layers, all interconnect or via),
-  and A0's hand-off views are T29's; neither A1 top is signed off on T29. A1 without Change 2 has
-  A0's database byte for byte, so its configuration has no `[frozen]` table
-  (the command refuses to compare a layout with itself); the layer compare
-  covers it. Hand-off views of A0 and A1 build at both levels
-  (`runs/handoff_views.rst`; the top's A1 without Change 2 differs from A0
-  only in its GDS). Release 1.0 is not made, and `make signoff` has not
-  run to its end from a clean checkout since T21. A clean checkout of
-  commit 51213f3 was built by `make` to the top's route stage (the slice
-  and the top to the clock tree in 51 minutes, the route stage in 2 h
-  2 min), each database identical to S16's and T26's byte for byte; the
-  routed repair, A1, Change 2 and the five sign-off runs after it remain
-  (about six hours on this machine).
+Open (IR drop with its row in `signoff/pending`, the rest as listed):
+
+- Top IR drop (T26 to T29, R1, in each top configuration): 3.07% on VDD
+  and 3.17% on VSS against 2.0% as the command models the slices (each
+  slice's whole power at the middle of each M6 supply pin); the project's
+  check with each slice's current where its own run draws it passes at
+  1.38% and 1.58%. Attempts T21 to T26 are in `runs/top_08_ir_check.rst`
+  and `runs/top_12_t26.rst`; the best figure in the command's model is
+  T25's denser V6 arrays on T23's database (2.53%, 2.96%, not routed).
+- The routed repair and Change 2's ECO route the whole top again in
+  detail along the kept global-route guides (a metal-only change, so the
+  layer compare passes, but A1 with Change 2 moves wires far from the 47
+  nets that it changes). A detailed route of the changed nets beside the
+  kept wires did not converge on the top (T26, Change 2: 1,375 metal
+  spacing violations in its second pass; the old routed repair in T24).
+  Change 2's ECO takes 1 h 46 min and 27 GB (R1). The slice's Change 1
+  routes only its 106 nets again.
+- The A1 tops' sign-off configurations time the slices on A0's slice
+  views (the GDS and power are A1's). The A1 slice's own views differ from
+  A0's by up to about 2 ps on functional arcs and 6.7 ps on a scan output
+  at SS (`runs/release_1_0.rst`); no A1 top was signed off on them.
+- `make signoff` has not run as one command to its end since T21: R1 ran
+  the targets and runs of its list by hand, in its order, side by side
+  (`runs/release_1_0.rst`).
 - The top bench's mutants ran on commit 7d6e039 (the same four survivors as
   before); commit ef3a84c's RTL has been through the bench and the
   co-simulation, and its mutants run in CI.
@@ -270,7 +314,10 @@ Makefile's order on 14 threads, to the clock tree on the flow of commit
 3da80b9 and from the route stage on that of commit 85c1ceb. T27 and T28
 take T26's routed top through the routed repair, swap and final stages of
 the commit that added `runs/top_13_t27.rst`; A1 of the top is built on T28.
-T29 takes T26's routed top through the stages of commit 407d37c.
+T29 takes T26's routed top through the stages of commit 407d37c. R1 is
+the release run, a clean checkout of commit 30bdad4: S16, S17 and T29 byte
+for byte, and A1 of the top, without and with Change 2, built and signed
+off on it.
 
 ## Layout of the repository
 
@@ -330,11 +377,14 @@ which the project needs and does not contain. `make model` needs rumur
 Stages rerun when the content of their inputs changes (`build/LEVEL/stamps`).
 A slice run to GDS takes about 35 minutes on 8 threads, and a top run
 about 3 h 20 min on 14 threads to its route stage (T26: 1 h 36 min of it in
-detailed routing, peak 27 GB), then 1 h 20 min (T27, 14 threads) to 2 h
-15 min (T29, 10 threads) for the routed repair, whose whole detailed route
-peaks at 28 GB; a top sign-off run takes about 50 minutes, most of it in the
-DRC deck, and needs about 12 GB, so two of them beside a detailed route do
-not fit in 47 GB. `make signoff` took about three hours (S16 and T21).
+detailed routing, peak 27 GB). In R1 on 10 threads, the top's routed
+repair, swap and final stages took 1 h 56 min (peak 28.4 GB), Change 2's
+ECO 1 h 46 min on 11 threads (peak 27.4 GB, most of it the whole detailed
+route), Change 1's ECO 14 min, a slice sign-off run 7 minutes and a top
+sign-off run 36 minutes on 9 cores to 1 h 13 min on 4, most of it in the
+DRC deck, with up to 15 GB. Two top sign-off runs side by side, or one
+beside a detailed route of the top, ran in 47 GB in R1. `make signoff`
+runs its sign-off runs one after another.
 
 The test command, which CI runs, is:
 
