@@ -235,8 +235,8 @@ Closed:
   the 4.3 ps by which the slice's timing view is kinder to hold there than
   the slice's own nets (T28 missed by -1.0 ps on 3 such paths); the flat
   row is gone from `signoff/pending`.
-- `runs/signoff.csv` holds T29's figures (`signoff run --record`, SIGNOFF
-  OPEN: 28 checks pass, ir open on its pending row).
+- `runs/signoff.csv` holds R1's figures (`signoff run --record` on all
+  five configurations; the top's A0 rows are T29's to the last digit).
 - Change 2's ECO on the routed top (T28): 22 spare gates (spare flops on
   `reg_clk` and `clk`), 47 nets, then the whole top routed again along its
   guides with no violation; `signoff/rop_top_a1_change2.toml` passes 28
@@ -285,7 +285,7 @@ Open (IR drop with its row in `signoff/pending`, the rest as listed):
 - The A1 tops' sign-off configurations time the slices on A0's slice
   views (the GDS and power are A1's). The A1 slice's own views differ from
   A0's by up to about 2 ps on functional arcs and 6.7 ps on a scan output
-  at SS (`runs/release_1_0.rst`); no A1 top was signed off on them.
+  at SS (`runs/release_1_0.rst`); no A1 top's sign-off run used them.
 - `make signoff` has not run as one command to its end since T21: R1 ran
   the targets and runs of its list by hand, in its order, side by side
   (`runs/release_1_0.rst`).
