@@ -138,6 +138,7 @@ floorplan-top: $(TOP)/2_floorplan.odb
 #   5_2_repair  clock leaves, repair and whole        clock_probe.tcl, routed_repair.tcl
 #               detailed route
 #   5_3_swap    Vt swaps for hold on the routed top   hold_swap.tcl
+#   5_4_mesh    the top's M9 and M7 supply straps     mesh.tcl
 #   final       database, DEF, netlist and GDS        final.tcl, scripts/flow/gds.py
 # The top's chains run through the slice's, so its clock tree stage also
 # hashes the slice's chain list.
@@ -202,7 +203,15 @@ $(BUILD)/%/stamps/hold_swap.hash: FORCE
 $(TOP)/5_3_swap.odb: $(TOP)/5_2_repair.odb $(TOP)/stamps/hold_swap.hash
 	$(call run,rop_top,flow/stages/extract.tcl,5_2_repair_extract,EXTRACT_STAGE=5_2_repair)
 	$(call run,rop_top,flow/stages/hold_swap.tcl,5_3_swap)
-$(TOP)/final.odb: $(TOP)/5_3_swap.odb
+
+# The top's supply mesh above its routing: M9 laid from the bump columns and
+# M7 straps between the slice grid's pairs (5_4_mesh), from which its final
+# stage starts.
+$(BUILD)/%/stamps/mesh.hash: FORCE
+	@$(STAMP) $@ flow/stages/mesh.tcl flow/$*/mesh.tcl $(FLOW_LIB) $(LEVEL_SETUP) $(CLOSURE_SETUP)
+$(TOP)/5_4_mesh.odb: $(TOP)/5_3_swap.odb $(TOP)/stamps/mesh.hash
+	$(call run,rop_top,flow/stages/mesh.tcl,5_4_mesh)
+$(TOP)/final.odb: $(TOP)/5_4_mesh.odb
 
 # The top's GDS takes the slice's in.
 $(SLICE)/final.gds: $(SLICE)/final.odb

@@ -3,8 +3,14 @@
 source flow/lib/load.tcl
 source flow/lib/report.tcl
 
-# A level with a repair on its routed database names that stage.
-load_stage [expr {[info exists final_from] ? $final_from : "5_route"}]
+# A level with a repair on its routed database names that stage; a level
+# with a supply mesh stage on its routed database (flow/LEVEL/mesh.tcl)
+# starts from that.
+if {[file exists flow/$level/mesh.tcl]} {
+  load_stage 5_4_mesh
+} else {
+  load_stage [expr {[info exists final_from] ? $final_from : "5_route"}]
+}
 
 # filler and decap cells in every gap left, each row in its own Vt
 set fillers {}
