@@ -118,20 +118,23 @@ from the south on M5.
 Power and bumps
 ---------------
 
-The block's supply pins are its M9 straps of VDD and VSS, 1.6 um wide and
-5.2 um per pair, over the whole block outside the keep-out. Sign-off feeds
-them from bumps on M9, taken as 16 um square pads on a 50 um grid per rail,
-each joining the straps of its net that lie wholly beneath it. Both rails
-have rows at y = 18, 68, 118, 168 and 218 um. The VDD columns stand at
-x = 19.5 + 50k um (k = 0 to 12) and the VSS columns at x = 44.5 + 50k um
-(k = 0 to 11), 12.5 um either side of the slices' middles as near as the
-grid allows. The keep-out takes the VDD bump at (619.5, 218), so there are
-64 VDD and 60 VSS bumps. The chip's bump map must put a pad of the right net
-at each of these points, or the drops below do not hold. Up to T25 the map
-had common columns at x = 32 + 50k um, VSS rows at y = 44, 94, 144 and
-194 um and VDD rows at y = 19, 69, 119, 169 and 219 um.
-``scripts/flow/bump_sources.tcl`` prints the points from the top's
-floorplan into the ``[power]`` table of ``signoff/rop_top.toml``.
+The block's supply pins are its M9 straps of VDD and VSS, 1.77 um wide and
+5.556 um per pair (a ninth of the bump pitch), over the whole block outside
+the keep-out. Sign-off feeds them from bumps on M9, taken as 16 um square
+pads at 50 um pitch per rail, each joining the straps of its net that it
+overlaps by at least 0.4 um (three, or two and parts of two more). Both
+rails share five rows, at y = 18.02, 68.02, 118.02, 168.02 and 218.02 um.
+In the rows at y = 18.02, 118.02 and 218.02 um the VDD columns stand at
+x = 31.975 + 50k um and the VSS columns at x = 6.975 + 50k um; in the rows
+at y = 68.02 and 168.02 um every column moves by 25 um (VDD at
+x = 6.975 + 50k um, VSS at x = 31.975 + 50k um). The keep-out takes the
+bumps that would stand over it, so there are 62 VDD and 61 VSS bumps. The
+chip's bump map must put a pad of the right net at each of these points,
+or the drops below do not hold. ``scripts/flow/bump_sources.tcl`` prints
+the points from the top's mesh stage into ``signoff/rop_top.power.toml``.
+Up to T29 the rows were the same but the columns fixed, VDD at
+x = 19.5 + 50k um and VSS at x = 44.5 + 50k um, and M9 had 1.6 um straps
+at 5.2 um.
 
 The block draws 745.7 mW at TT on the top testbench's workload (T29), about
 1.06 A at 0.7 V. Of that, 712.8 mW is the eight slices at 89.1 mW each
@@ -158,32 +161,23 @@ the 3%.
      - S16
    * - top, sign-off
      - 2.0%
-     - VDD 3.30% (23.1 mV), VSS 3.65% (25.6 mV), over
-     - T23
-   * - top, ``make check-ir-top`` (the slices' pins ideal)
+     - VDD 1.76% (12.3 mV), VSS 1.64% (11.5 mV), passes
+     - T30
+   * - top, ``make check-ir-top``
      - 2.0%
-     - VDD 0.61%, VSS 0.62%
-     - T23
+     - VDD 0.92%, VSS 1.43%, passes
+     - T30
    * - block, slice and top added
      - 3.0%
-     - about 1.1% with the top's own check, about 4.2% with the top's
-       sign-off figure
-     - S16 and T23
+     - about 1.9% with the top's own check, about 2.3% with the top's sign-off figure
+     - S16 and T30
 
-The top's sign-off figure is pessimistic. The command draws each slice's
-power at the middle of each of its M6 supply pins, so one via array there
-carries the pin's whole share, where the slice's cells draw their current
-along the whole pin through the slice's own grid. Our own check runs the
-same solver with the slices' pins, and the top's own M6 straps and V6 vias,
-taken as ideal. The run record "Top power grid for the slices' real power"
-gives the analysis. The next top run has 4 x 7 cuts in place of 3 x 2 at
-each crossing of M7 with a slice's M6 pin. Laid on T23's database, these
-arrays bring the sign-off figure to 2.53% and 2.96%, still over the top's
-share, so T23's drop will change but is not expected to pass. The run after
-T25 adds the slice grid's own M7 pairs at 4.62 um and the bump rows above.
-Laid on T23's database they read 1.38% and 1.58% in ``make check-ir-top``
-and 3.07% and 3.17% in sign-off's model, which draws each slice's power at
-its middle, now farther from the bumps of each rail.
+Sign-off's figure draws each slice's whole power at the middles of its M6
+supply pins, on the line through the slice's middle; ``make check-ir-top``
+keeps every resistance of the top and draws each slice's current where the
+slice's own run draws it, along its pins. T30's mesh stage (the run record
+"T30: the top's supply mesh on the routed database") brought the former
+from 3.07% and 3.17% (T29) to the figure above.
 
 Clocks
 ------

@@ -492,24 +492,35 @@ top reaches from M7. The top has an M8 and M9 mesh fed by bumps on M9 at
 
 Each slice draws about 89 mW, so the top carries about 0.75 W over
 0.15 mm2 (4.9 W/mm2), which is far above what the first top grid was sized
-for. M8 and M9 carry nothing but power, so both are a dense mesh of 1.6 um
-straps at 1.0 um spacing (5.2 um per VDD and VSS pair, 31% of each layer per
-net). Wider straps would need two cuts at every via (from 1.805 um), and long
-straps of 1 um and more need the 1.0 um spacing. M7 keeps 0.544 um straps.
-Outside the slices they are 9.6 um apart, a pitch that divides the slice
-column pitch of 144 um. Over each slice they are 4.62 um apart, with a VSS
-and VDD pair on the slice's middle and the outermost pairs about 0.3 um
-inside the ends of its M6 pins, since the 0.288 um pins drop several
-millivolts between straps 9.6 um apart. These straps end at the slice's
-outermost pins, short of the die's edge.
+for. M8 and M9 carry nothing but power, so both are a dense mesh at the
+1.0 um spacing that long straps of 1 um and more need, below the width of
+1.805 um from which every via needs two cuts. M8 has 1.6 um straps at 5.2 um
+per VDD and VSS pair (31% of the layer per net). M9 has 1.77 um straps at a
+ninth of the bump pitch, 5.556 um per pair (32% per net), laid from the
+bump columns so that a bump stands on the middle of a strap of its net in
+its columns' own rows. M7 keeps 0.544 um straps. Outside the slices they
+are 9.6 um apart, a pitch that divides the slice column pitch of 144 um.
+Over each slice a VSS and VDD pair stands every 4.62 um, with a pair on
+the slice's middle and the outermost pairs about 0.3 um inside the ends of
+its M6 pins, and straps of alternate nets 0.672 um apart fill the gaps
+between the pairs (four in each gap), each joined to every pin and M8 strap
+of its net. These straps end at the slice's outermost pins, short of the
+die's edge.
 
-The bumps are taken as 16 um square pads on a 50 um grid per rail. Both
-rails share five rows, symmetric about the die's middle and 18 um from its
-north and south edges, where the slices' outermost pins lie. In a row the
-VDD and VSS pads alternate 25 um apart, the VDD columns 12.5 um west and the
-VSS columns 12.5 um east of the slices' middles, as near as the grid allows.
-A pad joins every M9 strap of its net wholly beneath it (two or three), and
-sign-off gets those straps under each pad as its power sources.
+The M9 straps and the M7 straps between the pairs are laid by a stage on
+the routed database (``5_4_mesh``), since they came after the top was
+routed; the floorplan's own M9 (1.6 um at 5.2 um) is what placement and
+routing see. No signal uses M8 or M9, and the router left the M7 tracks
+near the slices' middles empty, so the stage moves no signal wire.
+
+The bumps are taken as 16 um square pads at 50 um pitch per rail. Both
+rails share five rows, on the die's middle and every 50 um from it, 18 um
+from its north and south edges at the outermost. In a row the VDD and VSS
+pads alternate 25 um apart, and every column moves by 25 um from one row to
+the next, so that each slice has a pad of each rail within 9 um of its
+middle in one of its two rows. A pad joins every M9 strap of its net that it
+overlaps by at least 0.4 um (three straps, or two and parts of two more),
+and sign-off gets those straps under each pad as its power sources.
 
 Sign-off's analysis takes each slice's power at the middle of each of its M6
 pins, so that one via array there carries the whole pin's share, where the

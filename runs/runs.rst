@@ -15,61 +15,65 @@ from one netlist.
 
 .. table::
 
-   === ========= ============== ====== ======== ======= ======== ====== ======== ====== ===========================
-   run level     stage reached  WNS ps TNS ps   hold ps overflow DRC    area um2 cells  record
-   === ========= ============== ====== ======== ======= ======== ====== ======== ====== ===========================
-   S1  rop_slice placement      +9.8   0        +19.6   0        n/a    2,828    18,566 ``slice_01_first_place``
-   S2  rop_slice placement      +117.5 0        +19.7   n/a      n/a    3,090    19,588 ``slice_02_scan_enable``
-   S3  rop_slice global place   n/a    n/a      n/a     n/a      n/a    n/a      n/a    ``slice_03_ci_supplies``
-   T1  rop_top   global place   +72.4  0        +20.1   n/a      n/a    7,753    38,867 ``slice_03_ci_supplies``
-   T2  rop_top   placement      +59.9  0        +19.7   n/a      n/a    7,946    39,438 ``top_01_long_legs``
-   T3  rop_top   global route   +61.2  0        +19.7   0        n/a    8,481    42,057 ``top_01_long_legs``
-   T4  rop_top   global route   +81.4  0        +19.7   0        n/a    8,480    42,021 ``top_01_long_legs``
-   T5  rop_top   global route   +56.5  0        +19.8   0        n/a    8,503    42,320 ``top_01_long_legs``
-   S4  rop_slice global route   +86.3  0        +19.6   0        n/a    3,002    18,056 ``place_both_levels``
-   T6  rop_top   global route   +55.9  0        +19.7   0        n/a    8,619    42,728 ``top_02_spine``
-   S5  rop_slice global route   +55.4  0        +19.6   0        n/a    3,221    19,359 ``place_both_levels``
-   T7  rop_top   global route   +51.2  0        +19.9   0        n/a    8,671    43,326 ``place_both_levels``
-   S6  rop_slice global route   +45.9  0        +19.7   0        n/a    3,245    19,487 ``place_final``
-   T8  rop_top   global route   +23.0  0        +20.4   0        n/a    9,262    45,485 ``place_final``
-   S7  rop_slice detailed route +1.9   0        +8.7    0        0 (rt) 3,531    21,269 ``slice_04_first_route``
-   T9  rop_top   clock tree     n/a    n/a      n/a     n/a      n/a    n/a      n/a    ``top_03_slice_clock``
-   S8  rop_slice sign-off       +70.4  0        -48.1   0        178    3,691    22,488 ``slice_05_first_signoff``
-   S9  rop_slice clock tree     n/a    n/a      -113.1  n/a      n/a    n/a      n/a    ``slice_06_clock_and_scan``
-   S10 rop_slice clock tree     n/a    n/a      n/a     n/a      n/a    3,708    23,243 ``slice_06_clock_and_scan``
-   S11 rop_slice detailed route +9.2   0        +10.0   0        n/a    3,677    22,813 ``slice_06_clock_and_scan``
-   S12 rop_slice sign-off       +14.7  0        +6.0    0        n/a    3,676    22,273 ``slice_07_signoff``
-   S13 rop_slice sign-off       +14.7  0        +6.0    0        0      3,676    22,273 ``slice_07_signoff``
-   S14 rop_slice sign-off, PASS +33.0  0        +8.1    0        0      3,671    22,207 ``slice_07_signoff``
-   T10 rop_top   clock tree     n/a    n/a      n/a     n/a      n/a    n/a      n/a    ``top_04_first_route``
-   T11 rop_top   global route   n/a    n/a      n/a     0        n/a    10,696   56,975 ``top_04_first_route``
-   T12 rop_top   detailed route -155.0 -984.6   -231.6  0        n/a    10,720   57,311 ``top_04_first_route``
-   T13 rop_top   detailed route -159.9 -759.3   -222.0  0        n/a    10,733   56,964 ``top_04_first_route``
-   S15 rop_slice sign-off, PASS +74.8  0        +4.6    0        0      3,607    21,841 ``top_05_routed``
-   T14 rop_top   detailed route -215.4 -26276.4 -191.7  0        n/a    10,769   57,392 ``top_05_routed``
-   T15 rop_top   sign-off       -77.5  -402     -78.6   0        0      10,772   57,285 ``top_05_routed``
-   T16 rop_top   global route   -162.2 -10476.0 -117.7  0        n/a    10,791   57,513 ``top_05_routed``
-   T17 rop_top   clock tree     -121.1 -354.0   -118.3  n/a      n/a    10,818   57,165 ``top_05_routed``
-   S16 rop_slice sign-off, PASS +74.8  0        +4.6    0        0      3,645    21,841 ``top_06_second_pass``
-   T21 rop_top   sign-off       -73.5  -502     -89.8   0        0      10,920   57,845 ``top_06_second_pass``
-   T18 rop_top   global route   -120.0 -44994.3 -65.6   0        n/a    11,506   61,174 ``top_06_second_pass``
-   T19 rop_top   clock tree     n/a    n/a      n/a     n/a      n/a    n/a      n/a    ``top_06_second_pass``
-   T20 rop_top   clock tree     +2.0   0        +9.3    n/a      n/a    11,113   59,153 ``top_06_second_pass``
-   T22 rop_top   detailed route -78.7  -5,263   -35.5   0        n/a    11,325   59,999 ``top_07_power_grid``
-   T23 rop_top   sign-off       +3.0   0        -49.5   0        0      11,374   60,172 ``top_07_power_grid``
-   T24 rop_top   routed repair  n/a    n/a      +10.0   n/a      n/a    n/a      n/a    ``top_07_power_grid``
-   S17 rop_slice sign-off, PASS +75.1  0        +4.3    0        0      3,645    21,841 ``slice_08_eco_change1``
-   T25 rop_top   global route   -342.2 -614.9   -74.5   0        n/a    11,387   60,553 ``top_10_t25``
-   T26 rop_top   sign-off       0.0    0        -49.4   0        0      12,238   72,260 ``top_12_t26``
-   T27 rop_top   sign-off       0.0    0        +3.3    0        0      12,299   73,101 ``top_13_t27``
-   T28 rop_top   sign-off       0.0    0        +3.3    0        0      12,299   73,101 ``top_13_t27``
-   T29 rop_top   sign-off       0.0    0        +2.2    0        0      12,333   73,514 ``top_14_t29``
-   R1  rop_slice sign-off, PASS +74.8  0        +4.6    0        0      3,645    21,841 ``release_1_0``
-   R1  rop_top   sign-off       0.0    0        +2.2    0        0      12,333   73,514 ``release_1_0``
-   R1A rop_slice sign-off, PASS +75.1  0        +4.3    0        0      3,645    21,841 ``release_1_0``
-   R1A rop_top   sign-off       0.0    0        +2.2    0        0      12,333   73,514 ``release_1_0``
-   R1C rop_top   sign-off       0.0    0        +3.1    0        0      12,333   73,514 ``release_1_0``
-   === ========= ============== ====== ======== ======= ======== ====== ======== ====== ===========================
+   ==== ========= ============== ====== ======== ======= ======== ====== ======== ====== ===========================
+   run  level     stage reached  WNS ps TNS ps   hold ps overflow DRC    area um2 cells  record
+   ==== ========= ============== ====== ======== ======= ======== ====== ======== ====== ===========================
+   S1   rop_slice placement      +9.8   0        +19.6   0        n/a    2,828    18,566 ``slice_01_first_place``
+   S2   rop_slice placement      +117.5 0        +19.7   n/a      n/a    3,090    19,588 ``slice_02_scan_enable``
+   S3   rop_slice global place   n/a    n/a      n/a     n/a      n/a    n/a      n/a    ``slice_03_ci_supplies``
+   T1   rop_top   global place   +72.4  0        +20.1   n/a      n/a    7,753    38,867 ``slice_03_ci_supplies``
+   T2   rop_top   placement      +59.9  0        +19.7   n/a      n/a    7,946    39,438 ``top_01_long_legs``
+   T3   rop_top   global route   +61.2  0        +19.7   0        n/a    8,481    42,057 ``top_01_long_legs``
+   T4   rop_top   global route   +81.4  0        +19.7   0        n/a    8,480    42,021 ``top_01_long_legs``
+   T5   rop_top   global route   +56.5  0        +19.8   0        n/a    8,503    42,320 ``top_01_long_legs``
+   S4   rop_slice global route   +86.3  0        +19.6   0        n/a    3,002    18,056 ``place_both_levels``
+   T6   rop_top   global route   +55.9  0        +19.7   0        n/a    8,619    42,728 ``top_02_spine``
+   S5   rop_slice global route   +55.4  0        +19.6   0        n/a    3,221    19,359 ``place_both_levels``
+   T7   rop_top   global route   +51.2  0        +19.9   0        n/a    8,671    43,326 ``place_both_levels``
+   S6   rop_slice global route   +45.9  0        +19.7   0        n/a    3,245    19,487 ``place_final``
+   T8   rop_top   global route   +23.0  0        +20.4   0        n/a    9,262    45,485 ``place_final``
+   S7   rop_slice detailed route +1.9   0        +8.7    0        0 (rt) 3,531    21,269 ``slice_04_first_route``
+   T9   rop_top   clock tree     n/a    n/a      n/a     n/a      n/a    n/a      n/a    ``top_03_slice_clock``
+   S8   rop_slice sign-off       +70.4  0        -48.1   0        178    3,691    22,488 ``slice_05_first_signoff``
+   S9   rop_slice clock tree     n/a    n/a      -113.1  n/a      n/a    n/a      n/a    ``slice_06_clock_and_scan``
+   S10  rop_slice clock tree     n/a    n/a      n/a     n/a      n/a    3,708    23,243 ``slice_06_clock_and_scan``
+   S11  rop_slice detailed route +9.2   0        +10.0   0        n/a    3,677    22,813 ``slice_06_clock_and_scan``
+   S12  rop_slice sign-off       +14.7  0        +6.0    0        n/a    3,676    22,273 ``slice_07_signoff``
+   S13  rop_slice sign-off       +14.7  0        +6.0    0        0      3,676    22,273 ``slice_07_signoff``
+   S14  rop_slice sign-off, PASS +33.0  0        +8.1    0        0      3,671    22,207 ``slice_07_signoff``
+   T10  rop_top   clock tree     n/a    n/a      n/a     n/a      n/a    n/a      n/a    ``top_04_first_route``
+   T11  rop_top   global route   n/a    n/a      n/a     0        n/a    10,696   56,975 ``top_04_first_route``
+   T12  rop_top   detailed route -155.0 -984.6   -231.6  0        n/a    10,720   57,311 ``top_04_first_route``
+   T13  rop_top   detailed route -159.9 -759.3   -222.0  0        n/a    10,733   56,964 ``top_04_first_route``
+   S15  rop_slice sign-off, PASS +74.8  0        +4.6    0        0      3,607    21,841 ``top_05_routed``
+   T14  rop_top   detailed route -215.4 -26276.4 -191.7  0        n/a    10,769   57,392 ``top_05_routed``
+   T15  rop_top   sign-off       -77.5  -402     -78.6   0        0      10,772   57,285 ``top_05_routed``
+   T16  rop_top   global route   -162.2 -10476.0 -117.7  0        n/a    10,791   57,513 ``top_05_routed``
+   T17  rop_top   clock tree     -121.1 -354.0   -118.3  n/a      n/a    10,818   57,165 ``top_05_routed``
+   S16  rop_slice sign-off, PASS +74.8  0        +4.6    0        0      3,645    21,841 ``top_06_second_pass``
+   T21  rop_top   sign-off       -73.5  -502     -89.8   0        0      10,920   57,845 ``top_06_second_pass``
+   T18  rop_top   global route   -120.0 -44994.3 -65.6   0        n/a    11,506   61,174 ``top_06_second_pass``
+   T19  rop_top   clock tree     n/a    n/a      n/a     n/a      n/a    n/a      n/a    ``top_06_second_pass``
+   T20  rop_top   clock tree     +2.0   0        +9.3    n/a      n/a    11,113   59,153 ``top_06_second_pass``
+   T22  rop_top   detailed route -78.7  -5,263   -35.5   0        n/a    11,325   59,999 ``top_07_power_grid``
+   T23  rop_top   sign-off       +3.0   0        -49.5   0        0      11,374   60,172 ``top_07_power_grid``
+   T24  rop_top   routed repair  n/a    n/a      +10.0   n/a      n/a    n/a      n/a    ``top_07_power_grid``
+   S17  rop_slice sign-off, PASS +75.1  0        +4.3    0        0      3,645    21,841 ``slice_08_eco_change1``
+   T25  rop_top   global route   -342.2 -614.9   -74.5   0        n/a    11,387   60,553 ``top_10_t25``
+   T26  rop_top   sign-off       0.0    0        -49.4   0        0      12,238   72,260 ``top_12_t26``
+   T27  rop_top   sign-off       0.0    0        +3.3    0        0      12,299   73,101 ``top_13_t27``
+   T28  rop_top   sign-off       0.0    0        +3.3    0        0      12,299   73,101 ``top_13_t27``
+   T29  rop_top   sign-off       0.0    0        +2.2    0        0      12,333   73,514 ``top_14_t29``
+   R1   rop_slice sign-off, PASS +74.8  0        +4.6    0        0      3,645    21,841 ``release_1_0``
+   R1   rop_top   sign-off       0.0    0        +2.2    0        0      12,333   73,514 ``release_1_0``
+   R1A  rop_slice sign-off, PASS +75.1  0        +4.3    0        0      3,645    21,841 ``release_1_0``
+   R1A  rop_top   sign-off       0.0    0        +2.2    0        0      12,333   73,514 ``release_1_0``
+   R1C  rop_top   sign-off       0.0    0        +3.1    0        0      12,333   73,514 ``release_1_0``
+   T30  rop_slice sign-off, PASS +74.8  0        +4.6    0        0      3,645    21,841 ``top_15_mesh``
+   T30  rop_top   sign-off, PASS 0.0    0        +1.5    0        0      12,333   73,514 ``top_15_mesh``
+   T30A rop_top   sign-off, PASS 0.0    0        +1.5    0        0      12,333   73,514 ``top_15_mesh``
+   T30C rop_top   sign-off, PASS 0.0    0        +2.9    0        0      12,333   73,514 ``top_15_mesh``
+   ==== ========= ============== ====== ======== ======= ======== ====== ======== ====== ===========================
 
 For S1 to T8, WNS is the placement figure. Where a global route was run, its own WNS was
 -26.4 ps (S1), +17.7 ps (T3), +36.3 ps (T4), +28.4 ps (T5), +47.5 ps (S4),
@@ -181,3 +185,13 @@ and top are S16's and T29's databases byte for byte, and R1A's slice is
 S17's. Every top configuration ends SIGNOFF OPEN with only IR drop open;
 both slice configurations pass. Area and cells are the flow's counts at the
 final stage (the ECOs add no cell).
+
+T30 (``top_15_mesh``) is R1's routed top (T29's) with the mesh stage
+(``5_4_mesh``): M9 laid again at a ninth of the bump pitch from the bump
+columns, M7 straps of alternate nets between the slice grid's pairs over the
+slices, and staggered bump columns. T30A is A1 of it without Change 2 (its
+database with the A1 slices' GDS) and T30C A1 with Change 2 (22 spare gates,
+the whole top routed again in detail, 0 violations). Sign-off reads 1.76% on
+VDD and 1.64% on VSS for the top's IR drop (R1: 3.07% and 3.17%), and the
+top passes; hold at FF moved from +2.2 ps to +1.5 ps in A0. The slice row
+is S16's database signed off again on the GDS that make wrote again.

@@ -43,7 +43,7 @@ rop_top,core_area_um2,150122
 rop_top,die_area_um2,151066
 rop_top,excepted_endpoints,544
 rop_top,exceptions,18
-rop_top,hold_slack_ns,0.00218
+rop_top,hold_slack_ns,0.001478
 rop_top,max_delays_ns,0.889
 rop_top,period_ns,0.889
 rop_top,power_mw,745.674
@@ -63,7 +63,7 @@ rop_top_a1,core_area_um2,150122
 rop_top_a1,die_area_um2,151066
 rop_top_a1,excepted_endpoints,544
 rop_top_a1,exceptions,18
-rop_top_a1,hold_slack_ns,0.00218
+rop_top_a1,hold_slack_ns,0.001478
 rop_top_a1,max_delays_ns,0.889
 rop_top_a1,period_ns,0.889
 rop_top_a1,power_mw,746.003
@@ -83,7 +83,7 @@ rop_top_a1_change2,core_area_um2,150122
 rop_top_a1_change2,die_area_um2,151066
 rop_top_a1_change2,excepted_endpoints,548
 rop_top_a1_change2,exceptions,18
-rop_top_a1_change2,hold_slack_ns,0.003142
+rop_top_a1_change2,hold_slack_ns,0.00285
 rop_top_a1_change2,max_delays_ns,0.889
 rop_top_a1_change2,period_ns,0.889
 rop_top_a1_change2,power_mw,746.005

@@ -231,3 +231,12 @@ on T23's database only) and T26 (3.07%, 3.17%). The best figure in
 sign-off's model is therefore still T25's arrays on T23's database, which
 T26's grid does not carry: the M7 pairs over the slices lower the project's check's
 drop but not the command's, whose current enters at each pin's middle.
+
+T30: the mesh stage
+-------------------
+
+T30 (``top_15_mesh``) lays the top's M9 again on the routed database at a
+ninth of the bump pitch, from the bump columns, fills the gaps between the
+slice grid's M7 pairs with straps of alternate nets, and staggers the bump
+columns from one row to the next. The figures of its sign-off are in that
+record and in the README.

@@ -9,54 +9,51 @@ hardened slice (`rop_slice`, eight 128x64 SRAMs each) plus top logic
 counts both levels, and in two revisions: A0, and A1, a metal-only respin
 that adds Change 1 in every slice and, as an option, Change 2 in the top.
 
-![The routed top of release run R1 (T29's database byte for byte): eight slices about the spine, with the top's M7 supply pairs over them; cells grey](runs/rop_top_final_t29.png)
+![The routed top of run T30: eight slices about the spine, with the top's M7 supply straps over them; cells grey](runs/rop_top_final_t30.png)
 
-## Release 1.0
-
-Release 1.0 is built and judged by run R1: a clean clone of commit 30bdad4
-(later commits change documents and records only), built by `make` to GDS
-at both levels, A1 of both levels with and without Change 2, the sign-off
-command on all five configurations and the project's checks
-(`runs/release_1_0.rst`). The make targets and the runs of `make signoff`'s
-list were started by hand in its order, two or three side by side, since a
-single `make signoff` runs them one after another (by R1's stage times,
-an estimate of about six hours from the top's routed repair on, and about
-ten from an empty build folder).
+## Sign-off status
 
 Signed off (SIGNOFF PASS): the slice, A0 and A1 (`signoff/rop_slice.toml`,
-`signoff/rop_slice_a1.toml`).
+`signoff/rop_slice_a1.toml`); the top in all three configurations of run T30, A0, A1 without Change 2 and A1 with Change 2 (`signoff/rop_top.toml`, `signoff/rop_top_a1.toml`, `signoff/rop_top_a1_change2.toml`).
 
-Not signed off: the top, in each of its three configurations (A0, A1
-without Change 2, A1 with Change 2). Each ends SIGNOFF OPEN with every
-check passed but one, IR drop as the sign-off command models the slices
-(3.07% on VDD and 3.17% on VSS against 2.0%; the one row in
-`signoff/pending`). The project's own check of the same grid with each
-slice's current where the slice's own run draws it passes at 1.38% and
-1.58% (`make check-ir-top`). Every other check of the sign-off command
-passes at both levels and in both revisions, and so do the project's own
-checks; the tables below give each target with its figure.
+The top is run T30 (`runs/top_15_mesh.rst`): T29's routed database, the
+top of release 1.0, with one more stage on it, `5_4_mesh`
+(`flow/rop_top/mesh.tcl`), which lays the top's M9 again at a ninth of the
+bump pitch from the bump columns and fills the gaps between the M7 supply
+pairs over the slices, and a staggered bump map. Only supply shapes above
+the top's signal routing change. Release 1.0 (run R1) ended SIGNOFF OPEN at
+the top, on IR drop alone (3.07% on VDD and 3.17% on VSS against 2.0% as
+the command draws each slice's power); T30 reads 1.76% and 1.64%.
+
+T30 was built on the clean clone of R1 pulled to commit 332e190: `make
+final-top` ran the mesh and final stages (the top's routed repair and swap
+databases kept from R1 with `make -o`, since make wanted to run them again
+for no reason that `--debug=why` could name), A1 of the top and Change 2's
+ECO ran by the Makefile's recipes by hand for the same reason, and the
+sign-off command ran on each top configuration with `--record`. The slice
+was signed off again on its GDS, which make had written again (the same
+database; the GDS carries a date). No single `make signoff` has run.
 
 | figure | target | A0 | A1 | A1 with Change 2 |
 |---|---|---|---|---|
-| sign-off, slice | SIGNOFF PASS | PASS, 28 checks | PASS, 29 checks (frozen and equivalence to the patched RTL included) | (as A1) |
-| sign-off, top | SIGNOFF PASS | OPEN: 28 pass, IR open | OPEN: 28 pass, IR open | OPEN: 29 pass (frozen included), IR open |
+| sign-off, slice | SIGNOFF PASS | PASS, 28 checks (again on T30's build) | PASS, 29 checks (frozen and equivalence to the patched RTL included; R1's run, the A1 slice's GDS unchanged since) | (as A1) |
+| sign-off, top | SIGNOFF PASS | PASS, 29 checks | PASS, 29 checks | PASS, 30 checks (frozen instances, placement and clock tree, and equivalence to the RTL patched by both changes included) |
 | setup at SS, 889 ps | not negative | slice +74.8 ps; top 0.0 ps | slice +75.1 ps; top 0.0 ps | top 0.0 ps |
-| hold, both modes, worst corner | not negative | slice +4.6 ps; top +2.2 ps (FF) | slice +4.3 ps; top +2.2 ps | top +3.1 ps (FF) |
-| port registers from the mean clock arrival | at most 44.45 ps | top 33.9 ps (SS) | 33.9 ps | 34.8 ps |
+| hold, both modes, worst corner | not negative | slice +4.6 ps; top +1.5 ps (FF) | slice +4.3 ps; top +1.5 ps (FF) | top +2.9 ps (FF) |
+| port registers from the mean clock arrival | at most 44.45 ps | top 33.8 ps (SS) | 33.8 ps | 34.8 ps |
 | clock slew at TT | at most 60 ps | top 50.8 ps | 50.8 ps | 49.7 ps |
 | router violations, DRC markers judged | 0 | 0 and 0 at both levels | 0 and 0 | 0 and 0 |
 | LVS, equivalence with the RTL | pass | pass at both levels | pass (slice RTL with Change 1) | pass (RTL with Changes 1 and 2) |
-| static IR drop | slice 1.0%, top 2.0% | slice 0.51%; top 3.07% VDD, 3.17% VSS (own check 1.38%, 1.58%) | the same | the same |
+| static IR drop, as sign-off draws each slice's power | slice 1.0%, top 2.0% | slice 0.51%; top 1.76% VDD, 1.64% VSS | top 1.76% VDD, 1.64% VSS | top 1.76% VDD, 1.64% VSS |
+| static IR drop, each slice's current along its pins (`make check-ir-top`) | top 2.0% | top 0.92% VDD, 1.43% VSS | | |
 | power at TT, workload | (SRAMs 3.5 mW each) | slice 89.1 mW; top 745.7 mW | slice 89.1 mW; top 746.0 mW | top 746.0 mW |
 | ECO gates, on spares only | at most 30 | | Change 1: 24 per slice, 106 nets | Change 2: 22 in the top, 47 nets |
 | cells added, removed, resized or moved | 0 | | 0 (slice `[frozen]`) | 0 (top `[frozen]`: instances, placement, clock tree) |
-| layer compare against A0 | metal and via layers only | | slice 11 layers, top 11 layers, all metal or via | top 13 layers, all metal or via |
-| scan flush, four-state, spares, floorplan checks | pass | pass (16 and 8 chains, 0 unknowns, 2.18% and 2.35% spares) | | |
-| flat timing across the hierarchy, SS and FF, both modes | not negative | setup and hold pass: hold +5.8 ps at SS, +2.3 ps at FF | | |
+| scan flush, four-state, spares, floorplan checks | pass | floorplan and spares pass on T30 (2.18% and 2.35% spares); scan flush (16 and 8 chains) and four-state pass on the same cells (R1) | | |
+| flat timing across the hierarchy, SS and FF, both modes | not negative | setup and hold pass in both modes: setup 0.0 ps at SS (func), hold +5.9 ps at SS, +2.3 ps at FF | | |
 
-A0 of the top in R1 is T29's database byte for byte, and A1 without Change
-2 is that database with the A1 slices' GDS; the A0 slice is S16 and the A1
-slice S17, byte for byte. More figures, with the run that made each, follow.
+The A0 slice is S16 and the A1 slice S17, byte for byte. More figures, with
+the run that made each, follow.
 
 ## Targets and measured results
 
@@ -69,21 +66,21 @@ tree on the flow of commit 3da80b9, the route stage on that of commit
 commit 407d37c, run by hand in the Makefile's order (the routed repair on
 10 threads, the rest on 14). The release run R1, `make` from a clean
 checkout of commit 30bdad4, built the same slice as S16 and the same top
-as T29, byte for byte, and its sign-off runs read the same figures, so
-each figure named S16 or T29 below is R1's too; `runs/signoff.csv` holds
-R1's.
+as T29, byte for byte. T30 is T29's (R1's) routed top with the mesh stage
+and the final stage of commit 332e190; `runs/signoff.csv` holds T30's
+sign-off figures and the slice's from its run again on its GDS.
 Rows that name T15 are from the first routed top (commit ec489ee).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock period, setup at SS | 889 ps | slice +74.8 ps; top 0.0 ps in func at a scan lockup latch, which borrows (+368.8 ps in shift; +92.0 ps at TT, +145.4 ps at FF); flat across the hierarchy 0.0 ps | S16, T29 |
-| hold, both modes | not negative | slice +4.6 ps (FF); top +6.0 ps at SS, +4.5 ps at TT, +2.2 ps at FF; flat +5.8 ps at SS, +2.3 ps at FF | S16, T29 |
+| clock period, setup at SS | 889 ps | slice +74.8 ps; top 0.0 ps in func at a scan lockup latch, which borrows (+368.8 ps in shift; +92.0 ps at TT, +145.0 ps at FF); flat across the hierarchy 0.0 ps | S16, T30 |
+| hold, both modes | not negative | slice +4.6 ps (FF); top +7.1 ps at SS, +3.5 ps at TT, +1.5 ps at FF (T29: +2.2 ps at FF); flat +5.9 ps at SS, +2.3 ps at FF | S16, T30 |
 | scan shift mode | 10 ns | slice setup +5,736 ps, hold +4.6 ps; top setup +368.8 ps at SS, hold +2.2 ps at FF (as in func) | S15, T29 |
 | global-route overflow | 0 | slice 0; top 0 | S15, T26 (T29 routes along T26's global route) |
-| router violations, DRC | none beyond a stock block's | slice 0 and 0 judged (36 of 126 windows drawn); top router 0, DRC 0 judged (308 of 1,536 windows drawn) | S15, T29 |
-| LVS | every pin and port on its net | slice pass; top pass | S15, T29 |
-| static IR drop | slice 1.0%, top 2.0% of the supply | slice 0.51% (3.6 mV); top VDD 3.07%, VSS 3.17% at the slices' middles as sign-off models them (3.30% and 3.65% in T23); VDD 1.38%, VSS 1.58% with each slice's current where its own run draws it along the pins (`make check-ir-top` on T29, passes) | S16, T29 |
-| clock tree | built, ports within 30 ps of the mean | slice latency 250 ps, skew 33 ps, port registers 15 ps; top latency 542.4 ps at SS, port registers within 33.9 ps of the mean at SS, 28.0 ps at TT, 26.6 ps at FF (44.45 ps allowed), clock slew 50.8 ps at TT (60 ps allowed) | S16, T29 |
+| router violations, DRC | none beyond a stock block's | slice 0 and 0 judged (36 of 126 windows drawn); top router 0, DRC 0 judged | S15, T30 |
+| LVS | every pin and port on its net | slice pass; top pass | S15, T30 |
+| static IR drop | slice 1.0%, top 2.0% of the supply | slice 0.51% (3.6 mV); top VDD 1.76% (12.3 mV), VSS 1.64% as sign-off draws each slice's power at its pins' middles (T29: 3.07% and 3.17%); VDD 0.92%, VSS 1.43% with each slice's current where its own run draws it along the pins (`make check-ir-top`) | S16, T30 |
+| clock tree | built, ports within 30 ps of the mean | slice latency 250 ps, skew 33 ps, port registers 15 ps; top latency 542.4 ps at SS, port registers within 33.8 ps of the mean (44.45 ps allowed; T29: 33.9 ps at SS, 28.0 ps at TT, 26.6 ps at FF), clock slew 50.8 ps at TT (60 ps allowed) | S16, T30 |
 | SRAM clock advance | from the first tree | 87 to 93 ps ahead of the slice registers (target 100 ps at SS) | S14 |
 | slice throughput (`bench_quads_per_cycle`) | 1 quad per cycle | 1.0000 | slice bench `workload` |
 | block throughput (`bench_pixels_per_cycle`) | 16 pixels per cycle | 16.0000 | top bench `workload` |
@@ -101,8 +98,8 @@ Rows that name T15 are from the first routed top (commit ec489ee).
 | mutants | 26 of 30, 14 of 20 in control | slice 100% and 95% in control; top 93.3% and 90% in control | sign-off `mutants` |
 | scan shift through every chain | every chain flushes | slice 8 of 8 chains; top 16 of 16 chains (8,594 shift cycles), on the final databases | S15, T29, `make scan-flush` |
 | four-state run after each reset | no control output unknown | pass at both levels, 0 unknowns | `make fourstate` |
-| power | (SRAMs 3.5 mW each) | slice 89.1 mW at TT on the workload; top 745.7 mW with each slice's own run counted | S16, T29 |
-| flat timing across the hierarchy | | setup and hold pass in both modes at SS and FF: hold +5.8 ps at SS, +2.3 ps at FF (T28: -1.0 ps at FF on 3 slice-output paths) | T29 with S16, `make flat-timing` |
+| power | (SRAMs 3.5 mW each) | slice 89.1 mW at TT on the workload; top 745.7 mW with each slice's own run counted | S16, T30 |
+| flat timing across the hierarchy | | setup and hold pass in both modes at SS and FF: hold +5.9 ps at SS, +2.3 ps at FF (T28: -1.0 ps at FF on 3 slice-output paths) | T30 with S16, `make flat-timing`'s runs |
 
 ## Status
 
@@ -265,15 +262,41 @@ Closed:
   after each change (`runs/spares_*_R1*.csv`); hand-off views of A0 and A1
   at both levels.
 
-Open (IR drop with its row in `signoff/pending`, the rest as listed):
+- Top IR drop (T30, `runs/top_15_mesh.rst`): the command draws each
+  slice's whole power at its pins' middles, and R1's 21.5 mV there lay
+  about 6 mV next to the middle and 15 mV in the M8 and M9 mesh from bumps
+  up to 21.5 um away. A stage on the routed database lays M9 at a ninth of
+  the bump pitch from the bump columns (1.77 um straps, three under each
+  pad on its columns' own rows) and fills the gaps between the M7 pairs
+  over the slices with straps of alternate nets, and the bump columns move
+  by 25 um from one row to the next, so that each slice has a bump of each
+  rail within 9 um of its middle in one of its rows. Sign-off: 1.76% on VDD
+  and 1.64% on VSS in A0 and in A1 with Change 2 (R1: 3.07% and 3.17%);
+  `make check-ir-top` 0.92% and 1.43%. The top's sign-off passes in A0
+  (29 checks) and A1 with Change 2 (30 checks); the IR row is gone and
+  `signoff/pending` with it.
 
-- Top IR drop (T26 to T29, R1, in each top configuration): 3.07% on VDD
-  and 3.17% on VSS against 2.0% as the command models the slices (each
-  slice's whole power at the middle of each M6 supply pin); the project's
-  check with each slice's current where its own run draws it passes at
-  1.38% and 1.58%. Attempts T21 to T26 are in `runs/top_08_ir_check.rst`
-  and `runs/top_12_t26.rst`; the best figure in the command's model is
-  T25's denser V6 arrays on T23's database (2.53%, 2.96%, not routed).
+Open (`signoff/pending` is empty and gone; what is open is listed here):
+
+- The top's M9 and the M7 straps between the slice grid's pairs are laid
+  by a stage on the routed database (`5_4_mesh`, T30); the floorplan's own
+  M9 (1.6 um straps at 5.2 um) is what placement and routing see. No signal
+  uses M8 or M9 and the M7 tracks near the slices' middles were empty, so
+  no signal wire moved, but a rebuild of the top should lay these shapes in
+  the floorplan. One trial form of the stage (VSS's bump columns on the
+  middle, VDD's 3.125 um east) left M1 rails in one channel unconnected,
+  caught by `check_power_grid`; the cause was not found
+  (`runs/top_15_mesh.rst`).
+- GNU make 4.4.1 wanted to run the top's routed repair, and then the mesh
+  stage, again for "unknown reasons" (`--debug=why`) where the stage
+  targets alone found nothing to do; T30's last steps ran with `make -o` on
+  the routed repair and swap databases and by the Makefile's recipes by
+  hand, so no single `make signoff` has produced T30.
+- The sign-off command takes a hardened slice's power as nothing when the
+  slice's own run does not match its GDS, with only a note: T30's first top
+  sign-off ran with the slices at 0 mW after make wrote the slice's GDS
+  again (same database, new date), and its IR figure meant nothing. The
+  slice must be signed off again whenever its GDS is written again.
 - The routed repair and Change 2's ECO route the whole top again in
   detail along the kept global-route guides (a metal-only change, so the
   layer compare passes, but A1 with Change 2 moves wires far from the 47
@@ -286,9 +309,9 @@ Open (IR drop with its row in `signoff/pending`, the rest as listed):
   views (the GDS and power are A1's). The A1 slice's own views differ from
   A0's by up to about 2 ps on functional arcs and 6.7 ps on a scan output
   at SS (`runs/release_1_0.rst`); no A1 top's sign-off run used them.
-- `make signoff` has not run as one command to its end since T21: R1 ran
-  the targets and runs of its list by hand, in its order, side by side
-  (`runs/release_1_0.rst`).
+- `make signoff` has not run as one command to its end since T21: R1 and
+  T30 ran the targets and runs of its list by hand, in its order, side by
+  side (`runs/release_1_0.rst`, `runs/top_15_mesh.rst`).
 - The top bench's mutants ran on commit 7d6e039 (the same four survivors as
   before); commit ef3a84c's RTL has been through the bench and the
   co-simulation, and its mutants run in CI.
@@ -317,7 +340,9 @@ the commit that added `runs/top_13_t27.rst`; A1 of the top is built on T28.
 T29 takes T26's routed top through the stages of commit 407d37c. R1 is
 the release run, a clean checkout of commit 30bdad4: S16, S17 and T29 byte
 for byte, and A1 of the top, without and with Change 2, built and signed
-off on it.
+off on it. T30 is T29's routed top with the mesh stage
+of commit 332e190 and the final stage, A1 of the top on it without and with
+Change 2, each signed off (`runs/top_15_mesh.rst`).
 
 ## Layout of the repository
 
