@@ -317,8 +317,12 @@ $(TOP_A1)/final.odb: $(TOP)/final.odb $(SLICE_A1)/final.odb
 $(TOP_A1_CHANGE2)/stamps/eco.hash: FORCE
 	@$(STAMP) $@ flow/stages/eco.tcl flow/rop_top/eco_change2.tcl scripts/flow/gds.py $(FLOW_LIB) \
 	  flow/rop_top/setup.tcl flow/rop_top/clock.tcl $(TOP_SDC)
-# The stage times the change on the constraints of A1 with Change 2.
-$(TOP_A1_CHANGE2)/final.odb: $(TOP_A1)/final.odb $(TOP_A1_CHANGE2)/stamps/eco.hash $(TOP_A1_CHANGE2)/tree/.patched
+# The stage times the change on the constraints of A1 with Change 2, so it
+# hangs on their content, not on the tree's date: the tree is laid again
+# whenever any tracked file changes, a document or a record too.
+$(TOP_A1_CHANGE2)/stamps/eco_sdc.hash: $(TOP_A1_CHANGE2)/tree/.patched FORCE
+	@$(STAMP) $@ $(TOP_A1_CHANGE2)/tree/constraints/rop_top.func.sdc
+$(TOP_A1_CHANGE2)/final.odb: $(TOP_A1)/final.odb $(TOP_A1_CHANGE2)/stamps/eco.hash $(TOP_A1_CHANGE2)/stamps/eco_sdc.hash
 	@mkdir -p $(TOP_A1_CHANGE2)/logs
 	@echo "== rop_top A1 eco_change2"
 	@LEVEL=rop_top BUILD_DIR=$(TOP_A1_CHANGE2) ECO_CHANGE=change2 ECO_START=$(TOP_A1)/final.odb THREADS=$(THREADS) \
@@ -403,16 +407,47 @@ flat-timing: $(SLICE)/final.odb $(TOP)/final.odb
 # Every level from a clean checkout to GDS, A1 of both levels, the sign-off
 # command at each level (slice first, as the top's run reads the slice's),
 # then the project's own checks. Each step runs even when one before it failed.
+# A sign-off run that ends in SIGNOFF PASS leaves a mark (build/signoff/NAME.pass)
+# that stands while its databases and the content of every tracked file but
+# the records and documents (configurations, limits, RTL, benches,
+# constraints, flow) stay as they were, so that a make stopped part way does
+# not run it again; any other verdict leaves none. SIGNOFF_ARGS go to each
+# run, e.g. "-j 14 --record".
+SIGNOFF_ARGS ?=
+SIGNOFF := signoff
+SIGNOFF_CONFIGS := rop_slice rop_top rop_slice_a1 rop_top_a1 rop_top_a1_change2
+SIGNOFF_DONE := $(BUILD)/signoff
+
+$(SIGNOFF_DONE)/stamps/%.hash: FORCE
+	@$(STAMP) $@ $(shell git ls-files -- . ':!runs' ':!doc' ':!README.md')
+# The A1 runs read the patched copies: their marks hang on the copies'
+# content, documents left out, since a copy is laid again on any change.
+$(SLICE_A1)/stamps/copy.hash: $(SLICE_A1)/rtl/.patched FORCE
+	@$(STAMP) $@ $$(find $(SLICE_A1)/rtl $(SLICE_A1)/model $(SLICE_A1)/tests -type f | sort)
+$(TOP_A1)/stamps/copy.hash: $(TOP_A1)/tree/.patched FORCE
+	@$(STAMP) $@ $$(find $(TOP_A1)/tree -type f ! -path '*/tree/doc/*' ! -name README.md ! -name .patched | sort)
+$(TOP_A1_CHANGE2)/stamps/copy.hash: $(TOP_A1_CHANGE2)/tree/.patched FORCE
+	@$(STAMP) $@ $$(find $(TOP_A1_CHANGE2)/tree -type f ! -path '*/tree/doc/*' ! -name README.md ! -name .patched | sort)
+$(SIGNOFF_DONE)/rop_slice.pass: $(SLICE)/final.odb $(SLICE)/abstract/rop_slice.lef
+$(SIGNOFF_DONE)/rop_top.pass: $(TOP)/final.odb $(SIGNOFF_DONE)/rop_slice.pass
+$(SIGNOFF_DONE)/rop_slice_a1.pass: $(SLICE_A1)/final.odb $(SLICE_A1)/stamps/copy.hash
+$(SIGNOFF_DONE)/rop_top_a1.pass: $(TOP_A1)/final.odb $(TOP_A1)/stamps/copy.hash $(SIGNOFF_DONE)/rop_slice_a1.pass
+$(SIGNOFF_DONE)/rop_top_a1_change2.pass: $(TOP_A1_CHANGE2)/final.odb $(TOP_A1_CHANGE2)/stamps/copy.hash \
+  $(SIGNOFF_DONE)/rop_slice_a1.pass
+$(SIGNOFF_DONE)/%.pass: $(SIGNOFF_DONE)/stamps/%.hash
+	@rm -f $@
+	@echo "== signoff run $(SIGNOFF_ARGS) signoff/$*.toml"
+	@$(SIGNOFF) run $(SIGNOFF_ARGS) signoff/$*.toml > $(SIGNOFF_DONE)/$*.out 2>&1; status=$$?; \
+	  tail -1 $(SIGNOFF_DONE)/$*.out; \
+	  if [ $$status -eq 0 ] && tail -1 $(SIGNOFF_DONE)/$*.out | grep -q "^SIGNOFF PASS"; then touch $@; else exit 1; fi
+
 signoff: final-slice abstract-slice final-top eco-slice eco-top eco-top-change2
 	@failed=""; \
-	for step in "signoff run signoff/rop_slice.toml" "signoff run signoff/rop_top.toml" \
-	    "signoff run signoff/rop_slice_a1.toml" "signoff run signoff/rop_top_a1.toml" \
-	    "signoff run signoff/rop_top_a1_change2.toml" \
-	    "$(MAKE) --no-print-directory check-final" "$(MAKE) --no-print-directory check-spares" \
-	    "$(MAKE) --no-print-directory check-ir-top" \
-	    "$(MAKE) --no-print-directory flat-timing" "$(MAKE) --no-print-directory fourstate" \
-	    "$(MAKE) --no-print-directory scan-flush"; do \
-	  echo "== $$step"; $$step || failed="$$failed; $$step"; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  $(MAKE) --no-print-directory $(SIGNOFF_DONE)/$$config.pass || failed="$$failed; signoff run signoff/$$config.toml"; \
+	done; \
+	for step in check-final check-spares check-ir-top flat-timing fourstate scan-flush; do \
+	  echo "== make $$step"; $(MAKE) --no-print-directory $$step || failed="$$failed; make $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
