@@ -349,8 +349,12 @@ cts-top: $(TOP)/4_cts.odb
 route-top: $(TOP)/5_route.odb
 final-top: $(TOP)/final.odb
 
-# Stamps and databases made by pattern rules are kept.
-.SECONDARY:
+# No file is intermediate, so stamps and databases made by pattern rules are
+# kept and a missing one is made again alone. With .SECONDARY, which makes
+# every target intermediate, GNU make 4.4.1 ran the stage before a missing
+# database again for "unknown reasons" (--debug=why): the top's routed
+# repair when the swap or the mesh database was missing.
+.NOTINTERMEDIATE:
 .PRECIOUS: $(BUILD)/%/3_1_global.odb $(BUILD)/%/3_place.odb $(BUILD)/%/4_cts.odb $(BUILD)/%/5_route.odb $(TOP)/5_2_repair.odb \
   $(BUILD)/%/final.odb $(SLICE_A1)/final.odb $(TOP_A1)/final.odb $(TOP_A1_CHANGE2)/final.odb
 

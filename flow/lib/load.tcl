@@ -68,7 +68,10 @@ proc save_stage {name} {
   if {[llength [[ord::get_db_block] getGlobalConnects]]} {
     global_connect
   }
-  write_db $::build/$name.odb
+  # Written under another name and renamed, so that a run stopped while it
+  # writes leaves no database that make would take as done.
+  write_db $::build/$name.odb.part
+  file rename -force $::build/$name.odb.part $::build/$name.odb
 }
 
 proc set_kit_parasitics {} {
