@@ -195,3 +195,9 @@ the whole top routed again in detail, 0 violations). Sign-off reads 1.76% on
 VDD and 1.64% on VSS for the top's IR drop (R1: 3.07% and 3.17%), and the
 top passes; hold at FF moved from +2.2 ps to +1.5 ps in A0. The slice row
 is S16's database signed off again on the GDS that make wrote again.
+
+R2 (``make_signoff_r2``) is ``make signoff`` from a clean checkout of
+commit 58d9b15 with an empty build folder, on the Makefile that no longer
+runs the routed repair again for "unknown reasons". It has no row yet: it
+was stopped in Change 2's ECO, before its sign-off runs, after it had
+written both levels' A0 and the slice's A1 byte for byte as T30 and S17.

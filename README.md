@@ -28,11 +28,13 @@ the command draws each slice's power); T30 reads 1.76% and 1.64%.
 T30 was built on the clean clone of R1 pulled to commit 332e190: `make
 final-top` ran the mesh and final stages (the top's routed repair and swap
 databases kept from R1 with `make -o`, since make wanted to run them again
-for no reason that `--debug=why` could name), A1 of the top and Change 2's
-ECO ran by the Makefile's recipes by hand for the same reason, and the
-sign-off command ran on each top configuration with `--record`. The slice
-was signed off again on its GDS, which make had written again (the same
-database; the GDS carries a date). No single `make signoff` has run.
+for "unknown reasons", a fault of the Makefile found and fixed since), A1
+of the top and Change 2's ECO ran by the Makefile's recipes by hand for the
+same reason, and the sign-off command ran on each top configuration with
+`--record`. The slice was signed off again on its GDS, which make had
+written again (the same database; the GDS carries a date). No single `make
+signoff` has run to its end. Run R2, `make signoff` from a clean checkout
+of commit 58d9b15 with an empty build folder (`runs/make_signoff_r2.rst`), had built both levels' A0 to GDS and A1 of the slice, byte for byte the databases of T30 and S17, and was stopped in Change 2's ECO, before its sign-off runs, to go on with the same command in the same build folder.
 
 | figure | target | A0 | A1 | A1 with Change 2 |
 |---|---|---|---|---|
@@ -276,6 +278,16 @@ Closed:
   (29 checks) and A1 with Change 2 (30 checks); the IR row is gone and
   `signoff/pending` with it.
 
+- Why make ran the top's routed repair again in T30 (`runs/make_signoff_r2.rst`):
+  with `.SECONDARY:` every target was intermediate to GNU make 4.4.1, and a
+  missing swap or mesh database made it run the stage before too, for
+  "unknown reasons". `.NOTINTERMEDIATE:` takes its place, and
+  `scripts/flow/make_probe.sh` (stand-in stages on a copy of a build
+  folder's dates) fails on the old Makefile and passes on the new one.
+  Stages write their databases under another name and rename them, and
+  each sign-off run of `make signoff` leaves a mark on SIGNOFF PASS, so a
+  stopped `make signoff` goes on from where it stopped.
+
 Open (`signoff/pending` is empty and gone; what is open is listed here):
 
 - The top's M9 and the M7 straps between the slice grid's pairs are laid
@@ -287,11 +299,6 @@ Open (`signoff/pending` is empty and gone; what is open is listed here):
   middle, VDD's 3.125 um east) left M1 rails in one channel unconnected,
   caught by `check_power_grid`; the cause was not found
   (`runs/top_15_mesh.rst`).
-- GNU make 4.4.1 wanted to run the top's routed repair, and then the mesh
-  stage, again for "unknown reasons" (`--debug=why`) where the stage
-  targets alone found nothing to do; T30's last steps ran with `make -o` on
-  the routed repair and swap databases and by the Makefile's recipes by
-  hand, so no single `make signoff` has produced T30.
 - The sign-off command takes a hardened slice's power as nothing when the
   slice's own run does not match its GDS, with only a note: T30's first top
   sign-off ran with the slices at 0 mW after make wrote the slice's GDS
@@ -311,7 +318,9 @@ Open (`signoff/pending` is empty and gone; what is open is listed here):
   at SS (`runs/release_1_0.rst`); no A1 top's sign-off run used them.
 - `make signoff` has not run as one command to its end since T21: R1 and
   T30 ran the targets and runs of its list by hand, in its order, side by
-  side (`runs/release_1_0.rst`, `runs/top_15_mesh.rst`).
+  side (`runs/release_1_0.rst`, `runs/top_15_mesh.rst`). Run R2, `make
+  signoff` from a clean checkout of commit 58d9b15 with an empty build
+  folder, had built both levels' A0 to GDS and A1 of the slice, byte for byte the databases of T30 and S17, and was stopped in Change 2's ECO, before its sign-off runs, to go on with the same command in the same build folder (`runs/make_signoff_r2.rst`).
 - The top bench's mutants ran on commit 7d6e039 (the same four survivors as
   before); commit ef3a84c's RTL has been through the bench and the
   co-simulation, and its mutants run in CI.
@@ -380,7 +389,13 @@ which the project needs and does not contain. `make model` needs rumur
     make eco-top-change2    # A1 of the top with Change 2 wired into its spares
                             # (build/rop_top_a1_change2)
     make signoff            # every level from a clean checkout, the sign-off
-                            # command at both levels and the project's checks
+                            # command at both levels and the project's checks;
+                            # SIGNOFF_ARGS="-j 14 --record" goes to each run,
+                            # and a run that passed is not made again while its
+                            # inputs stay as they were
+    scripts/flow/make_probe.sh build
+                            # what make runs when one of the top's databases
+                            # after routing is missing, with stand-in stages
     make check-final check-spares flat-timing fourstate scan-flush
                             # the project's own checks on the final databases
     make check-ir-top       # the top's IR drop down to the slices' draw points,
@@ -409,7 +424,7 @@ route), Change 1's ECO 14 min, a slice sign-off run 7 minutes and a top
 sign-off run 36 minutes on 9 cores to 1 h 13 min on 4, most of it in the
 DRC deck, with up to 15 GB. Two top sign-off runs side by side, or one
 beside a detailed route of the top, ran in 47 GB in R1. `make signoff`
-runs its sign-off runs one after another.
+runs its sign-off runs one after another, after every build step.
 
 The test command, which CI runs, is:
 
