@@ -141,6 +141,12 @@ R2 was stopped in Change 2's ECO (1 h 46 min in R1), before any sign-off
 run, to go on with the same command in the same clone and build folder.
 With the Makefile of commit 58d9b15, make then runs only what has no
 database or mark yet: Change 2's ECO, the five sign-off runs (each with
-``-j 14 --record``) and the project's checks. No sign-off figure of R2
-exists yet; the README's figures stay T30's, which R2's databases repeat
+``-j 14 --record``) and the project's checks. The make was ended at
+12:06, 19 minutes into the ECO (60% of its detailed route's first pass).
+The build steps of ``make signoff`` (``final-slice abstract-slice
+final-top eco-slice eco-top eco-top-change2``) were then run with the
+stand-in stages of ``scripts/flow/make_probe.sh`` on a copy of R2's build
+folder that keeps every date, in a clone of 58d9b15: only Change 2's ECO
+and its GDS ran, for the one reason "target does not exist". No sign-off
+figure of R2 exists yet; the README's figures stay T30's, which R2's databases repeat
 byte for byte so far.
