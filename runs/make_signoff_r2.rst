@@ -10,6 +10,12 @@ T30's last stages and all A1 steps ran by hand (``runs/release_1_0.rst``,
 ``runs/top_15_mesh.rst``), because make wanted to run the top's routed
 repair again for "unknown reasons".
 
+Result: R2 ran to its end with exit status 0. All five sign-off runs end
+in SIGNOFF PASS (the slice A0 and A1, the top A0, A1 and A1 with Change 2)
+and all six project checks that ``make signoff`` runs pass. The command was
+stopped once, in Change 2's ECO, and started again the same way; the
+second start made only what the first had not finished.
+
 The make fault
 --------------
 
@@ -92,7 +98,8 @@ How R2 runs
 ``THREADS=10`` is R1's setting: it reaches the routed repair and the ECOs,
 which take their thread count from it; the other stages keep their levels'
 own counts (8 for the slice, 14 for the top). The ECO of Change 2 ran on 11
-threads in R1, so R2's A1 with Change 2 is not R1's byte for byte.
+threads in R1, so R2's A1 with Change 2 was not compared with R1's; it
+equals T30C's, whose ECO ran on 10.
 
 Times of the steps, from the dates of their logs (the clock of the build
 machine, 26 December):
@@ -134,19 +141,129 @@ Change 1's ECO (11:30 to 11:46, 16 min) gave S17's database byte for byte
 Change 2 is A0's database (``rop_top_a1`` final.odb = T30), with the A1
 slices' GDS merged. Change 2's ECO began at 11:47.
 
-Where R2 stands
----------------
+How R2 was stopped and went on
+------------------------------
 
 R2 was stopped in Change 2's ECO (1 h 46 min in R1), before any sign-off
-run, to go on with the same command in the same clone and build folder.
-With the Makefile of commit 58d9b15, make then runs only what has no
-database or mark yet: Change 2's ECO, the five sign-off runs (each with
-``-j 14 --record``) and the project's checks. The make was ended at
-12:06, 19 minutes into the ECO (60% of its detailed route's first pass).
-The build steps of ``make signoff`` (``final-slice abstract-slice
+run, at 12:06, 19 minutes into the ECO (60% of its detailed route's first
+pass). The build steps of ``make signoff`` (``final-slice abstract-slice
 final-top eco-slice eco-top eco-top-change2``) were then run with the
 stand-in stages of ``scripts/flow/make_probe.sh`` on a copy of R2's build
 folder that keeps every date, in a clone of 58d9b15: only Change 2's ECO
-and its GDS ran, for the one reason "target does not exist". No sign-off
-figure of R2 exists yet; the README's figures stay T30's, which R2's databases repeat
-byte for byte so far.
+and its GDS ran, for the one reason "target does not exist".
+
+The same command was then started again in the same clone and build folder
+at 12:16, and it ran exactly that: Change 2's ECO and its GDS, then the
+five sign-off runs and the project's checks, and ended with exit status 0
+at 15:56. Its output before and after the stop is
+``make_signoff_r2/make_part1.log`` and ``make_signoff_r2/make_part2.log``;
+the first ends in "Terminated" in the ECO, the second starts with it.
+
+.. code-block:: text
+
+   12:16  make signoff again, same clone and build folder
+   14:15  Change 2's ECO (detailed route 1 h 53 min on 10 threads,
+          0 violations, 0 antenna violations) and its GDS    1 h 59 min
+   14:18  signoff run signoff/rop_slice.toml                  3 min
+   14:43  signoff run signoff/rop_top.toml                    25 min
+   14:46  signoff run signoff/rop_slice_a1.toml               3 min
+   15:12  signoff run signoff/rop_top_a1.toml                 25 min
+   15:37  signoff run signoff/rop_top_a1_change2.toml         25 min
+   15:56  check-final, check-spares, check-ir-top, flat-timing,
+          fourstate, scan-flush                              19 min
+
+``/usr/bin/time`` of the second part: 3 h 40 min 27 s elapsed, 934% of a
+core on average, 27.8 GB at most (the ECO's detailed route), exit status
+0. The first part ran 5 h 09 min, of which the last 19 min were the ECO
+that was stopped, so R2's work from an empty build folder to its end took
+about 8 h 30 min on this machine with these thread counts.
+
+Change 2's ECO gave the database of T30C byte for byte (``rop_top_a1_change2``
+final.odb, MD5 c152e678..., against the clean build of R1 and T30).
+
+The sign-off runs
+-----------------
+
+Each run's whole output is in ``make_signoff_r2/signoff_NAME.out``; the
+last lines:
+
+.. code-block:: text
+
+   SIGNOFF PASS rop_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS rop_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS rop_slice_a1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS rop_top_a1: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS rop_top_a1_change2: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+With ``--record`` each run wrote its figures to ``runs/signoff.csv`` of the
+clone; the file came out equal to the one of commit 58d9b15, which holds
+T30's figures and the slice's from its run again on T30's build, so every
+recorded figure of R2 is the figure of those runs: setup 0.0 ps at SS and
+hold +1.5 ps at FF in the top's A0 and A1 without Change 2, hold +2.9 ps
+at FF with Change 2, setup +74.8 ps and hold +4.6 ps in the A0 slice and
++75.1 ps and +4.3 ps in the A1 slice, power 745.7 mW (A0) and 746.0 mW (A1
+with Change 2). Each run's ``report.json`` was compared with the one of
+the same configuration in the clean build of R1 and T30 (T30's runs for
+the slice and the three tops, R1's for the A1 slice), with the build
+folders' paths taken out: every check's verdict, items, notes and figures
+are the same, and only the checks' run times and the bench's RTL
+simulation time (a figure that is not recorded) differ. So the notes are
+T30's too, among them the four surviving mutants of the top's bench
+(``read_data[24]``, the merge's empty term, ``req_armed`` and ``armed``),
+and the DRC's 308 of the top's 1,536 windows.
+
+The project's checks
+--------------------
+
+All six passed (``make_part2.log``):
+
+.. code-block:: text
+
+   floorplan rop_slice on final: utilization 52.2%, 0 of 13 checks failed
+   floorplan rop_top on final: utilization 70.4%, 0 of 15 checks failed
+   ok   spare area at least 2.0% of standard-cell area   84.8 of 3606.6 um2, 2.35%, 619 gates and 118 flops   (slice)
+   ok   spare area at least 2.0% of standard-cell area   268.7 of 12333.3 um2, 2.18%, 1920 gates and 384 flops (top)
+   ok   spare outputs unloaded, QN only on chain links   0 open, 384 chain links (4 through a scan_en gate to a slice); 0 faults
+   ok   spare flops clocked by clk or reg_clk, SE on scan_en 384 flops, 383 on clk, 1 on reg_clk; 0 faults
+   ok ir-top VDD u_slice3: 0.92% (6.5 mV) at (557.5520, 1.4370), at most 2.0%      (worst of VDD)
+   ok ir-top VSS u_slice7: 1.43% (10.0 mV) at (584.4320, 234.9870), at most 2.0%   (worst of VSS)
+   ok flat func SS: setup 0.0 ps (0 endpoints), TNS 0.0 ps, hold 5.9 ps (0 endpoints)
+   ok flat func FF: setup 145.8 ps (0 endpoints), TNS 0.0 ps, hold 2.3 ps (0 endpoints)
+   ok flat shift SS: setup 368.8 ps (0 endpoints), TNS 0.0 ps, hold 5.9 ps (0 endpoints)
+   ok flat shift FF: setup 628.2 ps (0 endpoints), TNS 0.0 ps, hold 2.3 ps (0 endpoints)
+   fourstate: pass
+   scan flush rop_slice: 8 chains, 1384 shift cycles, pass
+   scan flush rop_top: 16 chains, 8594 shift cycles, pass
+
+(The lines are cut to the figures; the annotations in parentheses are not
+in the log.)
+
+Worst paths and pictures
+------------------------
+
+``worst_paths_r2.rst`` holds the worst setup path at SS and hold path at FF
+of each mode, for the A0 slice, the A0 top and the top's A1 with Change 2,
+written by ``scripts/report/worst_paths.py`` from R2's sign-off folders.
+The top's worst setup path in func is a scan lockup latch that borrows
+(0.0 ps); the worst one that borrows from no latch among those that the
+report lists is +368.8 ps, and the report lists only a few paths of each
+group, so that figure is not the design's worst flip-flop endpoint.
+
+The pictures of the routed levels are the same files as before:
+``scripts/flow/layout_image.py`` on R2's top DEF with
+``IMAGE_LAYERS="OUTLINE M4 M5 M6 M7"`` gives ``rop_top_final_t30.png``
+byte for byte, and the slice's final stage drew ``rop_slice_final.png``
+byte for byte.
+
+What R2 shows
+-------------
+
+One ``make signoff`` from a clean checkout of commit 58d9b15 and an empty
+build folder built both levels to GDS in A0 and A1, with and without
+Change 2, gave SIGNOFF PASS on all five sign-off configurations, and
+passed every project check that it runs. It was stopped once and started
+again with the same command; the second start made only what the first
+had not finished. It does not show that one uninterrupted run gives the
+same (the stop lost 19 minutes of the ECO and nothing else), nor anything
+about a checkout other than 58d9b15; the commits after it change records,
+documents and scripts that ``make signoff`` does not run.

@@ -73,6 +73,11 @@ from one netlist.
    T30  rop_top   sign-off, PASS 0.0    0        +1.5    0        0      12,333   73,514 ``top_15_mesh``
    T30A rop_top   sign-off, PASS 0.0    0        +1.5    0        0      12,333   73,514 ``top_15_mesh``
    T30C rop_top   sign-off, PASS 0.0    0        +2.9    0        0      12,333   73,514 ``top_15_mesh``
+   R2   rop_slice sign-off, PASS +74.8  0        +4.6    0        0      3,645    21,841 ``make_signoff_r2``
+   R2   rop_top   sign-off, PASS 0.0    0        +1.5    0        0      12,333   73,514 ``make_signoff_r2``
+   R2A  rop_slice sign-off, PASS +75.1  0        +4.3    0        0      3,645    21,841 ``make_signoff_r2``
+   R2A  rop_top   sign-off, PASS 0.0    0        +1.5    0        0      12,333   73,514 ``make_signoff_r2``
+   R2C  rop_top   sign-off, PASS 0.0    0        +2.9    0        0      12,333   73,514 ``make_signoff_r2``
    ==== ========= ============== ====== ======== ======= ======== ====== ======== ====== ===========================
 
 For S1 to T8, WNS is the placement figure. Where a global route was run, its own WNS was
@@ -198,6 +203,13 @@ is S16's database signed off again on the GDS that make wrote again.
 
 R2 (``make_signoff_r2``) is ``make signoff`` from a clean checkout of
 commit 58d9b15 with an empty build folder, on the Makefile that no longer
-runs the routed repair again for "unknown reasons". It has no row yet: it
-was stopped in Change 2's ECO, before its sign-off runs, after it had
-written both levels' A0 and the slice's A1 byte for byte as T30 and S17.
+runs the routed repair again for "unknown reasons", with every sign-off
+run and project check that it holds. R2 is A0 at both levels, R2A A1
+without Change 2 and R2C A1 of the top with Change 2, as for R1. It was
+stopped once in Change 2's ECO and started again with the same command,
+which made only what was left, and it ended with exit status 0: all five
+sign-off runs SIGNOFF PASS, and check-final, check-spares, check-ir-top,
+flat-timing, fourstate and scan-flush pass. Its databases are S16's and
+T30's (A0), S17's and T30C's byte for byte, and its sign-off figures and
+notes are those of their runs.
+Area and cells are the flow's counts at the final stage.

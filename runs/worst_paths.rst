@@ -4,7 +4,9 @@ Worst paths
 Excerpts of the worst paths of the signed-off slice (run S14, from
 ``signoff run``'s timing reports, times in ns), of the top at its clock
 tree stage (run T12, from the flow's reports, times in ps) and of the first
-routed top (run T15, from ``signoff run``'s reports, times in ns).
+routed top (run T15, from ``signoff run``'s reports, times in ns). The
+worst paths of run R2, the signed-off slice and top from one ``make
+signoff``, are in ``worst_paths_r2.rst``.
 
 Slice, setup at SS
 ------------------

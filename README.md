@@ -9,12 +9,20 @@ hardened slice (`rop_slice`, eight 128x64 SRAMs each) plus top logic
 counts both levels, and in two revisions: A0, and A1, a metal-only respin
 that adds Change 1 in every slice and, as an option, Change 2 in the top.
 
-![The routed top of run T30: eight slices about the spine, with the top's M7 supply straps over them; cells grey](runs/rop_top_final_t30.png)
+![The routed top of runs T30 and R2 (the same database): eight slices about the spine, with the top's M7 supply straps over them; cells grey](runs/rop_top_final_t30.png)
 
 ## Sign-off status
 
-Signed off (SIGNOFF PASS): the slice, A0 and A1 (`signoff/rop_slice.toml`,
-`signoff/rop_slice_a1.toml`); the top in all three configurations of run T30, A0, A1 without Change 2 and A1 with Change 2 (`signoff/rop_top.toml`, `signoff/rop_top_a1.toml`, `signoff/rop_top_a1_change2.toml`).
+Signed off (SIGNOFF PASS) by one `make signoff` from a clean checkout of
+commit 58d9b15 with an empty build folder (run R2,
+`runs/make_signoff_r2.rst`): the slice, A0 and A1 (`signoff/rop_slice.toml`,
+`signoff/rop_slice_a1.toml`), and the top in all three configurations, A0,
+A1 without Change 2 and A1 with Change 2 (`signoff/rop_top.toml`,
+`signoff/rop_top_a1.toml`, `signoff/rop_top_a1_change2.toml`), with every
+project check that `make signoff` runs passing (check-final, check-spares,
+check-ir-top, flat-timing, fourstate, scan-flush). R2 built the same
+databases as runs S16, S17, T30 and T30C byte for byte, and its sign-off
+figures and notes are theirs.
 
 The top is run T30 (`runs/top_15_mesh.rst`): T29's routed database, the
 top of release 1.0, with one more stage on it, `5_4_mesh`
@@ -25,20 +33,21 @@ the top's signal routing change. Release 1.0 (run R1) ended SIGNOFF OPEN at
 the top, on IR drop alone (3.07% on VDD and 3.17% on VSS against 2.0% as
 the command draws each slice's power); T30 reads 1.76% and 1.64%.
 
-T30 was built on the clean clone of R1 pulled to commit 332e190: `make
-final-top` ran the mesh and final stages (the top's routed repair and swap
-databases kept from R1 with `make -o`, since make wanted to run them again
-for "unknown reasons", a fault of the Makefile found and fixed since), A1
-of the top and Change 2's ECO ran by the Makefile's recipes by hand for the
-same reason, and the sign-off command ran on each top configuration with
-`--record`. The slice was signed off again on its GDS, which make had
-written again (the same database; the GDS carries a date). No single `make
-signoff` has run to its end. Run R2, `make signoff` from a clean checkout
-of commit 58d9b15 with an empty build folder (`runs/make_signoff_r2.rst`), had built both levels' A0 to GDS and A1 of the slice, byte for byte the databases of T30 and S17, and was stopped in Change 2's ECO, before its sign-off runs, to go on with the same command in the same build folder.
+T30 was built by hand on the clean clone of R1 (its last stages and A1
+by the Makefile's recipes, since make then wanted to run the routed repair
+again for "unknown reasons", a fault of the Makefile fixed since). R2 is
+`make signoff THREADS=10 SIGNOFF_ARGS="-j 14 --record"` on a clean clone
+of commit 58d9b15 with an empty build folder: both levels to GDS, A1 of
+both, the five sign-off runs and the project's checks, ending with exit
+status 0 after about 8 h 30 min of work on this machine. It was stopped
+once, in Change 2's ECO, and started again with the same command, which
+made only what was left (`runs/make_signoff_r2/` holds make's output of
+both parts and each sign-off run's output). The commits after 58d9b15
+change records, documents and scripts that `make signoff` does not run.
 
 | figure | target | A0 | A1 | A1 with Change 2 |
 |---|---|---|---|---|
-| sign-off, slice | SIGNOFF PASS | PASS, 28 checks (again on T30's build) | PASS, 29 checks (frozen and equivalence to the patched RTL included; R1's run, the A1 slice's GDS unchanged since) | (as A1) |
+| sign-off, slice | SIGNOFF PASS | PASS, 28 checks | PASS, 29 checks (frozen and equivalence to the patched RTL included) | (as A1) |
 | sign-off, top | SIGNOFF PASS | PASS, 29 checks | PASS, 29 checks | PASS, 30 checks (frozen instances, placement and clock tree, and equivalence to the RTL patched by both changes included) |
 | setup at SS, 889 ps | not negative | slice +74.8 ps; top 0.0 ps | slice +75.1 ps; top 0.0 ps | top 0.0 ps |
 | hold, both modes, worst corner | not negative | slice +4.6 ps; top +1.5 ps (FF) | slice +4.3 ps; top +1.5 ps (FF) | top +2.9 ps (FF) |
@@ -51,11 +60,14 @@ of commit 58d9b15 with an empty build folder (`runs/make_signoff_r2.rst`), had b
 | power at TT, workload | (SRAMs 3.5 mW each) | slice 89.1 mW; top 745.7 mW | slice 89.1 mW; top 746.0 mW | top 746.0 mW |
 | ECO gates, on spares only | at most 30 | | Change 1: 24 per slice, 106 nets | Change 2: 22 in the top, 47 nets |
 | cells added, removed, resized or moved | 0 | | 0 (slice `[frozen]`) | 0 (top `[frozen]`: instances, placement, clock tree) |
-| scan flush, four-state, spares, floorplan checks | pass | floorplan and spares pass on T30 (2.18% and 2.35% spares); scan flush (16 and 8 chains) and four-state pass on the same cells (R1) | | |
+| scan flush, four-state, spares, floorplan checks | pass | all pass (2.18% and 2.35% spares; scan flush of 16 and 8 chains) | | |
 | flat timing across the hierarchy, SS and FF, both modes | not negative | setup and hold pass in both modes: setup 0.0 ps at SS (func), hold +5.9 ps at SS, +2.3 ps at FF | | |
 
-The A0 slice is S16 and the A1 slice S17, byte for byte. More figures, with
-the run that made each, follow.
+The figures of this table are run R2's (all five configurations and the
+project's checks in one `make signoff`). The A0 slice is S16 and the A1
+slice S17, and the top T30 and T30C, byte for byte. More figures, with the
+run that made each, follow. Excerpts of the worst setup and hold paths of
+R2 are in `runs/worst_paths_r2.rst`.
 
 ## Targets and measured results
 
@@ -70,7 +82,11 @@ commit 407d37c, run by hand in the Makefile's order (the routed repair on
 checkout of commit 30bdad4, built the same slice as S16 and the same top
 as T29, byte for byte. T30 is T29's (R1's) routed top with the mesh stage
 and the final stage of commit 332e190; `runs/signoff.csv` holds T30's
-sign-off figures and the slice's from its run again on its GDS.
+sign-off figures and the slice's from its run again on its GDS, which R2's
+`--record` wrote again unchanged. Rows that name S16 or T30 are R2's
+figures too: R2 rebuilt both databases byte for byte, and its sign-off
+reports equal those of T30's runs of both levels but for run times and
+folder names.
 Rows that name T15 are from the first routed top (commit ec489ee).
 
 | target | specification | measured | run |
@@ -288,6 +304,15 @@ Closed:
   each sign-off run of `make signoff` leaves a mark on SIGNOFF PASS, so a
   stopped `make signoff` goes on from where it stopped.
 
+- `make signoff` from a clean checkout, to its end (run R2,
+  `runs/make_signoff_r2.rst`): on commit 58d9b15 with an empty build
+  folder, both levels to GDS in A0 and A1 (with and without Change 2),
+  SIGNOFF PASS on all five sign-off configurations, and check-final,
+  check-spares, check-ir-top, flat-timing, fourstate and scan-flush pass;
+  exit status 0. It was stopped once in Change 2's ECO and started again
+  with the same command, which made only Change 2's ECO and what follows
+  it. One run without a stop was not made.
+
 Open (`signoff/pending` is empty and gone; what is open is listed here):
 
 - The top's M9 and the M7 straps between the slice grid's pairs are laid
@@ -310,17 +335,16 @@ Open (`signoff/pending` is empty and gone; what is open is listed here):
   nets that it changes). A detailed route of the changed nets beside the
   kept wires did not converge on the top (T26, Change 2: 1,375 metal
   spacing violations in its second pass; the old routed repair in T24).
-  Change 2's ECO takes 1 h 46 min and 27 GB (R1). The slice's Change 1
+  Change 2's ECO takes 1 h 46 min and 27 GB (R1; 1 h 59 min in R2). The slice's Change 1
   routes only its 106 nets again.
 - The A1 tops' sign-off configurations time the slices on A0's slice
   views (the GDS and power are A1's). The A1 slice's own views differ from
   A0's by up to about 2 ps on functional arcs and 6.7 ps on a scan output
   at SS (`runs/release_1_0.rst`); no A1 top's sign-off run used them.
-- `make signoff` has not run as one command to its end since T21: R1 and
-  T30 ran the targets and runs of its list by hand, in its order, side by
-  side (`runs/release_1_0.rst`, `runs/top_15_mesh.rst`). Run R2, `make
-  signoff` from a clean checkout of commit 58d9b15 with an empty build
-  folder, had built both levels' A0 to GDS and A1 of the slice, byte for byte the databases of T30 and S17, and was stopped in Change 2's ECO, before its sign-off runs, to go on with the same command in the same build folder (`runs/make_signoff_r2.rst`).
+- `make signoff` takes about 8 h 30 min of work on this machine (R2; the
+  top's route stage 1 h 45 min, its routed repair 2 h 00 min, Change 2's
+  ECO 1 h 59 min, the three top sign-off runs 25 min each), and up to
+  27.8 GB of memory, so it is not part of CI.
 - The top bench's mutants ran on commit 7d6e039 (the same four survivors as
   before); commit ef3a84c's RTL has been through the bench and the
   co-simulation, and its mutants run in CI.
@@ -351,7 +375,10 @@ the release run, a clean checkout of commit 30bdad4: S16, S17 and T29 byte
 for byte, and A1 of the top, without and with Change 2, built and signed
 off on it. T30 is T29's routed top with the mesh stage
 of commit 332e190 and the final stage, A1 of the top on it without and with
-Change 2, each signed off (`runs/top_15_mesh.rst`).
+Change 2, each signed off (`runs/top_15_mesh.rst`). R2 is `make signoff`
+from a clean checkout of commit 58d9b15: S16, S17, T30 and T30C byte for
+byte, each signed off again, with the project's checks
+(`runs/make_signoff_r2.rst`).
 
 ## Layout of the repository
 
@@ -424,7 +451,12 @@ route), Change 1's ECO 14 min, a slice sign-off run 7 minutes and a top
 sign-off run 36 minutes on 9 cores to 1 h 13 min on 4, most of it in the
 DRC deck, with up to 15 GB. Two top sign-off runs side by side, or one
 beside a detailed route of the top, ran in 47 GB in R1. `make signoff`
-runs its sign-off runs one after another, after every build step.
+runs its sign-off runs one after another, after every build step. In R2,
+`make signoff THREADS=10 SIGNOFF_ARGS="-j 14 --record"` from an empty build
+folder took about 8 h 30 min in all (the slice with its views 25 min, the
+top to GDS 4 h 08 min, Change 1's ECO 16 min, Change 2's ECO 1 h 59 min,
+the slice sign-off runs 3 min each, the top's 25 min each, the project's
+checks 19 min), at most 27.8 GB.
 
 The test command, which CI runs, is:
 
