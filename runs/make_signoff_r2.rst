@@ -243,7 +243,10 @@ Worst paths and pictures
 
 ``worst_paths_r2.rst`` holds the worst setup path at SS and hold path at FF
 of each mode, for the A0 slice, the A0 top and the top's A1 with Change 2,
-written by ``scripts/report/worst_paths.py`` from R2's sign-off folders.
+written by ``scripts/report/worst_paths.py`` from R2's sign-off folders
+(on a folder whose report ends in a path without a slack line it exits 1
+with "FAIL worst_paths: ... the last path has no slack line", as tried on
+a cut report before the excerpts were written).
 The top's worst setup path in func is a scan lockup latch that borrows
 (0.0 ps); the worst one that borrows from no latch among those that the
 report lists is +368.8 ps, and the report lists only a few paths of each
