@@ -32,6 +32,9 @@ BUILD := build
 KIT_LIB_DIR := $(BUILD)/kit/lib
 STAMP := python3 scripts/flow/stamp.py
 OPENROAD := openroad -no_init -exit -threads $(THREADS)
+# each step's times and peak memory, one line a step in build/steps.tsv
+STEPS_LOG := $(BUILD)/steps.tsv
+TIMED = python3 scripts/flow/timed.py $(STEPS_LOG)
 
 export FLOW_HOME PYTHON_EXE KIT_LIB_DIR
 
@@ -47,14 +50,14 @@ FLOW_LIB := flow/lib/kit.tcl flow/lib/load.tcl flow/lib/report.tcl flow/lib/dft.
 define run
 	@mkdir -p $(BUILD)/$(1)/logs
 	@echo "== $(1) $(3)"
-	@LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) $(4) $(OPENROAD) $(2) > $(BUILD)/$(1)/logs/$(3).log 2>&1 \
+	@LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) $(4) $(TIMED) $(1)/$(3) -- $(OPENROAD) $(2) > $(BUILD)/$(1)/logs/$(3).log 2>&1 \
 	  || (tail -25 $(BUILD)/$(1)/logs/$(3).log; exit 1)
 endef
 
 define yosys
 	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
 	@echo "== $(1) yosys $(3)"
-	@LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) $(2) yosys -c flow/synth.tcl > $(BUILD)/$(1)/logs/$(3).log 2>&1 \
+	@LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) $(2) $(TIMED) $(1)/$(3) -- yosys -c flow/synth.tcl > $(BUILD)/$(1)/logs/$(3).log 2>&1 \
 	  || (tail -25 $(BUILD)/$(1)/logs/$(3).log; exit 1)
 endef
 
@@ -167,6 +170,8 @@ $(BUILD)/%/stamps/groute.hash: FORCE
 	@$(STAMP) $@ flow/stages/groute.tcl scripts/flow/congestion_map.py $(FLOW_LIB) $(LEVEL_SETUP)
 
 $(TOP)/4_cts.odb: $(SLICE)/reports/scan_chains.tsv
+# under make -j the stamp must wait for the list that it hashes
+$(TOP)/stamps/cts.hash: $(SLICE)/reports/scan_chains.tsv
 $(BUILD)/%/3_1_global.odb: $(BUILD)/%/2_floorplan.odb $(BUILD)/%/stamps/place.hash
 	$(call run,$*,flow/stages/place.tcl,3_1_global)
 $(BUILD)/%/3_place.odb: $(BUILD)/%/3_1_global.odb $(BUILD)/%/stamps/resize.hash
@@ -183,7 +188,7 @@ $(BUILD)/%/5_route.odb: $(BUILD)/%/4_cts.odb $(BUILD)/%/stamps/route.hash
 $(BUILD)/%/final.odb: $(BUILD)/%/5_route.odb $(BUILD)/%/stamps/final.hash
 	$(call run,$*,flow/stages/final.tcl,final)
 	@echo "== $* gds"
-	@$(PYTHON_EXE) scripts/flow/gds.py $* $(BUILD)/$* > $(BUILD)/$*/logs/gds.log 2>&1 \
+	@$(TIMED) $*/gds -- $(PYTHON_EXE) scripts/flow/gds.py $* $(BUILD)/$* > $(BUILD)/$*/logs/gds.log 2>&1 \
 	  || (tail -25 $(BUILD)/$*/logs/gds.log; exit 1)
 
 # A repair on the top's routed database (5_2_repair): clock leaves from the
@@ -236,6 +241,9 @@ $(SLICE)/abstract/rop_slice.lef: $(SLICE)/final.odb $(SLICE)/stamps/abstract.has
 # the touched nets routed again and the GDS merged
 
 SLICE_A1 := $(BUILD)/rop_slice_a1
+# the ECO stage and what it sources, at both levels
+ECO_FILES := flow/stages/eco.tcl flow/stages/eco_route.tcl flow/lib/slice_views.tcl flow/lib/hold_wires.tcl \
+  scripts/flow/def_routes.py scripts/flow/gds.py
 CHANGE1_PATCHES := eco/change1.rtl.patch eco/change1.spec.patch eco/change1.model.patch
 
 $(SLICE_A1)/stamps/sources.hash: FORCE
@@ -254,20 +262,33 @@ $(SLICE_A1)/rtl/.patched: $(SLICE_A1)/stamps/sources.hash
 	@touch $@
 
 $(SLICE_A1)/stamps/eco.hash: FORCE
-	@$(STAMP) $@ flow/stages/eco.tcl flow/rop_slice/eco_change1.tcl scripts/flow/gds.py $(FLOW_LIB) \
+	@$(STAMP) $@ $(ECO_FILES) flow/rop_slice/eco_change1.tcl $(FLOW_LIB) \
 	  flow/rop_slice/setup.tcl flow/rop_slice/clock.tcl $(SLICE_SDC)
 $(SLICE_A1)/final.odb: $(SLICE)/final.odb $(SLICE_A1)/stamps/eco.hash
 	@mkdir -p $(SLICE_A1)/logs
 	@echo "== rop_slice A1 eco_change1"
 	@LEVEL=rop_slice BUILD_DIR=$(SLICE_A1) ECO_CHANGE=change1 ECO_START=$(SLICE)/final.odb THREADS=$(THREADS) \
-	  $(OPENROAD) flow/stages/eco.tcl > $(SLICE_A1)/logs/eco_change1.log 2>&1 \
+	  $(TIMED) rop_slice_a1/eco_change1 -- $(OPENROAD) flow/stages/eco.tcl > $(SLICE_A1)/logs/eco_change1.log 2>&1 \
 	  || (tail -25 $(SLICE_A1)/logs/eco_change1.log; exit 1)
 	@echo "== rop_slice A1 gds"
-	@$(PYTHON_EXE) scripts/flow/gds.py rop_slice $(SLICE_A1) > $(SLICE_A1)/logs/gds.log 2>&1 \
+	@$(TIMED) rop_slice_a1/gds -- $(PYTHON_EXE) scripts/flow/gds.py rop_slice $(SLICE_A1) > $(SLICE_A1)/logs/gds.log 2>&1 \
 	  || (tail -25 $(SLICE_A1)/logs/gds.log; exit 1)
 
-.PHONY: eco-slice
+# the A1 slice's own LEF and timing views, for the A1 tops, one corner a session
+$(SLICE_A1)/stamps/abstract.hash: FORCE
+	@$(STAMP) $@ flow/stages/abstract.tcl $(FLOW_LIB) flow/rop_slice/setup.tcl flow/rop_slice/clock.tcl \
+	  $(SLICE_SDC)
+$(SLICE_A1)/abstract/rop_slice.lef: $(SLICE_A1)/final.odb $(SLICE_A1)/stamps/abstract.hash
+	@for corner in SS TT FF; do \
+	  echo "== rop_slice A1 abstract_$$corner"; \
+	  LEVEL=rop_slice BUILD_DIR=$(SLICE_A1) CORNER=$$corner $(TIMED) rop_slice_a1/abstract_$$corner -- \
+	    $(OPENROAD) flow/stages/abstract.tcl > $(SLICE_A1)/logs/abstract_$$corner.log 2>&1 \
+	    || { tail -25 $(SLICE_A1)/logs/abstract_$$corner.log; exit 1; }; \
+	done
+
+.PHONY: eco-slice abstract-slice-a1
 eco-slice: $(SLICE_A1)/final.odb $(SLICE_A1)/rtl/.patched
+abstract-slice-a1: $(SLICE_A1)/abstract/rop_slice.lef
 
 # ---------------------------------------------------------------------------
 # A1 of the top, on A0's routed top, in two versions: rop_top_a1 has Change 1
@@ -311,26 +332,32 @@ $(TOP_A1)/final.odb: $(TOP)/final.odb $(SLICE_A1)/final.odb
 	@sed 's|^gds $(SLICE)/final.gds$$|gds $(SLICE_A1)/final.gds|' $(TOP)/final_views.txt > $(TOP_A1)/final_views.txt
 	@grep -qx "gds $(SLICE_A1)/final.gds" $(TOP_A1)/final_views.txt \
 	  || (echo "no slice GDS line in $(TOP)/final_views.txt"; exit 1)
-	@$(PYTHON_EXE) scripts/flow/gds.py rop_top $(TOP_A1) > $(TOP_A1)/logs/gds.log 2>&1 \
+	@$(TIMED) rop_top_a1/gds -- $(PYTHON_EXE) scripts/flow/gds.py rop_top $(TOP_A1) > $(TOP_A1)/logs/gds.log 2>&1 \
 	  || (tail -25 $(TOP_A1)/logs/gds.log; exit 1)
 
 $(TOP_A1_CHANGE2)/stamps/eco.hash: FORCE
-	@$(STAMP) $@ flow/stages/eco.tcl flow/rop_top/eco_change2.tcl scripts/flow/gds.py $(FLOW_LIB) \
-	  flow/rop_top/setup.tcl flow/rop_top/clock.tcl $(TOP_SDC)
+	@$(STAMP) $@ $(ECO_FILES) flow/rop_top/eco_change2.tcl $(FLOW_LIB) flow/rop_top/setup.tcl flow/rop_top/clock.tcl \
+	  $(TOP_SDC)
 # The stage times the change on the constraints of A1 with Change 2, so it
 # hangs on their content, not on the tree's date: the tree is laid again
 # whenever any tracked file changes, a document or a record too.
 $(TOP_A1_CHANGE2)/stamps/eco_sdc.hash: $(TOP_A1_CHANGE2)/tree/.patched FORCE
 	@$(STAMP) $@ $(TOP_A1_CHANGE2)/tree/constraints/rop_top.func.sdc
-$(TOP_A1_CHANGE2)/final.odb: $(TOP_A1)/final.odb $(TOP_A1_CHANGE2)/stamps/eco.hash $(TOP_A1_CHANGE2)/stamps/eco_sdc.hash
+$(TOP_A1_CHANGE2)/final.odb: $(TOP_A1)/final.odb $(TOP_A1_CHANGE2)/stamps/eco.hash $(TOP_A1_CHANGE2)/stamps/eco_sdc.hash \
+  $(SLICE_A1)/abstract/rop_slice.lef
 	@mkdir -p $(TOP_A1_CHANGE2)/logs
 	@echo "== rop_top A1 eco_change2"
-	@LEVEL=rop_top BUILD_DIR=$(TOP_A1_CHANGE2) ECO_CHANGE=change2 ECO_START=$(TOP_A1)/final.odb THREADS=$(THREADS) \
-	  SDC_FUNC=$(TOP_A1_CHANGE2)/tree/constraints/rop_top.func.sdc \
-	  $(OPENROAD) flow/stages/eco.tcl > $(TOP_A1_CHANGE2)/logs/eco_change2.log 2>&1 \
-	  || (tail -25 $(TOP_A1_CHANGE2)/logs/eco_change2.log; exit 1)
+	@export LEVEL=rop_top BUILD_DIR=$(TOP_A1_CHANGE2) ECO_CHANGE=change2 ECO_START=$(TOP_A1)/final.odb \
+	  THREADS=$(THREADS) SDC_FUNC=$(TOP_A1_CHANGE2)/tree/constraints/rop_top.func.sdc SLICE_VIEWS=$(SLICE_A1)/abstract; \
+	$(TIMED) rop_top_a1_change2/eco_change2 --slot large:2 -- $(OPENROAD) flow/stages/eco.tcl \
+	  > $(TOP_A1_CHANGE2)/logs/eco_change2.log 2>&1 && echo "changed nets" > $(TOP_A1_CHANGE2)/route_mode.txt \
+	  || { tail -5 $(TOP_A1_CHANGE2)/logs/eco_change2.log; \
+	    echo "== rop_top A1 eco_change2: the route of the changed nets failed, the whole top is routed again"; \
+	    ECO_ROUTE_ALL=1 $(TIMED) rop_top_a1_change2/eco_change2_whole --slot large:2 -- $(OPENROAD) flow/stages/eco.tcl \
+	      > $(TOP_A1_CHANGE2)/logs/eco_change2_whole.log 2>&1 && echo "whole top" > $(TOP_A1_CHANGE2)/route_mode.txt \
+	    || { tail -25 $(TOP_A1_CHANGE2)/logs/eco_change2_whole.log; exit 1; }; }
 	@echo "== rop_top A1 change2 gds"
-	@$(PYTHON_EXE) scripts/flow/gds.py rop_top $(TOP_A1_CHANGE2) > $(TOP_A1_CHANGE2)/logs/gds.log 2>&1 \
+	@$(TIMED) rop_top_a1_change2/gds -- $(PYTHON_EXE) scripts/flow/gds.py rop_top $(TOP_A1_CHANGE2) > $(TOP_A1_CHANGE2)/logs/gds.log 2>&1 \
 	  || (tail -25 $(TOP_A1_CHANGE2)/logs/gds.log; exit 1)
 
 .PHONY: eco-top eco-top-change2
@@ -398,32 +425,57 @@ check-spares: $(SLICE)/final.odb $(TOP)/final.odb
 	$(call run,rop_top,scripts/check_spares.tcl,check_spares,STAGE=final)
 	@grep -E "^(ok|FAIL) " $(TOP)/logs/check_spares.log
 
-# flat timing across the hierarchy, both modes at SS and FF
+# flat timing across the hierarchy, both modes at SS and FF: A0, and A1
+# with and without Change 2 on the A1 slice's netlist and parasitics
 FLAT_RUNS := func_SS func_FF shift_SS shift_FF
-flat-timing: $(SLICE)/final.odb $(TOP)/final.odb
+# $(call flat,TOP,SLICE)
+define flat
 	@mkdir -p $(BUILD)/flat
 	@failed=0; for run in $(FLAT_RUNS); do \
-	  MODE=$${run%_*} CORNER=$${run#*_} sta -no_init -no_splash -exit scripts/flat/flat_timing.tcl \
-	    > $(BUILD)/flat/$$run.log 2>&1 || failed=1; \
-	  grep -E "^(ok|FAIL) " $(BUILD)/flat/$$run.log || { echo "FAIL flat $$run: no result"; failed=1; }; \
+	  log=$(BUILD)/flat/$$([ $(1) = rop_top ] || echo $(1)_)$$run.log; \
+	  TOP=$(1) SLICE=$(2) MODE=$${run%_*} CORNER=$${run#*_} $(TIMED) flat/$(1)_$$run -- \
+	    sta -no_init -no_splash -exit scripts/flat/flat_timing.tcl > $$log 2>&1 || failed=1; \
+	  grep -E "^(ok|FAIL) " $$log || { echo "FAIL flat $(1) $$run: no result"; failed=1; }; \
 	done; exit $$failed
+endef
+.PHONY: flat-timing-a1
+flat-timing: $(SLICE)/final.odb $(TOP)/final.odb
+	$(call flat,rop_top,rop_slice)
+flat-timing-a1: $(SLICE_A1)/final.odb $(TOP_A1)/final.odb $(TOP_A1_CHANGE2)/final.odb
+	$(call flat,rop_top_a1,rop_slice_a1)
+	$(call flat,rop_top_a1_change2,rop_slice_a1)
 
-# Every level from a clean checkout to GDS, A1 of both levels, the sign-off
-# command at each level (slice first, as the top's run reads the slice's),
-# then the project's own checks. Each step runs even when one before it failed.
+# The release run: every level from a clean checkout to GDS, A1 of both
+# levels, the sign-off command on each configuration and the project's own
+# checks, in one make, with the steps that don't wait on each other side by
+# side (SIGNOFF_JOBS at once, and at most two of the top's sign-off runs and
+# Change 2's ECO, which take up to 15 and 28 GB). Each step runs
+# even when another failed. The runs apply the release bars, so each run's
+# figures are compared with runs/signoff.csv; make record writes that file
+# again after a change that moves them.
 # A sign-off run that ends in SIGNOFF PASS leaves a mark (build/signoff/NAME.pass)
-# that stands while its databases and the content of every tracked file but
-# the records and documents (configurations, limits, RTL, benches,
-# constraints, flow) stay as they were, so that a make stopped part way does
-# not run it again; any other verdict leaves none. SIGNOFF_ARGS go to each
-# run, e.g. "-j 14 --record".
-SIGNOFF_ARGS ?=
+# that stands while its databases, its arguments, runs/signoff.csv and the
+# content of every tracked file but the records and documents stay as they
+# were, so that a make stopped part way does not run it again; any other
+# verdict leaves none.
+SIGNOFF_ARGS ?= --release
+SIGNOFF_JOBS ?= 4
 SIGNOFF := signoff
 SIGNOFF_CONFIGS := rop_slice rop_top rop_slice_a1 rop_top_a1 rop_top_a1_change2
+SIGNOFF_CHECKS := check-final check-spares check-ir-top flat-timing flat-timing-a1 fourstate scan-flush
 SIGNOFF_DONE := $(BUILD)/signoff
+# cores of each run: the slices' beside the top's stages, two top runs at once
+SIGNOFF_CORES_rop_slice := 4
+SIGNOFF_CORES_rop_slice_a1 := 4
+SIGNOFF_CORES_rop_top := 7
+SIGNOFF_CORES_rop_top_a1 := 7
+SIGNOFF_CORES_rop_top_a1_change2 := 7
+SIGNOFF_SLOT_rop_top := --slot large:2
+SIGNOFF_SLOT_rop_top_a1 := --slot large:2
+SIGNOFF_SLOT_rop_top_a1_change2 := --slot large:2
 
 $(SIGNOFF_DONE)/stamps/%.hash: FORCE
-	@$(STAMP) $@ $(shell git ls-files -- . ':!runs' ':!doc' ':!README.md')
+	@$(STAMP) $@ $(shell git ls-files -- . ':!runs' ':!doc' ':!README.md') runs/signoff.csv -- "ARGS=$(SIGNOFF_ARGS)"
 # The A1 runs read the patched copies: their marks hang on the copies'
 # content, documents left out, since a copy is laid again on any change.
 $(SLICE_A1)/stamps/copy.hash: $(SLICE_A1)/rtl/.patched FORCE
@@ -435,25 +487,101 @@ $(TOP_A1_CHANGE2)/stamps/copy.hash: $(TOP_A1_CHANGE2)/tree/.patched FORCE
 $(SIGNOFF_DONE)/rop_slice.pass: $(SLICE)/final.odb $(SLICE)/abstract/rop_slice.lef
 $(SIGNOFF_DONE)/rop_top.pass: $(TOP)/final.odb $(SIGNOFF_DONE)/rop_slice.pass
 $(SIGNOFF_DONE)/rop_slice_a1.pass: $(SLICE_A1)/final.odb $(SLICE_A1)/stamps/copy.hash
-$(SIGNOFF_DONE)/rop_top_a1.pass: $(TOP_A1)/final.odb $(TOP_A1)/stamps/copy.hash $(SIGNOFF_DONE)/rop_slice_a1.pass
-$(SIGNOFF_DONE)/rop_top_a1_change2.pass: $(TOP_A1_CHANGE2)/final.odb $(TOP_A1_CHANGE2)/stamps/copy.hash \
+$(SIGNOFF_DONE)/rop_top_a1.pass: $(TOP_A1)/final.odb $(TOP_A1)/stamps/copy.hash $(SLICE_A1)/abstract/rop_slice.lef \
   $(SIGNOFF_DONE)/rop_slice_a1.pass
+$(SIGNOFF_DONE)/rop_top_a1_change2.pass: $(TOP_A1_CHANGE2)/final.odb $(TOP_A1_CHANGE2)/stamps/copy.hash \
+  $(SLICE_A1)/abstract/rop_slice.lef $(SIGNOFF_DONE)/rop_slice_a1.pass
 $(SIGNOFF_DONE)/%.pass: $(SIGNOFF_DONE)/stamps/%.hash
 	@rm -f $@
-	@echo "== signoff run $(SIGNOFF_ARGS) signoff/$*.toml"
-	@$(SIGNOFF) run $(SIGNOFF_ARGS) signoff/$*.toml > $(SIGNOFF_DONE)/$*.out 2>&1; status=$$?; \
-	  tail -1 $(SIGNOFF_DONE)/$*.out; \
-	  if [ $$status -eq 0 ] && tail -1 $(SIGNOFF_DONE)/$*.out | grep -q "^SIGNOFF PASS"; then touch $@; else exit 1; fi
+	@echo "== signoff run $(SIGNOFF_ARGS) -j $(SIGNOFF_CORES_$*) signoff/$*.toml"
+	@$(TIMED) signoff/$* $(SIGNOFF_SLOT_$*) -- $(SIGNOFF) run $(SIGNOFF_ARGS) -j $(SIGNOFF_CORES_$*) signoff/$*.toml \
+	  > $(SIGNOFF_DONE)/$*.out 2>&1; status=$$?; \
+	  echo "signoff/$*.toml: $$(tail -1 $(SIGNOFF_DONE)/$*.out)"; \
+	  if [ $$status -eq 0 ] && tail -1 $(SIGNOFF_DONE)/$*.out | grep -q "^SIGNOFF PASS"; then touch $@; \
+	  else echo "signoff run signoff/$*.toml" >> $(SIGNOFF_DONE)/failed; exit 1; fi
 
-signoff: final-slice abstract-slice final-top eco-slice eco-top eco-top-change2
-	@failed=""; \
-	for config in $(SIGNOFF_CONFIGS); do \
-	  $(MAKE) --no-print-directory $(SIGNOFF_DONE)/$$config.pass || failed="$$failed; signoff run signoff/$$config.toml"; \
-	done; \
-	for step in check-final check-spares check-ir-top flat-timing fourstate scan-flush; do \
-	  echo "== make $$step"; $(MAKE) --no-print-directory $$step || failed="$$failed; make $$step"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+# the project's checks, each once what it reads is built
+$(SIGNOFF_DONE)/check-final.done $(SIGNOFF_DONE)/check-spares.done $(SIGNOFF_DONE)/scan-flush.done: \
+  $(SLICE)/final.odb $(TOP)/final.odb
+$(SIGNOFF_DONE)/check-ir-top.done $(SIGNOFF_DONE)/flat-timing.done: $(SIGNOFF_DONE)/rop_slice.pass \
+  $(SIGNOFF_DONE)/rop_top.pass
+$(SIGNOFF_DONE)/flat-timing-a1.done: $(SIGNOFF_DONE)/rop_slice_a1.pass $(SIGNOFF_DONE)/rop_top_a1.pass \
+  $(SIGNOFF_DONE)/rop_top_a1_change2.pass
+$(SIGNOFF_DONE)/%.done: FORCE
+	@rm -f $@
+	@mkdir -p $(SIGNOFF_DONE)/checks
+	@echo "== make $*"
+	@$(TIMED) check/$* -- $(MAKE) --no-print-directory $* > $(SIGNOFF_DONE)/checks/$*.log 2>&1; status=$$?; \
+	  grep -E "^(ok|FAIL) " $(SIGNOFF_DONE)/checks/$*.log; \
+	  if [ $$status -eq 0 ]; then touch $@; \
+	  else tail -5 $(SIGNOFF_DONE)/checks/$*.log; echo "make $*" >> $(SIGNOFF_DONE)/failed; exit 1; fi
+
+# records and hand-off of the release: each level's worst paths by clock
+# group and endpoint kind, the top's floorplan picture, each revision's
+# hand-off views, and A1's layers against A0's
+SIGNOFF_REPORTS := $(foreach config,$(SIGNOFF_CONFIGS),endpoint-paths-$(config)) floorplan-image \
+  handoff-rop_slice-A0 handoff-rop_slice-A1 handoff-rop_top-A0 handoff-rop_top-A1 handoff-rop_top-A1_change2 \
+  layer-compare-rop_slice layer-compare-rop_top_a1 layer-compare-rop_top_a1_change2
+$(foreach config,$(SIGNOFF_CONFIGS),$(eval $(SIGNOFF_DONE)/endpoint-paths-$(config).done: $(SIGNOFF_DONE)/$(config).pass))
+$(SIGNOFF_DONE)/floorplan-image.done: $(TOP)/final.odb
+$(SIGNOFF_DONE)/handoff-rop_slice-A0.done: $(SIGNOFF_DONE)/rop_slice.pass
+$(SIGNOFF_DONE)/handoff-rop_slice-A1.done: $(SIGNOFF_DONE)/rop_slice_a1.pass
+$(SIGNOFF_DONE)/handoff-rop_top-A0.done: $(SIGNOFF_DONE)/rop_top.pass
+$(SIGNOFF_DONE)/handoff-rop_top-A1.done: $(SIGNOFF_DONE)/rop_top_a1.pass
+$(SIGNOFF_DONE)/handoff-rop_top-A1_change2.done: $(SIGNOFF_DONE)/rop_top_a1_change2.pass
+$(SIGNOFF_DONE)/layer-compare-rop_slice.done: $(SLICE)/final.odb $(SLICE_A1)/final.odb
+$(SIGNOFF_DONE)/layer-compare-rop_top_a1.done: $(TOP)/final.odb $(TOP_A1)/final.odb
+$(SIGNOFF_DONE)/layer-compare-rop_top_a1_change2.done: $(TOP)/final.odb $(TOP_A1_CHANGE2)/final.odb
+
+.PHONY: floorplan-image handoff-rop_slice-A0 handoff-rop_slice-A1 handoff-rop_top-A0 handoff-rop_top-A1 \
+  handoff-rop_top-A1_change2 layer-compare-rop_slice layer-compare-rop_top_a1 layer-compare-rop_top_a1_change2
+endpoint-paths-%:
+	@$(PYTHON_EXE) scripts/report/endpoint_paths.py $* --output $(BUILD)/endpoint_paths/$*.rst
+floorplan-image:
+	@$(PYTHON_EXE) scripts/report/floorplan_image.py $(TOP)/final.odb $(TOP)/floorplan.png
+handoff-rop_slice-A0:
+	@$(MAKE) --no-print-directory handoff LEVEL=rop_slice REVISION=A0
+handoff-rop_slice-A1:
+	@$(MAKE) --no-print-directory handoff LEVEL=rop_slice REVISION=A1 HANDOFF_FROM=$(SLICE_A1) \
+	  HANDOFF_SIGNOFF=$(SIGNOFF_DONE)/rop_slice_a1
+handoff-rop_top-A0:
+	@$(MAKE) --no-print-directory handoff LEVEL=rop_top REVISION=A0
+handoff-rop_top-A1:
+	@$(MAKE) --no-print-directory handoff LEVEL=rop_top REVISION=A1 HANDOFF_FROM=$(TOP_A1) \
+	  HANDOFF_SIGNOFF=$(SIGNOFF_DONE)/rop_top_a1 HANDOFF_SLICE_VIEWS=$(SLICE_A1)/abstract
+handoff-rop_top-A1_change2:
+	@$(MAKE) --no-print-directory handoff LEVEL=rop_top REVISION=A1_change2 HANDOFF_FROM=$(TOP_A1_CHANGE2) \
+	  HANDOFF_SIGNOFF=$(SIGNOFF_DONE)/rop_top_a1_change2 HANDOFF_SLICE_VIEWS=$(SLICE_A1)/abstract
+layer-compare-rop_slice:
+	@$(MAKE) --no-print-directory layer-compare LEVEL=rop_slice
+layer-compare-rop_top_a1:
+	@$(MAKE) --no-print-directory layer-compare LEVEL=rop_top A1=$(TOP_A1)/final.gds COMPARE_NAME=rop_top_a1
+layer-compare-rop_top_a1_change2:
+	@$(MAKE) --no-print-directory layer-compare LEVEL=rop_top A1=$(TOP_A1_CHANGE2)/final.gds \
+	  COMPARE_NAME=rop_top_a1_change2
+
+.PHONY: signoff-steps signoff-runs record
+signoff-steps: $(foreach config,$(SIGNOFF_CONFIGS),$(SIGNOFF_DONE)/$(config).pass) \
+  $(foreach step,$(SIGNOFF_CHECKS) $(SIGNOFF_REPORTS),$(SIGNOFF_DONE)/$(step).done)
+signoff-runs: $(foreach config,$(SIGNOFF_CONFIGS),$(SIGNOFF_DONE)/$(config).pass)
+
+# The machine's used memory is logged every 30 s beside the steps' own peaks.
+signoff:
+	@mkdir -p $(SIGNOFF_DONE)
+	@rm -f $(SIGNOFF_DONE)/failed
+	@echo "== make signoff $$(date -u +%FT%TZ), commit $$(git rev-parse --short HEAD), THREADS=$(THREADS)"
+	@( while sleep 30; do echo "$$(date -u +%FT%TZ) $$(free -m | awk '/^Mem:/ {print $$3}')"; done ) \
+	  >> $(BUILD)/memory.log & sampler=$$!; \
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) signoff-steps; status=$$?; \
+	kill $$sampler; \
+	echo "== make signoff ended $$(date -u +%FT%TZ), status $$status"; \
+	if [ -s $(SIGNOFF_DONE)/failed ]; then echo "failed: $$(paste -sd ';' $(SIGNOFF_DONE)/failed)"; fi; \
+	exit $$status
+
+# runs/signoff.csv from one run of each configuration, after a change that
+# moves the figures; the commit that lands the file names the change
+record:
+	@$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) signoff-runs SIGNOFF_ARGS=--record
 
 # The placed database is build/rop_slice/3_1_global.odb, which CI also hands
 # to signoff run --early.
@@ -497,6 +625,9 @@ HANDOFF_PARASITICS ?= spef
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 HANDOFF_OPENROAD := openroad -no_init -no_splash -exit -threads $(HANDOFF_THREADS)
+# an A1 top's views are timed on the A1 slice's, e.g. HANDOFF_SLICE_VIEWS=build/rop_slice_a1/abstract
+HANDOFF_SLICE_VIEWS ?=
+HANDOFF_ENV := $(if $(HANDOFF_SLICE_VIEWS),SLICE_VIEWS=$(HANDOFF_SLICE_VIEWS))
 
 .PHONY: handoff
 handoff: $(KIT_LIB_DIR)/.unpacked
@@ -519,14 +650,14 @@ handoff: $(KIT_LIB_DIR)/.unpacked
 	@for corner in $(HANDOFF_CORNERS); do \
 	  echo "== handoff $(LEVEL) Liberty $$corner"; \
 	  LEVEL=$(LEVEL) BUILD_DIR=$(HANDOFF_FROM) HANDOFF_DIR=$(HANDOFF_OUT) CORNER=$$corner THREADS=$(HANDOFF_THREADS) \
-	    PARASITICS=$(HANDOFF_PARASITICS) \
+	    PARASITICS=$(HANDOFF_PARASITICS) $(HANDOFF_ENV) \
 	    $(HANDOFF_OPENROAD) scripts/handoff/liberty.tcl > $(HANDOFF_OUT)/logs/liberty_$$corner.log 2>&1 \
 	    || { tail -20 $(HANDOFF_OUT)/logs/liberty_$$corner.log; echo "FAIL handoff: Liberty $$corner"; exit 1; }; \
 	done
 	@for mode in $(HANDOFF_MODES); do \
 	  echo "== handoff $(LEVEL) SDC $$mode"; \
 	  LEVEL=$(LEVEL) BUILD_DIR=$(HANDOFF_FROM) HANDOFF_DIR=$(HANDOFF_OUT) MODE=$$mode THREADS=$(HANDOFF_THREADS) \
-	    $(HANDOFF_OPENROAD) scripts/handoff/constraints.tcl > $(HANDOFF_OUT)/logs/sdc_$$mode.log 2>&1 \
+	    $(HANDOFF_ENV) $(HANDOFF_OPENROAD) scripts/handoff/constraints.tcl > $(HANDOFF_OUT)/logs/sdc_$$mode.log 2>&1 \
 	    || { tail -20 $(HANDOFF_OUT)/logs/sdc_$$mode.log; echo "FAIL handoff: SDC $$mode"; exit 1; }; \
 	done
 	@commit=$$(git rev-parse --short HEAD) && cd $(HANDOFF_OUT) && missing=0 && \
@@ -538,6 +669,7 @@ handoff: $(KIT_LIB_DIR)/.unpacked
 	test $$missing = 0 && \
 	sha256sum $(LEVEL).* $(LEVEL)_* > SHA256SUMS && \
 	{ echo "level $(LEVEL)"; echo "revision $(REVISION)"; echo "database $(abspath $(HANDOFF_FROM))/final.odb"; \
-	  echo "parasitics $(abspath $(HANDOFF_SIGNOFF))/parasitics"; echo "Liberty on $(HANDOFF_PARASITICS)"; echo "commit $$commit"; } > SOURCES && \
+	  echo "parasitics $(abspath $(HANDOFF_SIGNOFF))/parasitics"; echo "Liberty on $(HANDOFF_PARASITICS)"; \
+	  echo "slice views $(if $(HANDOFF_SLICE_VIEWS),$(HANDOFF_SLICE_VIEWS),from the level's setup)"; echo "commit $$commit"; } > SOURCES && \
 	ls -l $(LEVEL).* $(LEVEL)_* | awk '{printf "  %-28s %12d bytes\n", $$9, $$5}' && \
 	echo "ok handoff $(LEVEL) $(REVISION): $(HANDOFF_OUT)"

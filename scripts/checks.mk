@@ -10,7 +10,7 @@
 #                      place, clock, chain and use; SPARE_FROM is the build
 #                      folder read, SPARE_OUT the tables' folder and SPARE_RUNS
 #                      names the runs (rop_slice=S16 rop_top=T23)
-#   make layer-compare LEVEL=rop_slice [A0=...] [A1=...]
+#   make layer-compare LEVEL=rop_slice [A0=...] [A1=...] [COMPARE_NAME=...]
 #                      A1's GDS against A0's, layer by layer, failing on a
 #                      difference outside the interconnect and via layers;
 #                      COMPARE_FLAGS=--flat skips the cell-by-cell pass
@@ -26,6 +26,7 @@ A1 ?= $(BUILD)/$(LEVEL)_a1/final.gds
 COMPARE_TILE ?= 20
 COMPARE_THREADS ?= 2
 COMPARE_FLAGS ?=
+COMPARE_NAME ?= $(LEVEL)
 
 .PHONY: fourstate scan-flush check-ir-top spare-inventory layer-compare
 
@@ -68,4 +69,4 @@ layer-compare:
 	@test -n "$(LEVEL)" || { echo "FAIL layer compare: give LEVEL=rop_slice or LEVEL=rop_top"; exit 1; }
 	@mkdir -p $(BUILD)/checks
 	@set -o pipefail; $(PYTHON_EXE) scripts/layer_compare.py $(LEVEL) $(A0) $(A1) \
-	  --tile $(COMPARE_TILE) --threads $(COMPARE_THREADS) $(COMPARE_FLAGS) | tee $(BUILD)/checks/layer_compare_$(LEVEL).log
+	  --tile $(COMPARE_TILE) --threads $(COMPARE_THREADS) $(COMPARE_FLAGS) | tee $(BUILD)/checks/layer_compare_$(COMPARE_NAME).log
