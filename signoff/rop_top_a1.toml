@@ -35,17 +35,16 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
 lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib"
 model = ["tb/models/fakeregfile_128x64.sv"]
 
-# hardened slice, eight copies, A1 with Change 1. Its layout is the A1
-# slice's, and its LEF and timing views stay A0's (S16), since Change 1 keeps
-# the slice's pins, ports and clock tree.
+# hardened slice, eight copies, A1 with Change 1, on the A1 slice's own
+# LEF and timing views (make abstract-slice-a1)
 [[macro]]
 name = "rop_slice"
-lef = "build/rop_slice/abstract/rop_slice.lef"
+lef = "build/rop_slice_a1/abstract/rop_slice.lef"
 gds = "build/rop_slice_a1/final.gds"
 # Each copy counts with the power of the A1 slice's own sign-off run, which
 # must pass on the same GDS (signoff/rop_slice_a1.toml).
 report = "build/signoff/rop_slice_a1/report.json"
-lib = { slow = "build/rop_slice/abstract/rop_slice_SS.lib", typical = "build/rop_slice/abstract/rop_slice_TT.lib", fast = "build/rop_slice/abstract/rop_slice_FF.lib" }
+lib = { slow = "build/rop_slice_a1/abstract/rop_slice_SS.lib", typical = "build/rop_slice_a1/abstract/rop_slice_TT.lib", fast = "build/rop_slice_a1/abstract/rop_slice_FF.lib" }
 model = [
   "build/rop_top_a1/tree/rtl/rop_bitmap.sv",
   "build/rop_top_a1/tree/rtl/rop_intake.sv",

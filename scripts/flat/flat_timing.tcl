@@ -1,17 +1,21 @@
 # Flat timing of the block across the hierarchy, in OpenSTA:
-#   MODE=func|shift CORNER=SS|FF sta -no_init -exit scripts/flat/flat_timing.tcl
+#   MODE=func|shift CORNER=SS|FF [TOP=rop_top_a1 SLICE=rop_slice_a1] \
+#     sta -no_init -exit scripts/flat/flat_timing.tcl
 # Both levels' final netlists are linked into one design, the top's SPEF of
 # the corner from its sign-off run is read for the top and the slice's for
 # each of the eight copies by its instance path, and the top's constraints of
 # the mode are applied as sign-off applies them; so both sign-off runs come
-# first. Exits non-zero on a negative setup or hold slack or when anything is
-# missing.
+# first. TOP and SLICE name the configurations (A0's by default), whose
+# build folders and sign-off runs are read. Exits non-zero on a negative
+# setup or hold slack or when anything is missing.
 
 set mode $::env(MODE)
 set corner $::env(CORNER)
 set kit_lib_dir $::env(KIT_LIB_DIR)
 set kit_dir $::env(FLOW_HOME)/platforms/asap7
-set out build/flat
+set top [expr {[info exists ::env(TOP)] ? $::env(TOP) : "rop_top"}]
+set slice [expr {[info exists ::env(SLICE)] ? $::env(SLICE) : "rop_slice"}]
+set out [expr {$top eq "rop_top" ? "build/flat" : "build/flat/$top"}]
 file mkdir $out
 
 proc need {path} {
@@ -23,7 +27,7 @@ proc need {path} {
 }
 
 # the mode's constraints as sign-off's configuration lists them
-set configuration [need signoff/rop_top.toml]
+set configuration [need signoff/$top.toml]
 if {[catch {exec python3 -c {
 import sys, tomllib
 modes = tomllib.load(open(sys.argv[1], "rb"))["mode"]
@@ -69,14 +73,14 @@ foreach vt {L R SL} {
 }
 read_liberty [need $kit_dir/lib/NLDM/fakeregfile_128x64.lib]
 
-read_verilog [need build/rop_slice/final.v]
-read_verilog [need build/rop_top/final.v]
+read_verilog [need build/$slice/final.v]
+read_verilog [need build/$top/final.v]
 link_design rop_top
 
 # Sign-off's own extraction at the corner, from each level's sign-off run
-read_spef [need build/signoff/rop_top/parasitics/$corner.spef]
-foreach slice [get_cells u_slice*] {
-  read_spef -path [get_full_name $slice] [need build/signoff/rop_slice/parasitics/$corner.spef]
+read_spef [need build/signoff/$top/parasitics/$corner.spef]
+foreach copy [get_cells u_slice*] {
+  read_spef -path [get_full_name $copy] [need build/signoff/$slice/parasitics/$corner.spef]
 }
 
 # The top's constraints of the mode, with the variables that sign-off sets,
@@ -140,8 +144,8 @@ report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -d
 set setup [expr {[sta::worst_slack_cmd max]}]
 set hold [expr {[sta::worst_slack_cmd min]}]
 set tns [expr {[sta::total_negative_slack_cmd max]}]
-set line [format "flat %s %s: setup %.1f ps (%d endpoints), TNS %.1f ps, hold %.1f ps (%d endpoints)" \
-  $mode $corner [sta::time_sta_ui $setup] [sta::endpoint_violation_count max] [sta::time_sta_ui $tns] \
+set line [format "flat %s %s %s: setup %.1f ps (%d endpoints), TNS %.1f ps, hold %.1f ps (%d endpoints)" \
+  $top $mode $corner [sta::time_sta_ui $setup] [sta::endpoint_violation_count max] [sta::time_sta_ui $tns] \
   [sta::time_sta_ui $hold] [sta::endpoint_violation_count min]]
 puts $line
 set stream [open $out/${mode}_${corner}.summary w]

@@ -1,5 +1,6 @@
 # Hand-off constraints of one mode, with the port budgets' reference pins resolved
 source flow/lib/load.tcl
+source flow/lib/slice_views.tcl
 set_thread_count $::env(THREADS)
 
 set mode $::env(MODE)

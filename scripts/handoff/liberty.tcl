@@ -1,5 +1,6 @@
 # Hand-off timing view of one corner, and the LEF with the SS view
 source flow/lib/load.tcl
+source flow/lib/slice_views.tcl
 set_thread_count $::env(THREADS)
 
 set corner $::env(CORNER)
