@@ -7,10 +7,10 @@
 # Each lookup stops the stage when it finds nothing, or more than it should.
 set block [ord::get_db_block]
 
-# The whole top is routed again in detail along its guides after the spares
-# are wired in (flow/stages/eco.tcl): a detailed route of the changed nets
-# beside the kept wires did not converge on the top.
-set eco_route_all 1
+# Only the changed nets are routed again, beside every other net's wires
+# held as fixed shapes (flow/stages/eco.tcl, flow/lib/hold_wires.tcl).
+set eco_route_changed 1
+set eco_hold_kept_wires 1
 
 # Bus bits keep escaped brackets in the database, so names are matched
 # without the escapes.

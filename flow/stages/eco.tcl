@@ -3,6 +3,7 @@
 # routed again, then the new revision's database, DEF, netlist and GDS views.
 # ECO_START is the routed database of the revision before.
 source flow/lib/load.tcl
+source flow/lib/slice_views.tcl
 source flow/lib/report.tcl
 
 set change $::env(ECO_CHANGE)
@@ -112,6 +113,14 @@ proc check_chain_link {inst_name net} {
 
 # The settings may look nets up in A0's database, so they are read after it.
 source flow/$level/eco_$change.tcl
+
+# ECO_ROUTE_ALL=1 routes the whole level again in detail, whatever the
+# settings say, as the fallback of a route of the changed nets alone
+if {[info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL)} {
+  set eco_route_all 1
+  set eco_route_changed 0
+  set eco_hold_kept_wires 0
+}
 
 # A spare flop in the table names its existing QN net, which keeps its chain
 # link and gains the new loads, and its D is the only pin it moves to.
@@ -276,13 +285,147 @@ if {[info exists eco_route_all] && $eco_route_all} {
   utl::info FLW 165 "ECO $change: wires of $destroyed nets removed for a whole detailed route, $unguided nets without guides"
 }
 
+# A level that sets eco_route_changed routes only the nets that lost their
+# wires. The routed database keeps the global route's guides of every net,
+# and the detailed router takes each net with guides as a net to route, so
+# every other net's guides are cleared and its wires stay as they are.
+proc clear_untouched_guides {} {
+  global touched neighbours
+  set cleared 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [dict exists $touched [$net getName]] || [dict exists $neighbours [$net getName]]} continue
+    if {[llength [$net getGuides]]} {
+      $net clearGuides
+      incr cleared
+    }
+  }
+  utl::info FLW 167 "ECO: guides of $cleared untouched nets cleared, [dict size $touched] nets to route"
+}
+
+set route_changed [expr {[info exists eco_route_changed] && $eco_route_changed}]
+set hold_kept [expr {$route_changed && [info exists eco_hold_kept_wires] && $eco_hold_kept_wires}]
+if {$hold_kept} {
+  source flow/lib/hold_wires.tcl
+}
+
+# Kept nets that share a global-route cell with a changed net stay free
+# beside it: the router checks some rules (corner spacing) only between
+# wires that it may move, so a changed net routed against held wires broke
+# them there (record top_16_change2_route).
+set neighbours [dict create]
+proc find_neighbours {} {
+  global touched neighbours
+  set cells [dict create]
+  dict for {name net} $touched {
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      dict set cells "[$box xMin] [$box yMin]" 1
+    }
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [dict exists $touched [$net getName]] || [$net getWire] eq "NULL"} continue
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      if {[dict exists $cells "[$box xMin] [$box yMin]"]} {
+        dict set neighbours [$net getName] $net
+        break
+      }
+    }
+  }
+  utl::info FLW 175 "ECO: [dict size $neighbours] kept nets share a routing cell with a changed net"
+}
+
+# The changed nets and their neighbours are routed in a session of their own
+# on this block's DEF, with every other net's wires held, and the wires that
+# changed come back from its DEF.
+proc route_beside_held_wires {} {
+  global build change touched neighbours
+  set scratch $build/eco_${change}_route
+  file mkdir $scratch
+  set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+  write_def $scratch/edited.def
+  write_guides $scratch/changed.guide
+  set nets $scratch/free_nets.txt
+  set stream [open $nets w]
+  puts $stream [join [lsort [concat [dict keys $touched] [dict keys $neighbours]]] \n]
+  close $stream
+  exec python3 scripts/flow/def_routes.py $scratch/edited.def $nets $scratch/kept.routes
+  exec python3 scripts/flow/def_routes.py $scratch/edited.def $nets $scratch/free_before.routes --only
+  if {[catch {exec env ECO_SCRATCH=$scratch openroad -no_init -exit -threads $threads \
+      flow/stages/eco_route.tcl > $scratch/route.log 2>@1} message]} {
+    error "ECO $change: the route beside held wires stopped ($scratch/route.log): [lindex [split $message \n] end]"
+  }
+  file copy -force $scratch/drc.rpt $build/reports/eco_${change}_drc.rpt
+  exec python3 scripts/flow/def_routes.py $scratch/routed.def $nets $scratch/free_after.routes --only
+
+  # the changed nets, and each neighbour whose wires the router moved
+  set before [dict create]
+  set stream [open $scratch/free_before.routes]
+  while {[gets $stream line] >= 0} {
+    dict set before [lindex [split $line " "] 0] $line
+  }
+  close $stream
+  set moved {}
+  set in [open $scratch/free_after.routes]
+  set out [open $scratch/changed.routes w]
+  while {[gets $in line] >= 0} {
+    set name [lindex [split $line " "] 0]
+    set net [find_def_net $name]
+    if {[dict exists $touched [$net getName]]} {
+      puts $out $line
+    } elseif {![dict exists $before $name] || [dict get $before $name] ne $line} {
+      puts $out $line
+      lappend moved [$net getName]
+    }
+  }
+  close $in
+  close $out
+  set stream [open $build/reports/eco_${change}_moved_nets.txt w]
+  puts $stream "# kept nets whose wires the router moved, generated by flow/stages/eco.tcl"
+  puts $stream [join $moved \n]
+  close $stream
+  utl::info FLW 176 "ECO: [llength $moved] of [dict size $neighbours] neighbouring kept nets moved by the router"
+  set encoded [encode_wires $scratch/changed.routes]
+  set unrouted {}
+  dict for {name net} $touched {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+      lappend unrouted $name
+    }
+  }
+  if {[llength $unrouted]} {
+    error "ECO $change: [llength $unrouted] changed nets without wires after the route: $unrouted"
+  }
+}
+
+proc write_touched {} {
+  global touched build level change
+  set stream [open $build/reports/eco_${change}_nets.txt w]
+  puts $stream "# nets routed again by $level $change, generated by flow/stages/eco.tcl"
+  puts $stream [join [lsort [dict keys $touched]] \n]
+  close $stream
+}
+
+# ECO_ROUTE_ITERATIONS cuts the route short, for a marker report
+set end_iteration [expr {[info exists ::env(ECO_ROUTE_ITERATIONS)] ? $::env(ECO_ROUTE_ITERATIONS) : 64}]
+
 # The router can stop on a pin of an untouched net that it finds no access
 # point for (DRT-1231). That cell's nets then lose their wires too, and the
 # route starts again, at most three times.
 for {set attempt 1} {1} {incr attempt} {
+  if {$route_changed} {
+    write_touched
+    if {$hold_kept} {
+      find_neighbours
+    }
+    clear_untouched_guides
+  }
+  if {$hold_kept} {
+    route_beside_held_wires
+    break
+  }
   utl::teeStringBegin
-  set failed [catch {detailed_route \
-    -output_drc $build/reports/eco_${change}_drc.rpt -droute_end_iter 64 -verbose 1 -or_seed 1} message]
+  set failed [catch {detailed_route -output_drc $build/reports/eco_${change}_drc.rpt \
+    -droute_end_iter $end_iteration -verbose 1 -or_seed 1} message]
   set log [utl::teeStringEnd]
   if {!$failed} break
   if {$attempt == 3 || ![regexp {Pin (\S+)/\S+ does not have access point} $log -> inst_name]} {
@@ -295,7 +438,6 @@ for {set attempt 1} {1} {incr attempt} {
   global_route -end_incremental
 }
 check_antennas -report_file $build/reports/eco_${change}_antenna.rpt
-
 # Fill stays as A0 placed it, since no cell moves.
 check_placement -verbose
 save_stage final
