@@ -347,15 +347,11 @@ $(TOP_A1_CHANGE2)/final.odb: $(TOP_A1)/final.odb $(TOP_A1_CHANGE2)/stamps/eco.ha
   $(SLICE_A1)/abstract/rop_slice.lef
 	@mkdir -p $(TOP_A1_CHANGE2)/logs
 	@echo "== rop_top A1 eco_change2"
-	@export LEVEL=rop_top BUILD_DIR=$(TOP_A1_CHANGE2) ECO_CHANGE=change2 ECO_START=$(TOP_A1)/final.odb \
-	  THREADS=$(THREADS) SDC_FUNC=$(TOP_A1_CHANGE2)/tree/constraints/rop_top.func.sdc SLICE_VIEWS=$(SLICE_A1)/abstract; \
-	$(TIMED) rop_top_a1_change2/eco_change2 --slot large:2 -- $(OPENROAD) flow/stages/eco.tcl \
-	  > $(TOP_A1_CHANGE2)/logs/eco_change2.log 2>&1 && echo "changed nets" > $(TOP_A1_CHANGE2)/route_mode.txt \
-	  || { tail -5 $(TOP_A1_CHANGE2)/logs/eco_change2.log; \
-	    echo "== rop_top A1 eco_change2: the route of the changed nets failed, the whole top is routed again"; \
-	    ECO_ROUTE_ALL=1 $(TIMED) rop_top_a1_change2/eco_change2_whole --slot large:2 -- $(OPENROAD) flow/stages/eco.tcl \
-	      > $(TOP_A1_CHANGE2)/logs/eco_change2_whole.log 2>&1 && echo "whole top" > $(TOP_A1_CHANGE2)/route_mode.txt \
-	    || { tail -25 $(TOP_A1_CHANGE2)/logs/eco_change2_whole.log; exit 1; }; }
+	@LEVEL=rop_top BUILD_DIR=$(TOP_A1_CHANGE2) ECO_CHANGE=change2 ECO_START=$(TOP_A1)/final.odb THREADS=$(THREADS) \
+	  SDC_FUNC=$(TOP_A1_CHANGE2)/tree/constraints/rop_top.func.sdc SLICE_VIEWS=$(SLICE_A1)/abstract \
+	  $(TIMED) rop_top_a1_change2/eco_change2 --slot large:2 -- $(OPENROAD) flow/stages/eco.tcl \
+	  > $(TOP_A1_CHANGE2)/logs/eco_change2.log 2>&1 \
+	  || (tail -25 $(TOP_A1_CHANGE2)/logs/eco_change2.log; exit 1)
 	@echo "== rop_top A1 change2 gds"
 	@$(TIMED) rop_top_a1_change2/gds -- $(PYTHON_EXE) scripts/flow/gds.py rop_top $(TOP_A1_CHANGE2) > $(TOP_A1_CHANGE2)/logs/gds.log 2>&1 \
 	  || (tail -25 $(TOP_A1_CHANGE2)/logs/gds.log; exit 1)

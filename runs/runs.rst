@@ -78,6 +78,9 @@ from one netlist.
    R2A  rop_slice sign-off, PASS +75.1  0        +4.3    0        0      3,645    21,841 ``make_signoff_r2``
    R2A  rop_top   sign-off, PASS 0.0    0        +1.5    0        0      12,333   73,514 ``make_signoff_r2``
    R2C  rop_top   sign-off, PASS 0.0    0        +2.9    0        0      12,333   73,514 ``make_signoff_r2``
+   R3   rop_slice sign-off, PASS +74.8  0        +4.6    0        0      3,645    21,841 ``top_16_change2_route``
+   R3A  rop_slice sign-off, PASS +75.1  0        +4.3    0        0      3,645    21,841 ``top_16_change2_route``
+   S18  rop_slice ECO, FAIL      +68.3  0        +5.3    n/a      6      3,607    21,841 ``top_16_change2_route``
    ==== ========= ============== ====== ======== ======= ======== ====== ======== ====== ===========================
 
 For S1 to T8, WNS is the placement figure. Where a global route was run, its own WNS was
@@ -213,3 +216,18 @@ flat-timing, fourstate and scan-flush pass. Its databases are S16's and
 T30's (A0), S17's and T30C's byte for byte, and its sign-off figures and
 notes are those of their runs.
 Area and cells are the flow's counts at the final stage.
+
+R3 rebuilt the slice from an empty build folder while the Makefile was
+being changed for the release run; no stage's hashed inputs differ from
+R2's. The slice in A0 (R3) and A1 (R3A) went to GDS with its views and the
+A1 slice's own views, and was signed off under ``--release`` with R2's
+figures. Its top was ended by the kernel's OOM killer in the route stage
+while slice trials ran beside it, started again, and stopped by hand in
+the route's second pass, when it could no longer end in time for a top
+trial.
+S18 is trial 12 of ``top_16_change2_route``: Change 1 wired into S16 with
+only its nets routed, beside the held wires of every other net. Its WNS and
+hold are the ECO stage's own figures (setup at SS, hold at FF, on its
+extraction), its DRC the sign-off deck's judged markers, and its routing
+check failed on 15 corner-spacing markers, in a
+run of the frozen, routing, DRC, LVS, equivalence and placement checks only.

@@ -7,10 +7,11 @@
 # Each lookup stops the stage when it finds nothing, or more than it should.
 set block [ord::get_db_block]
 
-# Only the changed nets are routed again, beside every other net's wires
-# held as fixed shapes (flow/stages/eco.tcl, flow/lib/hold_wires.tcl).
-set eco_route_changed 1
-set eco_hold_kept_wires 1
+# The whole top is routed again in detail along its guides after the spares
+# are wired in (flow/stages/eco.tcl). A route of the changed nets beside the
+# kept wires either never converged or, with those wires held, broke the
+# corner-to-corner spacing against them (record top_16_change2_route).
+set eco_route_all 1
 
 # Bus bits keep escaped brackets in the database, so names are matched
 # without the escapes.

@@ -114,13 +114,6 @@ proc check_chain_link {inst_name net} {
 # The settings may look nets up in A0's database, so they are read after it.
 source flow/$level/eco_$change.tcl
 
-# ECO_ROUTE_ALL=1 routes the whole level again in detail, whatever the
-# settings say, as the fallback of a route of the changed nets alone
-if {[info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL)} {
-  set eco_route_all 1
-  set eco_route_changed 0
-  set eco_hold_kept_wires 0
-}
 
 # A spare flop in the table names its existing QN net, which keeps its chain
 # link and gains the new loads, and its D is the only pin it moves to.
