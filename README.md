@@ -144,7 +144,8 @@ and a sign-off run that passed stands while its inputs, its arguments and
 `THREADS` reaches the routed repair and the ECOs, and the other stages take
 their level's own count (8 threads for the slice, 14 for the top). Its
 steps run side by side where they don't wait on each other (`SIGNOFF_JOBS`,
-4 by default, and at most two top sign-off runs at once, on 7 cores each).
+4 by default, and at most two of the top's sign-off runs, on 7 cores each,
+and Change 2's ECO at once, which take up to 15 and 28 GB).
 Each step's start, end, time and peak memory go to `build/steps.tsv`, and
 the machine's used memory every 30 s to `build/memory.log`;
 `scripts/report/step_times.py` tabulates both.
