@@ -326,7 +326,8 @@ order.
      - 40 ns (the design needs 21.3 ns)
      - Every ``quadN_ready`` and ``wbN_valid`` is low at the latest 8
        ``clk`` cycles after the fall. No register transfer is performed.
-     - ``quadN_ready`` rises 7 ``clk`` cycles after ``rst_n`` rises
+     - ``quadN_ready`` rises on the sixth or seventh ``clk`` edge after
+       ``rst_n`` rises
    * - ``reg_rst_n``
      - the ``reg_clk`` front end of the register port only
      - 40 ns (the design needs 27.7 ns), and high for at least 3
@@ -351,8 +352,9 @@ Scan and test mode
 high selects shift, at 100 MHz on both clocks. The block has no other test
 pin. Every flop is a scan flop (``SDFHx1``), every clock gate's test enable
 is on ``scan_en``, so every flop is clocked in shift, and the SRAM enables in
-the slices are held off while ``scan_en`` is high. A shift corrupts every
-register, so a core reset must follow it before functional traffic.
+the slices are held off while ``scan_en`` is high. A shift corrupts the state
+of both clock domains, so ``rst_n`` and ``reg_rst_n`` must both follow it
+before functional traffic.
 
 Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 14 run
 on ``clk`` through the 64 slice chains and the top's flops. Each slice has

@@ -253,6 +253,9 @@ between two slices at 128/129 of 16 pixels per cycle. Over a window of a few
 thousand cycles the slots hide this bound, and the measured rate can be the
 full intake rate.
 
+A rate here is the quads that a stream accepted, divided by the cycles from
+its first accepted quad to its last.
+
 Register port
 -------------
 
@@ -287,10 +290,11 @@ driven by ``reg_clk`` registers, with 2 ns in and out.
 A transfer is a four-phase handshake. The requester raises ``reg_req`` with
 ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, and holds them until it
 sees ``reg_ack`` high. ``reg_rdata`` is valid and stable while ``reg_ack`` is
-high, and 0 while it is low. The requester then drops ``reg_req``, the block
-drops ``reg_ack``, and the next request may rise only after ``reg_ack`` has
-been seen low. A transfer takes about 6 ``reg_clk`` cycles, since the request
-and the acknowledge each cross a two-flop synchronizer.
+high, and for a write its value is free. It is 0 while ``reg_ack`` is low. The
+requester then drops ``reg_req``, the block drops ``reg_ack``, and the next
+request may rise only after ``reg_ack`` has been seen low. A transfer takes
+about 6 ``reg_clk`` cycles, since the request and the acknowledge each cross a
+two-flop synchronizer.
 
 .. list-table::
    :header-rows: 1
@@ -311,27 +315,32 @@ and the acknowledge each cross a two-flop synchronizer.
      - 0x00000001
      - bit 0 ``enable``: when 0, every ``quadN_ready`` is held low. Bit 1
        ``flush``: while set, every ``quadN_ready`` is held low, and the bit
-       clears itself once ``STATUS.idle`` is 1. Other bits read 0.
+       clears itself once ``STATUS.idle`` is 1. It can clear before the write
+       that set it is acknowledged. A write loads every bit, so one with
+       ``flush`` at 0 ends a pending flush. Other bits read 0.
    * - 0x08
      - ``STATUS``
      - RO
      - 0x00000001
      - bit 0 ``idle``: no quad, tile or beat in flight between the quad
        inputs and the write-back outputs, open passes aside. Bits 7:4
-       ``slots_busy``: tiles whose ``last`` quad has been accepted and whose
-       last beat has not yet left on its write-back stream, over all
-       slices, saturating at 15.
+       ``slots_busy``: tiles whose ``last`` quad has left its stream's input
+       queue for its slice and whose last beat has not yet left on its
+       write-back stream, over all slices, saturating at 15.
    * - 0x0C
      - ``QUAD_COUNT``
      - RW
      - 0
-     - quads accepted on all four streams, wrapping. A write clears it.
+     - quads accepted on all four streams, wrapping. A write clears it. A
+       quad accepted in the cycle of the clearing write may or may not be
+       counted.
    * - 0x10
      - ``PIXEL_COUNT``
      - RW
      - 0
      - pixels sent on both write-back streams (8 per beat), wrapping. A write
-       clears it.
+       clears it. A beat sent in the cycle of the clearing write may or may
+       not be counted.
 
 ``reg_addr[1:0]`` is ignored. An address not in the table reads 0 and ignores
 writes. A write to ``CONTROL`` takes effect on ``quadN_ready`` within 4
@@ -344,9 +353,10 @@ Resets
 ``rst_n`` resets the ``clk`` domain: distributor, slices, merge and every
 control and status register. While it is in effect every ``quadN_ready`` and
 ``wbN_valid`` is low. Quads, passes and beats in flight are lost, and every
-slot of every slice is free afterwards. Tile memory is not cleared, and no
-data left in it is ever used, because each slot keeps a bitmap of the words
-that its pass has written.
+slot of every slice is free afterwards. While ``rst_n`` is low a stream may
+drop ``valid`` or change its quad. Tile memory is not cleared, and no data
+left in it is ever used, because each slot keeps a bitmap of the words that
+its pass has written.
 
 ``reg_rst_n`` resets the ``reg_clk`` front end only. While it is in effect
 ``reg_ack`` is low and ``reg_rdata`` is 0. The ``clk`` domain, its registers and
@@ -360,10 +370,10 @@ core reset.
 The outputs of a domain are quiet no later than 8 ``clk`` cycles after
 ``rst_n`` falls (``quadN_ready`` and ``wbN_valid`` low), or 3 ``reg_clk``
 cycles after ``reg_rst_n`` falls (``reg_ack`` low, ``reg_rdata`` 0), and stay
-quiet until the reset has ended. After ``rst_n`` rises, ``quadN_ready`` rises
-within 8 ``clk`` cycles. After ``reg_rst_n`` rises, a request may be raised in
-the first ``reg_clk`` cycle; it is served once the ``clk`` side has dropped the
-acknowledge of any abandoned transfer.
+quiet until the reset has ended. ``quadN_ready`` rises on the sixth or seventh
+``clk`` edge after ``rst_n`` rises. After ``reg_rst_n`` rises, a request may be
+raised in the first ``reg_clk`` cycle; it is served once the ``clk`` side has
+dropped the acknowledge of any abandoned transfer.
 
 The register port performs no transfer while the core is in reset. A
 transfer that a core reset meets before its acknowledge is performed after
@@ -445,7 +455,8 @@ Scan
 ``scan_en`` high selects shift mode, at 100 MHz on both clocks. Every flop is
 in one of 16 chains, and chains invert, because the scan flop has only an
 inverted output. ``scan_en`` must be low in functional mode. A shift corrupts
-the state, so a core reset must follow it.
+the state of both clock domains, so ``rst_n`` and ``reg_rst_n`` must both
+follow it.
 
 Slice ports
 -----------

@@ -379,8 +379,11 @@ synchronizer and the front end (15 ns), the dropped request's crossing into
 interface sets both at 40 ns, which keeps a margin of at least 12 ns on each.
 
 The reset pipeline registers the synchronized core reset three times on its
-way to each slice, which then registers it once more at its boundary.
-``quadN_ready`` rises 7 ``clk`` cycles after ``rst_n`` rises.
+way to each slice, which then registers it once more at its boundary, and
+three times on its way to the distributor, the merge and the register block.
+The rise of ``quadN_ready`` that the Interface gives under Resets therefore
+follows the two synchronizer stages, the three pipeline registers and the
+distributor's ready register.
 
 Size
 ----

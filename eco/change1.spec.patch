@@ -1,6 +1,6 @@
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -543,15 +543,116 @@
+@@ -565,15 +565,116 @@
  Respin
  ------
  
@@ -222,12 +222,12 @@
 +pixels fewer in A1 for each group of four quads left out, and the header at
 +the slice port counts two 8-pixel groups fewer.
 +
-+``STATUS.slots_busy`` counts a tile with no group from the acceptance of its
-+``last`` quad until the packer of its slice at the top takes its header. The
-+packer takes a header only after it has handed every earlier beat of that
-+slice to the write-back stream's output registers, so while the stream is
-+stalled the tile stays counted. The count falls 4 ``clk`` cycles after the
-+packer takes the header.
++``STATUS.slots_busy`` counts a tile with no group from when its ``last`` quad
++leaves its stream's input queue until the packer of its slice at the top
++takes its header. The packer takes a header only after it has handed every
++earlier beat of that slice to the write-back stream's output registers, so
++while the stream is stalled the tile stays counted. The count falls 4 ``clk``
++cycles after the packer takes the header.
 +
 +For example, take a pass in count mode with a covered quad at quad column 0
 +of quad row 0, a zero quad at column 4 of row 0 and a zero ``last`` quad at
@@ -262,7 +262,7 @@
  Throughput
  ~~~~~~~~~~
  
-@@ -304,7 +395,7 @@
+@@ -308,7 +399,7 @@
       - ``ID``
       - RO
       - 0x524F5001
@@ -271,7 +271,7 @@
     * - 0x04
       - ``CONTROL``
       - RW
-@@ -549,4 +640,5 @@
+@@ -560,4 +651,5 @@
  
  The group count lets the top tell when the last beat of a tile has arrived. A
  header with a count of 0 (a pass whose words were never written) is allowed,

@@ -1,6 +1,6 @@
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -552,13 +552,9 @@
+@@ -572,13 +572,9 @@
  equivalent to the RTL with its patch in ``eco/`` applied, and signed off
  again.
  
@@ -17,7 +17,7 @@
  
  Change 1, quads with no coverage
  ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-@@ -658,3 +654,74 @@
+@@ -678,3 +674,74 @@
  drives 16.9 fF, through the six new gates in series (285 ps). The routed and
  extracted reserve before the change was 596.9 ps on S14. The RTL change is
  ``eco/change1.rtl.patch``.
@@ -107,18 +107,18 @@
  
  Throughput
  ~~~~~~~~~~
-@@ -402,7 +406,9 @@
-      - 0x00000001
-      - bit 0 ``enable``: when 0, every ``quadN_ready`` is held low. Bit 1
+@@ -408,7 +412,9 @@
         ``flush``: while set, every ``quadN_ready`` is held low, and the bit
--       clears itself once ``STATUS.idle`` is 1. Other bits read 0.
-+       clears itself once ``STATUS.idle`` is 1. Bit 2 ``quad3_hold``, in A1
-+       with Change 2 only: while set, ``quad3_ready`` is held low (see Holding
+        clears itself once ``STATUS.idle`` is 1. It can clear before the write
+        that set it is acknowledged. A write loads every bit, so one with
+-       ``flush`` at 0 ends a pending flush. Other bits read 0.
++       ``flush`` at 0 ends a pending flush. Bit 2 ``quad3_hold``, in A1 with
++       Change 2 only: while set, ``quad3_ready`` is held low (see Holding
 +       quad input 3). Other bits read 0.
     * - 0x08
       - ``STATUS``
       - RO
-@@ -429,6 +435,110 @@
+@@ -438,6 +444,110 @@
  ``clk`` cycles after the write lands in the ``clk`` domain. An open pass is not
  visible to ``STATUS``, because the top sees only closed tiles.
  
@@ -136,8 +136,8 @@
 +driver that holds stream 3 alone writes 0x00000005, and one that releases it
 +writes 0x00000001. ``quad3_ready`` is low while ``quad3_hold`` is 1,
 +``enable`` is 0 or ``flush`` is 1, and the other streams see only ``enable``
-+and ``flush``. A write that carries ``flush`` at 0 ends a flush that is still
-+pending, so the driver writes the bit only when ``flush`` reads 0.
++and ``flush``. A write of the bit also loads ``flush``, so the driver writes
++it only when ``flush`` reads 0.
 +
 +The write lands in the ``clk`` domain in one cycle, which we call cycle W.
 +``quad3_hold`` takes the written value at the end of cycle W. When it is set,
@@ -201,8 +201,8 @@
 +     - ``quad3_hold``
 +   * - ``rst_n``
 +     - Cleared to 0 with the rest of ``CONTROL``. Every ``quadN_ready`` is
-+       low during the reset, and ``quad3_ready`` rises with the others within
-+       8 ``clk`` cycles after ``rst_n`` rises. A write of ``CONTROL`` that
++       low during the reset, and ``quad3_ready`` rises with the others after
++       ``rst_n`` rises (see Resets). A write of ``CONTROL`` that
 +       sets the bit and meets a core reset can take effect before the reset,
 +       holding stream 3 from cycle W+2 until the reset clears it. It may
 +       also be performed once more after the reset, or not, as given in
@@ -223,8 +223,8 @@
 +       take effect before the core reset, which clears it, and it may be
 +       performed once after the core reset or not at all.
 +   * - scan shift
-+     - Corrupted, like every register, until the core reset that must follow
-+       the shift clears it.
++     - Corrupted, like every register, until the resets that must follow the
++       shift clear it.
 +
  Resets
  ------
