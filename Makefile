@@ -545,9 +545,12 @@ handoff-rop_top-A0:
 handoff-rop_top-A1:
 	@$(MAKE) --no-print-directory handoff LEVEL=rop_top REVISION=A1 HANDOFF_FROM=$(TOP_A1) \
 	  HANDOFF_SIGNOFF=$(SIGNOFF_DONE)/rop_top_a1 HANDOFF_SLICE_VIEWS=$(SLICE_A1)/abstract
-handoff-rop_top-A1_change2:
+# Change 2 is handed off on its patched constraints, which its ECO and
+# sign-off read, and not on A0's in constraints/.
+handoff-rop_top-A1_change2: $(TOP_A1_CHANGE2)/tree/.patched
 	@$(MAKE) --no-print-directory handoff LEVEL=rop_top REVISION=A1_change2 HANDOFF_FROM=$(TOP_A1_CHANGE2) \
-	  HANDOFF_SIGNOFF=$(SIGNOFF_DONE)/rop_top_a1_change2 HANDOFF_SLICE_VIEWS=$(SLICE_A1)/abstract
+	  HANDOFF_SIGNOFF=$(SIGNOFF_DONE)/rop_top_a1_change2 HANDOFF_SLICE_VIEWS=$(SLICE_A1)/abstract \
+	  HANDOFF_CONSTRAINTS=$(TOP_A1_CHANGE2)/tree/constraints
 layer-compare-rop_slice:
 	@$(MAKE) --no-print-directory layer-compare LEVEL=rop_slice
 layer-compare-rop_top_a1:
@@ -604,10 +607,12 @@ include eco/eco.mk
 # ---------------------------------------------------------------------------
 # hand-off views of one level's final database
 #   make handoff LEVEL=rop_slice [REVISION=A0] [HANDOFF_FROM=build/rop_slice]
-#     [HANDOFF_SIGNOFF=build/signoff/rop_slice]
+#     [HANDOFF_SIGNOFF=build/signoff/rop_slice] [HANDOFF_CONSTRAINTS=constraints]
 # HANDOFF_FROM is the level's build folder, which is only read, and
 # HANDOFF_SIGNOFF the sign-off command's output for it, whose parasitics are
 # handed off. A1 names its own folders, e.g. HANDOFF_FROM=build/rop_slice_a1.
+# HANDOFF_CONSTRAINTS holds the SDC files that the revision was signed off
+# with: A1 with Change 2 gives its patched copy.
 # Liberty views take the functional constraints, one corner a session, on
 # the handed-off SPEF or, with HANDOFF_PARASITICS=extract, on an extraction
 # as for the slice's abstract. SDC files are written one mode a session.
@@ -615,6 +620,7 @@ include eco/eco.mk
 REVISION ?= A0
 HANDOFF_FROM ?= $(BUILD)/$(LEVEL)
 HANDOFF_SIGNOFF ?= $(BUILD)/signoff/$(LEVEL)
+HANDOFF_CONSTRAINTS ?= constraints
 HANDOFF_OUT ?= $(BUILD)/handoff/$(REVISION)/$(LEVEL)
 HANDOFF_THREADS ?= 2
 HANDOFF_PARASITICS ?= spef
@@ -623,7 +629,7 @@ HANDOFF_MODES := func shift
 HANDOFF_OPENROAD := openroad -no_init -no_splash -exit -threads $(HANDOFF_THREADS)
 # an A1 top's views are timed on the A1 slice's, e.g. HANDOFF_SLICE_VIEWS=build/rop_slice_a1/abstract
 HANDOFF_SLICE_VIEWS ?=
-HANDOFF_ENV := $(if $(HANDOFF_SLICE_VIEWS),SLICE_VIEWS=$(HANDOFF_SLICE_VIEWS))
+HANDOFF_ENV := HANDOFF_CONSTRAINTS=$(HANDOFF_CONSTRAINTS) $(if $(HANDOFF_SLICE_VIEWS),SLICE_VIEWS=$(HANDOFF_SLICE_VIEWS))
 
 .PHONY: handoff
 handoff: $(KIT_LIB_DIR)/.unpacked
@@ -632,7 +638,7 @@ handoff: $(KIT_LIB_DIR)/.unpacked
 	  *) echo "FAIL handoff: HANDOFF_PARASITICS is spef or extract"; exit 1 ;; esac
 	@for file in $(HANDOFF_FROM)/final.odb $(HANDOFF_FROM)/final.gds $(HANDOFF_FROM)/final.v \
 	    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SIGNOFF)/parasitics/$(corner).spef) \
-	    $(foreach mode,$(HANDOFF_MODES),constraints/$(LEVEL).$(mode).sdc); do \
+	    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CONSTRAINTS)/$(LEVEL).$(mode).sdc); do \
 	  test -s $$file || { echo "FAIL handoff: $$file not found"; exit 1; }; \
 	done
 	@mkdir -p $(HANDOFF_OUT)/logs
@@ -665,7 +671,8 @@ handoff: $(KIT_LIB_DIR)/.unpacked
 	test $$missing = 0 && \
 	sha256sum $(LEVEL).* $(LEVEL)_* > SHA256SUMS && \
 	{ echo "level $(LEVEL)"; echo "revision $(REVISION)"; echo "database $(abspath $(HANDOFF_FROM))/final.odb"; \
-	  echo "parasitics $(abspath $(HANDOFF_SIGNOFF))/parasitics"; echo "Liberty on $(HANDOFF_PARASITICS)"; \
+	  echo "parasitics $(abspath $(HANDOFF_SIGNOFF))/parasitics"; echo "constraints $(abspath $(HANDOFF_CONSTRAINTS))"; \
+	  echo "Liberty on $(HANDOFF_PARASITICS)"; \
 	  echo "slice views $(if $(HANDOFF_SLICE_VIEWS),$(HANDOFF_SLICE_VIEWS),from the level's setup)"; echo "commit $$commit"; } > SOURCES && \
 	ls -l $(LEVEL).* $(LEVEL)_* | awk '{printf "  %-28s %12d bytes\n", $$9, $$5}' && \
 	echo "ok handoff $(LEVEL) $(REVISION): $(HANDOFF_OUT)"

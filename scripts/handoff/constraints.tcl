@@ -15,7 +15,7 @@ set_kit_parasitics
 source flow/$level/clock.tcl
 read_spef -corner SS $out/${design}_SS.spef
 read_spef -corner FF $out/${design}_FF.spef
-read_sdc constraints/$level.$mode.sdc
+read_sdc $::env(HANDOFF_CONSTRAINTS)/$level.$mode.sdc
 set_propagated_clock [all_clocks]
 
 write_sdc -no_timestamp $out/$design.$mode.sdc

@@ -11,6 +11,7 @@ load_stage final $corner
 # port drivers and in a session with this corner alone.
 set ::timing_view 1
 set ::clock_tree_built 1
+set ::sdc_func $::env(HANDOFF_CONSTRAINTS)/$level.func.sdc
 read_constraints
 source flow/$level/clock.tcl
 set_propagated_clock [all_clocks]
