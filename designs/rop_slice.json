@@ -38,6 +38,7 @@
     "plusargs": [
       "+test=workload",
       "+test=one_layer",
+      "+test=two_layers",
       "+test=same_address",
       "+test=back_to_back",
       "+test=closing_quad",

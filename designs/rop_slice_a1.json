@@ -38,6 +38,7 @@
     "plusargs": [
       "+test=workload +cases=build/rop_slice_a1/tests/cases",
       "+test=one_layer +cases=build/rop_slice_a1/tests/cases",
+      "+test=two_layers +cases=build/rop_slice_a1/tests/cases",
       "+test=same_address +cases=build/rop_slice_a1/tests/cases",
       "+test=back_to_back +cases=build/rop_slice_a1/tests/cases",
       "+test=closing_quad +cases=build/rop_slice_a1/tests/cases",

@@ -243,15 +243,24 @@ Output sets the long-run bound. A closed tile with all 32 groups written costs
 129 pixel-output cycles (a header beat and 128 data beats of two pixels). A
 slice fed one quad per cycle at two layers (128 quads a tile) therefore falls
 behind by one cycle a tile, and its rate can be at most 128/129 quad per cycle
-in the long run. In the present design the intake of a slice fed without a
-gap at two layers first stalls after about 27 tiles (about 3,500 cycles),
-when the lag outgrows what the read-ahead of resolve hides, and 48 such tiles
-give 0.994 quad per cycle. At
-one layer a tile of 64 quads needs the same 129 cycles, so a single slice is
-bounded at 64/129 quad per cycle, and a block whose streams each alternate
-between two slices at 128/129 of 16 pixels per cycle. Over a window of a few
-thousand cycles the slots hide this bound, and the measured rate can be the
-full intake rate.
+in the long run. The design reaches this bound. Once its slots are full, a
+slice fed without a gap at two layers loses exactly one cycle a tile, and 100
+such tiles take 12,864 cycles (0.995 quad per cycle, run ``two_layers`` of the
+slice testbench).
+
+At one layer a tile of 64 quads needs the same 129 cycles, so a single slice
+is bounded at 64/129 quad per cycle, and a block whose streams each alternate
+between two slices at 128/129 of 16 pixels per cycle (15.88). The design
+loses one to three more cycles a tile there, depending on the phase of the
+streams. One of them is in the write-back merge, where the packer of a slice
+takes no beat from its buffer while its packed beat waits for the stream. The
+one-layer run of the top testbench measures the block from the first stall on,
+and gives 15.75 pixels per cycle (128/130 of 16) with every stream starting in
+the same cycle and 15.52 (128/132) with stream ``s`` starting ``13s`` cycles
+later. At one layer the block therefore sustains 15.52 pixels per cycle, short
+of its target of 16. Before the first stall, over a window of a few thousand
+cycles, the slots hide the bound and the measured rate can be the full intake
+rate.
 
 A rate here is the quads that a stream accepted, divided by the cycles from
 its first accepted quad to its last.

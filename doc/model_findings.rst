@@ -30,8 +30,8 @@ part of CI.
      - Result
    * - ``slice_pipeline.m``
      - 2 tiles, 2 quad positions, 3 slots, 1 lane
-     - 2,821,118
-     - 150 s
+     - 2,626,766
+     - 149 s
      - no error
    * - ``reg_handshake.m``
      - one register, one requester
@@ -107,7 +107,8 @@ the sender closes its passes. It passes at this size in 407 s, which is over
 the limit, so the regular run leaves it out. With 4 slots the run still had
 4.1 million states queued after five minutes, which is why the model has 3.
 Left out are the FIFO behind its head and its credits, the blend arithmetic,
-the pixel output and its backpressure, and the A1 zero-coverage gating.
+the pixel output and its backpressure, the claim's wait of 10 cycles and the
+A1 zero-coverage gating.
 
 Register handshake model
 ------------------------
@@ -202,7 +203,11 @@ of a word takes zero.
 **S7. One read per SRAM half.** A resolve read that is issued in the same
 cycle as a blend read on the same half breaks the one-read-per-cycle rule of
 the macro. The blend has the read port of its half. Resolve reads whenever
-the blend does not use that half. The rule that resolve wins when the head
+the blend does not use that half, or when its read claims the half, and the
+head quad of that half then waits. The model lets a read that a blend held
+back claim the half in the next cycle. The design waits 10 cycles and needs
+the beat's credit, which the model leaves out, so the model holds the head
+more often than the design does. The rule that resolve wins when the head
 misses with no free slot never applies, because no blend issues then.
 
 **S8. Allocation when the preferred half is full.** The allocation rule

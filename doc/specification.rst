@@ -142,12 +142,17 @@ Issue
 ~~~~~
 
 Each cycle the slice can issue one blend and one resolve read, when they use
-different halves. On a conflict the blend goes first. Resolve can then only
-lose cycles, never deadlock: when the head quad misses and finds no free slot,
-no blend issues and resolve has the memory to itself. Once an operation is issued the lanes never stall, so
-the stall reaches only the FIFO head and the issue registers. The FIFO pop and
-the lane operation valid are separate nets. The second is the net that the A1
-zero-coverage change gates (see Respin).
+different halves. On a conflict the blend goes first, unless the read claims
+its half. A read claims it once it has waited 10 cycles and the upper-row beat
+that needs it is ready with a pixel credit and no read is ahead of it. The
+head quad then waits for that cycle if it would blend in the claimed half. A
+pass of any length in the half of the tile being resolved therefore slows
+resolve but never stops it. A claim costs the intake a cycle. The wait of 10
+cycles lets short conflicts pass on the read-ahead, which keeps the one-layer
+rate of the block (see the Interface, Throughput). Once an operation is issued
+the lanes never stall, so the stall reaches only the FIFO head and the issue
+registers. The FIFO pop and the lane operation valid are separate nets. The
+second is the net that the A1 zero-coverage change gates (see Respin).
 
 Lanes and the hazard tracker
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -183,8 +188,9 @@ and then the lower row's four from the buffer, and forms the 8-bit coverage
 and scales the four channels, two pixels per cycle. The read-ahead matters at
 the end of a tile. At full intake rate the next pass but one starts to blend
 in the half of the tile being resolved before its last beats are out, and
-since the blend wins the memory, resolve must already have read those words.
-The slot is freed after its last beat.
+while the blend wins the memory, resolve lives on the words that it has
+already read. When those run out, its reads claim the half (see Issue). The
+slot is freed after its last beat.
 
 Resolve starts the oldest closed slot only when the hazard tracker holds no
 blend of that slot. The writes of its last blends have then landed, and its
@@ -288,6 +294,12 @@ head, the issue register (which gives the SRAM its read address), the lane's
 read data register and the result register, and the SRAM takes its write at
 the end of cycle 6. A quad therefore reaches its bank write 6 cycles after the
 slice input, against the bound of 7.
+
+With write-back ready, a pass of a single quad sends its last beat at most 50
+cycles after its quad is accepted, also when another pass blends without a
+gap in the half of its slot and a second single-quad tile of the same slice is
+resolved before it (runs ``back_to_back`` and, in A1 with zero quads,
+``zero_quads``), where the two tiles take 39 and 48 cycles.
 
 Intake credit loop, counted from the cycle in which the distributor grants a
 quad and spends the slice's credit:

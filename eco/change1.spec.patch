@@ -76,8 +76,8 @@
 +later quad on the same word forwards the newest covered result or reads the
 +memory. Both give the word that A0 would give, since in A0 a zero quad writes
 +back the word unchanged. Resolve reads still yield to a zero quad on the same
-+SRAM half, because the conflict check uses the head decision, so a zero quad
-+can cost resolve a read cycle as it does in A0.
++SRAM half until they claim it (see Issue), because the conflict check uses the
++head decision, so a zero quad can cost resolve a read cycle as it does in A0.
 +
 +In A0 a zero quad writes its four words with the counts that they held, or
 +zero where the pass had not written them, and a word of zero resolves to a

@@ -12,7 +12,7 @@
    "spec": "doc/specification.rst",
 --- a/designs/rop_slice.json
 +++ b/designs/rop_slice.json
-@@ -44,7 +44,9 @@
+@@ -45,7 +45,9 @@
        "+test=last_write",
        "+test=random +seed=1",
        "+test=backpressure +seed=2",
@@ -45,7 +45,7 @@
          for pixel in range(4):
 --- a/tb/rop_slice_tb.sv
 +++ b/tb/rop_slice_tb.sv
-@@ -357,6 +357,9 @@ module rop_slice_tb;
+@@ -383,6 +383,9 @@ module rop_slice_tb;
        "random": run_case(case_override != "" ? case_override : "slice_random", 1'b0, "");
        "backpressure": run_case(case_override != "" ? case_override : "slice_random", 1'b0, "");
        "reset_mid_tile": reset_mid_tile(case_override != "" ? case_override : "slice_after_reset");
@@ -57,7 +57,7 @@
  
 --- a/tb/rop_top_tb.sv
 +++ b/tb/rop_top_tb.sv
-@@ -995,6 +995,16 @@ module rop_top_tb;
+@@ -1275,6 +1275,16 @@ module rop_top_tb;
      finish_case(name);
    endtask
  
@@ -74,17 +74,21 @@
    // core reset in mid-traffic, then a clean case offered in the first cycle after it
    task automatic test_reset_core(input string name, input string after);
      int stop_at;
-@@ -1219,6 +1229,7 @@ module rop_top_tb;
+@@ -1505,6 +1515,11 @@ module rop_top_tb;
        end
        "reset_reg": test_reset_reg(pick("top_random"));
        "reset_transfer": test_reset_transfer();
-+      "zero_quads": test_zero_quads(pick("top_zero_quads"));
++      "zero_quads": begin
++        test_zero_quads(pick("top_zero_quads"));
++        if (case_override == "") test_resolve_wait("zero_");
++      end
++      "resolve_wait_zero": test_resolve_wait("zero_");
        default: fail({"unknown test ", test_name});
      endcase
  
 --- a/tests/gen_cases.py
 +++ b/tests/gen_cases.py
-@@ -495,6 +495,151 @@ def slice_last_write():
+@@ -505,6 +505,160 @@ def slice_last_write():
      write_slice_case("last_write", items)
  
  
@@ -233,10 +237,19 @@
 +    write_top_case("zero_quads", streams)
 +
 +
++def top_resolve_zero():
++    # the cases of top_resolve_wait with a long pass of zero quads
++    def zero_quad(rng, tile, paint):
++        return zeroed(make_quad(rng, tile, rng.choice(TILE_POSITIONS), paint))
++
++    rng = random.Random(214)
++    resolve_wait_cases(rng, "zero_", tiles_of_slice(0, 6, (1400, 1010)), zero_quad)
++
++
  # top cases
  
  def spread_streams(rng, layers, count, origin):
-@@ -648,6 +793,8 @@ def main():
+@@ -695,6 +849,8 @@ def main():
      slice_after_reset()
      slice_closing_quad()
      slice_last_write()
@@ -245,11 +258,12 @@
      top_workload()
      top_one_layer()
      column_case("column0", 203, (0, 4))
-@@ -658,6 +805,7 @@ def main():
+@@ -706,6 +862,8 @@ def main():
      top_after_reset()
      top_shared_slice()
      top_status()
 +    top_zero_quads()
++    top_resolve_zero()
  
  
  if __name__ == "__main__":

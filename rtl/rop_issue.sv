@@ -1,6 +1,6 @@
 // Blend issue: decides whether the head quad goes this cycle and loads the issue
 // registers that drive the lane SRAM read. A quad goes when it hits an open slot or
-// a slot is free. With two lanes a quad takes two cycles, pixels 0 and 1 in phase 0
+// a slot is free, and its SRAM half is not claimed by a resolve read. With two lanes a quad takes two cycles, pixels 0 and 1 in phase 0
 // and pixels 2 and 3 in phase 1, and it leaves the FIFO in its last phase.
 
 module rop_issue #(
@@ -19,6 +19,8 @@ module rop_issue #(
   input  logic [SLOTS-1:0]            head_match,
   input  logic                        any_free,
   input  logic [SLOT_BITS-1:0]        alloc_slot,
+  input  logic                        read_claim,
+  input  logic                        read_half,
   output logic                        pop,
   output logic                        alloc,
   output logic                        close,
@@ -39,6 +41,7 @@ module rop_issue #(
   logic                  phase;
   logic                  last_phase;
   logic                  bank_row;
+  logic                  claimed;
   logic                  operation_valid;
 
   assign hit = |head_match;
@@ -70,7 +73,8 @@ module rop_issue #(
   end
 
   // Head decision
-  assign blend_go = head_valid & (hit | any_free);
+  assign claimed = read_claim & (use_slot[SLOT_BITS-1] == read_half);
+  assign blend_go = head_valid & (hit | any_free) & ~claimed;
   assign pop = blend_go & last_phase;
   assign alloc = blend_go & ~hit;
   assign close = pop & head_last;
@@ -80,7 +84,7 @@ module rop_issue #(
   // The operation valid is kept apart from the FIFO pop because the A1 zero-coverage
   // gate goes on this signal alone. Keep its path short, since that gate adds about
   // 360 ps here.
-  assign operation_valid = head_valid & (hit | any_free);
+  assign operation_valid = head_valid & (hit | any_free) & ~claimed;
 
   // SRAM word: {half, row, quad position}
   assign bank_row = (LANES == 4) ? use_slot[0] : phase;

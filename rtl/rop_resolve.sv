@@ -11,8 +11,9 @@
 // beat sequencer spends a pixel credit per beat. An upper-row beat needs the read
 // of its quad issued, in the same cycle at the latest, and a lower-row beat uses
 // the counts that its quad left in the buffer. Reads yield to blends on the same
-// SRAM half, so reading ahead matters at the end of a tile, where the next pass
-// but one may already blend in the half of this tile.
+// SRAM half. A read that has waited 10 cycles claims its half once the upper-row
+// beat that needs it waits with a credit, and the head quad on that half waits, so
+// a long pass in the half of this tile slows its beats but never stops them.
 //
 // A read runs through fetch (SRAM read), cover (coverage rule), count (popcount)
 // and store (buffer write). A beat runs through three wait stages, select (pair of
@@ -35,6 +36,8 @@ module rop_resolve #(
   input  logic                        blend_go,
   input  logic                        blend_half,
   input  logic                        credit_available,
+  output logic                        read_claim,
+  output logic                        read_half,
   input  logic [SLOTS-1:0][21:0]      slot_tile,
   input  logic [SLOTS-1:0][31:0]      slot_color,
   input  logic [SLOTS-1:0][31:0]      slot_tag,
@@ -67,6 +70,7 @@ module rop_resolve #(
   // Reads per group: a quad with four lanes, a pixel pair with two
   localparam int READS = (LANES == 4) ? 4 : 8;
   localparam int DEPTH = 16;
+  localparam int CLAIM_WAIT = 10;
 
   // Tile in progress
   logic                  active;
@@ -89,6 +93,7 @@ module rop_resolve #(
   logic [2:0]            read_step;
   logic                  read_valid;
   logic                  read_written;
+  logic [4:0]            read_wait;
   logic [3:0]            read_ready_group;
   logic [2:0]            read_ready_step;
 
@@ -186,11 +191,28 @@ module rop_resolve #(
   endfunction
 
   // Read issue
-  // A read yields to a blend on the same SRAM half. Blends stop only when the head
-  // quad misses and no slot is free, and then the read goes. A quad without a
-  // written word takes a buffer entry of zero counts and no SRAM read.
+  // A read yields to a blend on the same SRAM half unless it claims the half, and
+  // issue then holds a head quad of that half. It claims it after CLAIM_WAIT
+  // cycles, and only while the upper-row beat that needs it is ready with a
+  // credit and no read is ahead. The wait lets a pass of a few tens of quads
+  // blend through while the read-ahead lasts, which keeps the one-layer intake
+  // rate, and the beat condition keeps claims to when the output would stop. The
+  // claim uses no blend signal, so the two decisions form no loop. A quad without
+  // a written word takes a buffer entry of zero counts and no SRAM read.
+  always_ff @(posedge clk) begin
+    if (!rst_n || read_go) begin
+      read_wait <= '0;
+    end else if (read_valid && read_written && read_wait != 5'(CLAIM_WAIT)) begin
+      read_wait <= read_wait + 5'd1;
+    end
+  end
+
+  assign read_claim = read_valid & read_written & (resident != 5'(DEPTH))
+                    & (read_wait == 5'(CLAIM_WAIT))
+                    & ready_valid & ready_uses & credit_available & (read_lead == 5'd0);
+  assign read_half = tile_slot[SLOT_BITS-1];
   assign read_go = read_valid & (resident != 5'(DEPTH))
-                 & ~(read_written & blend_go & (blend_half == tile_slot[SLOT_BITS-1]));
+                 & ~(read_written & blend_go & (blend_half == read_half));
 
   // Beat issue
   // With four lanes a beat of the upper row takes a buffer entry and the beat of

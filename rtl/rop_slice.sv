@@ -137,6 +137,8 @@ module rop_slice #(
   );
 
   // Blend issue
+  logic                       read_claim;
+  logic                       read_half;
   logic                       blend_go;
   logic                       blend_half;
   logic                       issue_valid;
@@ -163,6 +165,8 @@ module rop_slice #(
     .head_match       (head_match),
     .any_free         (any_free),
     .alloc_slot       (alloc_slot),
+    .read_claim       (read_claim),
+    .read_half        (read_half),
     .pop              (pop),
     .alloc            (alloc),
     .close            (close),
@@ -262,6 +266,8 @@ module rop_slice #(
     .blend_go         (blend_go),
     .blend_half       (blend_half),
     .credit_available (credit_available),
+    .read_claim       (read_claim),
+    .read_half        (read_half),
     .slot_tile        (slot_tile),
     .slot_color       (slot_color),
     .slot_tag         (slot_tag),

@@ -12,6 +12,9 @@ module rop_slice_tb;
   localparam int DRAIN_CYCLES = 200;
   localparam int MIN_WINDOW = 1000;
   localparam real MIN_QUADS_PER_CYCLE = 1.0;
+  // A closed tile of 32 groups takes 129 output cycles, so a slice fed whole
+  // two-layer tiles without a gap may lose one intake cycle a tile.
+  localparam int MAX_CYCLES_PER_TILE = 129;
   localparam real RESET_NS = 40.0;
   localparam longint ABSOLUTE_LIMIT = 2000000;
 
@@ -285,6 +288,28 @@ module rop_slice_tb;
     @(negedge clk);
   endtask
 
+  // whole tiles without a gap, from the first quad taken to the last
+  task automatic run_tiles(input string name, input string label);
+    int tiles;
+    longint span;
+    load_case(name);
+    tiles = 0;
+    for (int i = 0; i < quad_count; i++)
+      if (quad_mem[i][159]) tiles++;
+    window_first = 0;
+    window_last = quad_count - 1;
+    run_case(name, 1'b0, "");
+    span = window_end_cycle - window_start_cycle + 1;
+    $display("%0d tiles, %0d quads taken in %0d cycles", tiles, quad_count, span);
+    $display("FIGURE cycles_per_tile_%s %0.2f", label, real'(span) / real'(tiles));
+    $display("FIGURE quads_per_cycle_%s %0.4f", label, real'(quad_count) / real'(span));
+    if (span > longint'(MAX_CYCLES_PER_TILE) * tiles)
+      fail($sformatf("%s: %0d quads of %0d tiles took %0d cycles, at most %0d a tile allowed",
+                     name, quad_count, tiles, span, MAX_CYCLES_PER_TILE));
+    window_first = -1;
+    window_last = -1;
+  endtask
+
   // core reset in the middle of a tile, then the same tile again in the same slot
   task automatic reset_mid_tile(input string name);
     int first_last;
@@ -350,6 +375,7 @@ module rop_slice_tb;
     case (test_name)
       "workload": run_case(case_override != "" ? case_override : "slice_workload", 1'b1, "quads_per_cycle");
       "one_layer": run_case(case_override != "" ? case_override : "slice_one_layer", 1'b0, "");
+      "two_layers": run_tiles(case_override != "" ? case_override : "slice_two_layers", "two_layers");
       "same_address": run_case(case_override != "" ? case_override : "slice_same_address", 1'b0, "");
       "back_to_back": run_case(case_override != "" ? case_override : "slice_back_to_back", 1'b0, "");
       "closing_quad": run_case(case_override != "" ? case_override : "slice_closing_quad", 1'b0, "");

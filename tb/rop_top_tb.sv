@@ -8,6 +8,23 @@ module rop_top_tb;
   localparam int STALL_LIMIT = 5000;
   localparam int DRAIN_CYCLES = 200;
   localparam int MIN_WINDOW = 1000;
+  // cycles from the accepted last quad of a single-quad pass to its last write-back beat
+  localparam int RESOLVE_WAIT_LIMIT = 50;
+
+  // One-layer traffic made in the bench. Stream s alternates between slices 2s
+  // and 2s+1, and its tile k lies in tile row ONE_LAYER_ROW + k. The long-run
+  // rate depends on how the streams are phased, so the traffic runs twice, with
+  // all streams starting together and then with stream s held back by
+  // ONE_LAYER_STAGGER * s cycles in tile blocks of its own. Each run is measured
+  // from its own first stall on, over at least MIN_LONG_WINDOW cycles.
+  localparam int ONE_LAYER_TILES = 320;
+  localparam int ONE_LAYER_ROW = 1200;
+  localparam int ONE_LAYER_BLOCK = 100;
+  localparam int ONE_LAYER_TAIL = 4;
+  localparam int ONE_LAYER_STAGGER = 13;
+  localparam int MIN_LONG_WINDOW = 10000;
+  // the lower phase reaches 128/132 of 16 pixels per cycle
+  localparam real MIN_PIXELS_ONE_LAYER = 15.5;
   localparam longint ABSOLUTE_LIMIT = 2000000;
   localparam real RESET_NS = 40.0;
   localparam real REG_PHASE_NS = 1.3;
@@ -142,6 +159,12 @@ module rop_top_tb;
   bit [1:0] held_valid = '0;
   logic [314:0] held_beat [2];
   int ready_stall [2] = '{0, 0};
+  int one_layer_tiles = 0;
+  int one_layer_block = ONE_LAYER_BLOCK;
+  int one_layer_stagger = 0;
+  int one_layer_sent [bit [22:0]];
+  longint close_cycle [bit [22:0]];
+  longint out_cycle [bit [22:0]];
   int core_reset_cycles = 0;
   int reg_reset_edges = 0;
 
@@ -155,6 +178,17 @@ module rop_top_tb;
   longint window_quads = 0;
   realtime window_start_time = 0;
   realtime window_end_time = 0;
+
+  // long window of the one-layer run
+  bit long_measure = 1'b0;
+  bit long_open = 1'b0;
+  bit long_closed = 1'b0;
+  int long_end_at = 0;
+  longint long_start = 0;
+  longint long_end = 0;
+  longint long_first [4];
+  longint long_last [4];
+  int long_quads [4];
 
   // reset scenario state, shared by the reset tasks and the requester
   bit core_hit = 1'b0;
@@ -222,25 +256,142 @@ module rop_top_tb;
     return slice_of_tile({packet[155:145], packet[141:131]});
   endfunction
 
+  // integer hash for the stimulus made in the bench
+  function automatic logic [31:0] mix(input logic [31:0] value);
+    logic [31:0] x;
+    x = value * 32'h9E37_79B1;
+    x = x ^ (x >> 15);
+    x = x * 32'h85EB_CA6B;
+    return x ^ (x >> 13);
+  endfunction
+
+  // one-layer traffic: tile address, paint and coverage of each quad
+  function automatic logic [21:0] one_layer_tile(input int stream, input int tile);
+    logic [10:0] tile_y;
+    logic [2:0] target;
+    tile_y = 11'(ONE_LAYER_ROW + tile);
+    target = 3'(2 * stream + tile % 2);
+    return {tile_y, 8'(one_layer_block + stream), target ^ {tile_y[1], tile_y[0], tile_y[2]}};
+  endfunction
+
+  function automatic logic [31:0] one_layer_color(input int stream, input int tile);
+    return mix({stream[1:0], tile[13:0], 16'hC010});
+  endfunction
+
+  function automatic logic [31:0] one_layer_tag(input int stream, input int tile);
+    return mix({stream[1:0], tile[13:0], 16'h7A60});
+  endfunction
+
+  function automatic logic [15:0] one_layer_mask(input int stream, input int tile, input int position, input int pixel);
+    logic [31:0] draw;
+    draw = mix({stream[1:0], tile[13:0], position[5:0], pixel[1:0], 8'h5A});
+    if (draw[31:29] == 3'd0) return 16'h0000;
+    if (draw[31:29] == 3'd1) return 16'hFFFF;
+    return draw[15:0];
+  endfunction
+
+  // Every position once in count mode, so a pixel covers the samples of its mask
+  // whatever the sign and the fill rule.
+  function automatic logic [159:0] one_layer_quad(input int stream, input int index);
+    int tile;
+    int position;
+    logic [21:0] address;
+    logic [159:0] packet;
+    tile = index / 64;
+    position = index % 64;
+    address = one_layer_tile(stream, tile);
+    for (int pixel = 0; pixel < 4; pixel++)
+      packet[16 * pixel +: 16] = one_layer_mask(stream, tile, position, pixel);
+    packet[95:64] = one_layer_color(stream, tile);
+    packet[127:96] = one_layer_tag(stream, tile);
+    packet[141:128] = {address[10:0], 3'(position % 8)};
+    packet[155:142] = {address[21:11], 3'(position / 8)};
+    packet[156] = mix({stream[1:0], tile[13:0], position[5:0], 10'h1E5})[0];
+    packet[157] = 1'b0;
+    packet[158] = tile[0];
+    packet[159] = position == 63;
+    return packet;
+  endfunction
+
+  function automatic logic [31:0] resolved_pixel(input logic [31:0] color, input logic [15:0] mask);
+    int samples;
+    int level;
+    logic [31:0] pixel;
+    samples = $countones(mask);
+    level = samples == 16 ? 255 : 16 * samples;
+    for (int channel = 0; channel < 4; channel++)
+      pixel[8 * channel +: 8] = 8'((int'(color[8 * channel +: 8]) * (level + 1)) >> 8);
+    return pixel;
+  endfunction
+
+  // Beat `index` of a tile of the one-layer traffic, or why it is wrong. With
+  // every group written a tile sends 32 beats, upper row before lower row, left
+  // half before right half, quad row by quad row.
+  function automatic string one_layer_error(input int port, input logic [314:0] got, input int index);
+    logic [26:0] addr;
+    logic [255:0] data;
+    logic [31:0] color;
+    int tile;
+    int stream;
+    int quad_row;
+    int half;
+    int y;
+    addr = got[314:288];
+    tile = int'(addr[26:16]) - ONE_LAYER_ROW;
+    stream = int'(addr[15:8]) - one_layer_block;
+    if (tile < 0 || tile >= one_layer_tiles || stream < 0 || stream > 3) return "no stream sent this tile";
+    if (one_layer_tile(stream, tile) != addr[26:5]) return "no stream sent this tile";
+    if (slice_of_tile(addr[26:5]) / 4 != port) return "the tile is on a slice of the other row";
+    if (index >= 32) return "the tile has sent its 32 beats";
+    quad_row = index / 4;
+    half = index / 2 % 2;
+    y = index % 2;
+    if (addr[4:0] != {4'(2 * quad_row + y), half[0]})
+      return $sformatf("row %0d half %0d where row %0d half %0d comes next", addr[4:1], addr[0], 2 * quad_row + y,
+                       half);
+    if (got[287:256] != one_layer_tag(stream, tile))
+      return $sformatf("tag %h, expected %h", got[287:256], one_layer_tag(stream, tile));
+    color = one_layer_color(stream, tile);
+    for (int i = 0; i < 8; i++)
+      data[32 * i +: 32] = resolved_pixel(color, one_layer_mask(stream, tile, 8 * quad_row + 4 * half + i / 2,
+                                                                2 * y + i % 2));
+    if (got[255:0] != data) return $sformatf("data %h, expected %h", got[255:0], data);
+    return "";
+  endfunction
+
+  function automatic logic [167:0] stimulus(input int stream, input int index);
+    int gap;
+    gap = index == 0 ? one_layer_stagger * stream : 0;
+    if (one_layer_tiles > 0) return {8'(gap), one_layer_quad(stream, index)};
+    return quad_mem[stream * MAX_QUADS + index][167:0];
+  endfunction
+
   // quad stream drivers: gaps before valid, data held until ready
   always @(posedge clk) begin
     int taken;
     int next;
     int gap;
+    logic [167:0] packet;
     taken = 0;
     for (int s = 0; s < 4; s++) begin
       if (!drive_on) begin
         quad_valid[s] <= 1'b0;
         accepted[s] <= 0;
-        wait_left[s] <= (quad_count[s] > 0) ? int'(quad_mem[s * MAX_QUADS][167:160]) : 0;
+        wait_left[s] <= (quad_count[s] > 0) ? int'(stimulus(s, 0)[167:160]) : 0;
       end else if (quad_valid[s] && quad_ready[s]) begin
         taken++;
+        if (quad_data[s][159]) begin
+          bit [22:0] key;
+          key = {slice_of(quad_data[s]) >= 4, quad_data[s][155:145], quad_data[s][141:131]};
+          if (close_cycle.exists(key)) close_cycle[key] = cycle;
+        end
         next = accepted[s] + 1;
         accepted[s] <= next;
         if (next < quad_count[s]) begin
-          gap = int'(quad_mem[s * MAX_QUADS + next][167:160]);
+          packet = stimulus(s, next);
+          gap = int'(packet[167:160]);
           quad_valid[s] <= gap == 0;
-          quad_data[s] <= quad_mem[s * MAX_QUADS + next][159:0];
+          quad_data[s] <= packet[159:0];
           wait_left[s] <= gap > 0 ? gap - 1 : 0;
         end else begin
           quad_valid[s] <= 1'b0;
@@ -250,7 +401,7 @@ module rop_top_tb;
           wait_left[s] <= wait_left[s] - 1;
         end else begin
           quad_valid[s] <= 1'b1;
-          quad_data[s] <= quad_mem[s * MAX_QUADS + accepted[s]][159:0];
+          quad_data[s] <= stimulus(s, accepted[s])[159:0];
         end
       end
     end
@@ -328,6 +479,40 @@ module rop_top_tb;
     end
   end
 
+  // Long window: opens in the first cycle in which a stream with a valid quad is
+  // not ready, and closes when a stream comes to its last tiles.
+  always @(posedge clk) begin
+    bit stall;
+    bit ending;
+    if (!long_measure) begin
+      long_open <= 1'b0;
+      long_closed <= 1'b0;
+      long_start <= 0;
+      long_end <= 0;
+      for (int s = 0; s < 4; s++) long_quads[s] <= 0;
+    end else if (!long_closed) begin
+      stall = 1'b0;
+      ending = 1'b0;
+      for (int s = 0; s < 4; s++) begin
+        if (quad_valid[s] && !quad_ready[s]) stall = 1'b1;
+        if (accepted[s] >= long_end_at) ending = 1'b1;
+      end
+      if (ending) begin
+        long_closed <= 1'b1;
+        long_end <= cycle;
+      end else if (long_open || stall) begin
+        if (!long_open) long_start <= cycle;
+        long_open <= 1'b1;
+        for (int s = 0; s < 4; s++)
+          if (quad_valid[s] && quad_ready[s]) begin
+            if (long_quads[s] == 0) long_first[s] <= cycle;
+            long_last[s] <= cycle;
+            long_quads[s] <= long_quads[s] + 1;
+          end
+      end
+    end
+  end
+
   // write-back readiness
   always @(posedge clk) begin
     for (int w = 0; w < 2; w++) begin
@@ -360,6 +545,7 @@ module rop_top_tb;
     int hits;
     bit [22:0] key;
     int unsigned index;
+    string error;
     logic [327:0] want;
     logic [314:0] got;
     now_matched = matched;
@@ -368,6 +554,7 @@ module rop_top_tb;
       for (int w = 0; w < 2; w++)
         for (int i = 0; i < wb_count[w]; i++)
           tile_queue[{w[0], wb_mem[w * MAX_BEATS + i][314:293]}].push_back(i);
+      one_layer_sent.delete();
       expect_seen <= expect_token;
       now_matched = 0;
     end
@@ -376,15 +563,25 @@ module rop_top_tb;
       got = {wb_addr[w], wb_tag[w], wb_data[w]};
       if (check_on && wb_valid[w] && wb_ready[w]) begin
         key = {w[0], wb_addr[w][26:5]};
-        if (!tile_queue.exists(key) || tile_queue[key].size() == 0)
-          fail($sformatf("wb%0d: unexpected beat addr %h tag %h (tile y %0d x %0d)",
-                         w, wb_addr[w], wb_tag[w], wb_addr[w][26:16], wb_addr[w][15:5]));
-        index = tile_queue[key].pop_front();
-        want = wb_mem[w * MAX_BEATS + index];
-        if (got !== want[314:0])
-          fail($sformatf("wb%0d: beat %0d of the list: got addr %h tag %h data %h, expected addr %h tag %h data %h",
-                         w, index, got[314:288], got[287:256], got[255:0],
-                         want[314:288], want[287:256], want[255:0]));
+        if (one_layer_tiles > 0) begin
+          index = one_layer_sent.exists(key) ? one_layer_sent[key] : 0;
+          error = one_layer_error(w, got, index);
+          if (error != "")
+            fail($sformatf("wb%0d: beat addr %h tag %h of the one-layer traffic: %s", w, got[314:288], got[287:256],
+                           error));
+          one_layer_sent[key] = index + 1;
+        end else begin
+          if (!tile_queue.exists(key) || tile_queue[key].size() == 0)
+            fail($sformatf("wb%0d: unexpected beat addr %h tag %h (tile y %0d x %0d)",
+                           w, wb_addr[w], wb_tag[w], wb_addr[w][26:16], wb_addr[w][15:5]));
+          index = tile_queue[key].pop_front();
+          if (tile_queue[key].size() == 0 && out_cycle.exists(key)) out_cycle[key] = cycle;
+          want = wb_mem[w * MAX_BEATS + index];
+          if (got !== want[314:0])
+            fail($sformatf("wb%0d: beat %0d of the list: got addr %h tag %h data %h, expected addr %h tag %h data %h",
+                           w, index, got[314:288], got[287:256], got[255:0],
+                           want[314:288], want[287:256], want[255:0]));
+        end
         hits++;
       end
       if (check_on && rst_n && held_valid[w] && (!wb_valid[w] || got !== held_beat[w]))
@@ -826,6 +1023,120 @@ module rop_top_tb;
     finish_case(name);
   endtask
 
+  // One-layer traffic made in the bench, checked beat by beat by rule. A
+  // stream's rate is its quads in the long window over the cycles from its
+  // first quad there to its last, and four pixels go with every quad.
+  task automatic run_one_layer(input int tiles, input int stagger, input int block, input string label,
+                               output real pixels);
+    real rate;
+    drive_on = 1'b0;
+    @(negedge clk);
+    one_layer_tiles = tiles;
+    one_layer_stagger = stagger;
+    one_layer_block = block;
+    quad_total = 4 * 64 * tiles;
+    beat_total = 4 * 32 * tiles;
+    pass_total = 4 * tiles;
+    foreach (quad_count[s]) quad_count[s] = 64 * tiles;
+    foreach (wb_count[w]) wb_count[w] = 0;
+    $display("one-layer traffic %s: %0d tiles a stream, stream s %0d * s cycles late, %0d quads, %0d beats", label,
+             tiles, stagger, quad_total, beat_total);
+    expect_case();
+    cycle_limit = cycle + 40000 + 16 * (quad_total + beat_total);
+    long_end_at = 64 * (tiles - ONE_LAYER_TAIL);
+    long_measure = 1'b1;
+    drive_on = 1'b1;
+    finish_case({"one-layer traffic ", label});
+    if (!long_open) fail({"one-layer traffic ", label, ": no stream stalled, so the long window never opened"});
+    if (!long_closed) fail({"one-layer traffic ", label, ": the long window never closed"});
+    $display("long window: cycles %0d to %0d", long_start, long_end);
+    if (long_end - long_start < MIN_LONG_WINDOW)
+      fail($sformatf("one-layer traffic %s: long window of %0d cycles from the first stall, at least %0d needed",
+                     label, long_end - long_start, MIN_LONG_WINDOW));
+    pixels = 0.0;
+    for (int s = 0; s < 4; s++) begin
+      if (long_quads[s] == 0)
+        fail($sformatf("one-layer traffic %s: stream %0d took no quad in the long window", label, s));
+      rate = real'(long_quads[s]) / real'(long_last[s] - long_first[s] + 1);
+      $display("stream %0d: %0d quads in cycles %0d to %0d, %0.4f quads per cycle", s, long_quads[s], long_first[s],
+               long_last[s], rate);
+      pixels += 4.0 * rate;
+    end
+    $display("FIGURE pixels_per_cycle_one_layer_%s %0.4f", label, pixels);
+    long_measure = 1'b0;
+    drive_on = 1'b0;
+    @(negedge clk);
+    one_layer_tiles = 0;
+    one_layer_stagger = 0;
+    one_layer_block = ONE_LAYER_BLOCK;
+    foreach (quad_count[s]) quad_count[s] = 0;
+  endtask
+
+  // The second run uses other tile blocks, so that no beat of the first can pass
+  // for one of the second. The lower of the two rates is the one that counts.
+  task automatic test_one_layer(input int tiles, input real minimum);
+    real together;
+    real staggered;
+    real lower;
+    run_one_layer(tiles, 0, ONE_LAYER_BLOCK, "together", together);
+    run_one_layer(tiles, ONE_LAYER_STAGGER, ONE_LAYER_BLOCK + 4, "staggered", staggered);
+    lower = together < staggered ? together : staggered;
+    $display("FIGURE pixels_per_cycle_one_layer %0.4f", lower);
+    if (lower < minimum)
+      fail($sformatf("one-layer traffic: %0.4f pixels per cycle in the slower long window, at least %0.2f needed",
+                     lower, minimum));
+  endtask
+
+  // Closed tiles leave while their slice blends on. Each pass of a single quad
+  // must send its last beat within RESOLVE_WAIT_LIMIT cycles of its quad, and
+  // the late ones are counted.
+  task automatic run_resolve_wait(input string name, input string label, inout int late);
+    bit [22:0] watched [$];
+    bit [22:0] key;
+    logic [159:0] packet;
+    longint latency;
+
+    close_cycle.delete();
+    out_cycle.delete();
+    start_case(name);
+    for (int s = 0; s < 4; s++)
+      for (int i = 0; i < quad_count[s]; i++) begin
+        packet = quad_mem[s * MAX_QUADS + i][159:0];
+        if (packet[159] && (i == 0 || quad_mem[s * MAX_QUADS + i - 1][159])) begin
+          key = {slice_of(packet) >= 4, packet[155:145], packet[141:131]};
+          watched.push_back(key);
+          close_cycle[key] = -1;
+          out_cycle[key] = -1;
+        end
+      end
+    if (watched.size() == 0) fail({name, ": no pass of a single quad"});
+    finish_case(name);
+
+    foreach (watched[i]) begin
+      key = watched[i];
+      latency = out_cycle[key] - close_cycle[key];
+      $display("tile y %0d x %0d closed in cycle %0d, last beat %0d cycles later",
+               key[21:11], key[10:0], close_cycle[key], latency);
+      $display("FIGURE resolve_wait_%s_%c %0d", label, 8'h61 + i, latency);
+      if (latency > RESOLVE_WAIT_LIMIT) late++;
+    end
+    close_cycle.delete();
+    out_cycle.delete();
+  endtask
+
+  // cases top_resolve_KINDapart and top_resolve_KINDbehind
+  // The bound holds with write-back ready in every cycle.
+  task automatic test_resolve_wait(input string kind);
+    int late;
+    late = 0;
+    wb_random = 1'b0;
+    run_resolve_wait(pick({"top_resolve_", kind, "apart"}), {kind, "apart"}, late);
+    if (case_override == "") run_resolve_wait({"top_resolve_", kind, "behind"}, {kind, "behind"}, late);
+    if (late != 0)
+      fail($sformatf("%0d passes of a single quad sent their last beat more than %0d cycles after their quad",
+                     late, RESOLVE_WAIT_LIMIT));
+  endtask
+
   // register block against the traffic of one case
   task automatic test_registers(input string name);
     logic [31:0] data;
@@ -1188,10 +1499,14 @@ module rop_top_tb;
 
     case (test_name)
       // Every stream with traffic must get a quad of four pixels in through each
-      // cycle. One layer is bound by the output at 128/129 of that, which the slots
-      // hide only over a short window, so that run reports its figure and no minimum.
+      // cycle. One layer is bound by the output a little below that, which the
+      // slots hide for the first few thousand cycles, so that run measures its
+      // long windows from the first stall on.
       "workload": run_throughput(pick("top_workload"), "pixels_per_cycle", 16.0);
-      "one_layer": run_throughput(pick("top_one_layer"), "pixels_per_cycle_one_layer", 0.0);
+      "one_layer": begin
+        run_plain(pick("top_one_layer"));
+        test_one_layer(ONE_LAYER_TILES, MIN_PIXELS_ONE_LAYER);
+      end
       "column0": run_throughput(pick("top_column0"), "pixels_per_cycle_column0", 8.0);
       "column3": run_throughput(pick("top_column3"), "pixels_per_cycle_column3", 8.0);
       "back_to_back": begin
@@ -1202,8 +1517,10 @@ module rop_top_tb;
           if (most_open_in_slice != 4)
             fail($sformatf("top_shared_slice: at most %0d passes were open at once in one slice, 4 wanted",
                            most_open_in_slice));
+          test_resolve_wait("");
         end
       end
+      "resolve_wait": test_resolve_wait("");
       "largest": run_plain(pick("top_largest"));
       "random": begin
         wb_random = 1'b1;

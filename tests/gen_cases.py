@@ -221,6 +221,16 @@ def slice_one_layer():
     write_slice_case("one_layer", back_to_back(passes))
 
 
+def slice_two_layers():
+    # One hundred two-layer tiles without a gap. The output needs 129 cycles a
+    # tile against 128 quads, so a slice that keeps up with its output loses at
+    # most one intake cycle a tile once the slots are full.
+    rng = random.Random(111)
+    tiles = tiles_of_slice(7, 100, (1500, 100))
+    passes = [layered_pass(rng, tile, 2, fill=index % 2) for index, tile in enumerate(tiles)]
+    write_slice_case("two_layers", back_to_back(passes))
+
+
 def slice_same_address():
     rng = random.Random(103)
     tiles = tiles_of_slice(2, 8, (512, 512))
@@ -549,6 +559,42 @@ def top_back_to_back():
     write_top_case("back_to_back", streams)
 
 
+def covered_quad(rng, tile, paint):
+    # a quad at a random position with at least one covered sample
+    while True:
+        quad = make_quad(rng, tile, rng.choice(TILE_POSITIONS), paint)
+        if quad.coverage:
+            return quad
+
+
+def resolve_wait_passes(rng, tiles, long_quad):
+    # tiles A and B closed by a single quad each, then 1,000 quads of tile C
+    tile_a, tile_b, tile_c = tiles
+    quad_a = replace(covered_quad(rng, tile_a, random_paint(rng)), last=1)
+    quad_b = replace(covered_quad(rng, tile_b, random_paint(rng)), last=1)
+    paint = random_paint(rng)
+    quads_c = close([long_quad(rng, tile_c, paint) for _ in range(1000)])
+    return quad_a, quad_b, quads_c
+
+
+def resolve_wait_cases(rng, kind, tiles, long_quad):
+    # Tiles A and B close on one slice, and a long pass of tile C then takes
+    # the same slice's intake in every cycle while A and B resolve. In the first
+    # case A and B come on streams 1 and 2 in one cycle and C on stream 0 from
+    # the next cycle on. In the second all three come on stream 1, one pass
+    # right behind the other.
+    quad_a, quad_b, quads_c = resolve_wait_passes(rng, tiles[:3], long_quad)
+    stream_c = [(1, quads_c[0])] + back_to_back([quads_c[1:]])
+    write_top_case(f"resolve_{kind}apart", [stream_c, [(0, quad_a)], [(0, quad_b)]])
+    quad_a, quad_b, quads_c = resolve_wait_passes(rng, tiles[3:], long_quad)
+    write_top_case(f"resolve_{kind}behind", [[], back_to_back([[quad_a], [quad_b], quads_c])])
+
+
+def top_resolve_wait():
+    rng = random.Random(213)
+    resolve_wait_cases(rng, "", tiles_of_slice(0, 6, (1400, 1000)), covered_quad)
+
+
 def top_largest():
     rng = random.Random(206)
     streams = []
@@ -642,6 +688,7 @@ def top_status():
 def main():
     slice_workload()
     slice_one_layer()
+    slice_two_layers()
     slice_same_address()
     slice_back_to_back()
     slice_random()
@@ -653,6 +700,7 @@ def main():
     column_case("column0", 203, (0, 4))
     column_case("column3", 204, (3, 7))
     top_back_to_back()
+    top_resolve_wait()
     top_largest()
     top_random()
     top_after_reset()

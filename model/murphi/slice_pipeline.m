@@ -7,10 +7,12 @@
 -- intake FIFO behind its head and its credits, the blend arithmetic (each
 -- quad adds one symbolic step), the pixel output and its backpressure, which
 -- only holds resolve back as a read-port conflict on half 0 already does, and
--- the A1 zero-coverage gating. Deadlock is the verifier's stuttering check,
--- under which a state whose every move leaves it unchanged is an error. The
--- check that every state can drain (a liveness property) takes 407 s at this
--- size and is not part of the run.
+-- the A1 zero-coverage gating. A resolve read that a blend held back claims
+-- its half in the next cycle, and the head quad of that half then waits; the
+-- claim's wait of 10 cycles and the beat's credit are left out. Deadlock is
+-- the verifier's stuttering check, under which a state whose every move
+-- leaves it unchanged is an error. The check that every state can drain (a
+-- liveness property) takes 407 s at this size and is not part of the run.
 
 -- Data is held symbolically. A word value is the number of blends of its own
 -- word (pass and quad position) that it is missing, so the correct base for a
@@ -97,6 +99,7 @@ var
   resolve_slot: Slot;
   resolve_position: 0..POSITION_COUNT;
   resolve_read: ResolveRead;
+  read_held: boolean;
 
   sram: array [Slot] of array [Position] of Value;
 
@@ -316,6 +319,15 @@ begin
       allocated := true;
     end;
   end;
+
+  -- a read held back last cycle claims its half, and the head quad waits
+  if blend_issued & read_held & resolving & resolve_position < POSITION_COUNT then
+    if slots[resolve_slot].written[resolve_position]
+       & HalfOf(target) = HalfOf(resolve_slot) then
+      blend_issued := false;
+      allocated := false;
+    end;
+  end;
   if blend_issued then
     p := head.position;
     first := allocated | !slots[target].written[p];
@@ -456,6 +468,7 @@ begin
     assert shadow[owner].state = SENT & shadow[owner].rank = 0 "tile resolved out of closing order";
   end;
 
+  read_held := false;
   if resolving & resolve_position < POSITION_COUNT then
     p := resolve_position;
     owner := slots[resolve_slot].owner;
@@ -468,6 +481,8 @@ begin
       resolve_read.position := p;
       resolve_read.pass := owner;
       resolve_position := resolve_position + 1;
+    else
+      read_held := true;
     end;
   end;
 end;
@@ -642,6 +657,7 @@ begin
   undefine resolve_position;
   undefine resolve_read;
   resolve_read.valid := false;
+  read_held := false;
 
   for t: Tile do
     sender[t].open := false;
