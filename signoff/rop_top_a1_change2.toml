@@ -135,9 +135,9 @@ reason = "core-in-reset level from clk into reg_clk, low while the core domain i
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_reg_front.request_write", "u_reg_front.request_addr", "u_reg_front.request_wdata", "spare_*_SDFHx1_*"]
+from = ["u_reg_front.request_write", "u_reg_front.request_addr", "u_reg_front.request_wdata", "spare_003_SDFHx1_0"]
 modes = ["func"]
-reason = "transfer held in reg_clk while the request is high, read in clk only after the synchronized request. With Change 2, request_wdata[2] is the spare flop on reg_clk, loaded on the same clock gate enable"
+reason = "transfer held in reg_clk while the request is high, read in clk only after the synchronized request. With Change 2, request_wdata[2] is spare_003_SDFHx1_0, loaded on the same clock gate enable. It is the one spare flop that A0's clock tree stage moves onto reg_clk (the nearest to the front end's registers), and A1 keeps A0's instances, so the name changes only with a new A0 layout"
 
 [[crossing]]
 scheme = "qualified"
