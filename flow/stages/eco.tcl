@@ -430,6 +430,14 @@ for {set attempt 1} {1} {incr attempt} {
   destroy_wires
   global_route -end_incremental
 }
+
+# A route that ends with markers left writes no database.
+set stream [open $build/reports/eco_${change}_drc.rpt]
+set markers [regexp -all {violation type:} [read $stream]]
+close $stream
+if {$markers > 0} {
+  error "ECO $change: the detailed route left $markers violations ($build/reports/eco_${change}_drc.rpt)"
+}
 check_antennas -report_file $build/reports/eco_${change}_antenna.rpt
 # Fill stays as A0 placed it, since no cell moves.
 check_placement -verbose
