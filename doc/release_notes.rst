@@ -12,8 +12,23 @@ Release 1.1
 
 :Status: not yet released; no release run has been made
 
-Release 1.1 keeps A0 as it is and changes how A1 is built and judged, and
-how the release run is made.
+Release 1.1 changes the slice's RTL, so both levels are laid out again
+(run R4), and changes how A1 is built and judged and how the release run is
+made.
+
+- A resolve read claims its SRAM half once it has waited 10 cycles behind
+  blends and the beat that needs it waits with a credit, and the head quad
+  of that half waits for that cycle (commit dc5f742,
+  ``runs/rtl_01_resolve_claim.rst``). Before, a closed tile waited for the
+  whole of another pass in its half, and a slice fed at two layers lost
+  three cycles a tile. At one coverage layer the block sustains 15.52
+  pixels per cycle, short of its 16 (Interface, Throughput), which stays
+  listed.
+- The hand-off views of A1 with Change 2 come from its patched
+  constraints, and its qualified crossing names the one ``reg_clk`` spare
+  flop.
+- Change 1's ECO picks the spare cluster of its output gates by distance in
+  the routed database, so it follows a new layout.
 
 - The A1 tops are timed on the A1 slice's own LEF and SS, TT and FF views
   (``make abstract-slice-a1``), which differ from A0's in 863 or 864 lines
@@ -46,11 +61,99 @@ Release 1.0.1
 :Status: signed off, with SIGNOFF PASS on all five configurations and
          every project check that ``make signoff`` runs passing
 
+.. list-table:: Figures of R2 against the targets
+   :header-rows: 1
+
+   * - figure
+     - target
+     - A0
+     - A1
+     - A1 with Change 2
+   * - sign-off, slice
+     - SIGNOFF PASS
+     - PASS, 28 checks
+     - PASS, 29 checks
+     - (as A1)
+   * - sign-off, top
+     - SIGNOFF PASS
+     - PASS, 29 checks
+     - PASS, 29 checks
+     - PASS, 30 checks
+   * - setup at SS, 889 ps
+     - not negative
+     - slice +74.8 ps, top 0.0 ps
+     - slice +75.1 ps, top 0.0 ps
+     - top 0.0 ps
+   * - hold, both modes, worst corner (FF)
+     - not negative
+     - slice +4.6 ps, top +1.5 ps
+     - slice +4.3 ps, top +1.5 ps
+     - top +2.9 ps
+   * - port registers from the mean clock arrival, SS
+     - at most 44.45 ps
+     - top 33.8 ps
+     - 33.8 ps
+     - 34.8 ps
+   * - clock slew at TT
+     - at most 60 ps
+     - top 50.8 ps
+     - 50.8 ps
+     - 49.7 ps
+   * - router violations, judged DRC markers
+     - 0
+     - 0 and 0 at both levels
+     - 0 and 0
+     - 0 and 0
+   * - LVS, equivalence with the RTL
+     - pass
+     - pass at both levels
+     - pass (slice RTL with Change 1)
+     - pass (RTL with Changes 1 and 2)
+   * - static IR drop, sign-off's model
+     - slice 1.0%, top 2.0%
+     - slice 0.51%, top 1.76% VDD, 1.64% VSS
+     - top 1.76% VDD, 1.64% VSS
+     - top 1.76% VDD, 1.64% VSS
+   * - static IR drop, slice current along its pins (``make check-ir-top``)
+     - top 2.0%
+     - top 0.92% VDD, 1.43% VSS
+     -
+     -
+   * - power at TT, workload
+     - (SRAMs 3.5 mW each)
+     - slice 89.1 mW, top 745.7 mW
+     - slice 89.1 mW, top 746.0 mW
+     - top 746.0 mW
+   * - ECO gates, spares only
+     - at most 30
+     -
+     - Change 1: 24 a slice, 106 nets
+     - Change 2: 22 in the top, 47 nets
+   * - cells added, removed, resized or moved
+     - 0
+     -
+     - 0 (slice ``[frozen]``)
+     - 0 (top ``[frozen]``)
+   * - scan flush, four-state, spares, floorplan
+     - pass
+     - pass (spares 2.35% slice and 2.18% top, 8 and 16 chains flushed)
+     -
+     -
+   * - flat timing across the hierarchy, SS and FF, both modes
+     - not negative
+     - setup 0.0 ps at SS, hold +5.9 ps at SS, +2.3 ps at FF
+     -
+     -
+
+In R2 the A1 tops were timed on the A0 slice's LEF and Liberty views, taking
+only the GDS and power from the A1 slice. The top's 0.0 ps of setup is a
+path into a scan lockup latch, which borrows (``runs/worst_paths_r2.rst``).
+
 The top of this release is T30: the routed top of release 1.0 (T29) with
 one more stage, ``5_4_mesh``, after the swap stage. The slice in A0 and
 A1 is unchanged. R2 rebuilt S16, S17, T30 and T30C (T30's A1 with Change
 2) byte for byte, so its sign-off figures and notes are those of these
-runs. The README gives R2's figures against the targets.
+runs.
 
 The top's supply mesh
 ~~~~~~~~~~~~~~~~~~~~~

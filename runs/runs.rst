@@ -81,6 +81,11 @@ from one netlist.
    R3   rop_slice sign-off, PASS +74.8  0        +4.6    0        0      3,645    21,841 ``top_16_change2_route``
    R3A  rop_slice sign-off, PASS +75.1  0        +4.3    0        0      3,645    21,841 ``top_16_change2_route``
    S18  rop_slice ECO, FAIL      +68.3  0        +5.3    n/a      6      3,607    21,841 ``top_16_change2_route``
+   R4   rop_slice sign-off, PASS +66.7  0        +8.2    0        0      3,658    21,974 ``r4_layout``
+   S19  rop_slice ECO, stuck     +64.0  0        +7.0    n/a      307 rt 3,620    21,974 ``r4_layout``
+   S20  rop_slice ECO            +64.0  0        +7.0    n/a      0 (rt) 3,620    21,974 ``r4_layout``
+   R4A  rop_slice sign-off, PASS +70.0  0        +7.0    0        0      3,658    21,974 ``r4_layout``
+   T31  rop_top   detailed route -111.1 -1,287.9 -22.5   0        2944rt 12,076   70,325 ``r4_layout``
    ==== ========= ============== ====== ======== ======= ======== ====== ======== ====== ===========================
 
 For S1 to T8, WNS is the placement figure. Where a global route was run, its own WNS was
@@ -231,3 +236,13 @@ hold are the ECO stage's own figures (setup at SS, hold at FF, on its
 extraction), its DRC the sign-off deck's judged markers, and its routing
 check failed on 15 corner-spacing markers, in a
 run of the frozen, routing, DRC, LVS, equivalence and placement checks only.
+
+R4 lays both levels out again on the RTL of commit dc5f742 from an empty
+build folder. S19 is Change 1's ECO with the route of the changed nets
+beside the kept wires, which stopped changing at 307 router markers, and
+S20 the same change routed again as a whole in a copy of the tree on 6
+threads; their WNS and hold are the ECO stage's own. R4A is A1 of the slice
+built by ``make eco-slice THREADS=8`` with the whole route. T31 is R4's top,
+stopped in the third pass of its detailed route; its WNS, TNS and hold are
+those after the route stage's global route and repair, and its DRC the
+router's count after that pass.

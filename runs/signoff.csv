@@ -1,36 +1,40 @@
 name,figure,value
 rop_slice,bench_cycles,3850
+rop_slice,bench_cycles_per_tile_two_layers,128.64
 rop_slice,bench_quads_per_cycle,1
+rop_slice,bench_quads_per_cycle_two_layers,0.995
 rop_slice,bench_steady_end_ns,2732.34
 rop_slice,bench_steady_start_ns,428.054
-rop_slice,cell_area_um2,3645.01
+rop_slice,cell_area_um2,3658.18
 rop_slice,core_area_um2,11403.6
 rop_slice,die_area_um2,11621.3
 rop_slice,excepted_endpoints,0
 rop_slice,exceptions,2
-rop_slice,hold_slack_ns,0.004625
+rop_slice,hold_slack_ns,0.008162
 rop_slice,period_ns,0.889
-rop_slice,power_mw,89.0971
-rop_slice,setup_slack_ns,0.074774
-rop_slice,synth_cells,19665
-rop_slice,timed_endpoints,21276
-rop_slice,wire_length_um,136174
+rop_slice,power_mw,89.1229
+rop_slice,setup_slack_ns,0.066745
+rop_slice,synth_cells,19710
+rop_slice,timed_endpoints,21296
+rop_slice,wire_length_um,135829
 rop_slice_a1,bench_cycles,3850
+rop_slice_a1,bench_cycles_per_tile_two_layers,128.64
 rop_slice_a1,bench_quads_per_cycle,1
+rop_slice_a1,bench_quads_per_cycle_two_layers,0.995
 rop_slice_a1,bench_steady_end_ns,2732.34
 rop_slice_a1,bench_steady_start_ns,428.054
-rop_slice_a1,cell_area_um2,3645.01
+rop_slice_a1,cell_area_um2,3658.18
 rop_slice_a1,core_area_um2,11403.6
 rop_slice_a1,die_area_um2,11621.3
 rop_slice_a1,excepted_endpoints,0
 rop_slice_a1,exceptions,2
-rop_slice_a1,hold_slack_ns,0.004256
+rop_slice_a1,hold_slack_ns,0.007019
 rop_slice_a1,period_ns,0.889
-rop_slice_a1,power_mw,89.1382
-rop_slice_a1,setup_slack_ns,0.075052
-rop_slice_a1,synth_cells,22720
-rop_slice_a1,timed_endpoints,21276
-rop_slice_a1,wire_length_um,137861
+rop_slice_a1,power_mw,89.1616
+rop_slice_a1,setup_slack_ns,0.070022
+rop_slice_a1,synth_cells,22853
+rop_slice_a1,timed_endpoints,21296
+rop_slice_a1,wire_length_um,137471
 rop_top,bench_cycles,2473
 rop_top,bench_pixels_per_cycle,16
 rop_top,bench_pixels_per_cycle_column0,8

@@ -7,8 +7,9 @@ RGBA8 on two 256-bit write-back streams. It is built as eight copies of one
 hardened slice (`rop_slice`, eight 128x64 SRAMs each) plus top logic
 (`rop_top`), in ASAP7 at 889 ps (1.125 GHz), and in two revisions: A0, and
 A1, a metal-only respin that adds Change 1 in every slice and, as an option,
-Change 2 in the top. Run R2 counts 21,841 cells in each slice and 73,514 in
-the top logic, without welltaps, ties, fillers and decaps.
+Change 2 in the top. Run R4 counts 21,974 cells in each slice, and run R2
+counted 73,514 in the top logic, without welltaps, ties, fillers and
+decaps.
 
 ![Floorplan of rop_top](runs/rop_top_floorplan.png)
 
@@ -20,64 +21,64 @@ that the flow adds (clock tree, repair, scan ties, spares) are grey.*
 
 ## Targets and results
 
-Figures are those of run R2, `make signoff` from a clean checkout of commit
-58d9b15 (records at e2fa89a). Setup is timed at SS with 5% OCV and 27 ps of
+The RTL changed at commit dc5f742: a resolve read now claims its SRAM half
+when it has waited 10 cycles behind blends and its beat needs it
+(`runs/rtl_01_resolve_claim.rst`). Run R4 lays the design out again on that
+RTL from an empty build folder (`runs/r4_layout.rst`). It signed off the
+slice in A0 and A1. Its top was stopped in detailed routing, so the top is
+not signed off on this RTL in any revision; the top figures of run R2
+(commit 58d9b15, release 1.0.1) belong to the RTL before the change and are
+in `doc/release_notes.rst`. Setup is timed at SS with 5% OCV and 27 ps of
 uncertainty, and hold at FF and TT with 8 ps, on extracted parasitics.
 
 | figure | target | A0 | A1 | A1 with Change 2 |
 |---|---|---|---|---|
-| sign-off, slice | SIGNOFF PASS | PASS, 28 checks | PASS, 29 checks | (as A1) |
-| sign-off, top | SIGNOFF PASS | PASS, 29 checks | PASS, 29 checks | PASS, 30 checks |
-| setup at SS, 889 ps | not negative | slice +74.8 ps, top 0.0 ps | slice +75.1 ps, top 0.0 ps | top 0.0 ps |
-| hold, both modes, worst corner (FF) | not negative | slice +4.6 ps, top +1.5 ps | slice +4.3 ps, top +1.5 ps | top +2.9 ps |
-| port registers from the mean clock arrival, SS | at most 44.45 ps | top 33.8 ps | 33.8 ps | 34.8 ps |
-| clock slew at TT | at most 60 ps | top 50.8 ps | 50.8 ps | 49.7 ps |
-| router violations, judged DRC markers | 0 | 0 and 0 at both levels | 0 and 0 | 0 and 0 |
-| LVS, equivalence with the RTL | pass | pass at both levels | pass (slice RTL with Change 1) | pass (RTL with Changes 1 and 2) |
-| static IR drop, sign-off's model | slice 1.0%, top 2.0% | slice 0.51%, top 1.76% VDD, 1.64% VSS | top 1.76% VDD, 1.64% VSS | top 1.76% VDD, 1.64% VSS |
-| static IR drop, slice current along its pins (`make check-ir-top`) | top 2.0% | top 0.92% VDD, 1.43% VSS | | |
-| power at TT, workload | (SRAMs 3.5 mW each) | slice 89.1 mW, top 745.7 mW | slice 89.1 mW, top 746.0 mW | top 746.0 mW |
-| ECO gates, spares only | at most 30 | | Change 1: 24 a slice, 106 nets | Change 2: 22 in the top, 47 nets |
-| cells added, removed, resized or moved | 0 | | 0 (slice `[frozen]`) | 0 (top `[frozen]`) |
-| scan flush, four-state, spares, floorplan | pass | pass (spares 2.35% slice and 2.18% top, 8 and 16 chains flushed) | | |
-| flat timing across the hierarchy, SS and FF, both modes | not negative | setup 0.0 ps at SS, hold +5.9 ps at SS, +2.3 ps at FF | | |
+| sign-off, slice (R4) | SIGNOFF PASS | PASS, 28 checks | PASS, 29 checks | (as A1) |
+| sign-off, top | SIGNOFF PASS | not run on this RTL (R4 stopped in detailed routing) | not run | not run |
+| setup at SS, 889 ps | not negative | slice +66.7 ps | slice +70.0 ps | |
+| hold, both modes, worst corner (FF) | not negative | slice +8.2 ps | slice +7.0 ps | |
+| power at TT, workload | (SRAMs 3.5 mW each) | slice 89.1 mW | slice 89.2 mW | |
+| ECO gates, spares only | at most 30 | | Change 1: 24 a slice, 24 new nets, 79 nets with changed pins | |
+| cells added, removed, resized or moved | 0 | | 0 (slice `[frozen]`); wires of 10,856 nets changed by the whole route | |
+| router violations, judged DRC markers, LVS, equivalence | 0, 0, pass, pass | slice: 0, 0, pass, pass | slice: 0, 0, pass, pass | |
+| a slice fed at two layers, 100 tiles | at most 129 cycles a tile | 128.64 | 128.64 | 128.64 |
+| a one-quad tile behind a pass of 1,000 quads in its half | at most 50 cycles | 39 and 48 | 39 and 48, also behind zero quads | 39 and 48 |
+| block at one coverage layer, from the first stall on | 16 pixels per cycle | **15.52 (missed)**, 15.75 with the streams in phase | 15.52 | 15.52 |
 
-Note that in R2 the A1 tops were timed on the A0 slice's LEF and Liberty
-views, taking only the GDS and power from the A1 slice. Their sign-off
-configurations now read the A1 slice's own views, which no top run has
-used yet. The top's 0.0 ps of setup is a path into a scan lockup latch,
-which borrows (`runs/worst_paths_r2.rst`).
+The last three rows are the testbenches' figures on the RTL of this
+commit, A1 and Change 2 with their patches (`make a1-bench`). At one layer
+each tile's header beat bounds the block at 15.88 pixels per cycle, and the
+write-back merge loses one to three cycles a tile more, depending on the
+phase of the streams (Interface, Throughput). The miss is listed in
+`signoff/pending`.
+
+The slice figures are sign-off's, recorded in `runs/signoff.csv`
+(`--record`).
 
 ## Status
 
-The RTL is frozen at commit 6966a61. Only commits 7d6e039 and ef3a84c, in
-the distributor, changed it since (`runs/top_06_second_pass.rst`).
-
-Release 1.0.1 is signed off. Run R2, `make signoff THREADS=10
-SIGNOFF_ARGS="-j 14 --record"` on a clean clone of commit 58d9b15 with an
-empty build folder, gave SIGNOFF PASS on all five configurations (the slice
-in A0 and A1, the top in A0, A1 and A1 with Change 2, `signoff/*.toml`) and
-passed check-final, check-spares, check-ir-top, flat-timing, fourstate and
-scan-flush (`runs/make_signoff_r2.rst`). The commits from 58d9b15 to
-e2fa89a change only records, documents and scripts that `make signoff`
-did not run.
-
-The commits after R2 prepare release 1.1 and are not yet judged by a
-release run. They time the A1 tops on the A1 slice's own views
-(`make abstract-slice-a1`, `signoff/rop_top_a1*.toml`), add an A1 flat
-timing run, and make `make signoff` the release run (`--release`, steps
-side by side, times and memory logged, hand-off views, layer compares and
-worst-path reports). Run R3 rebuilt the slice from an empty build folder:
-the slice in A0 and A1 passes under `--release` (SIGNOFF PASS, 29 and 30
-checks) with R2's figures, and its A1 views differ from A0's in 863 or 864
-Liberty lines a corner while the LEF is the same. The top was not rebuilt
-to its end (`runs/runs.rst`).
+Release 1.0.1 (run R2) is signed off at both levels in all revisions, on the
+RTL before commit dc5f742. The RTL since then differs in the slice's resolve
+and issue units only, but both levels must be laid out and signed off again.
+Run R4 has done so for the slice in A0 and A1.
 
 Open:
 
-- The A1 tops have not yet been signed off on the A1 slice's views, and
-  `make flat-timing-a1` has not run. The top's hold margin behind the
-  slices is +1.5 ps at FF on A0's views (R2).
+- The top is not signed off on this RTL in any revision. R4's top reached
+  global routing with no overflow (WNS -111.1 ps and hold -22.5 ps before
+  the routed repair) and was stopped in the third pass of its detailed
+  route, since the routed repair (2 hours in R2), the A1 tops,
+  Change 2's whole-top ECO (about 2 hours) and the sign-off runs could not
+  end within the run. A1 with Change 2 now hands off its patched
+  constraints, and its qualified crossing names the one `reg_clk` spare
+  flop, `spare_003_SDFHx1_0`, which R4's clock tree again moves onto
+  `reg_clk`; neither has run on a database yet.
+- At one coverage layer the block sustains 15.52 pixels per cycle, against
+  its target of 16 (`signoff/pending`).
+- Change 1's ECO now routes the whole slice again in detail, and moves the
+  wires of 10,856 nets. On R4's layout the route of its own nets stopped on
+  a pin with no access point and then stayed at 307 router markers between
+  clock tree roots and the supply rails (`runs/r4_layout.rst`).
 - Change 2's ECO still routes the whole top again in detail. Routing only
   the changed nets was tried four ways on the slice's Change 1: with the
   kept nets' guides cleared the router marks A0's own wires everywhere and
@@ -85,31 +86,38 @@ Open:
   converges but breaks the 20 nm corner-to-corner spacing of M2 and M3
   against them, which the sign-off command fails
   (`runs/top_16_change2_route.rst`). No attempt has run on the top.
-- No release run has been made with `make signoff` as it now stands, so
-  its time and peak memory are not measured. With the whole-top route of
-  Change 2 it is estimated at about 7 hours: the top to GDS (about 4 h 35
-  min), then Change 2's ECO (about 2 h) and its sign-off run, one after
-  the other. `runs/signoff.csv` still holds R2's figures, which the A1
-  tops' runs on the A1 slice's views will move.
+- No release run has been made with `make signoff` as it now stands
+  (`--release`, steps side by side, hand-off views, layer compares and
+  worst-path reports), so its time and peak memory are not measured. With
+  the whole-top route of Change 2 it is estimated at about 7 hours.
 - The worst path to a flip-flop or output port per clock group is written
   by `make endpoint-paths-NAME` and has run on the slice only
-  (`runs/worst_paths_r3.rst`).
+  (`runs/worst_paths_r3.rst`, before the RTL change).
 - The top's supply mesh (M9, and M7 between the slice grid's pairs) is laid
-  by a stage after routing (`5_4_mesh`), not in the floorplan. Moving it
-  changes A0, so it waits for a derivative (`runs/top_15_mesh.rst`).
+  by a stage after routing (`5_4_mesh`), not in the floorplan
+  (`runs/top_15_mesh.rst`).
 - The sign-off command takes a slice's power as nothing, with only a note,
   when the slice's own run does not match its GDS, so the slice is signed
   off again whenever its GDS is written again (`runs/top_15_mesh.rst`).
 - The SRAM has a typical timing view only, so paths through it and its
   power are estimates. The DRC deck draws 36 of the slice's 126 windows and
-  308 of the top's 1,536 (`runs/make_signoff_r2/`).
+  308 of the top's 1,536.
 - Mutants survive that no legal stimulus shows: the slice's SRAM write
   gate on `scan_en`, and the top's `read_data[24]` (a counter past 2^24),
   the merge's empty term, and `req_armed` and `armed`, which the
   specification's reset lengths never reach (`runs/make_signoff_r2/`).
+- In A1 a quad with no covered sample still counts as a blend for the
+  conflict with a resolve read on its half, so a pass of zero quads holds a
+  read back until it claims the half, although it reads no SRAM.
 - The flow's own clock figures (`reports/*_clock.rpt`) count the SRAM clock
   pins and lockup latches among the registers. Sign-off's do not.
 - `make signoff` takes hours, so it runs outside CI.
+
+Change 1's settings pick the spare cluster of its two output gates by
+distance in the routed database. Those that ran on the layout of runs R1 to
+R3, with a fixed cluster and a cell routed again by name, are kept in
+`eco/r2/rop_slice_eco_change1.tcl` and ran at commit 2568ff6. The build and
+CI do not read them.
 
 ## Building
 
