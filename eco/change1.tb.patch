@@ -57,7 +57,7 @@
  
 --- a/tb/rop_top_tb.sv
 +++ b/tb/rop_top_tb.sv
-@@ -1275,6 +1275,16 @@ module rop_top_tb;
+@@ -1323,6 +1323,16 @@ module rop_top_tb;
      finish_case(name);
    endtask
  
@@ -74,7 +74,7 @@
    // core reset in mid-traffic, then a clean case offered in the first cycle after it
    task automatic test_reset_core(input string name, input string after);
      int stop_at;
-@@ -1505,6 +1515,11 @@ module rop_top_tb;
+@@ -1553,6 +1563,11 @@ module rop_top_tb;
        end
        "reset_reg": test_reset_reg(pick("top_random"));
        "reset_transfer": test_reset_transfer();
@@ -243,13 +243,13 @@
 +        return zeroed(make_quad(rng, tile, rng.choice(TILE_POSITIONS), paint))
 +
 +    rng = random.Random(214)
-+    resolve_wait_cases(rng, "zero_", tiles_of_slice(0, 6, (1400, 1010)), zero_quad)
++    resolve_wait_cases(rng, "zero_", (1400, 1010), zero_quad)
 +
 +
  # top cases
  
  def spread_streams(rng, layers, count, origin):
-@@ -695,6 +849,8 @@ def main():
+@@ -698,6 +852,8 @@ def main():
      slice_after_reset()
      slice_closing_quad()
      slice_last_write()
@@ -258,7 +258,7 @@
      top_workload()
      top_one_layer()
      column_case("column0", 203, (0, 4))
-@@ -706,6 +862,8 @@ def main():
+@@ -709,6 +865,8 @@ def main():
      top_after_reset()
      top_shared_slice()
      top_status()

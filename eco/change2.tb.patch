@@ -1,6 +1,6 @@
 --- a/tb/rop_top_tb.sv
 +++ b/tb/rop_top_tb.sv
-@@ -47,6 +47,9 @@ module rop_top_tb;
+@@ -51,6 +51,9 @@ module rop_top_tb;
    localparam int READ_ID = 0;
    localparam int READ_CONTROL = 1;
    localparam int WRITE_CONTROL = 2;
@@ -10,7 +10,7 @@
  
    // dut ports
    logic clk = 1'b0;
-@@ -693,6 +696,143 @@ module rop_top_tb;
+@@ -703,6 +706,143 @@ module rop_top_tb;
      return case_override != "" ? case_override : name;
    endfunction
  
@@ -154,7 +154,7 @@
    // register port: four-phase transfers, driven and sampled on the falling reg_clk edge
    task automatic reg_access(input bit write, input logic [7:0] address, input logic [31:0] value,
                              output logic [31:0] data);
-@@ -751,6 +891,7 @@ module rop_top_tb;
+@@ -761,6 +901,7 @@ module rop_top_tb;
    function automatic string access_name(input int access);
      if (access == READ_ID) return "read of ID";
      if (access == READ_CONTROL) return "read of CONTROL";
@@ -162,7 +162,7 @@
      return "write of 0 to CONTROL";
    endfunction
  
-@@ -766,11 +907,15 @@ module rop_top_tb;
+@@ -776,11 +917,15 @@ module rop_top_tb;
      if (access == READ_CONTROL) reg_write_word(ADDR_CONTROL, 32'h0);
    endtask
  
@@ -180,7 +180,7 @@
    endtask
  
    // resets at the minimum length, asynchronous to both clocks
-@@ -898,7 +1043,7 @@ module rop_top_tb;
+@@ -908,7 +1053,7 @@ module rop_top_tb;
                  if (verbose && core_hit)
                    $display("%0t: reg_ack rose %0.3f ns after rst_n fell, data %h, performed after the reset %0d",
                             $realtime, ack_time - core_start, data, performed_after);
@@ -189,7 +189,7 @@
                    fail($sformatf("%s: read acknowledged %0.3f ns after rst_n fell returned %h, expected %h",
                                   label, ack_time - core_start, data, expected));
                end
-@@ -920,19 +1065,21 @@ module rop_top_tb;
+@@ -930,19 +1075,21 @@ module rop_top_tb;
      // ends, so the write is never performed again. A write abandoned by a register
      // reset alone may have landed, at most once.
      either = 1'b0;
@@ -214,7 +214,7 @@
      reg_write_word(ADDR_CONTROL, 32'h1);
      reg_expect(ADDR_CONTROL, 32'h1, label);
      reg_expect(ADDR_ID, ID_VALUE, label);
-@@ -1141,7 +1288,7 @@ module rop_top_tb;
+@@ -1189,7 +1336,7 @@ module rop_top_tb;
      wb_hold = 1'b1;
      start_case(name);
      fork
@@ -223,7 +223,7 @@
        repeat (100) begin
          @(negedge clk);
          if (quad_ready != 4'h0) fail($sformatf("quadN_ready %b after CONTROL.enable was cleared", quad_ready));
-@@ -1441,7 +1588,7 @@ module rop_top_tb;
+@@ -1489,7 +1636,7 @@ module rop_top_tb;
      measure_transfer(length);
      for (int kind = KIND_CORE; kind <= KIND_BOTH; kind++) begin
        rounds = kind == KIND_CORE ? 5 : 2;
@@ -232,7 +232,7 @@
          for (int offset = 0; offset <= length; offset++)
            for (int round = 0; round < rounds; round++) begin
              fraction_ns = (round + ($urandom % 1000) / 1000.0) * reg_period_ns / rounds;
-@@ -1507,8 +1654,12 @@ module rop_top_tb;
+@@ -1555,8 +1702,12 @@ module rop_top_tb;
        end
        "registers": begin
          test_registers(pick("top_after_reset"));
@@ -274,7 +274,7 @@
  def spread_streams(rng, layers, count, origin):
      # stream s alternates tiles of slices 2s and 2s+1
      streams = []
-@@ -864,6 +883,7 @@ def main():
+@@ -867,6 +886,7 @@ def main():
      top_status()
      top_zero_quads()
      top_resolve_zero()

@@ -1090,7 +1090,8 @@ module rop_top_tb;
   // Closed tiles leave while their slice blends on. Each pass of a single quad
   // must send its last beat within RESOLVE_WAIT_LIMIT cycles of its quad, and
   // the late ones are counted.
-  task automatic run_resolve_wait(input string name, input string label, inout int late);
+  task automatic run_resolve_wait(input string name, input string label, input bit figures, inout int late,
+                                  inout longint worst);
     bit [22:0] watched [$];
     bit [22:0] key;
     logic [159:0] packet;
@@ -1117,21 +1118,37 @@ module rop_top_tb;
       latency = out_cycle[key] - close_cycle[key];
       $display("tile y %0d x %0d closed in cycle %0d, last beat %0d cycles later",
                key[21:11], key[10:0], close_cycle[key], latency);
-      $display("FIGURE resolve_wait_%s_%c %0d", label, 8'h61 + i, latency);
+      if (figures) $display("FIGURE resolve_wait_%s_%c %0d", label, 8'h61 + i, latency);
       if (latency > RESOLVE_WAIT_LIMIT) late++;
+      if (latency > worst) worst = latency;
     end
     close_cycle.delete();
     out_cycle.delete();
   endtask
 
-  // cases top_resolve_KINDapart and top_resolve_KINDbehind
-  // The bound holds with write-back ready in every cycle.
+  // cases top_resolve_KINDapart_sliceN and top_resolve_KINDbehind_sliceN
+  // The bound holds with write-back ready in every cycle. Slice 0 gives a figure
+  // for each tile, and the other slices only the worst of each variant.
   task automatic test_resolve_wait(input string kind);
     int late;
+    longint worst_apart;
+    longint worst_behind;
     late = 0;
+    worst_apart = 0;
+    worst_behind = 0;
     wb_random = 1'b0;
-    run_resolve_wait(pick({"top_resolve_", kind, "apart"}), {kind, "apart"}, late);
-    if (case_override == "") run_resolve_wait({"top_resolve_", kind, "behind"}, {kind, "behind"}, late);
+    if (case_override != "") begin
+      run_resolve_wait(case_override, {kind, "apart"}, 1'b1, late, worst_apart);
+    end else begin
+      for (int target = 0; target < 8; target++) begin
+        run_resolve_wait($sformatf("top_resolve_%sapart_slice%0d", kind, target), {kind, "apart"}, target == 0,
+                         late, worst_apart);
+        run_resolve_wait($sformatf("top_resolve_%sbehind_slice%0d", kind, target), {kind, "behind"}, target == 0,
+                         late, worst_behind);
+      end
+      $display("FIGURE resolve_wait_%sapart_worst %0d", kind, worst_apart);
+      $display("FIGURE resolve_wait_%sbehind_worst %0d", kind, worst_behind);
+    end
     if (late != 0)
       fail($sformatf("%0d passes of a single quad sent their last beat more than %0d cycles after their quad",
                      late, RESOLVE_WAIT_LIMIT));

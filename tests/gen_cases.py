@@ -12,7 +12,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "model"))
 
-from rop_model import Quad, open_passes, run_slice, run_top, steer  # noqa: E402
+from rop_model import SLICES, Quad, open_passes, run_slice, run_top, steer  # noqa: E402
 
 CASES = ROOT / "tests" / "cases"
 STREAMS = 4
@@ -577,22 +577,25 @@ def resolve_wait_passes(rng, tiles, long_quad):
     return quad_a, quad_b, quads_c
 
 
-def resolve_wait_cases(rng, kind, tiles, long_quad):
+def resolve_wait_cases(rng, kind, origin, long_quad):
     # Tiles A and B close on one slice, and a long pass of tile C then takes
     # the same slice's intake in every cycle while A and B resolve. In the first
     # case A and B come on streams 1 and 2 in one cycle and C on stream 0 from
     # the next cycle on. In the second all three come on stream 1, one pass
-    # right behind the other.
-    quad_a, quad_b, quads_c = resolve_wait_passes(rng, tiles[:3], long_quad)
-    stream_c = [(1, quads_c[0])] + back_to_back([quads_c[1:]])
-    write_top_case(f"resolve_{kind}apart", [stream_c, [(0, quad_a)], [(0, quad_b)]])
-    quad_a, quad_b, quads_c = resolve_wait_passes(rng, tiles[3:], long_quad)
-    write_top_case(f"resolve_{kind}behind", [[], back_to_back([[quad_a], [quad_b], quads_c])])
+    # right behind the other. Every slice gets both cases, since a fault in the
+    # resolve of one slice shows only in that slice.
+    for target in range(SLICES):
+        tiles = tiles_of_slice(target, 6, origin)
+        quad_a, quad_b, quads_c = resolve_wait_passes(rng, tiles[:3], long_quad)
+        stream_c = [(1, quads_c[0])] + back_to_back([quads_c[1:]])
+        write_top_case(f"resolve_{kind}apart_slice{target}", [stream_c, [(0, quad_a)], [(0, quad_b)]])
+        quad_a, quad_b, quads_c = resolve_wait_passes(rng, tiles[3:], long_quad)
+        write_top_case(f"resolve_{kind}behind_slice{target}", [[], back_to_back([[quad_a], [quad_b], quads_c])])
 
 
 def top_resolve_wait():
     rng = random.Random(213)
-    resolve_wait_cases(rng, "", tiles_of_slice(0, 6, (1400, 1000)), covered_quad)
+    resolve_wait_cases(rng, "", (1400, 1000), covered_quad)
 
 
 def top_largest():
