@@ -89,3 +89,13 @@ in the next cycle, and holds the head quad then (``make model``): no error,
 2,626,766 states in 149 s. With a claim that lets the read go without
 holding the head, the model fails its invariant "one read per SRAM half".
 The claim's wait of 10 cycles and the beat's credit are left out of it.
+
+Mutants
+-------
+
+The top bench's mutant run on the new RTL left one new survivor, the claim
+stuck off in ``u_slice6`` (mutant 93), since the resolve-wait cases used
+slice 0 only. They now run on each of the eight slices, and with the claim
+off in slice 6 alone its four tiles take 1,022 to 1,032 cycles and the run
+fails. The other survivors (11, 22, 92 and 98 at the top, 101 in the slice)
+are those listed before the change.
