@@ -86,6 +86,9 @@ from one netlist.
    S20  rop_slice ECO            +64.0  0        +7.0    n/a      0 (rt) 3,620    21,974 ``r4_layout``
    R4A  rop_slice sign-off, PASS +70.0  0        +7.0    0        0      3,658    21,974 ``r4_layout``
    T31  rop_top   detailed route -111.1 -1,287.9 -22.5   0        2944rt 12,076   70,325 ``r4_layout``
+   R5   rop_slice sign-off, PASS +66.7  0        +8.2    0        0      3,658    21,974 ``r5_top``
+   R5A  rop_slice sign-off, PASS +70.0  0        +7.0    0        0      3,658    21,974 ``r5_top``
+   T32  rop_top   sign-off, FAIL -37.2  -109.8   -10.0   0        0      12,152   71,364 ``r5_top``
    ==== ========= ============== ====== ======== ======= ======== ====== ======== ====== ===========================
 
 For S1 to T8, WNS is the placement figure. Where a global route was run, its own WNS was
@@ -246,3 +249,11 @@ built by ``make eco-slice THREADS=8`` with the whole route. T31 is R4's top,
 stopped in the third pass of its detailed route; its WNS, TNS and hold are
 those after the route stage's global route and repair, and its DRC the
 router's count after that pass.
+
+R5 goes on in R4's build folder at commit 755e6ca. R5 and R5A are both
+slices signed off again, with R4's databases and figures. T32 is T31's top
+taken from its clock tree database through the route stage, the routed
+repair, the swap, mesh and final stages; its WNS, TNS and hold are the
+sign-off command's (setup at SS, hold at FF), which fails it on slack and
+on one port register's clock arrival. Its routed layout is
+``rop_top_final_r5.png``.

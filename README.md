@@ -23,20 +23,25 @@ that the flow adds (clock tree, repair, scan ties, spares) are grey.*
 
 The RTL changed at commit dc5f742: a resolve read now claims its SRAM half
 when it has waited 10 cycles behind blends and its beat needs it
-(`runs/rtl_01_resolve_claim.rst`). Run R4 lays the design out again on that
-RTL from an empty build folder (`runs/r4_layout.rst`). It signed off the
-slice in A0 and A1. Its top was stopped in detailed routing, so the top is
-not signed off on this RTL in any revision; the top figures of run R2
-(commit 58d9b15, release 1.0.1) belong to the RTL before the change and are
-in `doc/release_notes.rst`. Setup is timed at SS with 5% OCV and 27 ps of
-uncertainty, and hold at FF and TT with 8 ps, on extracted parasitics.
+(`runs/rtl_01_resolve_claim.rst`). Run R4 laid the design out again on that
+RTL from an empty build folder and signed off the slice in A0 and A1
+(`runs/r4_layout.rst`). Run R5 went on in R4's build folder: it signed off
+both slices again at commit 755e6ca with R4's figures, took R4's top
+through detailed routing, the routed repair and the final stage, and ran
+sign-off on it in A0, which fails (`runs/r5_top.rst`). A1 of the top and
+A1 with Change 2 were not built on this RTL, since Change 2's ECO starts
+from A0's final database. So the top is not signed off on this RTL in any
+revision; the top figures of run R2 (commit 58d9b15, release 1.0.1) belong
+to the RTL before the change and are in `doc/release_notes.rst`. Setup is
+timed at SS with 5% OCV and 27 ps of uncertainty, and hold at FF and TT
+with 8 ps, on extracted parasitics.
 
 | figure | target | A0 | A1 | A1 with Change 2 |
 |---|---|---|---|---|
-| sign-off, slice (R4) | SIGNOFF PASS | PASS, 28 checks | PASS, 29 checks | (as A1) |
-| sign-off, top | SIGNOFF PASS | not run on this RTL (R4 stopped in detailed routing) | not run | not run |
-| setup at SS, 889 ps | not negative | slice +66.7 ps | slice +70.0 ps | |
-| hold, both modes, worst corner (FF) | not negative | slice +8.2 ps | slice +7.0 ps | |
+| sign-off, slice (R4, again in R5) | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks | (as A1) |
+| sign-off, top (R5) | SIGNOFF PASS | **FAIL**: slack, clocks | not built | not built |
+| setup at SS, 889 ps | not negative | slice +66.7 ps; top **-37.2 ps** (4 endpoints) | slice +70.0 ps | |
+| hold, both modes, worst corner (FF) | not negative | slice +8.2 ps; top **-10.0 ps** (17 endpoints) | slice +7.0 ps | |
 | power at TT, workload | (SRAMs 3.5 mW each) | slice 89.1 mW | slice 89.2 mW | |
 | ECO gates, spares only | at most 30 | | Change 1: 24 a slice, 24 new nets, 79 nets with changed pins | |
 | cells added, removed, resized or moved | 0 | | 0 (slice `[frozen]`); wires of 10,856 nets changed by the whole route | |
@@ -53,26 +58,38 @@ phase of the streams (Interface, Throughput). The miss is listed in
 `signoff/pending`.
 
 The slice figures are sign-off's, recorded in `runs/signoff.csv`
-(`--record`).
+(`--record`); the top's are those of its failing run in R5. That run also
+fails the clock check on one port register, `beat_sent` of write-back
+stream 0, 58 ps after the mean clock arrival at SS where 44.45 ps is
+allowed.
 
 ## Status
 
 Release 1.0.1 (run R2) is signed off at both levels in all revisions, on the
 RTL before commit dc5f742. The RTL since then differs in the slice's resolve
 and issue units only, but both levels must be laid out and signed off again.
-Run R4 has done so for the slice in A0 and A1.
+Runs R4 and R5 have done so for the slice in A0 and A1.
 
 Open:
 
-- The top is not signed off on this RTL in any revision. R4's top reached
-  global routing with no overflow (WNS -111.1 ps and hold -22.5 ps before
-  the routed repair) and was stopped in the third pass of its detailed
-  route, since the routed repair (2 hours in R2), the A1 tops,
-  Change 2's whole-top ECO (about 2 hours) and the sign-off runs could not
-  end within the run. A1 with Change 2 now hands off its patched
+- The top is not signed off on this RTL in any revision. In R5 its A0
+  fails sign-off on 4 setup endpoints (`wb0_ready` into the write-back
+  arbiter of stream 0, -37.2 ps), 17 hold endpoints at FF (flops of the
+  merge buffers driven straight from slice outputs, -10.0 ps) and one late
+  port register (`runs/r5_top.rst`). The setup and hold misses come from
+  the routed repair and the whole detailed route after it: its wire and
+  hold buffers took a path that had +6.2 ps after the route stage, and the
+  second route moved a slice output's wire by 31.5 ps of hold. The port
+  register was already late after the route stage, and the routed repair
+  moves only early ones. Changes to the routed repair for each are listed
+  in that record, none tried yet; each reruns the top
+  from its routed repair (1 h 22 min in R5). A1 of the top and Change 2's
+  ECO (about 2 hours) follow A0. A1 with Change 2 hands off its patched
   constraints, and its qualified crossing names the one `reg_clk` spare
-  flop, `spare_003_SDFHx1_0`, which R4's clock tree again moves onto
-  `reg_clk`; neither has run on a database yet.
+  flop, `spare_003_SDFHx1_0`. R4's clock tree, which R5 kept, moves that
+  spare onto `reg_clk` again, and a trial of Change 2's lookup on that clock
+  tree database picked it and the same 22 spare gates as R2; neither the
+  ECO nor the hand-off has run on a final database yet.
 - At one coverage layer the block sustains 15.52 pixels per cycle, against
   its target of 16 (`signoff/pending`).
 - Change 1's ECO now routes the whole slice again in detail, and moves the
