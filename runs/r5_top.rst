@@ -166,6 +166,33 @@ routed repair's figures before its detailed route and then on sign-off:
 - late port registers moved onto an earlier leaf by the routed repair, as
   early ones get a leaf buffer now.
 
+One trial ran the routed repair on the route stage's database of this run,
+in a copy of the stage outside the tree (8 threads), with two changes, and
+stopped before its detailed route: the nets of every path under 20 ps of
+setup slack at SS were set ``dont_touch`` for the electrical and hold
+repair, and the paths behind slice outputs kept 20 ps more hold margin
+instead of 6:
+
+.. code-block:: text
+
+   [INFO FLW-0198] trial: 125 endpoints under 20 ps, 299 nets left alone
+   [INFO RSZ-0038] Inserted 17 buffers in 18 nets.
+   [INFO FLW-0197] routed repair: 4461 capture clock pins behind the slices' outputs with 20 ps more hold margin
+   [INFO RSZ-0046] Found 4459 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 4073 hold buffers.
+   [WARNING FLW-0151] routed hold repair stopped at 5% of the cells in buffers: RSZ-0060
+   [INFO FLW-0192] routed repair, after the hold repair (estimated wires on new nets): setup -41.8 ps, hold -2.0 ps
+   [INFO FLW-0199] trial: 53 of the nets left alone have new pins
+
+The ``wb0_ready`` path kept its cells and its +6.2 ps, but 53 of the 299
+nets still changed pins (hold buffers go in at a load pin, so its net loses
+that pin although the net is ``dont_touch``), and 20 ps more margin on
+every path behind a slice output asks for a buffer on nearly all of them
+and runs out of the 5% budget. Neither change is taken as it stands: the
+hold margin has to be aimed at the few flops that the second route moves
+(48 under 5 ps after the route stage), and the setup paths need their
+loads kept too.
+
 Each is a change to the routed repair, so the top is routed again in detail
 from its route stage's database (1 h 22 min here), then A1 and Change 2's
 whole-top ECO (about 2 hours) and the three sign-off runs (about 25 min
