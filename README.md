@@ -82,7 +82,10 @@ Open:
   second route moved a slice output's wire by 31.5 ps of hold. The port
   register was already late after the route stage, and the routed repair
   moves only early ones. Changes to the routed repair for each are listed
-  in that record, none tried yet; each reruns the top
+  in that record; a trial of two of them, stopped before the detailed
+  route, kept the `wb0_ready` path as the route stage left it, but a wider
+  hold margin behind every slice output asked for 4,073 buffers, so
+  neither is in the flow yet. Each reruns the top
   from its routed repair (1 h 22 min in R5). A1 of the top and Change 2's
   ECO (about 2 hours) follow A0. A1 with Change 2 hands off its patched
   constraints, and its qualified crossing names the one `reg_clk` spare
