@@ -60,8 +60,9 @@ where that test does not exist yet, the row says so.
        block. A full slot table blocked a stream for up to 128 cycles.
      - high
      - One blend and one resolve read issue together when they use different
-       memories of each lane. Allocation prefers the half that resolve is
-       not using.
+       memories of each lane. Allocation takes the half with fewer closed
+       slots, and on a tie the half of the oldest closed slot, which resolve
+       is serving and will leave first.
      - Slice run ``workload`` (``quads_per_cycle``) and top runs
        ``workload`` and ``one_layer``.
    * - R5

@@ -234,7 +234,12 @@ Throughput
 ~~~~~~~~~~
 
 A slice takes one quad per cycle, with no gap between passes, and sends two
-pixels per cycle. With every stream sending without a gap on tiles of
+pixels per cycle. While another pass blends without a gap in the SRAM half of
+the tile being resolved (Specification, Tile slots and Issue), that tile is
+resolved at about one quad in 11 cycles, and each of its quads holds the pass
+for a cycle. A whole tile then leaves 729 cycles after its last quad instead of
+149, and the stream of the pass is stalled for 57 to 59 cycles in that time
+(run ``block_throughput``). With every stream sending without a gap on tiles of
 different slices, the block accepts 16 pixels per cycle. At two coverage
 layers per tile (each quad position covered by two quads of the pass) the
 write-back streams carry half of that.
@@ -244,9 +249,9 @@ Output sets the long-run bound. A closed tile with all 32 groups written costs
 slice fed one quad per cycle at two layers (128 quads a tile) therefore falls
 behind by one cycle a tile, and its rate can be at most 128/129 quad per cycle
 in the long run. The design reaches this bound. Once its slots are full, a
-slice fed without a gap at two layers loses exactly one cycle a tile, and 100
-such tiles take 12,864 cycles (0.995 quad per cycle, run ``two_layers`` of the
-slice testbench).
+slice fed without a gap at two layers loses exactly one cycle a tile. At the
+block's ports, 100 such tiles from one stream to one slice take at most 12,867
+cycles (0.995 quad per cycle, run ``block_throughput``).
 
 At one layer a tile of 64 quads needs the same 129 cycles, so a single slice
 is bounded at 64/129 quad per cycle, and a block whose streams each alternate
