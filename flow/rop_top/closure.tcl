@@ -29,6 +29,19 @@ set routed_leaf_setup_keep_ps 40
 # routed repair, for the difference between the slice's timing view and its
 # own nets that flat timing shows (4.3 ps at FF on T28).
 set routed_slice_hold_extra_ps 6
+# ... and count at most this much of a slice output's wire at FF, since the
+# detailed route after the repair may take a detour out of it (R5: 40.0 ps
+# to 7.5 ps on one net).
+set routed_slice_wire_trust_ps 5
+# Port registers more than routed_port_late_ps after their clock's mean at
+# SS or FF get a leaf buffer of their own on their leaf's input net, unless a
+# path that they capture has less than routed_late_move_setup_keep_ps of
+# setup slack at SS.
+set routed_port_late_ps 36
+set routed_late_move_setup_keep_ps 40
+# Nets of paths under routed_setup_protect_ps of setup slack at SS are left
+# alone by the routed repair's electrical and hold repairs.
+set routed_setup_protect_ps 20
 
 # What hold misses remain after detailed routing are taken by Vt swaps on the
 # routed database (flow/stages/hold_swap.tcl), with no new cell or wire, and

@@ -105,12 +105,12 @@ proc read_clock_probe {file} {
 # database (as flow/lib/route_probe.tcl does at the clock tree stage, under
 # names of their own) and legalized with the repair's cells. sinks is
 # {net {{iterm x y} ...}}. Returns the number of buffers.
-proc buffer_clock_leaf_sinks {sinks_by_net reach_um buffer} {
+proc buffer_clock_leaf_sinks {sinks_by_net reach_um buffer {first 0}} {
   global first_vt
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster [kit_cell $buffer $first_vt]]
   set reach [ord::microns_to_dbu $reach_um]
-  set count 0
+  set count $first
   dict for {net_name sinks} $sinks_by_net {
     set net [$block findNet $net_name]
     if {$net eq "NULL"} {
@@ -153,7 +153,7 @@ proc buffer_clock_leaf_sinks {sinks_by_net reach_um buffer} {
       incr count
     }
   }
-  return $count
+  return [expr {$count - $first}]
 }
 
 # {pin {why ...}} for the pins that get a leaf buffer
@@ -211,6 +211,117 @@ set leaf_count [buffer_clock_leaf_sinks $leaf_sinks $clock_sink_reach BUFx4]
 close $report
 utl::info FLW 196 "routed repair: [dict size $leaf_pins] clock pins early or slow, $kept kept for setup, $leaf_count leaf buffers"
 
+# Late port registers: a register on a port path more than
+# routed_port_late_ps after its clock's mean arrival at SS or FF gets a leaf
+# buffer of its own near it, fed from its leaf buffer's input net, so that it
+# skips the leaf's load and wire. That is kept where a path that it captures
+# has less than routed_late_move_setup_keep_ps of setup slack at SS, or where
+# its leaf is not driven by a plain buffer (a clock gate's output stays).
+# R5's sign-off read write-back stream 0's beat_sent 58 ps after the mean at
+# SS (44.45 ps allowed), already after the route stage. Moved straight onto
+# the leaf's input net it was 14 ps early, but its clock pin, at the end of a
+# long branch of that net, read 92.9 ps of slew at TT (60 ps allowed).
+set late_pins [dict create]
+foreach corner {SS FF} {
+  set rows [dict get $probe $corner]
+  set sums [dict create]
+  set counts [dict create]
+  foreach row $rows {
+    lassign $row pin clock net x y port arrival
+    dict set sums $clock [expr {[dict exists $sums $clock] ? [dict get $sums $clock] + $arrival : $arrival}]
+    dict incr counts $clock
+  }
+  foreach row $rows {
+    lassign $row pin clock net x y port arrival
+    set offset [expr {$arrival - [dict get $sums $clock] / [dict get $counts $clock]}]
+    if {$port && $offset > $routed_port_late_ps} {
+      dict lappend late_pins $pin [format "late %.1f ps at %s" $offset $corner]
+    }
+  }
+}
+set late_moved 0
+set late_sinks [dict create]
+set report [open $build/reports/5_2_repair_clock_late.txt w]
+puts $report "# port registers late against their clock's mean, and what was done (flow/stages/routed_repair.tcl)"
+dict for {pin reasons} $late_pins {
+  lassign [dict get $pin_rows $pin] name clock net x y port arrival slew launch instance terminal
+  set inst [$block findInst $instance]
+  if {$inst eq "NULL" || [$inst findITerm $terminal] eq "NULL"} {
+    error "clock probe pin $pin ($instance $terminal) not in the database"
+  }
+  set iterm [$inst findITerm $terminal]
+  set leaf_driver [[$iterm getNet] getFirstOutput]
+  if {$leaf_driver eq "NULL"} {
+    error "clock pin $pin: its net has no driver"
+  }
+  set leaf [$leaf_driver getInst]
+  set leaf_master [[$leaf getMaster] getName]
+  if {![string match BUF* $leaf_master]} {
+    puts $report "kept $pin: [join $reasons {, }]; leaf driven by $leaf_master"
+    continue
+  }
+  set leaf_inputs [lmap each [$leaf getITerms] {expr {[$each isInputSignal] ? $each : [continue]}}]
+  if {[llength $leaf_inputs] != 1 || [[lindex $leaf_inputs 0] getNet] eq "NULL"} {
+    error "leaf buffer [$leaf getName] of $pin has no single input net"
+  }
+  set upper [[lindex $leaf_inputs 0] getNet]
+  set clock_pin [sta::find_pin $pin]
+  if {$clock_pin eq "NULL" || $clock_pin eq ""} {
+    error "clock pin $pin not found in the timing graph"
+  }
+  set capture ""
+  foreach data [get_pins -of_objects [get_cells -of_objects $clock_pin] -filter "direction == input"] {
+    if {[get_property $data lib_pin_name] in {CLK clk}} continue
+    set slack [get_property $data slack_max]
+    if {$slack ne "" && $slack < 1e20 && ($capture eq "" || $slack < $capture)} {
+      set capture $slack
+    }
+  }
+  if {$capture ne "" && $capture < $routed_late_move_setup_keep_ps} {
+    puts $report [format "kept %s: %s; capture setup slack %.1f ps" $pin [join $reasons {, }] $capture]
+    continue
+  }
+  dict lappend late_sinks [$upper getName] [list $iterm $x $y]
+  incr late_moved
+  puts $report [format "buffered %s: %s; from %s (%s) to a leaf buffer on %s; capture setup slack %s ps" $pin \
+    [join $reasons {, }] [$leaf getName] $leaf_master [$upper getName] $capture]
+}
+close $report
+set late_leaves [buffer_clock_leaf_sinks $late_sinks $clock_sink_reach BUFx4 $leaf_count]
+utl::info FLW 199 "routed repair: [dict size $late_pins] port registers late, $late_moved on $late_leaves leaf buffers of their own"
+
+# Setup-critical paths keep their cells and nets through the electrical and
+# hold repairs: the nets of every path with less than routed_setup_protect_ps
+# of setup slack at SS are dont_touch until both have run. In R5 the
+# electrical repair put two wire buffers and the hold repair two hold buffers
+# on a path into stream 0's write-back arbiter at +6.2 ps, which read
+# -37.2 ps at sign-off after the detailed route.
+set protected [dict create]
+set protected_ends 0
+set unnamed_pins 0
+foreach path_end [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
+                    -slack_max $routed_setup_protect_ps] {
+  incr protected_ends
+  # from the endpoint back to the launching clock pin
+  foreach pin [[$path_end path] pins] {
+    if {[catch {
+      set iterm [sta::sta_to_db_pin $pin]
+    }] || $iterm eq "NULL" || $iterm eq ""} {
+      incr unnamed_pins
+      continue
+    }
+    if {[[$iterm getMTerm] getName] in {CLK clk}} break
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && ![$net isDoNotTouch]} {
+      dict set protected [$net getName] $net
+    }
+  }
+}
+dict for {name net} $protected {
+  $net setDoNotTouch 1
+}
+utl::info FLW 198 "routed repair: $protected_ends endpoints under $routed_setup_protect_ps ps of setup slack, [dict size $protected] nets dont_touch ($unnamed_pins path pins not in the database)"
+
 repair_design -max_wire_length $max_wire_length
 utl::info FLW 191 "routed repair, after the electrical repair: [slack_figures]"
 
@@ -243,10 +354,60 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# A slice output's wire may also be shorter after the detailed route that
+# follows: in R5 it took a net's wire from 40.0 ps to 7.5 ps at FF, and a
+# merge-buffer flop that the repair saw at +21.5 ps of hold read -10.0 ps.
+# So the hold repair counts at most routed_slice_wire_trust_ps of a slice
+# output's wire: each capture pin behind a load whose wire from the slice
+# output is longer at FF gets the excess as more hold margin.
+set wire_extra [dict create]
+set long_wires 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach source [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+    set iterm [sta::sta_to_db_pin $source]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || ![$iterm isOutputSignal]} continue
+    set source_rise [get_property $source arrival_min_rise]
+    set source_fall [get_property $source arrival_min_fall]
+    if {$source_rise eq "" || $source_fall eq ""} continue
+    foreach load [get_pins -of_objects [get_nets -of_objects $source] -filter "direction == input"] {
+      set load_rise [get_property $load arrival_min_rise]
+      set load_fall [get_property $load arrival_min_fall]
+      if {$load_rise eq "" || $load_fall eq ""} continue
+      set wire [expr {min($load_rise - $source_rise, $load_fall - $source_fall)}]
+      set excess [expr {$wire - $routed_slice_wire_trust_ps}]
+      if {$excess <= 0} continue
+      incr long_wires
+      if {[capture_clock_pin $load] ne ""} {
+        set endpoints [list $load]
+      } else {
+        set endpoints [get_fanout -from $load -endpoints_only -flat]
+      }
+      foreach endpoint $endpoints {
+        set clock_pin [capture_clock_pin $endpoint]
+        if {$clock_pin eq ""} continue
+        set name [get_full_name $clock_pin]
+        if {![dict exists $slice_capture $name]} continue
+        if {![dict exists $wire_extra $name] || [dict get $wire_extra $name] < $excess} {
+          dict set wire_extra $name $excess
+        }
+      }
+    }
+  }
+}
+set report [open $build/reports/5_2_repair_slice_wires.txt w]
+puts $report "# capture clock pins behind slice outputs whose wire at FF is over $routed_slice_wire_trust_ps ps, with the excess as more hold margin (ps), written by flow/stages/routed_repair.tcl"
+dict for {name excess} $wire_extra {
+  puts $report [format "%s\t%.1f" $name $excess]
+}
+close $report
+utl::info FLW 195 "routed repair: $long_wires slice output loads with wires over $routed_slice_wire_trust_ps ps at FF, [dict size $wire_extra] capture clock pins with more hold margin"
+
 dict for {name entry} $slice_capture {
   lassign $entry clock_pin clock
+  set extra [expr {$routed_slice_hold_extra_ps + ([dict exists $wire_extra $name] ? [dict get $wire_extra $name] : 0)}]
   set_clock_uncertainty -setup [clock_uncertainty_ps $clock setup] $clock_pin
-  set_clock_uncertainty -hold [expr {[clock_uncertainty_ps $clock hold] + $routed_slice_hold_extra_ps}] $clock_pin
+  set_clock_uncertainty -hold [expr {[clock_uncertainty_ps $clock hold] + $extra}] $clock_pin
 }
 utl::info FLW 197 "routed repair: [dict size $slice_capture] capture clock pins behind the slices' outputs with $routed_slice_hold_extra_ps ps more hold margin"
 
@@ -257,6 +418,9 @@ if {[catch {repair_timing -hold -hold_margin $margin -setup_margin $keep -max_bu
   utl::warn FLW 151 "routed hold repair stopped at $budget% of the cells in buffers: $message"
 }
 utl::info FLW 192 "routed repair, after the hold repair (estimated wires on new nets): [slack_figures]"
+dict for {name net} $protected {
+  $net setDoNotTouch 0
+}
 
 # Cells that repair left alone are locked while the new and resized ones are
 # legalized, so that no routed net moves under its guides.
