@@ -89,6 +89,10 @@ from one netlist.
    R5   rop_slice sign-off, PASS +66.7  0        +8.2    0        0      3,658    21,974 ``r5_top``
    R5A  rop_slice sign-off, PASS +70.0  0        +7.0    0        0      3,658    21,974 ``r5_top``
    T32  rop_top   sign-off, FAIL -37.2  -109.8   -10.0   0        0      12,152   71,364 ``r5_top``
+   R6   rop_slice sign-off, PASS +66.7  0        +8.2    0        0      3,658    21,974 ``r6_top``
+   R6A  rop_slice sign-off, PASS +70.0  0        +7.0    0        0      3,658    21,974 ``r6_top``
+   T33  rop_top   sign-off, FAIL 0.0    0        +2.4    0        0      12,221   72,316 ``r6_top``
+   T34  rop_top   sign-off, PASS 0.0    0        +2.6    0        0      12,221   72,316 ``r6_top``
    ==== ========= ============== ====== ======== ======= ======== ====== ======== ====== ===========================
 
 For S1 to T8, WNS is the placement figure. Where a global route was run, its own WNS was

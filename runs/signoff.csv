@@ -39,22 +39,30 @@ rop_top,bench_cycles,2473
 rop_top,bench_pixels_per_cycle,16
 rop_top,bench_pixels_per_cycle_column0,8
 rop_top,bench_pixels_per_cycle_column3,8
-rop_top,bench_pixels_per_cycle_one_layer,16
+rop_top,bench_pixels_per_cycle_one_layer,15.5175
+rop_top,bench_pixels_per_cycle_one_layer_staggered,15.5175
+rop_top,bench_pixels_per_cycle_one_layer_together,15.7549
+rop_top,bench_resolve_wait_apart_a,39
+rop_top,bench_resolve_wait_apart_b,48
+rop_top,bench_resolve_wait_apart_worst,48
+rop_top,bench_resolve_wait_behind_a,39
+rop_top,bench_resolve_wait_behind_b,47
+rop_top,bench_resolve_wait_behind_worst,47
 rop_top,bench_steady_end_ns,1660.21
 rop_top,bench_steady_start_ns,294.704
-rop_top,cell_area_um2,12383.7
+rop_top,cell_area_um2,12271.5
 rop_top,core_area_um2,150122
 rop_top,die_area_um2,151066
 rop_top,excepted_endpoints,544
 rop_top,exceptions,18
-rop_top,hold_slack_ns,0.001478
+rop_top,hold_slack_ns,0.002591
 rop_top,max_delays_ns,0.889
 rop_top,period_ns,0.889
-rop_top,power_mw,745.674
+rop_top,power_mw,745.669
 rop_top,setup_slack_ns,0
 rop_top,synth_cells,42869
 rop_top,timed_endpoints,69558
-rop_top,wire_length_um,959178
+rop_top,wire_length_um,953146
 rop_top_a1,bench_cycles,2473
 rop_top_a1,bench_pixels_per_cycle,16
 rop_top_a1,bench_pixels_per_cycle_column0,8

@@ -25,27 +25,27 @@ The RTL changed at commit dc5f742: a resolve read now claims its SRAM half
 when it has waited 10 cycles behind blends and its beat needs it
 (`runs/rtl_01_resolve_claim.rst`). Run R4 laid the design out again on that
 RTL from an empty build folder and signed off the slice in A0 and A1
-(`runs/r4_layout.rst`). Run R5 went on in R4's build folder: it signed off
-both slices again at commit 755e6ca with R4's figures, took R4's top
-through detailed routing, the routed repair and the final stage, and ran
-sign-off on it in A0, which fails (`runs/r5_top.rst`). A1 of the top and
-A1 with Change 2 were not built on this RTL, since Change 2's ECO starts
-from A0's final database. So the top is not signed off on this RTL in any
-revision; the top figures of run R2 (commit 58d9b15, release 1.0.1) belong
-to the RTL before the change and are in `doc/release_notes.rst`. Setup is
-timed at SS with 5% OCV and 27 ps of uncertainty, and hold at FF and TT
-with 8 ps, on extracted parasitics.
+(`runs/r4_layout.rst`). Run R5 took R4's top through detailed routing and
+the routed repair, and its A0 failed sign-off (`runs/r5_top.rst`). Run R6
+changed the top's routed repair for each of R5's misses and ran it again
+from R5's route stage database, in the same build folder: its top (T34)
+is signed off in A0 at commit 574bef3, and both slices again on R4's
+databases (`runs/r6_top.rst`). A1 of the top and A1 with Change 2 are not yet signed
+off on this RTL. The top figures of run R2 (commit 58d9b15, release 1.0.1)
+belong to the RTL before the change and are in `doc/release_notes.rst`.
+Setup is timed at SS with 5% OCV and 27 ps of uncertainty, and hold at FF
+and TT with 8 ps, on extracted parasitics.
 
 | figure | target | A0 | A1 | A1 with Change 2 |
 |---|---|---|---|---|
-| sign-off, slice (R4, again in R5) | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks | (as A1) |
-| sign-off, top (R5) | SIGNOFF PASS | **FAIL**: slack, clocks | not built | not built |
-| setup at SS, 889 ps | not negative | slice +66.7 ps; top **-37.2 ps** (4 endpoints) | slice +70.0 ps | |
-| hold, both modes, worst corner (FF) | not negative | slice +8.2 ps; top **-10.0 ps** (17 endpoints) | slice +7.0 ps | |
-| power at TT, workload | (SRAMs 3.5 mW each) | slice 89.1 mW | slice 89.2 mW | |
+| sign-off, slice (R4, again in R6) | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks | (as A1) |
+| sign-off, top (R6, T34) | SIGNOFF PASS | PASS, 29 checks | not yet run | not yet run |
+| setup at SS, 889 ps | not negative | slice +66.7 ps; top met (0 ps on scan lockup latches, which borrow) | slice +70.0 ps | |
+| hold, both modes, worst corner (FF) | not negative | slice +8.2 ps; top +2.6 ps | slice +7.0 ps | |
+| power at TT, workload | (SRAMs 3.5 mW each) | slice 89.1 mW; top 745.7 mW | slice 89.2 mW | |
 | ECO gates, spares only | at most 30 | | Change 1: 24 a slice, 24 new nets, 79 nets with changed pins | |
 | cells added, removed, resized or moved | 0 | | 0 (slice `[frozen]`); wires of 10,856 nets changed by the whole route | |
-| router violations, judged DRC markers, LVS, equivalence | 0, 0, pass, pass | slice: 0, 0, pass, pass | slice: 0, 0, pass, pass | |
+| router violations, judged DRC markers, LVS, equivalence | 0, 0, pass, pass | slice and top: 0, 0, pass, pass | slice: 0, 0, pass, pass | |
 | a slice fed at two layers, 100 tiles | at most 129 cycles a tile | 128.64 | 128.64 | 128.64 |
 | a one-quad tile behind a pass of 1,000 quads in its half | at most 50 cycles | 39 and 48 | 39 and 48, also behind zero quads | 39 and 48 |
 | block at one coverage layer, from the first stall on | 16 pixels per cycle | **15.52 (missed)**, 15.75 with the streams in phase | 15.52 | 15.52 |
@@ -57,42 +57,28 @@ write-back merge loses one to three cycles a tile more, depending on the
 phase of the streams (Interface, Throughput). The miss is listed in
 `signoff/pending`.
 
-The slice figures are sign-off's, recorded in `runs/signoff.csv`
-(`--record`); the top's are those of its failing run in R5. That run also
-fails the clock check on one port register, `beat_sent` of write-back
-stream 0, 58 ps after the mean clock arrival at SS where 44.45 ps is
-allowed.
+The sign-off figures are recorded in `runs/signoff.csv` (`--record`).
 
 ## Status
 
 Release 1.0.1 (run R2) is signed off at both levels in all revisions, on the
 RTL before commit dc5f742. The RTL since then differs in the slice's resolve
 and issue units only, but both levels must be laid out and signed off again.
-Runs R4 and R5 have done so for the slice in A0 and A1.
+Runs R4 to R6 have done so for the slice in A0 and A1, and for the top in
+A0.
 
 Open:
 
-- The top is not signed off on this RTL in any revision. In R5 its A0
-  fails sign-off on 4 setup endpoints (`wb0_ready` into the write-back
-  arbiter of stream 0, -37.2 ps), 17 hold endpoints at FF (flops of the
-  merge buffers driven straight from slice outputs, -10.0 ps) and one late
-  port register (`runs/r5_top.rst`). The setup and hold misses come from
-  the routed repair and the whole detailed route after it: its wire and
-  hold buffers took a path that had +6.2 ps after the route stage, and the
-  second route moved a slice output's wire by 31.5 ps of hold. The port
-  register was already late after the route stage, and the routed repair
-  moves only early ones. Changes to the routed repair for each are listed
-  in that record; a trial of two of them, stopped before the detailed
-  route, kept the `wb0_ready` path as the route stage left it, but a wider
-  hold margin behind every slice output asked for 4,073 buffers, so
-  neither is in the flow yet. Each reruns the top
-  from its routed repair (1 h 22 min in R5). A1 of the top and Change 2's
-  ECO (about 2 hours) follow A0. A1 with Change 2 hands off its patched
-  constraints, and its qualified crossing names the one `reg_clk` spare
-  flop, `spare_003_SDFHx1_0`. R4's clock tree, which R5 kept, moves that
-  spare onto `reg_clk` again, and a trial of Change 2's lookup on that clock
-  tree database picked it and the same 22 spare gates as R2; neither the
-  ECO nor the hand-off has run on a final database yet.
+- A1 of the top and A1 with Change 2 are not signed off on this RTL. R6
+  built A1 of the top on T34 (A0's top with the A1 slices) and started
+  Change 2's ECO on it, which routes the whole top again in detail (about
+  2 hours). Neither sign-off run had ended at this commit: A1's first was
+  ended by the kernel for lack of memory beside that ECO, and its second
+  was still running. The hand-off views of A1 with Change 2 (from its
+  patched constraints) and the project's checks check-ir-top, flat timing,
+  fourstate and scan-flush on T34 have not run. The top's hold at FF is
+  +2.6 ps in sign-off, on the slices' timing views; flat timing has read
+  hold inside a block a few ps worse than that before.
 - At one coverage layer the block sustains 15.52 pixels per cycle, against
   its target of 16 (`signoff/pending`).
 - Change 1's ECO now routes the whole slice again in detail, and moves the
