@@ -155,3 +155,76 @@ From ``build/steps.tsv``:
 The slices' runs were at low priority beside T33's routed repair. Each
 routed repair step includes the route stage's extraction and clock probes
 (2 min).
+
+A1 and A1 with Change 2
+-----------------------
+
+``make eco-top-change2 THREADS=9`` built A1 of the top on T34 (A0's top
+with the A1 slices' GDS, T34A) and then Change 2's ECO on it (T34C), beside
+T34's sign-off. The ECO found the same 22 spare gates, 47 nets and spare
+flops as in R2 (``spare_003_SDFHx1_0`` on ``reg_clk``, ``spare_014_SDFHx1_0``
+on ``clk``); only the names of scan-chain links in ``eco_change2_gates.tsv``
+differ. Its whole detailed route converged (24,585, 4,097, 3,070, 158, 11,
+8, 8, 1, 1 and 0 violations) in 1 h 58 min at 26.2 GB.
+
+A1's first sign-off run was ended by the kernel for lack of memory while
+the ECO routed and the project's checks ran beside it (``Out of memory:
+Killed process ... (python3) ... anon-rss:11570820kB``), and a later one,
+on 3 cores, the same way at 16.2 GB. A run between them, started by hand
+without make, stopped at once on the missing copy of A1's sources
+(``build/rop_top_a1/tree``, which make lays). Both sign-off runs then ran
+side by side after the ECO, on 7 cores each.
+
+A1 signs off:
+
+.. code-block:: text
+
+   SIGNOFF PASS rop_top_a1: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+with T34's figures (hold +2.6 ps at FF). T34C fails sign-off on the slew
+limit of one net, and on nothing else:
+
+.. code-block:: text
+
+   SIGNOFF FAIL rop_top_a1_change2 (not signed off): 29 passed; failed: electrical; not applicable: antenna, rebuilt, faults, record
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 335 s
+     fail slew/func/SS: 3 pins over; worst _45631_/A1 0.3213 ns (at most 0.32), _45643_/A1 0.3212 ns (at most 0.32)
+     fail slew/shift/SS: the same pins
+   PASS  frozen       7 of 7 items passed, 219 s
+
+The three pins are the loads of ``net28221``, which Change 2 does not
+touch. In T34 its slew at SS was 309.1 ps, just under the 310 ps at which
+the swap stage takes a driver to a faster Vt (``slew_swap_limit_ps``), and
+the whole detailed route of the ECO, along the same guides, left it at
+321.3 ps. A metal-only revision may not swap the driver, so the margin has
+to be left in A0: a lower ``slew_swap_limit_ps``, or a non-default rule or
+higher layers for such nets in the ECO. Either needs A0's final stages, its
+sign-off and Change 2's ECO again (about 3 hours), which this run did not
+do. Its other checks pass, with hold +1.7 ps at FF. Both runs had
+``--record`` and wrote their rows of ``runs/signoff.csv``, the failing one
+too.
+
+Project checks
+--------------
+
+On T34 and the slices of R4, after the ECO had ended (``make -k
+fourstate scan-flush``, then ``make -k check-ir-top flat-timing``), every
+line ``ok``:
+
+.. code-block:: text
+
+   scan flush rop_slice: 8 chains, 1384 shift cycles, pass
+   scan flush rop_top: 16 chains, 8646 shift cycles, pass
+   ok   fourstate rop_top BCRB: 1372 clk and 243 reg_clk cycles checked, 1216 quads, 2240 beats, 24 register transfers, 0 unknown
+   ok ir-top VSS u_slice7: 1.43% (10.0 mV) at (584.4320, 234.9870), at most 2.0%
+   ok flat rop_top func FF: setup 146.7 ps (0 endpoints), TNS 0.0 ps, hold 2.6 ps (0 endpoints)
+   ok flat rop_top shift FF: setup 611.0 ps (0 endpoints), TNS 0.0 ps, hold 2.6 ps (0 endpoints)
+
+Flat timing, on the slices' own netlists and extraction, reads the same
++2.6 ps of hold at FF as sign-off on the slices' timing views. Not run on
+this layout: flat timing of the A1 tops (``make flat-timing-a1``), the
+hand-off views of any revision, the layer compares and the worst-path
+reports of ``make signoff``.

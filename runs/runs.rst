@@ -93,6 +93,8 @@ from one netlist.
    R6A  rop_slice sign-off, PASS +70.0  0        +7.0    0        0      3,658    21,974 ``r6_top``
    T33  rop_top   sign-off, FAIL 0.0    0        +2.4    0        0      12,221   72,316 ``r6_top``
    T34  rop_top   sign-off, PASS 0.0    0        +2.6    0        0      12,221   72,316 ``r6_top``
+   T34A rop_top   sign-off, PASS 0.0    0        +2.6    0        0      12,221   72,316 ``r6_top``
+   T34C rop_top   sign-off, FAIL 0.0    0        +1.7    0        0      12,221   72,316 ``r6_top``
    ==== ========= ============== ====== ======== ======= ======== ====== ======== ====== ===========================
 
 For S1 to T8, WNS is the placement figure. Where a global route was run, its own WNS was

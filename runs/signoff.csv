@@ -67,39 +67,67 @@ rop_top_a1,bench_cycles,2473
 rop_top_a1,bench_pixels_per_cycle,16
 rop_top_a1,bench_pixels_per_cycle_column0,8
 rop_top_a1,bench_pixels_per_cycle_column3,8
-rop_top_a1,bench_pixels_per_cycle_one_layer,16
+rop_top_a1,bench_pixels_per_cycle_one_layer,15.5175
+rop_top_a1,bench_pixels_per_cycle_one_layer_staggered,15.5175
+rop_top_a1,bench_pixels_per_cycle_one_layer_together,15.7549
+rop_top_a1,bench_resolve_wait_apart_a,39
+rop_top_a1,bench_resolve_wait_apart_b,48
+rop_top_a1,bench_resolve_wait_apart_worst,48
+rop_top_a1,bench_resolve_wait_behind_a,39
+rop_top_a1,bench_resolve_wait_behind_b,47
+rop_top_a1,bench_resolve_wait_behind_worst,47
+rop_top_a1,bench_resolve_wait_zero_apart_a,39
+rop_top_a1,bench_resolve_wait_zero_apart_b,48
+rop_top_a1,bench_resolve_wait_zero_apart_worst,48
+rop_top_a1,bench_resolve_wait_zero_behind_a,39
+rop_top_a1,bench_resolve_wait_zero_behind_b,47
+rop_top_a1,bench_resolve_wait_zero_behind_worst,47
 rop_top_a1,bench_steady_end_ns,1660.21
 rop_top_a1,bench_steady_start_ns,294.704
-rop_top_a1,cell_area_um2,12383.7
+rop_top_a1,cell_area_um2,12271.5
 rop_top_a1,core_area_um2,150122
 rop_top_a1,die_area_um2,151066
 rop_top_a1,excepted_endpoints,544
 rop_top_a1,exceptions,18
-rop_top_a1,hold_slack_ns,0.001478
+rop_top_a1,hold_slack_ns,0.002591
 rop_top_a1,max_delays_ns,0.889
 rop_top_a1,period_ns,0.889
-rop_top_a1,power_mw,746.003
+rop_top_a1,power_mw,745.978
 rop_top_a1,setup_slack_ns,0
-rop_top_a1,synth_cells,74668
+rop_top_a1,synth_cells,73470
 rop_top_a1,timed_endpoints,69558
-rop_top_a1,wire_length_um,959178
+rop_top_a1,wire_length_um,953146
 rop_top_a1_change2,bench_cycles,2473
 rop_top_a1_change2,bench_pixels_per_cycle,16
 rop_top_a1_change2,bench_pixels_per_cycle_column0,8
 rop_top_a1_change2,bench_pixels_per_cycle_column3,8
-rop_top_a1_change2,bench_pixels_per_cycle_one_layer,16
+rop_top_a1_change2,bench_pixels_per_cycle_one_layer,15.5175
+rop_top_a1_change2,bench_pixels_per_cycle_one_layer_staggered,15.5175
+rop_top_a1_change2,bench_pixels_per_cycle_one_layer_together,15.7549
+rop_top_a1_change2,bench_resolve_wait_apart_a,39
+rop_top_a1_change2,bench_resolve_wait_apart_b,48
+rop_top_a1_change2,bench_resolve_wait_apart_worst,48
+rop_top_a1_change2,bench_resolve_wait_behind_a,39
+rop_top_a1_change2,bench_resolve_wait_behind_b,47
+rop_top_a1_change2,bench_resolve_wait_behind_worst,47
+rop_top_a1_change2,bench_resolve_wait_zero_apart_a,39
+rop_top_a1_change2,bench_resolve_wait_zero_apart_b,48
+rop_top_a1_change2,bench_resolve_wait_zero_apart_worst,48
+rop_top_a1_change2,bench_resolve_wait_zero_behind_a,39
+rop_top_a1_change2,bench_resolve_wait_zero_behind_b,47
+rop_top_a1_change2,bench_resolve_wait_zero_behind_worst,47
 rop_top_a1_change2,bench_steady_end_ns,1660.21
 rop_top_a1_change2,bench_steady_start_ns,294.704
-rop_top_a1_change2,cell_area_um2,12383.7
+rop_top_a1_change2,cell_area_um2,12271.5
 rop_top_a1_change2,core_area_um2,150122
 rop_top_a1_change2,die_area_um2,151066
 rop_top_a1_change2,excepted_endpoints,548
 rop_top_a1_change2,exceptions,18
-rop_top_a1_change2,hold_slack_ns,0.00285
+rop_top_a1_change2,hold_slack_ns,0.001734
 rop_top_a1_change2,max_delays_ns,0.889
 rop_top_a1_change2,period_ns,0.889
-rop_top_a1_change2,power_mw,746.005
+rop_top_a1_change2,power_mw,745.979
 rop_top_a1_change2,setup_slack_ns,0
-rop_top_a1_change2,synth_cells,74668
+rop_top_a1_change2,synth_cells,73470
 rop_top_a1_change2,timed_endpoints,69562
-rop_top_a1_change2,wire_length_um,959829
+rop_top_a1_change2,wire_length_um,953886
