@@ -29,7 +29,7 @@ RTL from an empty build folder and signed off the slice in A0 and A1
 the routed repair, and its A0 failed sign-off (`runs/r5_top.rst`). Run R6
 changed the top's routed repair for each of R5's misses and ran it again
 from R5's route stage database, in the same build folder: its top (T34)
-is signed off in A0 at commit 574bef3, and both slices again on R4's
+is signed off in A0 at commit 2810e68, and both slices again on R4's
 databases (`runs/r6_top.rst`). A1 of the top (T34A) is signed off too. A1
 with Change 2 (T34C) fails sign-off on the slew of one net that its whole
 detailed route lengthened. The top figures of run R2 (commit 58d9b15,
