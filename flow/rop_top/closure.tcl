@@ -42,6 +42,18 @@ set routed_late_move_setup_keep_ps 40
 # Nets of paths under routed_setup_protect_ps of setup slack at SS are left
 # alone by the routed repair's electrical and hold repairs.
 set routed_setup_protect_ps 20
+# The electrical repair keeps pin slews routed_slew_margin_pct under the
+# Liberty limit of routed_slew_limit_ps at every corner, for the whole
+# detailed route of a metal-only revision, which may move no cell: on T34C
+# that route raised the slew at the far pins of long nets by up to 23.6 ps
+# (7.5%) at FF and 21.7 ps at SS. A net still over that margin at SS or FF
+# on the extraction after the repair gets a routed_slew_split_cell at the
+# centroid of its loads, which takes them all, if its driver has
+# routed_slew_split_setup_ps of setup slack.
+set routed_slew_margin_pct 15
+set routed_slew_limit_ps 320
+set routed_slew_split_cell BUFx6f
+set routed_slew_split_setup_ps 50
 
 # What hold misses remain after detailed routing are taken by Vt swaps on the
 # routed database (flow/stages/hold_swap.tcl), with no new cell or wire, and

@@ -322,8 +322,72 @@ dict for {name net} $protected {
 }
 utl::info FLW 198 "routed repair: $protected_ends endpoints under $routed_setup_protect_ps ps of setup slack, [dict size $protected] nets dont_touch ($unnamed_pins path pins not in the database)"
 
-repair_design -max_wire_length $max_wire_length
+repair_design -max_wire_length $max_wire_length -slew_margin $routed_slew_margin_pct
 utl::info FLW 191 "routed repair, after the electrical repair: [slack_figures]"
+
+# repair_design judges a net on its Steiner estimate, which misses the
+# routed wire of a net whose loads sit in a cluster far from their driver
+# (T34: net25827, 73 loads 25 to 50 um away, at 296 ps at FF after the
+# route, with a BUFx10). Such nets, still over the margin on the routed
+# wires' extraction (at SS or FF), get a buffer at their loads' centroid
+# that takes every load, where the driver keeps the setup slack asked for.
+# Nets on a slice's pins are left to the slice output rules below.
+set slew_target_ps [expr {$routed_slew_limit_ps * (1.0 - $routed_slew_margin_pct / 100.0)}]
+set split_master [kit_cell $routed_slew_split_cell $first_vt]
+set dbu [$block getDbUnitsPerMicron]
+set over_nets 0
+set splits {}
+foreach net [get_nets *] {
+  set db_net [sta::sta_to_db_net $net]
+  if {[$db_net isSpecial] || [$db_net isDoNotTouch] || [$db_net getSigType] ne "SIGNAL"} continue
+  set loads {}
+  set driver ""
+  set worst 0.0
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach pin [get_pins -quiet -of_objects $net] {
+    set direction [get_property $pin direction]
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {[[$inst getMaster] isBlock]} {
+      set loads {}
+      break
+    }
+    if {$direction eq "output"} {
+      set driver $pin
+      continue
+    }
+    if {$direction ne "input"} continue
+    lappend loads $pin
+    foreach property {slew_max_rise slew_max_fall} {
+      set slew [get_property $pin $property]
+      if {[string is double -strict $slew] && $slew > $worst} {
+        set worst $slew
+      }
+    }
+    set box [$inst getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  if {$driver eq "" || [llength $loads] < 2 || $worst <= $slew_target_ps} continue
+  incr over_nets
+  set slack [get_property $driver slack_max]
+  if {![string is double -strict $slack] || $slack < $routed_slew_split_setup_ps} continue
+  set x [expr {$sum_x / [llength $loads] / $dbu}]
+  set y [expr {$sum_y / [llength $loads] / $dbu}]
+  set name [get_full_name $net]
+  set buffer [insert_buffer -buffer_cell $split_master -net $name -load_pins $loads -location [list $x $y] \
+                -buffer_name slew_split -net_name slew_split_net]
+  lappend splits [list $name [llength $loads] $worst $slack [get_full_name $buffer] $x $y]
+}
+set report [open $build/reports/5_2_repair_slew_splits.txt w]
+puts $report "# nets over $slew_target_ps ps of slew after the electrical repair, split by a $split_master at their loads' centroid (net, loads, worst slew ps, driver setup slack ps, buffer, x um, y um), written by flow/stages/routed_repair.tcl"
+foreach row $splits {
+  lassign $row name loads worst slack buffer x y
+  puts $report [format "%s\t%d\t%.1f\t%.1f\t%s\t%.2f\t%.2f" $name $loads $worst $slack $buffer $x $y]
+}
+close $report
+utl::info FLW 200 [format "routed repair: %d nets over %.0f ps of slew at SS or FF, %d split at their loads' centroid: %s" \
+  $over_nets $slew_target_ps [llength $splits] [slack_figures]]
 
 # The hold repair sees the scan chains' hops too: the functional constraints
 # hold scan_en low, which leaves every scan input untimed, and the leaf
