@@ -50,19 +50,19 @@ rop_top,bench_resolve_wait_behind_b,47
 rop_top,bench_resolve_wait_behind_worst,47
 rop_top,bench_steady_end_ns,1660.21
 rop_top,bench_steady_start_ns,294.704
-rop_top,cell_area_um2,12271.5
+rop_top,cell_area_um2,12272
 rop_top,core_area_um2,150122
 rop_top,die_area_um2,151066
 rop_top,excepted_endpoints,544
 rop_top,exceptions,18
-rop_top,hold_slack_ns,0.002591
+rop_top,hold_slack_ns,0.00349
 rop_top,max_delays_ns,0.889
 rop_top,period_ns,0.889
-rop_top,power_mw,745.669
+rop_top,power_mw,745.67
 rop_top,setup_slack_ns,0
 rop_top,synth_cells,42869
 rop_top,timed_endpoints,69558
-rop_top,wire_length_um,953146
+rop_top,wire_length_um,953178
 rop_top_a1,bench_cycles,2473
 rop_top_a1,bench_pixels_per_cycle,16
 rop_top_a1,bench_pixels_per_cycle_column0,8
@@ -84,19 +84,19 @@ rop_top_a1,bench_resolve_wait_zero_behind_b,47
 rop_top_a1,bench_resolve_wait_zero_behind_worst,47
 rop_top_a1,bench_steady_end_ns,1660.21
 rop_top_a1,bench_steady_start_ns,294.704
-rop_top_a1,cell_area_um2,12271.5
+rop_top_a1,cell_area_um2,12272
 rop_top_a1,core_area_um2,150122
 rop_top_a1,die_area_um2,151066
 rop_top_a1,excepted_endpoints,544
 rop_top_a1,exceptions,18
-rop_top_a1,hold_slack_ns,0.002591
+rop_top_a1,hold_slack_ns,0.00349
 rop_top_a1,max_delays_ns,0.889
 rop_top_a1,period_ns,0.889
-rop_top_a1,power_mw,745.978
+rop_top_a1,power_mw,745.979
 rop_top_a1,setup_slack_ns,0
-rop_top_a1,synth_cells,73470
+rop_top_a1,synth_cells,73473
 rop_top_a1,timed_endpoints,69558
-rop_top_a1,wire_length_um,953146
+rop_top_a1,wire_length_um,953178
 rop_top_a1_change2,bench_cycles,2473
 rop_top_a1_change2,bench_pixels_per_cycle,16
 rop_top_a1_change2,bench_pixels_per_cycle_column0,8
