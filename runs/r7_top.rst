@@ -8,7 +8,7 @@ settings in ``flow/rop_top/closure.tcl``) so that A0 leaves slew margin for
 the whole detailed route of a metal-only revision, and runs ``make
 final-top THREADS=14``, which starts at the routed repair (T35). Then
 ``make eco-top`` builds A1 of the top on it (T35A) and ``make
-eco-top-change2 THREADS=14`` Change 2's ECO (T35C).
+eco-top-change2 THREADS=14`` Change 2's ECO (T35C). All three sign off.
 
 Cause
 -----
@@ -133,6 +133,69 @@ GDS) and sign-off passed with T35's figures (``-j 7``, 46 minutes):
 .. code-block:: text
 
    SIGNOFF PASS rop_top_a1: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+T35C: A1 with Change 2
+----------------------
+
+``make eco-top-change2 THREADS=14`` ran Change 2's ECO on T35A, alone on
+the machine after A0's sign-off and beside the end of A1's. It found the
+same 22 spare gates, 47 nets and spare flops as in R6 (``spare_003_SDFHx1_0``
+on ``reg_clk``, ``spare_014_SDFHx1_0`` on ``clk``), and its gate table is
+the same as ``eco_change2_gates.tsv``. Its whole detailed route converged
+(24,569, 3,984, 3,140, 179, 10, 10, 1, 1 and 0 violations) in 1 h 20 min
+at 27.8 GB. Sign-off (``signoff run --record -j 14
+signoff/rop_top_a1_change2.toml``, 26 minutes, with the project's checks
+beside it):
+
+.. code-block:: text
+
+   SIGNOFF PASS rop_top_a1_change2: 30 passed; not applicable: antenna, rebuilt, faults, record
+   PASS  frozen       7 of 7 items passed, 179 s
+   PASS  electrical   13 of 13 items passed, 220 s
+   PASS  slack        30 of 30 items passed, 229 s
+   PASS  clocks       16 of 16 items passed, 860 s
+
+.. table::
+
+   ==================================== ============ ============ ============
+   figure                               T35 (A0)     T35C         T34C (R6)
+   ==================================== ============ ============ ============
+   worst slew, SS                       274.4 ps     280.2 ps     321.3 ps
+   worst slew, FF                       260.6 ps     265.1 ps     319.9 ps
+   worst slew, TT                       252.1 ps     262.7 ps     308.9 ps
+   hold at FF                           +3.5 ps      +3.2 ps      +1.7 ps
+   tile_sent[0] after the mean, SS      44.3 ps      42.7 ps      41.7 ps
+   power at TT                          745.7 mW     746.0 mW     746.0 mW
+   verdict                              PASS         PASS         FAIL
+   ==================================== ============ ============ ============
+
+The route moved the worst pin slew by at most 10.6 ps (TT) against the
+45.6 ps of margin that A0 left at SS. Setup is met (0 ps only on the
+scan lockup latches), and the frozen check finds no change to ports,
+clock tree, placement, base layers, pins or outline.
+
+Views and compares
+------------------
+
+After the sign-off runs, each revision's hand-off views were written
+(``make handoff-rop_slice-A0 handoff-rop_slice-A1 handoff-rop_top-A0
+handoff-rop_top-A1 handoff-rop_top-A1_change2``), each ``ok``. The SDC of
+A1 with Change 2 comes from its patched constraints: its ``func`` mode
+holds the ``set_max_delay`` lines from ``spare_003_SDFHx1_0``, which A1's
+does not. The layer compares (``make layer-compare-rop_slice
+layer-compare-rop_top_a1 layer-compare-rop_top_a1_change2``) find only
+interconnect and via layers differing (11, 11 and 13 layers). Flat
+timing of both A1 tops (``make flat-timing-a1``) reads every line ``ok``:
+
+.. code-block:: text
+
+   ok flat rop_top_a1 func FF: setup 146.6 ps (0 endpoints), TNS 0.0 ps, hold 3.5 ps (0 endpoints)
+   ok flat rop_top_a1_change2 func FF: setup 145.1 ps (0 endpoints), TNS 0.0 ps, hold 3.2 ps (0 endpoints)
+   ok flat rop_top_a1_change2 shift FF: setup 593.6 ps (0 endpoints), TNS 0.0 ps, hold 3.2 ps (0 endpoints)
+
+Not run on this layout: the worst-path reports (``make
+endpoint-paths-NAME``) and a release run with ``make signoff``
+(``--release``), whose time and peak memory stay unmeasured.
 
 Project checks
 --------------

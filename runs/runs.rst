@@ -97,6 +97,7 @@ from one netlist.
    T34C rop_top   sign-off, FAIL 0.0    0        +1.7    0        0      12,221   72,316 ``r6_top``
    T35  rop_top   sign-off, PASS 0.0    0        +3.5    0        0      12,222   72,319 ``r7_top``
    T35A rop_top   sign-off, PASS 0.0    0        +3.5    0        0      12,222   72,319 ``r7_top``
+   T35C rop_top   sign-off, PASS 0.0    0        +3.2    0        0      12,222   72,319 ``r7_top``
    ==== ========= ============== ====== ======== ======= ======== ====== ======== ====== ===========================
 
 For S1 to T8, WNS is the placement figure. Where a global route was run, its own WNS was

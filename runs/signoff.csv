@@ -118,16 +118,16 @@ rop_top_a1_change2,bench_resolve_wait_zero_behind_b,47
 rop_top_a1_change2,bench_resolve_wait_zero_behind_worst,47
 rop_top_a1_change2,bench_steady_end_ns,1660.21
 rop_top_a1_change2,bench_steady_start_ns,294.704
-rop_top_a1_change2,cell_area_um2,12271.5
+rop_top_a1_change2,cell_area_um2,12272
 rop_top_a1_change2,core_area_um2,150122
 rop_top_a1_change2,die_area_um2,151066
 rop_top_a1_change2,excepted_endpoints,548
 rop_top_a1_change2,exceptions,18
-rop_top_a1_change2,hold_slack_ns,0.001734
+rop_top_a1_change2,hold_slack_ns,0.003211
 rop_top_a1_change2,max_delays_ns,0.889
 rop_top_a1_change2,period_ns,0.889
-rop_top_a1_change2,power_mw,745.979
+rop_top_a1_change2,power_mw,745.976
 rop_top_a1_change2,setup_slack_ns,0
-rop_top_a1_change2,synth_cells,73470
+rop_top_a1_change2,synth_cells,73473
 rop_top_a1_change2,timed_endpoints,69562
-rop_top_a1_change2,wire_length_um,953886
+rop_top_a1_change2,wire_length_um,953978

@@ -32,9 +32,9 @@ top in A0 and A1, and both slices again on R4's databases, but A1 with
 Change 2 failed on the slew of one net that the ECO's whole detailed route
 took over the limit (`runs/r6_top.rst`). Run R7 gave the routed repair a
 slew margin for that route and ran it again from R5's route stage database,
-in the same build folder (`runs/r7_top.rst`): its top (T35) is signed off
-in A0 and A1 (T35A) at commit c0a81c5. Change 2's ECO on it (T35C) has not
-yet been signed off. The top figures of run R2 (commit 58d9b15, release
+in the same build folder (`runs/r7_top.rst`): its top is signed off in A0
+(T35), A1 (T35A) and A1 with Change 2 (T35C), on the flow of commit
+c0a81c5. The top figures of run R2 (commit 58d9b15, release
 1.0.1) belong to the RTL before the change and are in
 `doc/release_notes.rst`.
 Setup is timed at SS with 5% OCV and 27 ps of uncertainty, and hold at FF
@@ -43,14 +43,14 @@ and TT with 8 ps, on extracted parasitics.
 | figure | target | A0 | A1 | A1 with Change 2 |
 |---|---|---|---|---|
 | sign-off, slice (R4, again in R6) | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks | (as A1) |
-| sign-off, top (R7, T35) | SIGNOFF PASS | PASS, 29 checks | PASS, 29 checks | not yet run (T35C) |
-| setup at SS, 889 ps | not negative | slice +66.7 ps; top met (0 ps on scan lockup latches, which borrow) | slice +70.0 ps; top met | |
-| hold, both modes, worst corner (FF) | not negative | slice +8.2 ps; top +3.5 ps | slice +7.0 ps; top +3.5 ps | |
-| worst slew of a data pin, top | at most 320 ps | 274.4 ps at SS | 274.4 ps at SS | |
-| power at TT, workload | (SRAMs 3.5 mW each) | slice 89.1 mW; top 745.7 mW | slice 89.2 mW; top 746.0 mW | |
+| sign-off, top (R7, T35) | SIGNOFF PASS | PASS, 29 checks | PASS, 29 checks | PASS, 30 checks |
+| setup at SS, 889 ps | not negative | slice +66.7 ps; top met (0 ps on scan lockup latches, which borrow) | slice +70.0 ps; top met | top met |
+| hold, both modes, worst corner (FF) | not negative | slice +8.2 ps; top +3.5 ps | slice +7.0 ps; top +3.5 ps | top +3.2 ps |
+| worst slew of a data pin, top | at most 320 ps | 274.4 ps at SS | 274.4 ps at SS | 280.2 ps at SS |
+| power at TT, workload | (SRAMs 3.5 mW each) | slice 89.1 mW; top 745.7 mW | slice 89.2 mW; top 746.0 mW | top 746.0 mW |
 | ECO gates, spares only | at most 30 | | Change 1: 24 a slice, 24 new nets, 79 nets with changed pins | Change 2: 22, 47 nets with new pins |
-| cells added, removed, resized or moved | 0 | | 0 (slice `[frozen]`); wires of 10,856 nets changed by the whole route | the whole top routed again |
-| router violations, judged DRC markers, LVS, equivalence | 0, 0, pass, pass | slice and top: 0, 0, pass, pass | slice and top: 0, 0, pass, pass | |
+| cells added, removed, resized or moved | 0 | | 0 (slice `[frozen]`); wires of 10,856 nets changed by the whole route | 0 (top `[frozen]`); the whole top routed again |
+| router violations, judged DRC markers, LVS, equivalence | 0, 0, pass, pass | slice and top: 0, 0, pass, pass | slice and top: 0, 0, pass, pass | top: 0, 0, pass, pass |
 | a slice fed at two layers, 100 tiles | at most 129 cycles a tile | 128.64 | 128.64 | 128.64 |
 | a one-quad tile behind a pass of 1,000 quads in its half | at most 50 cycles | 39 and 48 | 39 and 48, also behind zero quads | 39 and 48 |
 | block at one coverage layer, from the first stall on | 16 pixels per cycle | **15.52 (missed)**, 15.75 with the streams in phase | 15.52 | 15.52 |
@@ -70,18 +70,17 @@ Release 1.0.1 (run R2) is signed off at both levels in all revisions, on the
 RTL before commit dc5f742. The RTL since then differs in the slice's resolve
 and issue units only, but both levels must be laid out and signed off again.
 Runs R4 to R7 have done so for the slice in A0 and A1, and for the top in
-A0 and A1; A1 with Change 2 is being built again on R7's top.
+A0, A1 and A1 with Change 2, each with SIGNOFF PASS; every revision's
+hand-off views, the three layer compares and flat timing of all tops ran
+on that layout (`runs/r7_top.rst`).
 
 Open:
 
-- A1 with Change 2 is not signed off on this RTL. On R6's top its ECO's
-  whole detailed route took one net over the slew limit (321.3 ps at SS);
-  R7's top leaves 45 ps of margin (274.4 ps at SS) for it, and its ECO and
-  sign-off are the next steps (`runs/r7_top.rst`). The hand-off views of
-  A1 with Change 2 (from its patched constraints) and flat timing of the
-  A1 tops have not run on this layout.
 - On R7's top, port register `tile_sent[0]` of stream 0's arbiter sits
-  44.3 ps after its clock's mean at SS, 0.1 ps inside the 44.45 ps allowed.
+  44.3 ps after its clock's mean at SS in A0 and A1, 0.1 ps inside the
+  44.45 ps allowed (42.7 ps with Change 2). The routed repair leaves such
+  registers on their leaf while a path that they capture has under 40 ps
+  of setup slack.
 - At one coverage layer the block sustains 15.52 pixels per cycle, against
   its target of 16 (`signoff/pending`).
 - Change 1's ECO now routes the whole slice again in detail, and moves the
@@ -96,8 +95,9 @@ Open:
   against them, which the sign-off command fails
   (`runs/top_16_change2_route.rst`). No attempt has run on the top.
 - No release run has been made with `make signoff` as it now stands
-  (`--release`, steps side by side, hand-off views, layer compares and
-  worst-path reports), so its time and peak memory are not measured. With
+  (`--release`, steps side by side, with the worst-path reports), so its
+  time and peak memory are not measured. Its other steps ran one by one
+  on R7's layout. With
   the whole-top route of Change 2 it is estimated at about 7 hours.
 - The worst path to a flip-flop or output port per clock group is written
   by `make endpoint-paths-NAME` and has run on the slice only
