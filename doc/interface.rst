@@ -237,12 +237,13 @@ A slice takes one quad per cycle, with no gap between passes, and sends two
 pixels per cycle. While another pass blends without a gap in the SRAM half of
 the tile being resolved (Specification, Tile slots and Issue), that tile is
 resolved at about one quad in 11 cycles, and each of its quads holds the pass
-for a cycle. A whole tile then leaves 729 cycles after its last quad instead of
-149, and the stream of the pass is stalled for 57 to 59 cycles in that time
-(run ``block_throughput``). With every stream sending without a gap on tiles of
-different slices, the block accepts 16 pixels per cycle. At two coverage
-layers per tile (each quad position covered by two quads of the pass) the
-write-back streams carry half of that.
+for at most one cycle: the read of a quad claims its half at most once, and a
+quad without a written word takes no read. A whole tile then leaves at most 729
+cycles after its last quad instead of 149 (run ``block_throughput``), and the
+stream of the pass is stalled for at most 64 cycles in that time. With every
+stream sending without a gap on tiles of different slices, the block accepts 16
+pixels per cycle. At two coverage layers per tile (each quad position covered
+by two quads of the pass) the write-back streams carry half of that.
 
 Output sets the long-run bound. A closed tile with all 32 groups written costs
 129 pixel-output cycles (a header beat and 128 data beats of two pixels). A

@@ -21,22 +21,13 @@ that the flow adds (clock tree, repair, scan ties, spares) are grey.*
 
 ## Targets and results
 
-The RTL changed at commit dc5f742: a resolve read now claims its SRAM half
-when it has waited 10 cycles behind blends and its beat needs it
-(`runs/rtl_01_resolve_claim.rst`). Run R4 laid the design out again on that
-RTL from an empty build folder and signed off the slice in A0 and A1
-(`runs/r4_layout.rst`). Run R5 took R4's top through detailed routing and
-the routed repair, and its A0 failed sign-off (`runs/r5_top.rst`). Run R6
-changed the top's routed repair for each of R5's misses and signed off the
-top in A0 and A1, and both slices again on R4's databases, but A1 with
-Change 2 failed on the slew of one net that the ECO's whole detailed route
-took over the limit (`runs/r6_top.rst`). Run R7 gave the routed repair a
-slew margin for that route and ran it again from R5's route stage database,
-in the same build folder (`runs/r7_top.rst`): its top is signed off in A0
-(T35), A1 (T35A) and A1 with Change 2 (T35C), on the flow of commit
-c0a81c5. The top figures of run R2 (commit 58d9b15, release
-1.0.1) belong to the RTL before the change and are in
-`doc/release_notes.rst`.
+The layout is of the RTL of commit dc5f742, on which a resolve read claims
+its SRAM half when it has waited 10 cycles behind blends and its beat needs
+it (`runs/rtl_01_resolve_claim.rst`). The slice is run R4's layout, signed
+off in A0 and A1 (`runs/r4_layout.rst`, and again on the same databases in
+`runs/r6_top.rst`). The top is run R7's layout, on the flow of commit
+c0a81c5, signed off in A0 (T35), A1 (T35A) and A1 with Change 2 (T35C)
+(`runs/r7_top.rst`).
 Setup is timed at SS with 5% OCV and 27 ps of uncertainty, and hold at FF
 and TT with 8 ps, on extracted parasitics.
 
@@ -66,13 +57,11 @@ The sign-off figures are recorded in `runs/signoff.csv` (`--record`).
 
 ## Status
 
-Release 1.0.1 (run R2) is signed off at both levels in all revisions, on the
-RTL before commit dc5f742. The RTL since then differs in the slice's resolve
-and issue units only, but both levels must be laid out and signed off again.
-Runs R4 to R7 have done so for the slice in A0 and A1, and for the top in
-A0, A1 and A1 with Change 2, each with SIGNOFF PASS; every revision's
-hand-off views, the three layer compares and flat timing of all tops ran
-on that layout (`runs/r7_top.rst`).
+Every revision is signed off at both levels on the RTL of commit dc5f742,
+and every revision's hand-off views, the three layer compares and flat
+timing of all tops ran on that layout (`runs/r7_top.rst`). Release 1.0.1
+(run R2, commit 58d9b15) was signed off on the RTL before that commit; its
+figures are in `doc/release_notes.rst`.
 
 Open:
 
@@ -83,11 +72,11 @@ Open:
   of setup slack.
 - At one coverage layer the block sustains 15.52 pixels per cycle, against
   its target of 16 (`signoff/pending`).
-- Change 1's ECO now routes the whole slice again in detail, and moves the
+- Change 1's ECO routes the whole slice again in detail, and moves the
   wires of 10,856 nets. On R4's layout the route of its own nets stopped on
   a pin with no access point and then stayed at 307 router markers between
   clock tree roots and the supply rails (`runs/r4_layout.rst`).
-- Change 2's ECO still routes the whole top again in detail. Routing only
+- Change 2's ECO routes the whole top again in detail. Routing only
   the changed nets was tried four ways on the slice's Change 1: with the
   kept nets' guides cleared the router marks A0's own wires everywhere and
   does not converge, and with the kept wires held as fixed shapes it
@@ -97,8 +86,8 @@ Open:
 - No release run has been made with `make signoff` as it now stands
   (`--release`, steps side by side, with the worst-path reports), so its
   time and peak memory are not measured. Its other steps ran one by one
-  on R7's layout. With
-  the whole-top route of Change 2 it is estimated at about 7 hours.
+  on R7's layout. With the whole-top route of Change 2 it is estimated at
+  about 7 hours.
 - The worst path to a flip-flop or output port per clock group is written
   by `make endpoint-paths-NAME` and has run on the slice only
   (`runs/worst_paths_r3.rst`, before the RTL change).
@@ -188,9 +177,8 @@ Liberty and SPEF at SS, TT and FF, and an SDC per mode, into
 sign-off parasitics. For A1, `REVISION`, `HANDOFF_FROM` and
 `HANDOFF_SIGNOFF` name its folders, and `HANDOFF_SLICE_VIEWS` the A1
 slice's views, on which an A1 top's Liberty is then timed. `make signoff`
-now writes every revision's views and makes the three layer compares
-(slice A1, top A1 with and without Change 2) after the sign-off runs; R2
-made neither. The integration notes (`doc/integration.rst`) give the
+writes every revision's views and makes the three layer compares (slice
+A1, top A1 with and without Change 2) after the sign-off runs. The integration notes (`doc/integration.rst`) give the
 outline, pins, bumps and keep-out.
 
 ## Tools
